@@ -1,0 +1,196 @@
+=======================
+Masan-SC design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through it and recomputing its
+budgets. Each finding below comes with the case that fails. Findings R1 to R13 were raised against
+the first plan and S1 to S5 in a second review of the revised plan. Rows A1 to A4 record the changes
+made to the architecture since the plan was first written, each with the case that fails without it.
+The fixes are described in Masan-SC plan and the resulting rules in Masan-SC interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Core 0 loses bank arbitration at bank 0 for one cycle, so its reads to bank 0 and bank 1 of
+       one slice leave B4 in the same cycle. The response port has no ready, and one of the two
+       responses is lost.
+     - serious
+     - A six-entry response queue after B4 in each bank, with an entry reserved before a core lookup
+       or replay is issued. The response return sends one bank a cycle to each port.
+     - review, workload
+   * - R2
+     - The tag macros have one port and each lookup reads all eight. Each write to a clean line
+       needs a tag write to set dirty, which collides with the next lookup. A lookup right behind a
+       replacement reads the old tag from the macro and hits the line that was replaced.
+     - serious
+     - A tag write takes the lookup slot of one cycle, and a tag bypass in B2 serves the set's
+       lookups until the write has landed. Dirty stays in the tag macro.
+     - one_set, review
+   * - R3
+     - Stash lines that replace dirty lines need eight data macro cycles for four beats and saturate
+       ``fabric_out``, so the ports move about 9 beats a cycle instead of 10.
+     - moderate
+     - None in the design. The throughput workload streams hits, with stash lines over a resident
+       buffer ring, and the plan states the bound for dirty replacement.
+     - workload
+   * - R4
+     - A dirty line is evicted and waits for ``fabric_out``. A core reads the line, misses, and its
+       read reaches the fabric before the write-back, so the fill returns stale data.
+     - serious
+     - A read of a line whose write-back has not been accepted waits for it, and the fabric
+       completes an accepted write-back before a later read of the same line. S3 widens the rule.
+     - miss protocol model, collisions, review
+   * - R5
+     - The spare latency cycle covers one direction only. A second request-lane stage between core 0
+       and slice 5 would need a second response stage as well, which gives 13 cycles.
+     - moderate
+     - All lane and response registers stand near mid-strip, so no segment is longer than about
+       1,000 um and all pairs have the same count. No fallback stage is planned. The response path
+       later took a second cycle (A1).
+     - workload, placed timing of the top
+   * - R6
+     - The SRAMs are never initialized. From an all-ones start each tag is valid and dirty, and the
+       first miss writes back a line that was never written.
+     - serious
+     - Each bank walks its 64 sets after reset, and no core port is ready and no credit is returned
+       until all banks are done.
+     - resets, review
+   * - R7
+     - A reset of ``clk`` alone lets stale fills and credits through. A fill for a miss issued
+       before the reset lands in the miss-status entry reused after it, and the DMA's credit count
+       no longer matches the block's.
+     - serious
+     - The cores and the DMA share ``rst_n``. The DMA starts again at a line boundary with full
+       credit after initialization, and fills of earlier reads are dropped. The plan's epoch bit for
+       this was replaced by a drain window (S5).
+     - resets, review
+   * - R8
+     - With no stash way, a stash miss has no victim and blocks its lane. With one core way, two
+       misses to one set choose the same victim and the second fill overwrites a dirty line.
+     - serious
+     - Each miss-status entry records and reserves its victim way, later lookups skip reserved ways
+       and wait when none is left, and a fill writes its recorded way. A mask write that would leave
+       a class without a way is ignored.
+     - collisions, random, review
+   * - R9
+     - The locked cell limits are twice the estimates.
+     - none
+     - Not changed. The limit is a ceiling at twice each level's estimate, because synthesis
+       settings alone move the count by half. The planned sizes stand in the plan, and the count is
+       reported at each synthesis.
+     - cell count at each synthesis
+   * - R10
+     - The top's limits carry no macro power, so the top's IR drop would be judged on the top's
+       cells only.
+     - none
+     - Not changed. Sign-off loads each hardened slice at the top with the power of its own run,
+       which includes the macro powers.
+     - sign-off IR drop of the top
+   * - R11
+     - With each response return unit tapping the buses of all 12 banks, the north band needs about
+       3,330 wires and 173 um, and the strip no longer keeps its ratio.
+     - serious
+     - One response bus per core port, driven by the granted bank. Stash arbitration moves to the
+       south band and the fabric egress is chained toward the middle. The band heights are derived
+       from the RTL's widths, and the strip stays between 5.5 and 6.5 to one.
+     - global route of the top at the trial netlist
+   * - R12
+     - An even split of the 3% IR drop leaves the top too little. The top carries 479 mW of macro
+       power from the bumps to the slices' pins, which alone reads about 1.1 to 2.3%.
+     - moderate
+     - 1.0% in each slice and 2.0% in the top, with the bump sites given to sign-off as the power
+       sources.
+     - sign-off IR drop at both levels
+   * - R13
+     - The top needs more than 33,000 cells once response storage and lane repeaters are counted.
+     - moderate
+     - Response storage is in the banks (R1), and repeaters added in placement are counted apart
+       from the synthesized cells. The replay buffers (S1) and the stash line buffers add flops at
+       the top, so the count is checked against the ceiling at the first synthesis.
+     - cell count at the first synthesis
+   * - S1
+     - Two cores stream to one bank. The arbiter grants one lane, and the other lane's request,
+       already at the arbiter, has nowhere to wait. Holding it in the lane would need the refusal to
+       cross about 1,000 um and stop the lane in the same cycle, and storing refused requests at the
+       arbiters costs about 16,400 flops.
+     - serious
+     - A replay buffer at each lane register and a registered grant. The arbiter also refuses the
+       lane's next request, so a lane's requests to one bank keep their order.
+     - collisions, review
+   * - S2
+     - A miss with a dirty victim sends its read at once. The eviction buffer is full and the fabric
+       stalls ``fabric_out`` until it has delivered its fills. The fill cannot be written because
+       its way still holds the victim, so ``fabric_in`` stops as well and the two ports wait on each
+       other.
+     - serious
+     - A miss sends its read only after its dirty victim is in the eviction buffer, and accepting a
+       fill never depends on ``fabric_out``.
+     - miss protocol model, random, review
+   * - S3
+     - A miss chooses a dirty victim and replaces the tag at once. Before the victim has been copied
+       out, a read of the victim's line misses, its read overtakes the write-back at the fabric, and
+       it returns the old memory data.
+     - serious
+     - At allocation the tag is replaced and the victim's address entered in the eviction buffer in
+       the same cycle. All requests to that line wait until ``fabric_out`` has accepted the last
+       beat of its write-back.
+     - miss protocol model, collisions, review
+   * - S4
+     - A credit returns when the stash ingress takes the line. The DMA publishes its descriptor, a
+       core reads the descriptor and then a packet line, and that read reaches the bank before the
+       line's beats are written, so it returns old data.
+     - serious
+     - A credit returns only when the line is written and visible at all core ports. The DMA
+       publishes a descriptor only after the credits of its lines are back.
+     - collisions, review
+   * - S5
+     - The one-bit epoch in the fabric id toggles at each reset. After two resets within the
+       fabric's read time, a fill of a read from before the first reset carries the current epoch
+       again and is written into a reused miss-status entry. The bit must also survive the reset
+       that toggles it, so it has no defined reset value.
+     - serious
+     - No epoch bit. After each reset, fills are accepted and dropped for a drain window that is
+       longer than the fabric's maximum read time.
+     - resets, review
+   * - A1
+     - Hit latency of 11 cycles. In the plan's count of 10, the response request registered in B3
+       must reach the arbiter at mid-strip and its grant must return to the bank within one cycle,
+       about 800 ps of wire plus the pick among 12 banks against a period of 952 ps.
+     - serious
+     - The grant is registered at mid-strip and again near the bank, and each bank reports its next
+       three heads so that the arbiter picks two cycles ahead. A read hit takes 11 cycles against 12
+       allowed, with one cycle to spare.
+     - workload, placed timing of the top
+   * - A2
+     - Request-lane replay. A lane's request to bank 0 is refused and its next request, also to bank
+       0 and already sent, is granted, so two requests of one core to one line are performed out of
+       order. A lane refused in each cycle by a busy bank would also starve.
+     - serious
+     - The arbiter refuses the lane's next request as well, so the lane replays both in order. A
+       refused lane has priority at that arbiter the next time.
+     - collisions, review
+   * - A3
+     - Credits on visibility. If the time from a line's first beat to its credit exceeds the 24
+       beats that six credits cover, a stash port can no longer move one beat a cycle and the
+       throughput workload falls below its goal.
+     - moderate
+     - The round trip is kept under 24 cycles (Masan-SC plan, Throughput). A line that waits for a
+       miss or eviction of the same line holds only its own credit.
+     - workload
+   * - A4
+     - Drain window instead of an epoch bit. A fill of a read from before the reset is taken by a
+       reused miss-status entry if it arrives after the window, or if new misses can start during
+       the window. The first happens when a long reset holds ``fabric_in_ready`` low while the
+       fabric's bound keeps running.
+     - serious
+     - The window is 256 cycles from the top's synchronized release, and the fabric's 200-cycle
+       bound counts only cycles with ``fabric_in_ready`` high. Initialization, and with it the first
+       accepted request, ends only after the window.
+     - resets

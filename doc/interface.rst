@@ -1,0 +1,757 @@
+===================
+Masan-SC interface
+===================
+
+Masan-SC is reached through eight core ports, two stash ports from the packet DMA, one fabric port
+pair and a configuration ring, besides its clocks, resets and scan pins. All ports except the ring
+belong to the ``clk`` domain and are sampled and driven on the rising edge of ``clk``. The ring
+belongs to the ``ring_clk`` domain. The address split, the slice hash and the inside of the block
+are described in Masan-SC plan.
+
+Handshakes are valid and ready, and a transfer takes place on an edge at which both are high. A
+sender keeps its fields steady while valid is high and ready is low, and does not withdraw valid
+before the transfer except through reset. An output marked "register" below comes straight from a
+flip-flop, apart from the reset gating described in Resets.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 1.05 GHz (952 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk`` domain reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     - 1
+     - 125 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk`` domain reset, active low, asserted asynchronously
+
+Core ports
+==========
+
+Each of the eight cores has one port with the prefix ``coreN_`` (N = 0 to 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``req_valid``
+     - in
+     - 1
+     - request valid
+   * - ``req_ready``
+     - out
+     - 1
+     - register, the block accepts the request
+   * - ``req_addr``
+     - in
+     - 37
+     - byte address, ``addr[5:4]`` selects the beat and ``addr[3:0]`` is ignored
+   * - ``req_write``
+     - in
+     - 1
+     - 1 writes ``req_data`` to the beat, 0 reads the beat
+   * - ``req_data``
+     - in
+     - 128
+     - write data, always a whole beat
+   * - ``req_id``
+     - in
+     - 4
+     - returned with the response
+   * - ``rsp_valid``
+     - out
+     - 1
+     - register, one response in this cycle
+   * - ``rsp_data``
+     - out
+     - 128
+     - read data, no information in the response to a write
+   * - ``rsp_id``
+     - out
+     - 4
+     - the id of the request
+
+A core has at most 16 requests outstanding, one for each id, and does not reuse an id before its
+response has arrived. Every request, a write included, gets exactly one response. The response
+channel has no ready, because the core holds a slot for each id and takes a response in any cycle. A
+port carries at most one response a cycle.
+
+Responses may return out of order across lines. Two requests of one core to one line are performed
+in the order in which they were accepted, and their responses return in that order.
+
+A read that hits, without contention, is answered in 11 cycles. If the transfer at the port takes
+place in cycle 0, ``rsp_valid`` is high in cycle 11. Without contention means that no other request
+is queued or in flight for the same bank and no other response is waiting for the same port. The
+requirement is at most 12 cycles.
+
+``req_ready`` is low from reset until initialization ends (see Resets).
+
+Stash ports
+===========
+
+Each of the two stash ports has the prefix ``stashS_`` (S = 0 or 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``valid``
+     - in
+     - 1
+     - one beat of a stash line
+   * - ``addr``
+     - in
+     - 31
+     - line address ``addr[36:6]``, sampled with the first beat and ignored on the others
+   * - ``data``
+     - in
+     - 128
+     - beat data
+   * - ``last``
+     - in
+     - 1
+     - high on the fourth beat
+   * - ``credit``
+     - out
+     - 1
+     - register, a one-cycle pulse returns one line credit
+
+A stash line is four beats, beat 0 first and ``last`` on beat 3. The beats may come on consecutive
+or non-consecutive cycles, and the lines of one port never interleave. The port has no ready. Each
+beat with ``valid`` high is taken, and the DMA's flow control is the credits.
+
+Credits count lines. After initialization ends, the block returns 6 credits on each port as six
+pulses on consecutive cycles. The DMA starts a line only while it holds a credit and spends one
+credit at the first beat of each line, so it never holds more than 6. A credit is returned only when
+the four beats of its line are written in the bank. Any core read accepted at any core port after
+the credit pulse returns the new data or newer data. The DMA may publish a descriptor only after the
+credits of all the lines that the descriptor depends on are back.
+
+A stash line writes a whole line. It hits a resident line in any way, or allocates a victim among
+the ways of the stash way mask. It does not read from the fabric. The line becomes dirty and the
+stash-unread bit of its way is set. For core accesses to the same line a stash line is atomic, so a
+core read returns the beat from before the whole line was written or from after it.
+
+Fabric ports
+============
+
+``fabric_out`` carries reads and write-backs to the fabric, and ``fabric_in`` brings fills back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``fabric_out_valid``
+     - out
+     - 1
+     - register
+   * - ``fabric_out_ready``
+     - in
+     - 1
+     -
+   * - ``fabric_out_kind``
+     - out
+     - 3
+     - ``[0]`` 0 read, 1 write-back, ``[2:1]`` owner of a written-back line (00 for reads)
+   * - ``fabric_out_addr``
+     - out
+     - 31
+     - line address
+   * - ``fabric_out_id``
+     - out
+     - 6
+     - ``{slice[2:0], bank, entry[1:0]}``
+   * - ``fabric_out_data``
+     - out
+     - 128
+     - write-back beat, zero for reads
+   * - ``fabric_out_last``
+     - out
+     - 1
+     - always 1 for a read, 1 on the fourth beat of a write-back
+   * - ``fabric_in_valid``
+     - in
+     - 1
+     - one fill beat
+   * - ``fabric_in_ready``
+     - out
+     - 1
+     - register, low only in reset
+   * - ``fabric_in_kind``
+     - in
+     - 3
+     - ignored
+   * - ``fabric_in_addr``
+     - in
+     - 31
+     - ignored, the id routes the fill
+   * - ``fabric_in_id``
+     - in
+     - 6
+     - id of the read that the fill answers
+   * - ``fabric_in_data``
+     - in
+     - 128
+     - fill beat
+   * - ``fabric_in_last``
+     - in
+     - 1
+     - fourth beat of the fill, for information only since the bank counts beats
+
+The entry field of the id is the miss-status entry for a read and the eviction buffer entry for a
+write-back. Owner codes are 00 for a line filled by a core miss, 01 for stash port 0 and 10 for
+stash port 1. A line takes its owner when it is allocated, and a stash line that writes over a clean
+line sets the owner to its port. A core write, or a stash line over a dirty line, leaves the owner
+unchanged.
+
+A read is one transfer with kind 000, data zero and ``last`` high. The fabric answers each read with
+four fill beats on ``fabric_in``, beat 0 first, each carrying the read's id. Fills of different
+reads may interleave beat by beat. The fabric delivers all beats of a fill within 200 cycles of
+accepting the read, not counting cycles in which ``fabric_in_ready`` is low.
+
+A write-back is four transfers with the same address and id, ``kind[0]`` high and ``kind[2:1]`` the
+owner, and ``last`` on the fourth. No other transfer comes between them. The fabric completes an
+accepted write-back before any later read of the same line, so a read of a line that is accepted
+after the write-back of that line returns the written-back data.
+
+``fabric_in_ready`` is high in all cycles outside reset. Accepting a fill does not depend on
+``fabric_out``, because a miss sends its read only after its dirty victim has been copied into the
+eviction buffer. From the cycle a miss or a stash line chooses a dirty victim until ``fabric_out``
+has accepted the last beat of the victim's write-back, all requests to the victim's line wait.
+
+The transfers of one bank leave ``fabric_out`` in the order in which the bank issued them. The order
+between banks is free.
+
+Configuration ring
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - frame valid
+   * - ``ring_in_data``
+     - in
+     - 32
+     - frame
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - register
+   * - ``ring_out_data``
+     - out
+     - 32
+     - register
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Frame bits
+     - Field
+   * - ``[31:29]``
+     - hop count
+   * - ``[28]``
+     - response
+   * - ``[27]``
+     - write
+   * - ``[26]``
+     - busy
+   * - ``[25:24]``
+     - zero
+   * - ``[23:16]``
+     - register address
+   * - ``[15:0]``
+     - data
+
+The node registers each frame for one ``ring_clk`` cycle and forwards it, so ``ring_out`` follows
+``ring_in`` by one cycle. The node treats a frame as follows.
+
+* A frame with response 0 and a hop count above 0 is forwarded with the hop count less one.
+* A frame with response 1 is forwarded unchanged.
+* A frame with response 0 and hop count 0 is for this node. It is taken off the ring, which leaves
+  the output slot idle, and the node performs the access in the ``clk`` domain. When the access is
+  complete, the node sends the frame back with response 1, busy 0 and as data the register's value
+  after the access. For a read this is the read data, and for a write the value now held, which is
+  the old value if the write was ignored. The response goes out in the first ring cycle in which no
+  frame is being forwarded.
+* While an access is in progress, from taking its frame off the ring until sending its response,
+  another frame for this node is forwarded at once with response 1 and busy 1 and is not performed.
+  The ring master retries it.
+
+An access takes about 6 to 10 ``ring_clk`` cycles, most of them in the synchronizers of the
+handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 10 54
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``status``
+     - RO
+     -
+     - ``[0]`` initialization done, ``[15:8]`` design version 0x01
+   * - 0x01
+     - ``core_way_mask``
+     - RW
+     - 0x00FC
+     - ``[7:0]`` ways that core misses may allocate
+   * - 0x02
+     - ``stash_way_mask``
+     - RW
+     - 0x0003
+     - ``[7:0]`` ways that stash lines may allocate
+   * - 0x03
+     - ``policy``
+     - RW
+     - 0x0000
+     - ``[0]`` reserved for forcing follower sets to MRU insertion. It has no flop in this revision,
+       so writes are ignored and it reads 0.
+   * - 0x04
+     - ``duel_selector``
+     - RO
+     - 0x0200
+     - ``[9:0]`` set-dueling selector
+   * - 0x05
+     - ``parity_errors``
+     - RW
+     - 0x0000
+     - ``[15:0]`` recency parity errors seen, saturating, cleared by any write
+   * - others
+     -
+     -
+     -
+     - read 0, writes ignored
+
+Bits not named in the table read 0, and writes to read-only registers are ignored. A write that
+would make a way mask zero is ignored and the register keeps its value. The masks may overlap. A new
+mask applies to allocations chosen after the write reaches the banks, a few cycles after the
+register is written. A miss that is already allocated keeps its recorded way, and its fill is
+written to that way whatever the masks hold by then. Hits do not depend on the masks.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 52
+     - one bit per chain, ``[8k+7:8k]`` for slice k and ``[51:48]`` for the top
+   * - ``scan_out``
+     - out
+     - 52
+     - the same chains, driven by the chains once they are stitched and tied to 0 in the RTL
+
+Replacement and set dueling
+===========================
+
+Each set keeps ranks 0 to 7, rank 0 being the most recently used way.
+
+* The victim of an allocation is the way with the highest rank among the ways that the requester's
+  class mask allows and that are not reserved. A way is reserved while a miss-status entry of the
+  set records it, while a stash line of the set is being written to it, or while an eviction of the
+  set is being copied out of it. If no way is allowed and unreserved, the request waits.
+* An access moves way w from rank r to rank n. If n is below r, every way ranked n to r - 1 has its
+  rank raised by one. If n is above r, every way ranked r + 1 to n has its rank lowered by one. Way
+  w then takes rank n.
+* A core read or write that hits, including the replay of a miss, moves the way to rank 0 and clears
+  its stash-unread bit.
+* A stash line, hit or allocation, moves the way to the insertion rank and sets its stash-unread
+  bit.
+* A core miss changes no rank when it allocates. Its way is reserved and its replay moves it to rank
+  0. Fills, copy-outs and write-backs change no rank.
+
+The insertion rank is 0 in sets 0 and 32 of each bank (MRU leaders) and 5 in sets 16 and 48 (rank-5
+leaders). All other sets follow the selector. They insert at 5 when ``selector[9]`` is 1 and at 0
+otherwise.
+
+The selector is 10 bits wide with a reset value of 512. Each core miss that allocates (a primary
+miss) adds 1 in an MRU-leader set and subtracts 1 in a rank-5 leader set. The events of all 12 banks
+in one cycle are summed, and the selector saturates at 0 and 1023. Each slice receives
+``selector[9]`` through a register of its own.
+
+A recency word read with bad parity is replaced by the initial word (way w at rank w, unread bits
+clear) for that access, and the error is counted in ``parity_errors``.
+
+Ordering and collisions
+=======================
+
+The block is coherent per beat. All accesses to one line are performed in one serial order, a stash
+line counting as one write of all four beats. Each read returns the data of the latest earlier write
+to its beat in that order. Accesses of different requesters to one line are ordered as their bank
+admits them, which is free. The accesses of one requester to one line keep the order in which they
+were accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two core ports access one line
+     - The order is free. Each read returns the latest earlier write in the bank's order, and each
+       core's own order is kept.
+   * - A core and a stash line access one line
+     - The order is free. A core read sees the whole line from before the stash line or from after
+       it. Any core read accepted after the line's credit pulse returns the stash data or newer.
+   * - Both stash ports write one line
+     - The order is free. Each line is atomic and the later one in the bank's order remains.
+   * - A request meets a line with a miss outstanding
+     - The request waits until the miss's replay has been performed and is performed after it. The
+       requests behind it in the same bank queue wait with it.
+   * - A request meets a line chosen as a dirty victim
+     - The request waits until ``fabric_out`` has accepted the last beat of the write-back. If it
+       then misses, its read returns the written-back data.
+   * - An eviction and a fill of one line
+     - They cannot overlap. A fill of the line needs a read, which waits until the line's write-back
+       has been accepted. A fill into a way comes only after that way's dirty victim has been copied
+       out.
+   * - A way mask is written while misses are in flight
+     - Allocations chosen after the new mask reaches the bank use it, and whether a given request in
+       flight sees the old or the new mask is free. Allocated misses keep their recorded ways, and
+       resident lines outside the new mask stay until they are replaced.
+   * - Misses to one set find no allowed unreserved way
+     - The request waits until a reservation of the set is released.
+   * - Several cores send requests to one bank
+     - Round robin among the core lanes. A refused lane has priority next time, and the order of one
+       core's requests to one bank is kept.
+   * - A core lookup and a stash lookup are ready in one bank
+     - Round robin between the core queue and the stash queue.
+   * - Several banks hold responses for one core port
+     - One response a cycle goes to the port and the others wait in their banks. None is lost, and
+       the order between banks is free.
+   * - ``fabric_out_ready`` stays low
+     - Reads and write-backs wait in each bank's order, and fills are still accepted in each cycle.
+       A bank whose queue head needs an eviction entry or a miss-status entry stops at that head,
+       and the requests behind it wait. Hits in other banks go on.
+   * - Fill beats of several reads interleave
+     - Accepted in any interleaving.
+   * - A stash port has no credit left
+     - The DMA waits. One credit returns for each line that becomes visible, including lines that
+       waited for a miss or an eviction of the same line.
+   * - A ring frame reaches the node during an access
+     - It is returned busy and not performed.
+   * - A ring access meets ``rst_n``
+     - The access waits and completes after ``rst_n`` is released, on the reset values.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released on a clock edge of its domain. No port accepts a
+transfer while the logic behind it is in reset. While ``rst_n`` is low, ``coreN_req_ready``,
+``coreN_rsp_valid``, ``stashS_credit``, ``fabric_out_valid`` and ``fabric_in_ready`` are low, and
+they fall as soon as ``rst_n`` falls. While ``ring_rst_n`` is low, frames on ``ring_in`` are ignored
+and ``ring_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The state of the ``clk`` domain is lost. The cache contents become invalid, dirty data
+       included, the queues and miss-status and eviction entries are emptied, and the configuration
+       registers and the selector return to their reset values. Requests accepted before the reset
+       get no response, and the cores, which share ``rst_n``, free their ids. Stash beats sent
+       during the reset are ignored, and the DMA holds no credit after it and starts again at a line
+       boundary once credits return. Reads accepted before the reset are still answered by the
+       fabric, and their fill beats are accepted and dropped during the drain window. A write-back
+       whose last beat was accepted before the reset is complete. One cut short by the reset is not
+       completed and the fabric must discard its beats. The ring node keeps running.
+   * - ``ring_rst_n`` alone
+     - The ring node and the ring side of the handshake into ``clk`` are reset, and frames inside
+       the node are lost. The ``clk`` domain and its registers are not touched and its traffic goes
+       on. A ring write in flight is either fully performed or not performed, and its response is
+       lost. After the release the ring side starts a new access only once the ``clk`` side's
+       acknowledge is low again.
+   * - both
+     - Each domain behaves as for its reset alone. The two may be asserted and released in any
+       order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 4 ``clk`` cycles, with ``clk`` running
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles, with ``ring_clk`` running
+
+Four cycles give one edge that clears the synchronously reset state, two edges that flush the
+synchronizer stages, which have no reset, and one edge of margin.
+
+After ``rst_n`` is released, each bank walks its 64 sets. The fabric side accepts and drops all fill
+beats for 256 cycles after the top's synchronized reset ends, which covers the 200-cycle fill bound
+of the fabric. Initialization ends when both are done. Only then does ``req_ready`` rise, and the
+stash credits of both ports are returned. The release is the first rising edge of ``clk`` at which
+``rst_n`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - From the release of ``rst_n`` to
+     - Cycles
+   * - the first cycle with ``coreN_req_ready`` high
+     - to be measured
+   * - the first ``stashS_credit`` pulse
+     - to be measured
+
+Slice interface
+===============
+
+``cache_slice`` has no parameters and takes ``BANKS`` from ``masan_pkg``. Its vectors are flat, and
+the field of bank b occupies ``[b*W +: W]``, where W is the field's width. In the table B stands for
+``BANKS``. Outputs are registers unless noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 10 65
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - the raw top-level ``rst_n``, synchronized inside the slice
+   * - ``slice_id``
+     - in
+     - 3
+     - tied at the top to the instance number, 0 to 5
+   * - ``scan_en``
+     - in
+     - 1
+     -
+   * - ``scan_in``
+     - in
+     - 8
+     -
+   * - ``scan_out``
+     - out
+     - 8
+     - tied to 0 in the RTL
+   * - ``core_valid``
+     - in
+     - B
+     - request from the bank arbiter register (edge 4 of a read hit)
+   * - ``core_addr``
+     - in
+     - B x 30
+     - ``{tag, set}``
+   * - ``core_beat``
+     - in
+     - B x 2
+     -
+   * - ``core_write``
+     - in
+     - B
+     -
+   * - ``core_data``
+     - in
+     - B x 128
+     -
+   * - ``core_id``
+     - in
+     - B x 4
+     -
+   * - ``core_port``
+     - in
+     - B x 3
+     - requesting core
+   * - ``core_free``
+     - out
+     - B
+     - one pulse for each core queue entry freed, a credit with an initial count of 4
+   * - ``stash_valid``
+     - in
+     - B
+     - one stash beat from the stash arbiter register
+   * - ``stash_addr``
+     - in
+     - B x 30
+     - ``{tag, set}``, valid on each beat
+   * - ``stash_port``
+     - in
+     - B
+     - stash port of the line
+   * - ``stash_data``
+     - in
+     - B x 128
+     -
+   * - ``stash_last``
+     - in
+     - B
+     -
+   * - ``stash_free``
+     - out
+     - B
+     - one pulse for each stash queue beat freed, a credit with an initial count of 8
+   * - ``stash_done``
+     - out
+     - B x 2
+     - bit ``[b*2+s]`` pulses when a line of stash port s is written in bank b and visible
+   * - ``fill_valid``
+     - in
+     - 1
+     - fill beat broadcast from the fabric ingress
+   * - ``fill_id``
+     - in
+     - 6
+     - the slice takes beats with ``fill_id[5:3]`` equal to ``slice_id``, and ``fill_id[2]`` is the
+       bank
+   * - ``fill_data``
+     - in
+     - 128
+     -
+   * - ``fabric_valid``
+     - out
+     - B
+     - the bank's fabric request, a read or one write-back beat
+   * - ``fabric_ready``
+     - in
+     - B
+     - from the egress chain
+   * - ``fabric_kind``
+     - out
+     - B x 3
+     - as ``fabric_out_kind``
+   * - ``fabric_addr``
+     - out
+     - B x 31
+     - full line address
+   * - ``fabric_id``
+     - out
+     - B x 6
+     - as ``fabric_out_id``
+   * - ``fabric_data``
+     - out
+     - B x 128
+     -
+   * - ``fabric_last``
+     - out
+     - B
+     -
+   * - ``rsp_valid``
+     - out
+     - B
+     - the response queue head is valid in this cycle
+   * - ``rsp_id``
+     - out
+     - B x 4
+     - the head's request id
+   * - ``rsp_port``
+     - out
+     - B x 3
+     - the head's core
+   * - ``rsp_data``
+     - out
+     - B x 128
+     - the head's data
+   * - ``rsp_send``
+     - in
+     - B
+     - the top sends the head in this cycle, and it is removed at the edge
+   * - ``rsp_ahead``
+     - out
+     - B x 12
+     - the bank's next three heads, described below
+   * - ``core_way_mask``
+     - in
+     - 8
+     - from the configuration registers
+   * - ``stash_way_mask``
+     - in
+     - 8
+     - from the configuration registers
+   * - ``follower_rank5``
+     - in
+     - 1
+     - ``selector[9]``, from the duel selector
+   * - ``duel_mru_miss``
+     - out
+     - B
+     - pulse, a primary core miss in an MRU-leader set
+   * - ``duel_alt_miss``
+     - out
+     - B
+     - pulse, a primary core miss in a rank-5 leader set
+   * - ``parity_error``
+     - out
+     - B
+     - pulse, a recency word read with bad parity
+   * - ``init_done``
+     - out
+     - 1
+     - every bank of the slice has finished its initialization walk
+
+Each bank's ``rsp_ahead`` holds three entries of ``{valid, port[2:0]}``, entry 0 in bits ``[3:0]``.
+The value registered at edge k lists, oldest first, the first three responses that the bank will
+hold in cycle k + 1. It counts each removal by ``rsp_send`` up to and including cycle k - 1 but none
+from cycle k on, and each arrival from B4 up to edge k + 1. The operation in B3 during cycle k - 1
+is such an arrival. The top's response arbiter knows its own grants for cycles k and k + 1, and from
+them picks the entry that will be the head in cycle k + 2.
+
+The top sends a bank a core request only against a ``core_free`` credit and a stash beat only
+against a ``stash_free`` credit. The bank issues a core lookup or a replay only when an entry of its
+six-entry response queue is reserved for it, so the queue cannot overflow and ``rsp_send`` needs no
+flow control.
