@@ -1,0 +1,110 @@
+{
+  "top": "stash_cache",
+  "files": [
+    "rtl/masan_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/slice/bank_lookup.sv",
+    "rtl/slice/bank_scheduler.sv",
+    "rtl/slice/cache_bank.sv",
+    "rtl/slice/cache_slice.sv",
+    "rtl/slice/data_ram.sv",
+    "rtl/slice/eviction_buffer.sv",
+    "rtl/slice/fabric_request.sv",
+    "rtl/slice/init_walker.sv",
+    "rtl/slice/mshr_table.sv",
+    "rtl/slice/recency_ram.sv",
+    "rtl/slice/recency_unit.sv",
+    "rtl/slice/request_queue.sv",
+    "rtl/slice/response_queue.sv",
+    "rtl/slice/stash_writer.sv",
+    "rtl/slice/tag_ram.sv",
+    "rtl/top/bank_arbiter.sv",
+    "rtl/top/config_registers.sv",
+    "rtl/top/config_sync.sv",
+    "rtl/top/core_ingress.sv",
+    "rtl/top/duel_selector.sv",
+    "rtl/top/fabric_chain_stage.sv",
+    "rtl/top/fabric_egress.sv",
+    "rtl/top/fabric_ingress.sv",
+    "rtl/top/init_control.sv",
+    "rtl/top/request_lane.sv",
+    "rtl/top/response_return.sv",
+    "rtl/top/ring_node.sv",
+    "rtl/top/slice_hash.sv",
+    "rtl/top/stash_arbiter.sv",
+    "rtl/top/stash_cache.sv",
+    "rtl/top/stash_ingress.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "stash_cache_tb",
+    "files": [
+      "tb/stash_cache_model.sv",
+      "tb/stash_cache_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=one_set +seed=3",
+      "+test=collisions +seed=4",
+      "+test=resets +seed=5",
+      "+test=review +seed=6",
+      "+test=replacement +seed=7"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/stash_cache_model.sv",
+  "macros": [
+    "cache_slice",
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/stash_cache/config.mk",
+    "sdc": [
+      "constraints/stash_cache_func.sdc",
+      "constraints/stash_cache_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

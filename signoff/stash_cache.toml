@@ -1,0 +1,46 @@
+include = "signoff/stash_cache.limits.toml"
+design = "designs/stash_cache.json"
+patience = 4
+
+[files]
+synth = "build/stash_cache/results/1_2_yosys.v"
+def = "build/stash_cache/results/6_final.def"
+gds = "build/stash_cache/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stash_cache_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stash_cache_shift.sdc"]
+
+[[macro]]
+name = "cache_slice"
+lef = "build/cache_slice/results/cache_slice.lef"
+gds = "build/cache_slice/results/6_final.gds"
+lib = { slow = "build/cache_slice/results/cache_slice_slow.lib", typical = "build/cache_slice/results/cache_slice_typ.lib", fast = "build/cache_slice/results/cache_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset reaches only its own reset synchronizer"
