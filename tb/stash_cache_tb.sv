@@ -1,0 +1,2627 @@
+`timescale 1ns / 1ps
+
+module stash_cache_tb;
+
+  import masan_pkg::*;
+  import stash_cache_model::*;
+
+  localparam int ERROR_LIMIT = 8;
+  localparam int FABRIC_BOUND = FABRIC_MAX_READ_CYCLES;
+
+  // run settings
+
+  string test_name = "random";
+  int seed = 1;
+  real period_ns = 0.952;
+  real ring_period_ns = 8.0;
+  longint watchdog_cycles = 200000;
+  longint response_timeout = 3000;
+
+  // ports
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b1;
+
+  logic core_req_valid[CORES];
+  logic core_req_ready[CORES];
+  logic [ADDR_W-1:0] core_req_addr[CORES];
+  logic core_req_write[CORES];
+  logic [DATA_W-1:0] core_req_data[CORES];
+  logic [REQ_ID_W-1:0] core_req_id[CORES];
+  logic core_rsp_valid[CORES];
+  logic [DATA_W-1:0] core_rsp_data[CORES];
+  logic [REQ_ID_W-1:0] core_rsp_id[CORES];
+
+  logic stash_valid[STASH_PORTS];
+  logic [LINE_W-1:0] stash_addr[STASH_PORTS];
+  logic [DATA_W-1:0] stash_data[STASH_PORTS];
+  logic stash_last[STASH_PORTS];
+  logic stash_credit[STASH_PORTS];
+
+  logic fabric_out_valid;
+  logic fabric_out_ready = 1'b0;
+  logic [FABRIC_KIND_W-1:0] fabric_out_kind;
+  logic [LINE_W-1:0] fabric_out_addr;
+  logic [FABRIC_ID_W-1:0] fabric_out_id;
+  logic [DATA_W-1:0] fabric_out_data;
+  logic fabric_out_last;
+  logic fabric_in_valid = 1'b0;
+  logic fabric_in_ready;
+  logic [FABRIC_KIND_W-1:0] fabric_in_kind = '0;
+  logic [LINE_W-1:0] fabric_in_addr = '0;
+  logic [FABRIC_ID_W-1:0] fabric_in_id = '0;
+  logic [DATA_W-1:0] fabric_in_data = '0;
+  logic fabric_in_last = 1'b0;
+
+  logic ring_in_valid = 1'b0;
+  logic [RING_DATA_W-1:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [RING_DATA_W-1:0] ring_out_data;
+
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  stash_cache dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .core0_req_valid(core_req_valid[0]),
+    .core0_req_ready(core_req_ready[0]),
+    .core0_req_addr(core_req_addr[0]),
+    .core0_req_write(core_req_write[0]),
+    .core0_req_data(core_req_data[0]),
+    .core0_req_id(core_req_id[0]),
+    .core0_rsp_valid(core_rsp_valid[0]),
+    .core0_rsp_data(core_rsp_data[0]),
+    .core0_rsp_id(core_rsp_id[0]),
+    .core1_req_valid(core_req_valid[1]),
+    .core1_req_ready(core_req_ready[1]),
+    .core1_req_addr(core_req_addr[1]),
+    .core1_req_write(core_req_write[1]),
+    .core1_req_data(core_req_data[1]),
+    .core1_req_id(core_req_id[1]),
+    .core1_rsp_valid(core_rsp_valid[1]),
+    .core1_rsp_data(core_rsp_data[1]),
+    .core1_rsp_id(core_rsp_id[1]),
+    .core2_req_valid(core_req_valid[2]),
+    .core2_req_ready(core_req_ready[2]),
+    .core2_req_addr(core_req_addr[2]),
+    .core2_req_write(core_req_write[2]),
+    .core2_req_data(core_req_data[2]),
+    .core2_req_id(core_req_id[2]),
+    .core2_rsp_valid(core_rsp_valid[2]),
+    .core2_rsp_data(core_rsp_data[2]),
+    .core2_rsp_id(core_rsp_id[2]),
+    .core3_req_valid(core_req_valid[3]),
+    .core3_req_ready(core_req_ready[3]),
+    .core3_req_addr(core_req_addr[3]),
+    .core3_req_write(core_req_write[3]),
+    .core3_req_data(core_req_data[3]),
+    .core3_req_id(core_req_id[3]),
+    .core3_rsp_valid(core_rsp_valid[3]),
+    .core3_rsp_data(core_rsp_data[3]),
+    .core3_rsp_id(core_rsp_id[3]),
+    .core4_req_valid(core_req_valid[4]),
+    .core4_req_ready(core_req_ready[4]),
+    .core4_req_addr(core_req_addr[4]),
+    .core4_req_write(core_req_write[4]),
+    .core4_req_data(core_req_data[4]),
+    .core4_req_id(core_req_id[4]),
+    .core4_rsp_valid(core_rsp_valid[4]),
+    .core4_rsp_data(core_rsp_data[4]),
+    .core4_rsp_id(core_rsp_id[4]),
+    .core5_req_valid(core_req_valid[5]),
+    .core5_req_ready(core_req_ready[5]),
+    .core5_req_addr(core_req_addr[5]),
+    .core5_req_write(core_req_write[5]),
+    .core5_req_data(core_req_data[5]),
+    .core5_req_id(core_req_id[5]),
+    .core5_rsp_valid(core_rsp_valid[5]),
+    .core5_rsp_data(core_rsp_data[5]),
+    .core5_rsp_id(core_rsp_id[5]),
+    .core6_req_valid(core_req_valid[6]),
+    .core6_req_ready(core_req_ready[6]),
+    .core6_req_addr(core_req_addr[6]),
+    .core6_req_write(core_req_write[6]),
+    .core6_req_data(core_req_data[6]),
+    .core6_req_id(core_req_id[6]),
+    .core6_rsp_valid(core_rsp_valid[6]),
+    .core6_rsp_data(core_rsp_data[6]),
+    .core6_rsp_id(core_rsp_id[6]),
+    .core7_req_valid(core_req_valid[7]),
+    .core7_req_ready(core_req_ready[7]),
+    .core7_req_addr(core_req_addr[7]),
+    .core7_req_write(core_req_write[7]),
+    .core7_req_data(core_req_data[7]),
+    .core7_req_id(core_req_id[7]),
+    .core7_rsp_valid(core_rsp_valid[7]),
+    .core7_rsp_data(core_rsp_data[7]),
+    .core7_rsp_id(core_rsp_id[7]),
+    .stash0_valid(stash_valid[0]),
+    .stash0_addr(stash_addr[0]),
+    .stash0_data(stash_data[0]),
+    .stash0_last(stash_last[0]),
+    .stash0_credit(stash_credit[0]),
+    .stash1_valid(stash_valid[1]),
+    .stash1_addr(stash_addr[1]),
+    .stash1_data(stash_data[1]),
+    .stash1_last(stash_last[1]),
+    .stash1_credit(stash_credit[1]),
+    .fabric_out_valid(fabric_out_valid),
+    .fabric_out_ready(fabric_out_ready),
+    .fabric_out_kind(fabric_out_kind),
+    .fabric_out_addr(fabric_out_addr),
+    .fabric_out_id(fabric_out_id),
+    .fabric_out_data(fabric_out_data),
+    .fabric_out_last(fabric_out_last),
+    .fabric_in_valid(fabric_in_valid),
+    .fabric_in_ready(fabric_in_ready),
+    .fabric_in_kind(fabric_in_kind),
+    .fabric_in_addr(fabric_in_addr),
+    .fabric_in_id(fabric_in_id),
+    .fabric_in_data(fabric_in_data),
+    .fabric_in_last(fabric_in_last),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+
+  class core_op;
+    int core;
+    int id;
+    bit write;
+    line_t line;
+    int beat;
+    bit [ADDR_W-1:0] addr;
+    data_t data;
+    longint accept = -1;
+    longint order;
+    longint answered = -1;
+    bit timed;
+    bit reported;
+    int delay;
+    write_record record;
+  endclass
+
+  class stash_item;
+    int port;
+    line_t line;
+    data_t data[BEATS];
+    longint accept = -1;
+    longint written = NEVER;
+    longint serial;
+    write_record records[BEATS];
+  endclass
+
+  class fabric_read;
+    line_t line;
+    int id;
+    longint accept;
+    int sent;
+    longint due[BEATS];
+    data_t data[BEATS];
+    bit stale;
+  endclass
+
+  class ring_op;
+    bit write;
+    int address;
+    int data;
+    int result = -1;
+    bit done;
+    bit lost;
+    bit bounced;
+    longint launch_cycle = -1;
+    bit clk_reset_during;
+    int prior_values[$];
+  endclass
+
+  memory_model memory = new();
+  cache_model exact = new();
+  random_source stimulus = new(64'd1);
+  random_source core_random[CORES];
+  random_source stash_random = new(64'd2);
+  random_source fabric_random = new(64'd3);
+  random_source ring_random = new(64'd4);
+
+  longint cycle = 0;
+  longint ring_edge = 0;
+  int errors = 0;
+  int write_serial = 1;
+  longint stash_serial = 0;
+
+  // agent settings, changed by the tests
+  int core_gap_percent = 0;
+  bit cores_hold_in_reset = 1'b0;
+  int stash_gap_percent = 0;
+  bit stash_junk_address = 1'b0;
+  int fabric_ready_percent = 100;
+  bit fabric_stall = 1'b0;
+  int fabric_delay_min = 8;
+  int fabric_delay_max = 40;
+  int fabric_beat_gap = 2;
+  bit fabric_junk_fields = 1'b0;
+  bit fabric_fill_hold = 1'b0;
+  bit fabric_interleave = 1'b0;
+  int fabric_delay_script[$];
+  int stash_pause = 0;
+  int ring_through_percent = 0;
+  int ring_probe_percent = 0;
+  bit ring_hold = 1'b0;
+
+  // reset and initialization state
+  bit reset_applied = 1'b0;
+  bit ring_reset_applied = 1'b0;
+  bit release_seen = 1'b0;
+  longint release_edge = 0;
+  bit init_seen = 1'b0;
+  longint init_edge = 0;
+  longint init_cycles = -1;
+  longint last_reset_cycle = 0;
+  longint last_reset_ring_edge = 0;
+
+  // figures
+  longint core_accepts = 0;
+  longint core_answers = 0;
+  longint stash_beats = 0;
+  longint fabric_read_count = 0;
+  longint fabric_write_back_count = 0;
+  longint leader_mru_reads = 0;
+  longint leader_alt_reads = 0;
+  longint max_timed_latency = 0;
+  longint timed_reads = 0;
+  longint max_exact_latency = 0;
+  bit timing_window = 1'b0;
+  longint credit_starved = 0;
+
+  // +trace=LINE prints every event of one line
+  bit trace_on = 1'b0;
+  line_t trace_line = '0;
+
+  function automatic void trace(line_t line, string message);
+    if (trace_on && line == trace_line)
+      $display("trace cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic string access_name(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic longint min_of(longint first, longint second);
+    return first < second ? first : second;
+  endfunction
+
+  // clocks
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_edge <= ring_edge + 1;
+
+  always @(posedge clk)
+    if (errors >= ERROR_LIMIT || cycle > watchdog_cycles) begin
+      if (cycle > watchdog_cycles)
+        fail("watchdog: the run did not finish");
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+
+  // fabric state
+
+  fabric_read fabric_reads[$];
+  fabric_read fabric_current;
+  bit fabric_id_busy[64];
+  bit write_back_active = 1'b0;
+  line_t write_back_line;
+  logic [FABRIC_ID_W-1:0] write_back_id;
+  logic [FABRIC_KIND_W-1:0] write_back_kind;
+  int write_back_count;
+  data_t write_back_data[BEATS];
+  longint write_back_start;
+  bit exact_mode = 1'b0;
+  fabric_expect_t fabric_seen[$];
+  logic out_valid_before = 1'b0;
+  logic out_ready_before = 1'b0;
+  logic [FABRIC_KIND_W-1:0] out_kind_before;
+  logic [LINE_W-1:0] out_addr_before;
+  logic [FABRIC_ID_W-1:0] out_id_before;
+  logic [DATA_W-1:0] out_data_before;
+  logic out_last_before;
+
+  // core agents
+
+  core_op core_queue[CORES][$];
+  core_op core_current[CORES];
+  core_op core_outstanding[CORES][16];
+  core_op open_ops[$];
+  int free_ids[CORES][$];
+  longint core_order[CORES];
+
+  function automatic longint horizon();
+    longint oldest;
+    oldest = cycle;
+    foreach (open_ops[i])
+      if (!open_ops[i].write)
+        oldest = min_of(oldest, open_ops[i].accept);
+    if (write_back_active)
+      oldest = min_of(oldest, write_back_start);
+    return oldest;
+  endfunction
+
+  function automatic void core_answer(int core);
+    core_op op;
+    beat_key_t key;
+    string legal;
+    int id;
+    if ($isunknown(core_rsp_id[core])) begin
+      fail($sformatf("core %0d: response id unknown", core));
+      return;
+    end
+    id = int'(core_rsp_id[core]);
+    op = core_outstanding[core][id];
+    if (op == null) begin
+      fail($sformatf("core %0d: response with id %0d and no request", core, id));
+      return;
+    end
+    foreach (open_ops[i])
+      if (open_ops[i] == op) begin
+        open_ops.delete(i);
+        break;
+      end
+    foreach (open_ops[i])
+      if (open_ops[i].core == core && open_ops[i].line == op.line && open_ops[i].order < op.order)
+        fail($sformatf("core %0d: response id %0d overtakes id %0d on line %h", core, id, open_ops[i].id, op.line));
+    core_outstanding[core][id] = null;
+    free_ids[core].push_back(id);
+    op.answered = cycle;
+    core_answers++;
+    trace(op.line, $sformatf("core %0d answers %s id %0d beat %0d {%s}", core, access_name(op.write), id, op.beat,
+                             op.write ? "" : token_text(core_rsp_data[core])));
+    if (op.write) begin
+      op.record.done = min_of(op.record.done, cycle);
+      return;
+    end
+    key = key_of(op.line, op.beat);
+    if ($isunknown(core_rsp_data[core])) begin
+      fail($sformatf("core %0d: read of line %h beat %0d returns unknown data", core, op.line, op.beat));
+      return;
+    end
+    memory.prune(key, horizon());
+    if (!memory.check_read(key, core_rsp_data[core], op.accept, cycle, core, op.order, legal))
+      fail($sformatf("core %0d: read id %0d of line %h beat %0d accepted at %0d returns {%s}, legal:%s", core, id, op.line,
+                     op.beat, op.accept, token_text(core_rsp_data[core]), legal));
+    if (op.timed) begin
+      timed_reads++;
+      if (cycle - op.accept > max_timed_latency)
+        max_timed_latency = cycle - op.accept;
+    end
+  endfunction
+
+  function automatic void core_accept(int core);
+    core_op op;
+    op = core_current[core];
+    if (op == null) begin
+      fail($sformatf("core %0d: accepted with no request", core));
+      return;
+    end
+    op.accept = cycle;
+    op.order = core_order[core];
+    core_order[core]++;
+    op.timed = timing_window && !op.write;
+    if (op.write)
+      op.record = memory.add_write(key_of(op.line, op.beat), op.data, cycle, core, op.order);
+    core_outstanding[core][op.id] = op;
+    open_ops.push_back(op);
+    trace(op.line, $sformatf("core %0d accepts %s id %0d beat %0d {%s}", core, access_name(op.write), op.id, op.beat,
+                             op.write ? token_text(op.data) : ""));
+    core_current[core] = null;
+    core_accepts++;
+  endfunction
+
+  function automatic void core_clear(int core);
+    core_op kept[$];
+    foreach (open_ops[i])
+      if (open_ops[i].core != core)
+        kept.push_back(open_ops[i]);
+    open_ops = kept;
+    free_ids[core].delete();
+    for (int id = 0; id < 16; id++) begin
+      core_outstanding[core][id] = null;
+      if (core_current[core] == null || core_current[core].id != id)
+        free_ids[core].push_back(id);
+    end
+  endfunction
+
+  always @(posedge clk) begin : core_agents
+    core_op op;
+    int pick;
+    for (int core = 0; core < CORES; core++) begin
+      if (!rst_n) begin
+        if (!cores_hold_in_reset)
+          core_current[core] = null;
+        core_clear(core);
+      end else begin
+        if (core_rsp_valid[core] === 1'b1)
+          core_answer(core);
+        if (core_req_valid[core] === 1'b1 && core_req_ready[core] === 1'b1)
+          core_accept(core);
+      end
+      if (core_current[core] == null && core_queue[core].size() > 0 && core_queue[core][0].delay > 0)
+        core_queue[core][0].delay--;
+      else if (core_current[core] == null && core_queue[core].size() > 0 && (rst_n || cores_hold_in_reset)
+          && !core_random[core].chance(core_gap_percent)) begin
+        if (free_ids[core].size() > 0) begin
+          op = core_queue[core].pop_front();
+          pick = core_random[core].below(free_ids[core].size());
+          op.id = free_ids[core][pick];
+          free_ids[core].delete(pick);
+          core_current[core] = op;
+        end
+      end
+      if (core_current[core] != null) begin
+        core_req_valid[core] <= 1'b1;
+        core_req_addr[core] <= core_current[core].addr;
+        core_req_write[core] <= core_current[core].write;
+        core_req_data[core] <= core_current[core].data;
+        core_req_id[core] <= core_current[core].id[REQ_ID_W-1:0];
+      end else begin
+        core_req_valid[core] <= 1'b0;
+      end
+    end
+  end
+
+  function automatic core_op core_request(int core, line_t line, int beat, bit write);
+    core_op op;
+    op = new();
+    op.core = core;
+    op.line = line;
+    op.beat = beat;
+    op.write = write;
+    op.addr = {line, beat[1:0], 4'(stimulus.below(16))};
+    if (write) begin
+      op.data = make_token(TOKEN_CORE, core, write_serial, line, beat);
+      write_serial++;
+    end else begin
+      op.data = stimulus.wide();
+    end
+    core_queue[core].push_back(op);
+    return op;
+  endfunction
+
+  // stash agents, each the DMA of one port
+
+  stash_item stash_queue[STASH_PORTS][$];
+  stash_item stash_current[STASH_PORTS];
+  int stash_next_beat[STASH_PORTS];
+  int stash_credits[STASH_PORTS];
+  stash_item stash_unwritten[STASH_PORTS][$];
+  int stash_pulses[STASH_PORTS];
+  longint stash_first_credit[STASH_PORTS];
+  int stash_hold[STASH_PORTS];
+
+  always @(posedge clk) begin : stash_agents
+    stash_item line;
+    int beat;
+    for (int port = 0; port < STASH_PORTS; port++) begin
+      if (!rst_n) begin
+        stash_current[port] = null;
+        stash_credits[port] = 0;
+        stash_pulses[port] = 0;
+        stash_unwritten[port].delete();
+        stash_valid[port] <= 1'b0;
+        continue;
+      end
+
+      // credits
+      if (stash_credit[port] === 1'b1) begin
+        stash_credits[port]++;
+        if (stash_credits[port] > STASH_CREDITS)
+          fail($sformatf("stash %0d: credit count rises to %0d", port, stash_credits[port]));
+        if (stash_pulses[port] == 0)
+          stash_first_credit[port] = cycle;
+        stash_pulses[port]++;
+        if (stash_credits[port] == STASH_CREDITS) begin
+          for (int i = 0; i < stash_unwritten[port].size(); i++) begin
+            stash_unwritten[port][i].written = cycle;
+            trace(stash_unwritten[port][i].line, $sformatf("stash %0d credits all back", port));
+            for (int beat_index = 0; beat_index < BEATS; beat_index++)
+              stash_unwritten[port][i].records[beat_index].done = min_of(stash_unwritten[port][i].records[beat_index].done, cycle);
+          end
+          stash_unwritten[port].delete();
+        end
+      end else if (stash_pulses[port] > 0 && stash_pulses[port] < STASH_CREDITS) begin
+        fail($sformatf("stash %0d: the initial credits are not on consecutive cycles (%0d so far)", port, stash_pulses[port]));
+        stash_pulses[port] = STASH_CREDITS;
+      end
+
+      // beat sent in the cycle that ends here
+      if (stash_valid[port] === 1'b1) begin
+        line = stash_current[port];
+        beat = stash_next_beat[port] - 1;
+        if (beat == 0) begin
+          line.accept = cycle;
+          for (int beat_index = 0; beat_index < BEATS; beat_index++)
+            line.records[beat_index] = memory.add_write(key_of(line.line, beat_index), line.data[beat_index], cycle, CORES + port, line.serial);
+          stash_unwritten[port].push_back(line);
+          trace(line.line, $sformatf("stash %0d line starts, serial %0d", port, line.serial));
+        end
+        if (beat == BEATS - 1)
+          trace(line.line, $sformatf("stash %0d line ends", port));
+        stash_beats++;
+        if (beat == BEATS - 1)
+          stash_current[port] = null;
+      end
+
+      // next beat
+      if (stash_current[port] == null && stash_queue[port].size() > 0 && stash_credits[port] == 0)
+        credit_starved++;
+      if (stash_current[port] == null && stash_queue[port].size() > 0 && stash_credits[port] > 0
+          && !stash_random.chance(stash_gap_percent)) begin
+        stash_current[port] = stash_queue[port].pop_front();
+        stash_credits[port]--;
+        stash_next_beat[port] = 0;
+      end
+      if (stash_current[port] != null && stash_next_beat[port] == 1 && stash_hold[port] < stash_pause) begin
+        stash_hold[port]++;
+        stash_valid[port] <= 1'b0;
+        stash_last[port] <= 1'b0;
+      end else if (stash_current[port] != null && stash_next_beat[port] < BEATS
+          && (stash_next_beat[port] == 0 || !stash_random.chance(stash_gap_percent))) begin
+        if (stash_next_beat[port] == 0)
+          stash_hold[port] = 0;
+        beat = stash_next_beat[port];
+        stash_valid[port] <= 1'b1;
+        stash_data[port] <= stash_current[port].data[beat];
+        stash_last[port] <= beat == BEATS - 1;
+        if (beat == 0 || !stash_junk_address)
+          stash_addr[port] <= stash_current[port].line;
+        else
+          stash_addr[port] <= LINE_W'(stash_random.next());
+        stash_next_beat[port] = beat + 1;
+      end else begin
+        stash_valid[port] <= 1'b0;
+        stash_last[port] <= 1'b0;
+      end
+    end
+  end
+
+  function automatic stash_item stash_request(int port, line_t line);
+    stash_item item;
+    item = new();
+    item.port = port;
+    item.line = line;
+    item.serial = stash_serial;
+    stash_serial++;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      item.data[beat] = make_token(TOKEN_STASH, port, write_serial, line, beat);
+      write_serial++;
+    end
+    stash_queue[port].push_back(item);
+    return item;
+  endfunction
+
+  // fabric model
+  // Reads are answered from the memory as it stands when the read is accepted; a write-back enters the
+  // memory with its fourth beat. Fills of reads from before a reset are still delivered, with data that no
+  // request may ever return.
+
+  function automatic void fabric_accept_read();
+    fabric_read read;
+    fabric_expect_t seen;
+    longint due;
+    if (fabric_out_kind !== 3'b000 || fabric_out_last !== 1'b1 || fabric_out_data !== '0)
+      fail($sformatf("fabric read of %h: kind %b last %b data %h", fabric_out_addr, fabric_out_kind, fabric_out_last, fabric_out_data));
+    if (fabric_id_busy[fabric_out_id])
+      fail($sformatf("fabric read of %h reuses id %h before its fill", fabric_out_addr, fabric_out_id));
+    foreach (fabric_reads[i])
+      if (fabric_reads[i].stale && fabric_reads[i].id == int'(fabric_out_id) && cycle - fabric_reads[i].accept < FABRIC_BOUND)
+        fail($sformatf("fabric read id %h reused within %0d cycles of a read from before the reset", fabric_out_id, FABRIC_BOUND));
+    read = new();
+    read.line = fabric_out_addr;
+    read.id = int'(fabric_out_id);
+    read.accept = cycle;
+    read.sent = 0;
+    if (fabric_delay_script.size() > 0)
+      due = cycle + fabric_delay_script.pop_front();
+    else
+      due = cycle + fabric_random.range(fabric_delay_min, fabric_delay_max);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      read.due[beat] = due;
+      read.data[beat] = memory.fabric_value(key_of(read.line, beat));
+      due += fabric_random.range(1, fabric_beat_gap);
+    end
+    fabric_reads.push_back(read);
+    trace(read.line, $sformatf("fabric read id %02h", read.id));
+    fabric_id_busy[fabric_out_id] = 1'b1;
+    fabric_read_count++;
+    if (set_of(read.line) == LEADER_MRU_A || set_of(read.line) == LEADER_MRU_B)
+      leader_mru_reads++;
+    if (set_of(read.line) == LEADER_ALT_A || set_of(read.line) == LEADER_ALT_B)
+      leader_alt_reads++;
+    if (exact_mode) begin
+      seen.write_back = 0;
+      seen.line = read.line;
+      seen.owners = 3'b001;
+      fabric_seen.push_back(seen);
+    end
+  endfunction
+
+  function automatic void fabric_accept_write_back();
+    fabric_expect_t seen;
+    beat_key_t key;
+    string legal;
+    if (fabric_out_kind[2:1] == 2'b11)
+      fail($sformatf("write-back of %h with owner 11", fabric_out_addr));
+    if (int'(fabric_out_id[MSHR_W-1:0]) >= EVICT_ENTRIES)
+      fail($sformatf("write-back of %h with eviction entry %0d", fabric_out_addr, fabric_out_id[MSHR_W-1:0]));
+    if ($isunknown(fabric_out_data))
+      fail($sformatf("write-back of %h carries unknown data", fabric_out_addr));
+    if (!write_back_active) begin
+      write_back_active = 1'b1;
+      write_back_line = fabric_out_addr;
+      write_back_id = fabric_out_id;
+      write_back_kind = fabric_out_kind;
+      write_back_count = 0;
+      write_back_start = cycle;
+      trace(write_back_line, $sformatf("write-back starts id %h kind %b", fabric_out_id, fabric_out_kind));
+      foreach (fabric_reads[i])
+        if (!fabric_reads[i].stale && fabric_reads[i].line == write_back_line)
+          fail($sformatf("write-back of %h while a read of the line waits for its fill", write_back_line));
+    end else if (fabric_out_addr != write_back_line || fabric_out_id != write_back_id || fabric_out_kind != write_back_kind) begin
+      fail($sformatf("write-back beats differ: %h id %h kind %b after %h id %h kind %b", fabric_out_addr, fabric_out_id, fabric_out_kind,
+                     write_back_line, write_back_id, write_back_kind));
+    end
+    if (fabric_out_last !== (write_back_count == BEATS - 1))
+      fail($sformatf("write-back of %h: last is %b on beat %0d", write_back_line, fabric_out_last, write_back_count));
+    write_back_data[write_back_count] = fabric_out_data;
+    write_back_count++;
+    if (write_back_count == BEATS) begin
+      for (int beat = 0; beat < BEATS; beat++) begin
+        key = key_of(write_back_line, beat);
+        memory.prune(key, horizon());
+        if (!memory.check_read(key, write_back_data[beat], write_back_start, cycle, INITIATOR_NONE, 0, legal))
+          fail($sformatf("write-back of %h beat %0d carries {%s}, legal:%s", write_back_line, beat, token_text(write_back_data[beat]), legal));
+        memory.write_back(key, write_back_data[beat]);
+      end
+      write_back_active = 1'b0;
+      fabric_write_back_count++;
+      trace(write_back_line, $sformatf("write-back ends {%s}", token_text(write_back_data[0])));
+      if (exact_mode) begin
+        seen.write_back = 1;
+        seen.line = write_back_line;
+        seen.owners = 3'b001 << write_back_kind[2:1];
+        fabric_seen.push_back(seen);
+      end
+    end
+  endfunction
+
+  function automatic void fabric_accept();
+    if ($isunknown({fabric_out_kind, fabric_out_addr, fabric_out_id, fabric_out_last})) begin
+      fail("fabric_out fields unknown in a transfer");
+      return;
+    end
+    if (int'(fabric_out_id[5:3]) != slice_of(fabric_out_addr) || int'(fabric_out_id[2]) != bank_of(fabric_out_addr))
+      fail($sformatf("fabric id %h does not name the slice %0d and bank %0d of line %h", fabric_out_id, slice_of(fabric_out_addr),
+                     bank_of(fabric_out_addr), fabric_out_addr));
+    if (fabric_out_kind[0] == 1'b0) begin
+      if (write_back_active)
+        fail($sformatf("read of %h between the beats of the write-back of %h", fabric_out_addr, write_back_line));
+      fabric_accept_read();
+    end else begin
+      fabric_accept_write_back();
+    end
+  endfunction
+
+  always @(posedge clk) begin : fabric_agent
+    fabric_read best;
+    if (!rst_n) begin
+      write_back_active = 1'b0;
+      foreach (fabric_reads[i])
+        if (!fabric_reads[i].stale) begin
+          fabric_reads[i].stale = 1'b1;
+          for (int beat = 0; beat < BEATS; beat++)
+            fabric_reads[i].data[beat] = make_token(TOKEN_STALE, 0, beat, fabric_reads[i].line, beat);
+        end
+      for (int id = 0; id < 64; id++)
+        fabric_id_busy[id] = 1'b0;
+    end else begin
+      if (fabric_out_valid === 1'b1 && fabric_out_ready === 1'b1)
+        fabric_accept();
+      if (out_valid_before === 1'b1 && out_ready_before !== 1'b1) begin
+        if (fabric_out_valid !== 1'b1)
+          fail("fabric_out_valid falls before the transfer");
+        else if (fabric_out_kind !== out_kind_before || fabric_out_addr !== out_addr_before || fabric_out_id !== out_id_before
+                 || fabric_out_data !== out_data_before || fabric_out_last !== out_last_before)
+          fail("fabric_out fields change while waiting for ready");
+      end
+    end
+
+    // fill beats
+    if (fabric_in_valid === 1'b1 && fabric_in_ready === 1'b1 && rst_n) begin
+      trace(fabric_current.line, $sformatf("fill beat %0d id %02h%s", fabric_current.sent, fabric_current.id, fabric_current.stale ? " (stale)" : ""));
+      fabric_current.sent++;
+      if (fabric_current.sent == BEATS) begin
+        foreach (fabric_reads[i])
+          if (fabric_reads[i] == fabric_current) begin
+            fabric_reads.delete(i);
+            break;
+          end
+        if (!fabric_current.stale)
+          fabric_id_busy[fabric_current.id] = 1'b0;
+      end
+      fabric_current = null;
+    end
+    if (fabric_current == null && !fabric_fill_hold) begin
+      best = null;
+      foreach (fabric_reads[i])
+        if (fabric_reads[i].due[fabric_reads[i].sent] <= cycle) begin
+          if (best == null)
+            best = fabric_reads[i];
+          else if (fabric_interleave ? fabric_reads[i].sent < best.sent : (fabric_reads[i].accept < best.accept || fabric_random.chance(20)))
+            best = fabric_reads[i];
+        end
+      fabric_current = best;
+    end
+    if (fabric_current != null) begin
+      fabric_in_valid <= 1'b1;
+      fabric_in_id <= fabric_current.id[FABRIC_ID_W-1:0];
+      fabric_in_data <= fabric_current.data[fabric_current.sent];
+      fabric_in_last <= fabric_current.sent == BEATS - 1;
+      fabric_in_addr <= fabric_junk_fields ? LINE_W'(fabric_random.next()) : fabric_current.line;
+      fabric_in_kind <= fabric_junk_fields ? FABRIC_KIND_W'(fabric_random.next()) : 3'b000;
+    end else begin
+      fabric_in_valid <= 1'b0;
+    end
+
+    out_valid_before = fabric_out_valid;
+    out_ready_before = fabric_out_ready;
+    out_kind_before = fabric_out_kind;
+    out_addr_before = fabric_out_addr;
+    out_id_before = fabric_out_id;
+    out_data_before = fabric_out_data;
+    out_last_before = fabric_out_last;
+    if (!rst_n)
+      out_valid_before = 1'b0;
+    fabric_out_ready <= !fabric_stall && fabric_random.chance(fabric_ready_percent);
+  end
+
+  // ring master
+  // The node's output slot two ring edges after a frame is sent shows what the node made of it.
+
+  typedef enum int {
+    SLOT_IDLE,
+    SLOT_FORWARD,
+    SLOT_NODE
+  } slot_kind_t;
+
+  slot_kind_t ring_slot_kind[2];
+  logic [RING_DATA_W-1:0] ring_slot_frame[2];
+  ring_op ring_slot_op[2];
+  ring_op ring_queue[$];
+  ring_op ring_pending;
+  longint ring_pending_edge = 0;
+  longint ring_answer_edge = -10;
+  int ring_reset_edges = 0;
+  int ring_quiet = 0;
+  int ring_bounces = 0;
+  int ring_answers = 0;
+  int core_mask_values[$];
+  int stash_mask_values[$];
+
+  function automatic int write_effect(int old_value, int data);
+    return data[7:0] == 8'h00 ? old_value : int'(data[7:0]);
+  endfunction
+
+  function automatic bit contains(int values[$], int value);
+    foreach (values[i])
+      if (values[i] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void add_value(ref int values[$], input int value);
+    if (!contains(values, value))
+      values.push_back(value);
+  endfunction
+
+  function automatic void sync_exact_masks();
+    if (core_mask_values.size() == 1)
+      exact.core_mask = core_mask_values[0][7:0];
+    if (stash_mask_values.size() == 1)
+      exact.stash_mask = stash_mask_values[0][7:0];
+  endfunction
+
+  function automatic void ring_check_answer(ring_op op, int value);
+    int allowed[$];
+    int prior[$];
+    int reset_value;
+    bit mask_register;
+    mask_register = op.address == 1 || op.address == 2;
+    reset_value = op.address == 1 ? 'hfc : 'h03;
+    if (mask_register) begin
+      prior = op.address == 1 ? core_mask_values : stash_mask_values;
+      if (op.clk_reset_during)
+        prior = op.prior_values;
+      foreach (prior[i])
+        add_value(allowed, op.write ? write_effect(prior[i], op.data) : prior[i]);
+      if (op.clk_reset_during)
+        add_value(allowed, op.write ? write_effect(reset_value, op.data) : reset_value);
+      if (!contains(allowed, value)) begin
+        fail($sformatf("ring %s of register %0d returns %h", access_name(op.write), op.address, value));
+        return;
+      end
+      if (op.clk_reset_during) begin
+        allowed.delete();
+        if (!op.write) begin
+          allowed.push_back(reset_value);
+        end else begin
+          if (value == write_effect(reset_value, op.data))
+            allowed.push_back(value);
+          foreach (op.prior_values[i])
+            if (write_effect(op.prior_values[i], op.data) == value)
+              add_value(allowed, reset_value);
+        end
+      end else begin
+        allowed.delete();
+        allowed.push_back(value);
+      end
+      if (op.address == 1)
+        core_mask_values = allowed;
+      else
+        stash_mask_values = allowed;
+      sync_exact_masks();
+      return;
+    end
+    case (op.address)
+      0: if (value[15:1] != 15'h0080)
+          fail($sformatf("ring status reads %h", value));
+      3, 5: if (value != 0)
+          fail($sformatf("ring register %0d reads %h", op.address, value));
+      4: if (value[15:10] != 0)
+          fail($sformatf("ring selector reads %h", value));
+      default: if (value != 0)
+          fail($sformatf("ring register %0d (unused) reads %h", op.address, value));
+    endcase
+  endfunction
+
+  function automatic void ring_answer(logic [RING_DATA_W-1:0] frame);
+    ring_op op;
+    op = ring_pending;
+    ring_pending = null;
+    ring_answer_edge = ring_edge;
+    ring_answers++;
+    if (frame[28] !== 1'b1 || frame[26] !== 1'b0 || frame[25:24] !== 2'b00 || int'(frame[23:16]) != op.address || frame[27] !== op.write)
+      fail($sformatf("ring answer %h to a %s of register %0d", frame, access_name(op.write), op.address));
+    op.result = int'(frame[15:0]);
+    ring_check_answer(op, op.result);
+    op.done = 1'b1;
+  endfunction
+
+  // a ring reset loses the access in flight; a write may or may not have been performed
+  function automatic void ring_lose(ring_op op);
+    int values[$];
+    if (op == null || op.done)
+      return;
+    op.lost = 1'b1;
+    op.done = 1'b1;
+    if (op.write && (op.address == 1 || op.address == 2)) begin
+      values = op.address == 1 ? core_mask_values : stash_mask_values;
+      foreach (values[i])
+        add_value(values, write_effect(values[i], op.data));
+      if (op.address == 1)
+        core_mask_values = values;
+      else
+        stash_mask_values = values;
+    end
+  endfunction
+
+  function automatic void ring_mark_clk_reset(ring_op op);
+    if (op == null || op.done || op.clk_reset_during)
+      return;
+    op.clk_reset_during = 1'b1;
+    op.prior_values = op.address == 1 ? core_mask_values : stash_mask_values;
+  endfunction
+
+  function automatic void ring_check_slot();
+    logic [RING_DATA_W-1:0] bounce;
+    ring_op op;
+    if ($isunknown(ring_out_valid)) begin
+      fail("ring_out_valid unknown");
+      return;
+    end
+    case (ring_slot_kind[0])
+      SLOT_FORWARD: begin
+        if (ring_out_valid !== 1'b1 || ring_out_data !== ring_slot_frame[0])
+          fail($sformatf("ring forwards %b %h, expected %h", ring_out_valid, ring_out_data, ring_slot_frame[0]));
+      end
+      SLOT_NODE: begin
+        op = ring_slot_op[0];
+        bounce = ring_slot_frame[0] | 32'h1400_0000;
+        if (ring_out_valid === 1'b1 && ring_out_data === bounce && (ring_pending != null || ring_answer_edge == ring_edge - 1)) begin
+          op.bounced = 1'b1;
+          ring_bounces++;
+          ring_queue.push_front(op);
+        end else if (ring_out_valid === 1'b0 && ring_pending == null) begin
+          ring_pending = op;
+          ring_pending_edge = ring_edge;
+        end else if (ring_pending != null) begin
+          fail($sformatf("ring frame %h for the busy node comes back as %b %h", ring_slot_frame[0], ring_out_valid, ring_out_data));
+          ring_queue.push_front(op);
+        end else begin
+          fail($sformatf("ring frame %h for the idle node comes back as %b %h", ring_slot_frame[0], ring_out_valid, ring_out_data));
+          ring_pending = op;
+          ring_pending_edge = ring_edge;
+        end
+      end
+      default: begin
+        if (ring_out_valid === 1'b1) begin
+          if (ring_pending != null && ring_out_data[28] === 1'b1 && ring_out_data[26] === 1'b0)
+            ring_answer(ring_out_data);
+          else
+            fail($sformatf("ring sends %h in a free slot with no access waiting", ring_out_data));
+        end
+      end
+    endcase
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_agent
+    ring_op op;
+    logic [RING_DATA_W-1:0] frame;
+    int hop;
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      if (ring_reset_edges == 1) begin
+        if (ring_out_valid === 1'b1 && ring_slot_kind[0] == SLOT_IDLE && ring_pending != null && ring_out_data[28] === 1'b1
+            && ring_out_data[26] === 1'b0)
+          ring_answer(ring_out_data);
+        ring_lose(ring_pending);
+        ring_pending = null;
+        for (int slot = 0; slot < 2; slot++)
+          if (ring_slot_kind[slot] == SLOT_NODE)
+            ring_lose(ring_slot_op[slot]);
+      end else if (ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid is not low in ring reset");
+      end
+      ring_slot_kind[0] = SLOT_IDLE;
+      ring_slot_kind[1] = SLOT_IDLE;
+      ring_quiet = 3;
+      ring_in_valid <= 1'b0;
+    end else begin
+      ring_reset_edges = 0;
+      ring_check_slot();
+      ring_slot_kind[0] = ring_slot_kind[1];
+      ring_slot_frame[0] = ring_slot_frame[1];
+      ring_slot_op[0] = ring_slot_op[1];
+      ring_slot_kind[1] = SLOT_IDLE;
+      if (ring_quiet > 0) begin
+        ring_quiet--;
+      end else if (ring_queue.size() > 0 && !ring_hold && ring_slot_kind[0] != SLOT_NODE
+                   && (ring_pending == null || ring_random.chance(ring_probe_percent))) begin
+        op = ring_queue.pop_front();
+        if (op.launch_cycle < 0)
+          op.launch_cycle = cycle;
+        frame = {3'd0, 1'b0, op.write, 1'b0, 2'b00, op.address[7:0], op.data[15:0]};
+        ring_slot_kind[1] = SLOT_NODE;
+        ring_slot_frame[1] = frame;
+        ring_slot_op[1] = op;
+      end else if (ring_random.chance(ring_through_percent)) begin
+        hop = ring_random.range(0, 7);
+        frame = {hop[2:0], ring_random.chance(40) || hop == 0, 1'b0, ring_random.chance(20), 2'b00, 24'(ring_random.next())};
+        frame[27] = ring_random.chance(50);
+        ring_slot_kind[1] = SLOT_FORWARD;
+        ring_slot_frame[1] = frame[28] ? frame : {frame[31:29] - 3'd1, frame[28:0]};
+      end
+      if (ring_slot_kind[1] == SLOT_IDLE) begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= 32'(ring_random.next());
+      end else begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_slot_kind[1] == SLOT_NODE ? frame : (frame[28] ? ring_slot_frame[1] : frame);
+      end
+    end
+  end
+
+  always @(posedge ring_clk)
+    if (ring_pending != null && rst_n && ring_edge - ring_pending_edge > 80 && ring_edge - last_reset_ring_edge > 80) begin
+      fail($sformatf("ring access to register %0d not answered in 80 ring cycles", ring_pending.address));
+      ring_pending.done = 1'b1;
+      ring_pending = null;
+    end
+
+  task automatic ring_access(bit write, int address, int data, output int result);
+    ring_op op;
+    longint start;
+    op = new();
+    op.write = write;
+    op.address = address;
+    op.data = data;
+    ring_queue.push_back(op);
+    start = cycle;
+    while (!op.done) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("ring access to register %0d never completes", address));
+        break;
+      end
+    end
+    result = op.lost ? -1 : op.result;
+  endtask
+
+  function automatic ring_op ring_start(bit write, int address, int data);
+    ring_op op;
+    op = new();
+    op.write = write;
+    op.address = address;
+    op.data = data;
+    ring_queue.push_back(op);
+    return op;
+  endfunction
+
+  // reset and initialization monitors
+
+  always @(posedge clk) begin : reset_monitor
+    if (!rst_n) begin
+      release_seen = 1'b0;
+      init_seen = 1'b0;
+      for (int core = 0; core < CORES; core++)
+        if (core_req_ready[core] !== 1'b0 || core_rsp_valid[core] !== 1'b0)
+          fail($sformatf("core %0d: ready %b or response %b while rst_n is low", core, core_req_ready[core], core_rsp_valid[core]));
+      for (int port = 0; port < STASH_PORTS; port++)
+        if (stash_credit[port] !== 1'b0)
+          fail($sformatf("stash %0d: credit %b while rst_n is low", port, stash_credit[port]));
+      if (fabric_out_valid !== 1'b0 || fabric_in_ready !== 1'b0)
+        fail($sformatf("fabric_out_valid %b or fabric_in_ready %b while rst_n is low", fabric_out_valid, fabric_in_ready));
+    end else if (reset_applied) begin
+      if (!release_seen) begin
+        release_seen = 1'b1;
+        release_edge = cycle;
+      end
+      for (int core = 0; core < CORES; core++)
+        if ($isunknown({core_req_ready[core], core_rsp_valid[core]}))
+          fail($sformatf("core %0d: ready or response unknown", core));
+      for (int port = 0; port < STASH_PORTS; port++)
+        if ($isunknown(stash_credit[port]))
+          fail($sformatf("stash %0d: credit unknown", port));
+      if ($isunknown({fabric_out_valid, fabric_in_ready}))
+        fail("fabric_out_valid or fabric_in_ready unknown");
+      if (cycle - release_edge >= 4 && fabric_in_ready !== 1'b1)
+        fail($sformatf("fabric_in_ready low %0d cycles after the reset", cycle - release_edge));
+      if (!init_seen) begin
+        for (int port = 0; port < STASH_PORTS; port++)
+          if (stash_credit[port] === 1'b1 && cycle - release_edge < DRAIN_CYCLES)
+            fail($sformatf("stash %0d: credit %0d cycles after the reset, before the drain window ends", port, cycle - release_edge));
+        for (int core = 0; core < CORES; core++)
+          if (core_req_ready[core] === 1'b1) begin
+            if (cycle - release_edge < DRAIN_CYCLES)
+              fail($sformatf("core %0d: ready %0d cycles after the reset, before the drain window ends", core, cycle - release_edge));
+            init_seen = 1'b1;
+            init_edge = cycle;
+            init_cycles = cycle - release_edge;
+          end
+      end
+    end
+    if (ring_reset_applied && ring_rst_n && $isunknown(ring_out_valid))
+      fail("ring_out_valid unknown");
+  end
+
+  // reset drivers
+  // rst_n falls a quarter cycle after an edge and rises in the middle of a cycle, so that it is low
+  // at exactly the given number of rising edges and for at least that many periods.
+
+  function automatic void clk_reset_asserted();
+    memory.reset();
+    exact.reset();
+    leader_mru_reads = 0;
+    leader_alt_reads = 0;
+    last_reset_cycle = cycle;
+    last_reset_ring_edge = ring_edge;
+    ring_mark_clk_reset(ring_pending);
+    for (int slot = 0; slot < 2; slot++)
+      if (ring_slot_kind[slot] == SLOT_NODE)
+        ring_mark_clk_reset(ring_slot_op[slot]);
+    foreach (ring_queue[i])
+      if (ring_queue[i].launch_cycle >= 0)
+        ring_mark_clk_reset(ring_queue[i]);
+    core_mask_values.delete();
+    core_mask_values.push_back('hfc);
+    stash_mask_values.delete();
+    stash_mask_values.push_back('h03);
+  endfunction
+
+  task automatic check_gated_outputs();
+    for (int core = 0; core < CORES; core++)
+      if (core_req_ready[core] !== 1'b0 || core_rsp_valid[core] !== 1'b0)
+        fail($sformatf("core %0d: ready or response does not fall with rst_n", core));
+    for (int port = 0; port < STASH_PORTS; port++)
+      if (stash_credit[port] !== 1'b0)
+        fail($sformatf("stash %0d: credit does not fall with rst_n", port));
+    if (fabric_out_valid !== 1'b0 || fabric_in_ready !== 1'b0)
+      fail("fabric_out_valid or fabric_in_ready does not fall with rst_n");
+  endtask
+
+  task automatic assert_clk_reset();
+    #(period_ns * 0.25);
+    rst_n = 1'b0;
+    reset_applied = 1'b1;
+    clk_reset_asserted();
+    #(period_ns * 0.1);
+    check_gated_outputs();
+  endtask
+
+  task automatic release_clk_reset(int edges);
+    repeat (edges) @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic clk_reset(int edges);
+    @(posedge clk);
+    assert_clk_reset();
+    release_clk_reset(edges);
+  endtask
+
+  task automatic ring_reset(int edges);
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.25);
+    ring_rst_n = 1'b0;
+    ring_reset_applied = 1'b1;
+    repeat (edges) @(posedge ring_clk);
+    #(ring_period_ns * 0.5);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    while (!init_seen) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        fail("initialization does not end");
+        break;
+      end
+    end
+    @(posedge clk);
+  endtask
+
+  // quiet: nothing queued, in flight or owed at any port
+  function automatic bit quiet();
+    if (open_ops.size() > 0)
+      return 1'b0;
+    for (int core = 0; core < CORES; core++)
+      if (core_queue[core].size() > 0 || core_current[core] != null)
+        return 1'b0;
+    for (int port = 0; port < STASH_PORTS; port++)
+      if (stash_queue[port].size() > 0 || stash_current[port] != null || stash_credits[port] != STASH_CREDITS)
+        return 1'b0;
+    return fabric_reads.size() == 0 && !write_back_active && fabric_out_valid !== 1'b1 && fabric_current == null;
+  endfunction
+
+  task automatic wait_quiet(longint limit);
+    longint start;
+    int calm;
+    start = cycle;
+    calm = 0;
+    while (calm < 16) begin
+      @(posedge clk);
+      calm = quiet() ? calm + 1 : 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic does not drain in %0d cycles", limit));
+        report_stuck();
+        break;
+      end
+    end
+  endtask
+
+  function automatic void report_stuck();
+    foreach (open_ops[i])
+      $display("  core %0d id %0d %s line %h beat %0d accepted at %0d", open_ops[i].core, open_ops[i].id, access_name(open_ops[i].write),
+               open_ops[i].line, open_ops[i].beat, open_ops[i].accept);
+    for (int port = 0; port < STASH_PORTS; port++)
+      $display("  stash %0d: %0d queued, %0d credits", port, stash_queue[port].size(), stash_credits[port]);
+    $display("  fabric: %0d reads waiting, write-back %b", fabric_reads.size(), write_back_active);
+  endfunction
+
+  // requests that never answer
+  always @(posedge clk)
+    if (cycle % 64 == 0 && rst_n)
+      foreach (open_ops[i])
+        if (!open_ops[i].reported && cycle - open_ops[i].accept > response_timeout) begin
+          open_ops[i].reported = 1'b1;
+          fail($sformatf("core %0d: id %0d (line %h) not answered in %0d cycles", open_ops[i].core, open_ops[i].id, open_ops[i].line,
+                         response_timeout));
+        end
+
+  // exact sequences
+  // One request at a time, so the block's order is the issue order and the replacement model predicts
+  // every fabric transfer.
+
+  function automatic string transfer_name(bit write_back);
+    return write_back ? "write-back" : "read";
+  endfunction
+
+  task automatic expect_fabric(fabric_expect_t wanted[$], string what);
+    bit matched;
+    foreach (fabric_seen[i]) begin
+      matched = 1'b0;
+      foreach (wanted[j])
+        if (wanted[j].write_back == fabric_seen[i].write_back && wanted[j].line == fabric_seen[i].line
+            && (wanted[j].owners & fabric_seen[i].owners) != 0) begin
+          wanted.delete(j);
+          matched = 1'b1;
+          break;
+        end
+      if (!matched)
+        fail($sformatf("%s: unexpected %s of %h (owner mask %b)", what, transfer_name(fabric_seen[i].write_back),
+                       fabric_seen[i].line, fabric_seen[i].owners));
+    end
+    foreach (wanted[j])
+      fail($sformatf("%s: no %s of %h (owner mask %b)", what, transfer_name(wanted[j].write_back), wanted[j].line, wanted[j].owners));
+    fabric_seen.delete();
+  endtask
+
+  task automatic exact_core(int core, line_t line, int beat, bit write);
+    core_op op;
+    fabric_expect_t wanted[$];
+    longint start;
+    string set_state;
+    set_state = exact.set_text(unit_of(line), set_of(line));
+    exact.expected.delete();
+    exact.core_access(line, write);
+    wanted = exact.expected;
+    fabric_seen.delete();
+    op = core_request(core, line, beat, write);
+    start = cycle;
+    while (op.answered < 0 || fabric_seen.size() < wanted.size()) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("core %0d %s of %h does not complete", core, access_name(write), line));
+        break;
+      end
+    end
+    repeat (6) @(posedge clk);
+    if (fabric_seen.size() != wanted.size())
+      $display("  set before the access:%s", set_state);
+    expect_fabric(wanted, $sformatf("core %0d %s of %h", core, access_name(write), line));
+    if (exact.last_hit && !write && op.answered >= 0) begin
+      if (op.answered - op.accept > 12)
+        fail($sformatf("read hit of %h answers in %0d cycles", line, op.answered - op.accept));
+      if (op.answered - op.accept > max_exact_latency)
+        max_exact_latency = op.answered - op.accept;
+    end
+  endtask
+
+  task automatic exact_stash(int port, line_t line);
+    stash_item item;
+    fabric_expect_t wanted[$];
+    longint start;
+    exact.expected.delete();
+    exact.stash_access(line, port);
+    wanted = exact.expected;
+    fabric_seen.delete();
+    item = stash_request(port, line);
+    start = cycle;
+    while (item.written == NEVER || fabric_seen.size() < wanted.size()) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("stash %0d line %h is not written", port, line));
+        break;
+      end
+    end
+    repeat (6) @(posedge clk);
+    expect_fabric(wanted, $sformatf("stash %0d line %h", port, line));
+  endtask
+
+  task automatic exact_mask(int address, int value);
+    int result;
+    ring_access(1'b1, address, value, result);
+    repeat (24) @(posedge clk);
+  endtask
+
+  task automatic check_selector(int expected);
+    int result;
+    ring_access(1'b0, 4, 0, result);
+    if (result != expected)
+      fail($sformatf("selector reads %0d, expected %0d", result, expected));
+  endtask
+
+  function automatic int selector_from_reads();
+    longint value;
+    value = 512 + leader_mru_reads - leader_alt_reads;
+    return value < 0 ? 0 : (value > 1023 ? 1023 : int'(value));
+  endfunction
+
+  task automatic check_registers(bit selector_known);
+    int result;
+    ring_access(1'b0, 0, 0, result);
+    if (result != 'h0101)
+      fail($sformatf("status reads %h after initialization", result));
+    ring_access(1'b0, 5, 0, result);
+    ring_access(1'b0, 3, 0, result);
+    if (selector_known)
+      check_selector(exact_mode ? exact.selector : selector_from_reads());
+  endtask
+
+  // traffic helpers
+
+  function automatic void random_core_ops(int core, line_t pool[$], int count, int write_percent);
+    core_op op;
+    for (int i = 0; i < count; i++)
+      op = core_request(core, pool[stimulus.below(pool.size())], stimulus.below(BEATS), stimulus.chance(write_percent));
+  endfunction
+
+  function automatic void random_stash_lines(int port, line_t pool[$], int count);
+    stash_item item;
+    for (int i = 0; i < count; i++)
+      item = stash_request(port, pool[stimulus.below(pool.size())]);
+  endfunction
+
+  task automatic read_back(line_t lines[$]);
+    core_op op;
+    int core;
+    core = 0;
+    foreach (lines[i])
+      for (int beat = 0; beat < BEATS; beat++) begin
+        op = core_request(core, lines[i], beat, 1'b0);
+        core = (core + 1) % CORES;
+      end
+    wait_quiet(20000);
+  endtask
+
+  function automatic void set_fabric(int ready_percent, int delay_min, int delay_max, int beat_gap);
+    fabric_ready_percent = ready_percent;
+    fabric_delay_min = delay_min;
+    fabric_delay_max = delay_max;
+    fabric_beat_gap = beat_gap;
+  endfunction
+
+  // first accesses after a reset
+  // A core request waits at the port through the reset and initialization and must be taken at the first
+  // ready edge; the DMA starts a line in the cycle after its first credit.
+
+  core_op first_request;
+  stash_item first_line;
+
+  function automatic void queue_first_accesses(line_t core_line, line_t stash_line);
+    first_request = core_request(0, core_line, 1, 1'b0);
+    first_line = stash_request(0, stash_line);
+  endfunction
+
+  task automatic check_first_accesses();
+    longint start;
+    start = cycle;
+    while ((first_request.accept < 0 || first_line.accept < 0) && cycle - start < 100)
+      @(posedge clk);
+    if (first_request.accept != init_edge)
+      fail($sformatf("first request accepted at %0d, the first ready edge is %0d", first_request.accept, init_edge));
+    if (first_line.accept != stash_first_credit[0] + 1)
+      fail($sformatf("first stash beat taken at %0d, the first credit is at %0d", first_line.accept, stash_first_credit[0]));
+  endtask
+
+  // tests
+
+  task automatic begin_test();
+    line_t core_line;
+    line_t stash_line;
+    core_line = make_line(10, 40, 0, 'h7000);
+    stash_line = make_line(11, 41, 0, 'h7000);
+    queue_first_accesses(core_line, stash_line);
+    wait_ready();
+    check_first_accesses();
+    wait_quiet(2000);
+    exact.core_access(core_line, 1'b0);
+    exact.stash_access(stash_line, 0);
+    exact.expected.delete();
+    $display("FIGURE init_cycles %0d", init_cycles);
+  endtask
+
+  function automatic void random_ring_op();
+    ring_op op;
+    int choice;
+    int value;
+    choice = stimulus.below(10);
+    case (stimulus.below(5))
+      0: value = 0;
+      1: value = 1 << stimulus.below(8);
+      2: value = 'hff;
+      3: value = stimulus.below('h10000);
+      default: value = stimulus.below(256);
+    endcase
+    case (choice)
+      0, 1: op = ring_start(1'b0, stimulus.below(6), 0);
+      2, 3: op = ring_start(1'b1, 1, value);
+      4, 5: op = ring_start(1'b1, 2, value);
+      6: op = ring_start(1'b1, 3, stimulus.chance(50) ? 1 : value);
+      7: op = ring_start(1'b1, 5, value);
+      8: op = ring_start(1'b1, stimulus.chance(50) ? 0 : 4, value);
+      default: op = ring_start(stimulus.chance(50), 6 + stimulus.below(250), value);
+    endcase
+  endfunction
+
+  task automatic ring_settle();
+    longint start;
+    start = cycle;
+    while ((ring_queue.size() > 0 || ring_pending != null || ring_slot_kind[0] == SLOT_NODE || ring_slot_kind[1] == SLOT_NODE)
+           && cycle - start < 20000)
+      @(posedge clk);
+  endtask
+
+  task automatic restore_masks();
+    int result;
+    ring_access(1'b1, 1, 'hfc, result);
+    ring_access(1'b1, 2, 'h03, result);
+    repeat (24) @(posedge clk);
+  endtask
+
+  // ten requesters, each streaming hits to a bank of its own
+  task automatic test_workload();
+    line_t lines[$];
+    line_t ring_lines[$];
+    int next_ring[STASH_PORTS];
+    longint beats_start;
+    longint fabric_start;
+    longint window_start;
+    longint window_cycles;
+    longint beats;
+    core_op op;
+    stash_item item;
+    begin_test();
+    set_fabric(100, 20, 60, 2);
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < 24; index++)
+        lines.push_back(make_line(core, 8 + index, 0, 'h100));
+    for (int port = 0; port < STASH_PORTS; port++) begin
+      next_ring[port] = 0;
+      for (int index = 0; index < 12; index++)
+        ring_lines.push_back(make_line(CORES + port, 8 + index / 2, index % 2, 'h300));
+    end
+
+    // warm up: every line written once, so it is resident and dirty
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < 24; index++)
+        for (int beat = 0; beat < BEATS; beat++)
+          op = core_request(core, lines[core * 24 + index], beat, 1'b1);
+    for (int port = 0; port < STASH_PORTS; port++)
+      for (int index = 0; index < 12; index++)
+        item = stash_request(port, ring_lines[port * 12 + index]);
+    wait_quiet(20000);
+
+    // stream
+    window_cycles = 3000;
+    beats_start = 0;
+    fabric_start = 0;
+    window_start = 0;
+    for (int step = 0; step < 300 + window_cycles; step++) begin
+      if (step == 300) begin
+        timing_window = 1'b1;
+        beats_start = core_accepts + stash_beats;
+        fabric_start = fabric_read_count + fabric_write_back_count;
+        window_start = cycle;
+        $display("FIGURE window_start_ns %0d", longint'($realtime));
+      end
+      for (int core = 0; core < CORES; core++)
+        while (core_queue[core].size() < 4)
+          op = core_request(core, lines[core * 24 + stimulus.below(24)], stimulus.below(BEATS), stimulus.chance(50));
+      for (int port = 0; port < STASH_PORTS; port++)
+        while (stash_queue[port].size() < 2) begin
+          item = stash_request(port, ring_lines[port * 12 + next_ring[port]]);
+          next_ring[port] = (next_ring[port] + 1) % 12;
+        end
+      @(posedge clk);
+    end
+    beats = core_accepts + stash_beats - beats_start;
+    window_cycles = cycle - window_start;
+    timing_window = 1'b0;
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    if (fabric_read_count + fabric_write_back_count != fabric_start)
+      fail($sformatf("%0d fabric transfers in the workload window, which should only hit", fabric_read_count + fabric_write_back_count - fabric_start));
+    wait_quiet(5000);
+
+    $display("workload: %0d beats in %0d cycles, %0d timed reads", beats, window_cycles, timed_reads);
+    $display("FIGURE beats_per_kcycle %0d", beats * 1000 / window_cycles);
+    $display("FIGURE hit_latency_cycles %0d", max_timed_latency);
+    if (beats * 1000 / window_cycles < 9500)
+      fail($sformatf("throughput %0d beats per 1000 cycles, below 9500", beats * 1000 / window_cycles));
+    if (max_timed_latency > 12 || timed_reads == 0)
+      fail($sformatf("longest read hit %0d cycles over %0d reads", max_timed_latency, timed_reads));
+    check_registers(1'b1);
+  endtask
+
+  // mixed traffic over hot sets, leader sets and a spread of lines
+  task automatic test_random();
+    line_t pool[$];
+    line_t hot[$];
+    int unit;
+    int set;
+    begin_test();
+    for (int pair = 0; pair < 3; pair++) begin
+      unit = stimulus.below(UNITS);
+      set = 1 + stimulus.below(SETS - 1);
+      for (int index = 0; index < 11; index++)
+        hot.push_back(make_line(unit, set, index, 'h900 + 'h100 * pair));
+    end
+    for (int index = 0; index < 4; index++) begin
+      pool.push_back(make_line(stimulus.below(UNITS), LEADER_MRU_A, index, 'h400));
+      pool.push_back(make_line(stimulus.below(UNITS), LEADER_ALT_B, index, 'h400));
+    end
+    for (int index = 0; index < 40; index++)
+      pool.push_back(make_line(stimulus.below(UNITS), stimulus.below(SETS), 0, 'h2000 + index * 'h40));
+    foreach (hot[i])
+      pool.push_back(hot[i]);
+    core_gap_percent = 15 + stimulus.below(20);
+    stash_gap_percent = 20;
+    stash_junk_address = 1'b1;
+    fabric_junk_fields = 1'b1;
+    ring_through_percent = 30;
+    ring_probe_percent = 30;
+    for (int phase = 0; phase < 3; phase++) begin
+      set_fabric(phase == 1 ? 35 : 75, 4, phase == 2 ? 190 : 120, 4);
+      for (int core = 0; core < CORES; core++)
+        random_core_ops(core, core % 3 == 0 ? hot : pool, 160, 45);
+      for (int port = 0; port < STASH_PORTS; port++)
+        random_stash_lines(port, port == 0 ? hot : pool, 24);
+      fork
+        begin
+          for (int op = 0; op < 8; op++) begin
+            random_ring_op();
+            ring_settle();
+          end
+        end
+        begin
+          if (phase == 1) begin
+            repeat (300) @(posedge clk);
+            fabric_stall = 1'b1;
+            repeat (250) @(posedge clk);
+            fabric_stall = 1'b0;
+          end
+          wait_quiet(40000);
+        end
+      join
+      restore_masks();
+      check_registers(1'b1);
+    end
+    core_gap_percent = 0;
+    set_fabric(100, 4, 30, 2);
+    read_back(pool);
+  endtask
+
+  // back-to-back accesses to one set on both banks of slice 0
+  task automatic test_one_set();
+    line_t lines[$];
+    line_t line;
+    int beat;
+    bit write;
+    core_op op;
+    stash_item item;
+    begin_test();
+    set_fabric(100, 6, 16, 1);
+    for (int unit = 0; unit < 2; unit++)
+      for (int index = 0; index < 12; index++)
+        lines.push_back(make_line(unit, 5, index, 'h40));
+
+    // eight resident dirty lines in each set, filled in a known order
+    exact_mode = 1'b1;
+    exact_mask(1, 'hff);
+    for (int index = 0; index < 8; index++)
+      for (int unit = 0; unit < 2; unit++)
+        exact_core(unit, lines[unit * 12 + index], 0, 1'b1);
+
+    // one core per bank streams hits, every cycle
+    // One requester per bank, all hits: the bank takes them in issue order, so the rank stack is known.
+    for (int step = 0; step < 240; step++)
+      for (int unit = 0; unit < 2; unit++) begin
+        line = lines[unit * 12 + stimulus.below(8)];
+        beat = stimulus.below(BEATS);
+        write = stimulus.chance(50);
+        op = core_request(unit, line, beat, write);
+        exact.core_access(line, write);
+      end
+    wait_quiet(5000);
+    if (fabric_seen.size() != 0)
+      fail($sformatf("%0d fabric transfers while streaming hits", fabric_seen.size()));
+    fabric_seen.delete();
+    exact.expected.delete();
+
+    // misses show the order of the stack through their write-backs
+    for (int index = 8; index < 12; index++)
+      for (int unit = 0; unit < 2; unit++)
+        exact_core(2, lines[unit * 12 + index], 1, 1'b0);
+    check_selector(exact.selector);
+
+    // several requesters on the set every cycle, with replacements and stash lines
+    exact_mode = 1'b0;
+    for (int core = 0; core < 4; core++)
+      random_core_ops(core, lines, 250, 50);
+    random_stash_lines(0, lines, 20);
+    random_stash_lines(1, lines, 20);
+    wait_quiet(20000);
+    read_back(lines);
+  endtask
+
+  // requests that meet on one line or one resource
+  task automatic test_collisions();
+    line_t shared_line;
+    line_t missed_line;
+    line_t victim_line;
+    line_t other_line;
+    line_t lines[$];
+    line_t pool[$];
+    core_op op;
+    stash_item item;
+    int result;
+    begin_test();
+    set_fabric(100, 10, 40, 2);
+
+    // two cores on one line
+    shared_line = make_line(4, 9, 0, 'h500);
+    lines.push_back(shared_line);
+    for (int step = 0; step < 60; step++)
+      for (int core = 0; core < 2; core++)
+        op = core_request(core, shared_line, stimulus.below(BEATS), stimulus.chance(50));
+    wait_quiet(5000);
+
+    // a core and the stash ports on one line
+    shared_line = make_line(5, 10, 0, 'h500);
+    lines.push_back(shared_line);
+    for (int step = 0; step < 48; step++) begin
+      op = core_request(2, shared_line, stimulus.below(BEATS), stimulus.chance(40));
+      op = core_request(3, shared_line, stimulus.below(BEATS), 1'b0);
+      if (step % 4 == 0)
+        item = stash_request(step % 8 == 0 ? 0 : 1, shared_line);
+    end
+    wait_quiet(5000);
+
+    // requests to a line with a miss outstanding
+    set_fabric(100, 150, 185, 3);
+    missed_line = make_line(6, 11, 0, 'h500);
+    lines.push_back(missed_line);
+    op = core_request(3, missed_line, 0, 1'b0);
+    repeat (2) @(posedge clk);
+    op = core_request(4, missed_line, 1, 1'b1);
+    op = core_request(3, missed_line, 2, 1'b1);
+    op = core_request(5, missed_line, 0, 1'b0);
+    op = core_request(3, missed_line, 2, 1'b0);
+    item = stash_request(1, missed_line);
+    op = core_request(6, missed_line, 3, 1'b0);
+    wait_quiet(5000);
+
+    // an eviction and a fill of one line: the victim is asked for again before its write-back leaves
+    set_fabric(100, 10, 40, 2);
+    victim_line = make_line(7, 12, 0, 'h500);
+    other_line = make_line(7, 12, 1, 'h500);
+    lines.push_back(victim_line);
+    lines.push_back(other_line);
+    for (int beat = 0; beat < BEATS; beat++)
+      op = core_request(5, victim_line, beat, 1'b1);
+    wait_quiet(5000);
+    ring_access(1'b1, 1, 'h04, result);
+    repeat (24) @(posedge clk);
+    fabric_stall = 1'b1;
+    op = core_request(5, other_line, 0, 1'b0);
+    repeat (40) @(posedge clk);
+    op = core_request(6, victim_line, 0, 1'b0);
+    op = core_request(6, victim_line, 1, 1'b1);
+    op = core_request(7, victim_line, 1, 1'b0);
+    op = core_request(7, other_line, 2, 1'b1);
+    repeat (120) @(posedge clk);
+    fabric_stall = 1'b0;
+    wait_quiet(5000);
+    restore_masks();
+
+    // a way-mask write while misses are in flight
+    set_fabric(100, 100, 160, 3);
+    for (int index = 0; index < 6; index++) begin
+      lines.push_back(make_line(8, 20, index, 'h500));
+      op = core_request(index, lines[lines.size() - 1], index % BEATS, index % 2 == 1);
+    end
+    repeat (30) @(posedge clk);
+    ring_access(1'b1, 1, 'h30, result);
+    ring_access(1'b1, 2, 'hc0, result);
+    for (int index = 0; index < 6; index++)
+      op = core_request(index, lines[lines.size() - 1 - index], 0, 1'b1);
+    wait_quiet(5000);
+    restore_masks();
+
+    // fabric backpressure with misses and evictions everywhere
+    for (int index = 0; index < 40; index++)
+      pool.push_back(make_line(index % UNITS, 24 + index % 4, index / UNITS, 'h600));
+    set_fabric(10, 5, 60, 3);
+    for (int core = 0; core < CORES; core++)
+      random_core_ops(core, pool, 50, 60);
+    random_stash_lines(0, pool, 10);
+    wait_quiet(30000);
+
+    // credit exhaustion: stash lines wait behind misses with slow fills
+    set_fabric(100, 150, 190, 4);
+    for (int index = 0; index < 4; index++) begin
+      op = core_request(index, pool[index], 0, 1'b0);
+      op = core_request(index + 4, pool[index + UNITS], 0, 1'b0);
+    end
+    repeat (20) @(posedge clk);
+    for (int index = 0; index < 14; index++) begin
+      item = stash_request(0, pool[index % 4]);
+      item = stash_request(1, pool[UNITS + index % 4]);
+    end
+    repeat (60) @(posedge clk);
+    if (stash_credits[0] != 0 && stash_credits[1] != 0)
+      $display("note: stash credits were not exhausted (%0d, %0d)", stash_credits[0], stash_credits[1]);
+    wait_quiet(10000);
+
+    set_fabric(100, 4, 30, 2);
+    foreach (pool[i])
+      lines.push_back(pool[i]);
+    read_back(lines);
+    check_registers(1'b1);
+  endtask
+
+  // after a reset the requests held at the ports must be taken at the first chance
+  task automatic check_after_reset(core_op held[$], stash_item line);
+    longint start;
+    wait_ready();
+    start = cycle;
+    while (cycle - start < 50) begin
+      @(posedge clk);
+      if (line == null || line.accept >= 0)
+        break;
+    end
+    foreach (held[i])
+      if (held[i].accept != init_edge)
+        fail($sformatf("core %0d: request held through the reset accepted at %0d, first ready edge %0d", held[i].core, held[i].accept, init_edge));
+    if (line != null && line.accept != stash_first_credit[0] + 1)
+      fail($sformatf("stash 0: first line after the reset taken at %0d, first credit at %0d", line.accept, stash_first_credit[0]));
+  endtask
+
+  function automatic void held_requests(ref core_op held[$]);
+    held.delete();
+    for (int core = 0; core < CORES; core++)
+      if (core_current[core] != null)
+        held.push_back(core_current[core]);
+  endfunction
+
+  task automatic clk_reset_in_traffic(int edges, ref core_op held[$], ref stash_item line);
+    @(posedge clk);
+    assert_clk_reset();
+    if (stash_queue[0].size() > 0)
+      line = stash_queue[0][0];
+    else
+      line = stash_request(0, make_line(9, 30, 0, 'h800));
+    release_clk_reset(edges);
+    held_requests(held);
+  endtask
+
+  task automatic test_resets();
+    line_t pool[$];
+    core_op held[$];
+    stash_item line;
+    ring_op op;
+    int result;
+    longint launch;
+    longint crossing;
+    begin_test();
+    for (int index = 0; index < 48; index++)
+      pool.push_back(make_line(index % UNITS, 2 + index % 5, index / UNITS, 'h800));
+    cores_hold_in_reset = 1'b1;
+    ring_through_percent = 25;
+
+    // rst_n alone in mid-traffic, at its minimum length, with fills and a ring write in flight
+    set_fabric(80, 60, 190, 4);
+    for (int core = 0; core < CORES; core++)
+      random_core_ops(core, pool, 80, 50);
+    random_stash_lines(0, pool, 20);
+    random_stash_lines(1, pool, 20);
+    repeat (300) @(posedge clk);
+    op = ring_start(1'b1, 1, 'h3c);
+    while (op.launch_cycle < 0)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    if (fabric_reads.size() == 0)
+      $display("note: no fill outstanding at the first reset");
+    clk_reset_in_traffic(4, held, line);
+    check_after_reset(held, line);
+    while (!op.done)
+      @(posedge clk);
+    wait_quiet(40000);
+    ring_access(1'b0, 1, 0, result);
+
+    // ring_rst_n alone in mid-traffic, at its minimum length, with a ring write in flight
+    for (int core = 0; core < CORES; core++)
+      random_core_ops(core, pool, 60, 50);
+    random_stash_lines(1, pool, 12);
+    repeat (100) @(posedge clk);
+    op = ring_start(1'b1, 2, 'h0e);
+    while (op.launch_cycle < 0)
+      @(posedge clk);
+    repeat (30) @(posedge clk);
+    ring_reset(4);
+    wait_quiet(40000);
+    ring_access(1'b0, 2, 0, result);
+    restore_masks();
+
+    // both resets together at their minimum lengths
+    for (int core = 0; core < CORES; core++)
+      random_core_ops(core, pool, 60, 50);
+    random_stash_lines(0, pool, 12);
+    repeat (200) @(posedge clk);
+    op = ring_start(1'b1, 1, 'hf0);
+    while (op.launch_cycle < 0)
+      @(posedge clk);
+    repeat (10) @(posedge clk);
+    fork
+      clk_reset_in_traffic(4, held, line);
+      ring_reset(4);
+    join
+    check_after_reset(held, line);
+    wait_quiet(40000);
+    ring_access(1'b0, 1, 0, result);
+    restore_masks();
+
+    // two resets close together, fills of the first epoch arriving after the second
+    set_fabric(100, 170, 190, 2);
+    for (int core = 0; core < CORES; core++)
+      random_core_ops(core, pool, 12, 50);
+    repeat (60) @(posedge clk);
+    clk_reset_in_traffic(4, held, line);
+    repeat (40) @(posedge clk);
+    clk_reset_in_traffic(6, held, line);
+    check_after_reset(held, line);
+    set_fabric(100, 10, 60, 3);
+    wait_quiet(40000);
+
+    // longer resets from a busy state
+    for (int core = 0; core < CORES; core++)
+      random_core_ops(core, pool, 40, 50);
+    random_stash_lines(0, pool, 8);
+    repeat (150) @(posedge clk);
+    clk_reset_in_traffic(13, held, line);
+    check_after_reset(held, line);
+    ring_reset(7);
+    wait_quiet(40000);
+
+    // rst_n at each cycle of a ring write crossing into clk
+    cores_hold_in_reset = 1'b0;
+    ring_through_percent = 0;
+    op = ring_start(1'b1, 2, 'h05);
+    while (op.launch_cycle < 0)
+      @(posedge clk);
+    launch = op.launch_cycle;
+    while (!op.done)
+      @(posedge clk);
+    crossing = cycle - launch;
+    $display("ring write: %0d clk cycles from launch to answer", crossing);
+    for (int offset = 0; offset <= crossing + 4; offset++) begin
+      op = ring_start(1'b1, 2, offset % 2 == 0 ? 'h30 : 'h0c);
+      while (op.launch_cycle < 0)
+        @(posedge clk);
+      repeat (offset) @(posedge clk);
+      clk_reset(4);
+      while (!op.done)
+        @(posedge clk);
+      if (offset % 16 == 0) begin
+        wait_ready();
+        op = null;
+        exact_core_free(offset);
+      end
+      ring_access(1'b0, 2, 0, result);
+    end
+    wait_ready();
+    wait_quiet(4000);
+
+    // ring_rst_n at each ring cycle of a ring write
+    for (int offset = 0; offset < 14; offset++) begin
+      op = ring_start(1'b1, 1, offset % 2 == 0 ? 'h81 : 'h7e);
+      while (op.launch_cycle < 0)
+        @(posedge clk);
+      repeat (offset) @(posedge ring_clk);
+      ring_reset(4);
+      ring_access(1'b0, 1, 0, result);
+    end
+    restore_masks();
+    set_fabric(100, 4, 30, 2);
+    read_back(pool);
+    check_registers(1'b0);
+  endtask
+
+  // a short core access after a reset in the sweep
+  task automatic exact_core_free(int offset);
+    core_op op;
+    op = core_request(offset % CORES, make_line(offset % UNITS, 50, 0, 'h880), 0, 1'b1);
+    op = core_request((offset + 1) % CORES, make_line(offset % UNITS, 50, 0, 'h880), 0, 1'b0);
+    wait_quiet(2000);
+  endtask
+
+  // the cases that the design reviews found
+  task automatic test_review();
+    line_t lines[$];
+    line_t set_lines[$];
+    line_t packet[$];
+    stash_item items[$];
+    core_op op;
+    stash_item item;
+    int result;
+    begin_test();
+    set_fabric(100, 6, 20, 1);
+
+    // R1: responses of one core from several banks in one cycle
+    for (int unit = 0; unit < 3; unit++)
+      for (int index = 0; index < 4; index++) begin
+        lines.push_back(make_line(unit, 3 + index, 0, 'ha00));
+        op = core_request(unit, lines[lines.size() - 1], 0, 1'b1);
+      end
+    wait_quiet(5000);
+    for (int step = 0; step < 120; step++) begin
+      op = core_request(0, lines[(step % 3) * 4 + stimulus.below(4)], stimulus.below(BEATS), 1'b0);
+      op = core_request(1, lines[stimulus.below(4)], stimulus.below(BEATS), stimulus.chance(50));
+      op = core_request(2, lines[stimulus.below(4)], stimulus.below(BEATS), stimulus.chance(50));
+      op = core_request(3, lines[4 + stimulus.below(4)], stimulus.below(BEATS), 1'b0);
+    end
+    wait_quiet(5000);
+
+    // a bank arbiter refuses requests: two cores stream to one bank
+    for (int step = 0; step < 160; step++) begin
+      op = core_request(4, lines[8 + stimulus.below(4)], stimulus.below(BEATS), stimulus.chance(50));
+      op = core_request(5, lines[8 + stimulus.below(4)], stimulus.below(BEATS), stimulus.chance(50));
+    end
+    wait_quiet(5000);
+
+    // R2: writes to clean lines back to back, and lookups to a set after each replacement
+    for (int index = 0; index < 8; index++) begin
+      set_lines.push_back(make_line(6, 7, index, 'hb00));
+      op = core_request(6, set_lines[index], 0, 1'b0);
+    end
+    wait_quiet(5000);
+    for (int index = 0; index < 6; index++)
+      for (int beat = 0; beat < BEATS; beat++) begin
+        op = core_request(6, set_lines[index], beat, 1'b1);
+        op = core_request(7, set_lines[(index + 1) % 6], beat, 1'b0);
+      end
+    wait_quiet(5000);
+    for (int index = 8; index < 14; index++)
+      set_lines.push_back(make_line(6, 7, index, 'hb00));
+    for (int step = 0; step < 80; step++) begin
+      op = core_request(6, set_lines[6 + step % 8], 0, step % 3 == 0);
+      op = core_request(7, set_lines[stimulus.below(set_lines.size())], stimulus.below(BEATS), 1'b0);
+      op = core_request(5, set_lines[stimulus.below(set_lines.size())], stimulus.below(BEATS), 1'b0);
+    end
+    wait_quiet(10000);
+
+    // R4 and a dirty victim read back before its write-back: fabric_out held
+    ring_access(1'b1, 1, 'h08, result);
+    repeat (24) @(posedge clk);
+    lines.push_back(make_line(9, 14, 0, 'hc00));
+    lines.push_back(make_line(9, 14, 1, 'hc00));
+    for (int beat = 0; beat < BEATS; beat++)
+      op = core_request(1, lines[lines.size() - 2], beat, 1'b1);
+    wait_quiet(5000);
+    fabric_stall = 1'b1;
+    op = core_request(1, lines[lines.size() - 1], 0, 1'b1);
+    repeat (30) @(posedge clk);
+    op = core_request(2, lines[lines.size() - 2], 0, 1'b0);
+    op = core_request(3, lines[lines.size() - 2], 3, 1'b0);
+    repeat (150) @(posedge clk);
+    fabric_stall = 1'b0;
+    wait_quiet(5000);
+    restore_masks();
+
+    // fills while the eviction buffer is full and fabric_out is stalled
+    for (int index = 0; index < 8; index++) begin
+      lines.push_back(make_line(10, 20 + index, 0, 'hd00));
+      op = core_request(index, lines[lines.size() - 1], 0, 1'b1);
+    end
+    wait_quiet(5000);
+    ring_access(1'b1, 1, 'h04, result);
+    repeat (24) @(posedge clk);
+    set_fabric(100, 10, 30, 2);
+    fabric_stall = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      lines.push_back(make_line(10, 20 + index, 1, 'hd00));
+      op = core_request(index, lines[lines.size() - 1], 1, 1'b0);
+      lines.push_back(make_line(11, 20 + index, 1, 'hd00));
+      op = core_request(index, lines[lines.size() - 1], 2, 1'b0);
+    end
+    repeat (400) @(posedge clk);
+    fabric_stall = 1'b0;
+    wait_quiet(10000);
+    restore_masks();
+
+    // R8: narrow masks with misses to one set, a mask write in mid-traffic
+    set_fabric(100, 30, 80, 2);
+    ring_access(1'b1, 1, 'h80, result);
+    ring_access(1'b1, 2, 'h01, result);
+    repeat (24) @(posedge clk);
+    set_lines.delete();
+    for (int index = 0; index < 6; index++)
+      set_lines.push_back(make_line(3, 33, index, 'he00));
+    for (int step = 0; step < 24; step++)
+      op = core_request(step % 4, set_lines[step % 4], step % BEATS, step % 3 == 0);
+    item = stash_request(0, set_lines[4]);
+    item = stash_request(1, set_lines[5]);
+    item = stash_request(0, set_lines[5]);
+    repeat (150) @(posedge clk);
+    ring_access(1'b1, 1, 'h60, result);
+    for (int step = 0; step < 24; step++)
+      op = core_request(4 + step % 4, set_lines[step % 6], step % BEATS, step % 2 == 0);
+    wait_quiet(20000);
+    foreach (set_lines[i])
+      lines.push_back(set_lines[i]);
+    restore_masks();
+
+    // a descriptor published after the credits of its packet lines: the core sees the packet
+    set_fabric(100, 6, 20, 1);
+    for (int index = 0; index < 6; index++) begin
+      packet.push_back(make_line(index * 2 % UNITS, 44 + index, 0, 'hf00));
+      items.push_back(stash_request(index % 2, packet[index]));
+    end
+    while (stash_credits[0] != STASH_CREDITS || stash_credits[1] != STASH_CREDITS || stash_queue[0].size() > 0 || stash_queue[1].size() > 0)
+      @(posedge clk);
+    foreach (items[i])
+      if (items[i].written == NEVER)
+        fail($sformatf("packet line %h has no credit back", items[i].line));
+    foreach (packet[i])
+      for (int beat = 0; beat < BEATS; beat++)
+        op = core_request(i % CORES, packet[i], beat, 1'b0);
+    wait_quiet(5000);
+    foreach (packet[i])
+      lines.push_back(packet[i]);
+
+    read_back(lines);
+    check_registers(1'b1);
+  endtask
+
+  // one request at a time against the replacement model: victims, masks, insertion ranks, selector
+  task automatic test_replacement();
+    line_t lines[$];
+    int sets[5];
+    int unit;
+    int choice;
+    int value;
+    line_t line;
+    begin_test();
+    set_fabric(100, 6, 14, 1);
+    exact_mode = 1'b1;
+    sets[0] = 9;
+    sets[1] = LEADER_MRU_A;
+    sets[2] = LEADER_ALT_A;
+    sets[3] = LEADER_MRU_B;
+    sets[4] = LEADER_ALT_B;
+    for (int index = 0; index < 5; index++)
+      for (int way = 0; way < 11; way++)
+        lines.push_back(make_line(2 + index, sets[index], way, 'h1000));
+
+    // fill a follower set, reorder it with hits, then evict in rank order
+    for (int way = 0; way < 6; way++)
+      exact_core(way % CORES, lines[way], way % BEATS, 1'b1);
+    exact_core(1, lines[2], 0, 1'b0);
+    exact_core(2, lines[0], 1, 1'b1);
+    exact_core(3, lines[5], 2, 1'b0);
+    for (int way = 6; way < 9; way++)
+      exact_core(4, lines[way], 0, 1'b0);
+
+    // stash lines: followers take rank 5 while the selector reads 512
+    exact_stash(0, lines[9]);
+    exact_stash(1, lines[10]);
+    exact_stash(0, lines[9]);
+    for (int way = 0; way < 4; way++)
+      exact_core(5, lines[way], 3, 1'b0);
+    check_selector(exact.selector);
+
+    // masks: overlapping classes, a zero write, a reserved bit
+    exact_mask(1, 'h0f);
+    exact_mask(2, 'h3c);
+    exact_mask(1, 'h00);
+    exact_mask(3, 'h01);
+    for (int step = 0; step < 6; step++)
+      exact_core(step, lines[11 + step % 11], 0, step % 2 == 1);
+    for (int step = 0; step < 4; step++)
+      exact_stash(step % 2, lines[11 + 5 + step]);
+
+    // random single requests over the five sets, masks changing now and then
+    for (int step = 0; step < 180; step++) begin
+      choice = stimulus.below(100);
+      line = lines[stimulus.below(lines.size())];
+      if (choice < 60) begin
+        exact_core(stimulus.below(CORES), line, stimulus.below(BEATS), stimulus.chance(50));
+      end else if (choice < 90) begin
+        exact_stash(stimulus.below(STASH_PORTS), line);
+      end else if (choice < 97) begin
+        value = stimulus.chance(15) ? 0 : stimulus.below(256);
+        exact_mask(1 + stimulus.below(2), value);
+      end else begin
+        check_selector(exact.selector);
+      end
+    end
+    check_selector(exact.selector);
+    $display("replacement: selector %0d, longest read hit %0d cycles", exact.selector, max_exact_latency);
+    exact_mode = 1'b0;
+    check_registers(1'b0);
+  endtask
+
+  // cases from the protocol models' counterexamples, each from a fresh reset
+
+  localparam line_t CASE_A = 31'h00a;
+  localparam line_t CASE_B = 31'h30a;
+  localparam line_t CASE_C = 31'h60a;
+  localparam line_t CASE_D = 31'h90a;
+
+  task automatic fresh_start();
+    clk_reset(4);
+    wait_ready();
+    wait_quiet(2000);
+    exact_mode = 1'b0;
+    set_fabric(100, 20, 20, 1);
+  endtask
+
+  task automatic set_masks(int core_mask, int stash_mask);
+    int result;
+    ring_access(1'b1, 1, core_mask, result);
+    ring_access(1'b1, 2, stash_mask, result);
+    repeat (24) @(posedge clk);
+  endtask
+
+  task automatic wait_answer(core_op op);
+    longint start;
+    start = cycle;
+    while (op.answered < 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("core %0d %s of %h beat %0d not answered", op.core, access_name(op.write), op.line, op.beat));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_fabric_reads(longint count);
+    longint start;
+    start = cycle;
+    while (fabric_read_count < count && cycle - start < 2000)
+      @(posedge clk);
+  endtask
+
+  task automatic case_lines_back();
+    line_t lines[$];
+    lines.push_back(CASE_A);
+    lines.push_back(CASE_B);
+    lines.push_back(CASE_C);
+    read_back(lines);
+  endtask
+
+  function automatic void retime_stale(longint first);
+    foreach (fabric_reads[i])
+      if (fabric_reads[i].stale)
+        for (int beat = 0; beat < BEATS; beat++)
+          fabric_reads[i].due[beat] = first + beat;
+  endfunction
+
+  task automatic protocol_case(int number);
+    core_op op;
+    core_op other;
+    core_op reads[$];
+    stash_item item;
+    line_t first;
+    line_t second;
+    line_t line;
+    line_t lines[$];
+    longint reads_before;
+    longint start;
+    longint accepted;
+    longint slowest;
+    case (number)
+      1: begin
+        // a stash line evicts a dirty line; then the same right behind the tag write that dirties it
+        set_masks('h01, 'h01);
+        op = core_request(0, CASE_A, 1, 1'b1);
+        wait_answer(op);
+        item = stash_request(0, CASE_B);
+        wait_quiet(3000);
+        for (int offset = -6; offset <= 12; offset++) begin
+          op = core_request(0, CASE_A, 0, 1'b0);
+          wait_quiet(3000);
+          if (offset < 0) begin
+            item = stash_request(0, CASE_B);
+            repeat (-offset) @(posedge clk);
+            op = core_request(0, CASE_A, 1, 1'b1);
+          end else begin
+            op = core_request(0, CASE_A, 1, 1'b1);
+            repeat (offset) @(posedge clk);
+            item = stash_request(0, CASE_B);
+          end
+          wait_quiet(3000);
+        end
+        case_lines_back();
+      end
+      2: begin
+        // the retry of a blocked read meets the last write-back beat
+        set_masks('h01, 'h01);
+        op = core_request(0, CASE_A, 0, 1'b1);
+        wait_quiet(3000);
+        for (int offset = 0; offset <= 16; offset++) begin
+          fabric_stall = 1'b1;
+          item = stash_request(0, CASE_B);
+          repeat (40) @(posedge clk);
+          other = core_request(1, CASE_A, 0, 1'b0);
+          while (other.accept < 0)
+            @(posedge clk);
+          repeat (offset) @(posedge clk);
+          fabric_stall = 1'b0;
+          wait_answer(other);
+          wait_quiet(3000);
+          op = core_request(0, CASE_A, 0, 1'b1);
+          wait_quiet(3000);
+        end
+        case_lines_back();
+      end
+      3: begin
+        // a lookup right behind the replacement of its own line
+        set_masks('h01, 'h01);
+        op = core_request(0, CASE_A, 0, 1'b0);
+        wait_quiet(3000);
+        op = core_request(0, CASE_B, 0, 1'b0);
+        op = core_request(0, CASE_A, 0, 1'b1);
+        wait_quiet(3000);
+        case_lines_back();
+      end
+      4: begin
+        // a write to a clean line just before a miss takes it as victim
+        set_masks('h01, 'h01);
+        op = core_request(0, CASE_A, 0, 1'b0);
+        wait_quiet(3000);
+        op = core_request(0, CASE_A, 2, 1'b1);
+        op = core_request(0, CASE_B, 0, 1'b0);
+        wait_quiet(3000);
+        case_lines_back();
+      end
+      5: begin
+        // recency bypass at distances one, two and three, in either order
+        exact_mode = 1'b1;
+        exact_mask(1, 'h03);
+        exact_mask(2, 'h03);
+        for (int run = 0; run < 6; run++) begin
+          lines.delete();
+          for (int index = 0; index < 3; index++)
+            lines.push_back(make_line(4, 8 + run, index, 'h100));
+          exact_core(0, lines[0], 0, 1'b0);
+          exact_core(0, lines[1], 0, 1'b0);
+          first = run < 3 ? lines[0] : lines[1];
+          second = run < 3 ? lines[1] : lines[0];
+          op = core_request(0, first, 0, 1'b0);
+          exact.core_access(first, 1'b0);
+          other = core_request(0, second, 0, 1'b0);
+          other.delay = run % 3;
+          exact.core_access(second, 1'b0);
+          wait_quiet(3000);
+          if (fabric_seen.size() != 0)
+            fail($sformatf("case 5 run %0d: two hits made fabric transfers", run));
+          fabric_seen.delete();
+          exact.expected.delete();
+          exact_core(0, lines[2], 0, 1'b0);
+          exact_core(0, second, 1, 1'b0);
+          exact_core(0, first, 1, 1'b0);
+        end
+        exact_mode = 1'b0;
+      end
+      6: begin
+        // one core: a miss then a hit on the same line; then two cores alternating
+        op = core_request(0, CASE_A, 0, 1'b1);
+        op = core_request(0, CASE_A, 0, 1'b0);
+        op = core_request(0, CASE_C, 0, 1'b0);
+        wait_quiet(3000);
+        for (int step = 0; step < 16; step++)
+          op = core_request(step % 2, CASE_A, 0, step % 3 != 2);
+        wait_quiet(3000);
+        case_lines_back();
+      end
+      7: begin
+        // sixteen fill beats on consecutive cycles, interleaved, while hits stream
+        set_masks('hff, 'h03);
+        for (int index = 0; index < 4; index++) begin
+          lines.push_back(make_line(4, 20 + index, 0, 'h200));
+          op = core_request(index, lines[index], 0, 1'b1);
+        end
+        wait_quiet(3000);
+        fabric_fill_hold = 1'b1;
+        fabric_interleave = 1'b1;
+        reads_before = fabric_read_count;
+        op = core_request(0, CASE_A, 0, 1'b0);
+        op = core_request(1, CASE_B, 1, 1'b1);
+        op = core_request(2, CASE_C, 2, 1'b0);
+        op = core_request(3, CASE_D, 3, 1'b1);
+        wait_fabric_reads(reads_before + 4);
+        for (int step = 0; step < 40; step++)
+          for (int core = 1; core < CORES; core++)
+            op = core_request(core, lines[(step + core) % 4], step % BEATS, 1'b0);
+        repeat (30) @(posedge clk);
+        fabric_fill_hold = 1'b0;
+        wait_quiet(3000);
+        fabric_interleave = 1'b0;
+        lines.push_back(CASE_A);
+        lines.push_back(CASE_B);
+        lines.push_back(CASE_C);
+        lines.push_back(CASE_D);
+        read_back(lines);
+      end
+      8: begin
+        // the line of a waiting write-back is asked for by a core and by a stash line
+        set_masks('h01, 'h03);
+        op = core_request(0, CASE_A, 0, 1'b1);
+        wait_quiet(3000);
+        fabric_stall = 1'b1;
+        op = core_request(0, CASE_B, 0, 1'b0);
+        repeat (30) @(posedge clk);
+        op = core_request(1, CASE_A, 0, 1'b0);
+        item = stash_request(0, CASE_A);
+        repeat (100) @(posedge clk);
+        fabric_stall = 1'b0;
+        wait_quiet(3000);
+        case_lines_back();
+      end
+      9: begin
+        // a fill one cycle after its read, behind a dirty victim
+        set_masks('h01, 'h01);
+        set_fabric(100, 1, 1, 1);
+        op = core_request(0, CASE_A, 3, 1'b1);
+        wait_quiet(3000);
+        op = core_request(0, CASE_B, 0, 1'b0);
+        wait_quiet(3000);
+        case_lines_back();
+      end
+      10: begin
+        // two misses to one set with one allowed way, fills in reverse order where they can be
+        set_masks('h01, 'h01);
+        fabric_delay_script.push_back(60);
+        fabric_delay_script.push_back(10);
+        op = core_request(0, CASE_A, 0, 1'b0);
+        other = core_request(1, CASE_B, 0, 1'b0);
+        wait_quiet(3000);
+        fabric_delay_script.delete();
+        case_lines_back();
+      end
+      11: begin
+        // a reset with a fill in flight, delivered at five places in the drain window
+        for (int run = 0; run < 5; run++) begin
+          if (run > 0)
+            fresh_start();
+          reads_before = fabric_read_count;
+          fabric_delay_script.push_back(5000);
+          op = core_request(0, CASE_A, run % BEATS, 1'b0);
+          wait_fabric_reads(reads_before + 1);
+          accepted = cycle;
+          repeat (10) @(posedge clk);
+          start = cycle;
+          clk_reset(4);
+          while (!release_seen)
+            @(posedge clk);
+          case (run)
+            0: retime_stale(release_edge);
+            1: retime_stale(release_edge + 100);
+            2: retime_stale(release_edge + 196);
+            3: retime_stale(release_edge + 252);
+            default: retime_stale(release_edge + 3 + FABRIC_BOUND - (start - accepted) - 3);
+          endcase
+          wait_ready();
+          if (fabric_reads.size() != 0)
+            fail("case 11: the fill from before the reset was not taken during the drain window");
+          op = core_request(0, CASE_B, run % BEATS, 1'b0);
+          wait_quiet(3000);
+          case_lines_back();
+        end
+      end
+      12: begin
+        // fabric_out held for a long time with fills pending
+        set_masks('hff, 'h03);
+        op = core_request(0, CASE_A, 0, 1'b1);
+        wait_quiet(3000);
+        for (int index = 1; index < 8; index++) begin
+          lines.push_back(make_line(4, 5, index, 'h400));
+          op = core_request(index % CORES, lines[index - 1], 0, 1'b0);
+          wait_quiet(3000);
+        end
+        reads_before = fabric_read_count;
+        op = core_request(1, make_line(4, 6, 0, 'h400), 0, 1'b0);
+        wait_fabric_reads(reads_before + 1);
+        fabric_stall = 1'b1;
+        other = core_request(2, make_line(4, 5, 9, 'h400), 0, 1'b0);
+        item = null;
+        start = cycle;
+        while (op.answered < 0 && cycle - start < 1000)
+          @(posedge clk);
+        if (op.answered < 0)
+          fail("case 12: a fill is not taken while fabric_out is held");
+        repeat (1000 - (cycle - start)) @(posedge clk);
+        fabric_stall = 1'b0;
+        wait_quiet(3000);
+        lines.push_back(CASE_A);
+        read_back(lines);
+      end
+      13: begin
+        // a stash line with a long pause after its first beat, core hits streaming in the bank
+        for (int index = 0; index < 4; index++) begin
+          lines.push_back(make_line(4, 24 + index, 0, 'h500));
+          op = core_request(0, lines[index], 0, 1'b1);
+        end
+        wait_quiet(3000);
+        stash_pause = 40;
+        item = stash_request(0, CASE_B);
+        repeat (4) @(posedge clk);
+        for (int step = 0; step < 40; step++) begin
+          op = core_request(0, lines[step % 4], step % BEATS, 1'b0);
+          reads.push_back(op);
+        end
+        wait_quiet(3000);
+        stash_pause = 0;
+        slowest = 0;
+        foreach (reads[i])
+          if (reads[i].answered - reads[i].accept > slowest)
+            slowest = reads[i].answered - reads[i].accept;
+        if (slowest > 12)
+          fail($sformatf("case 13: read hits take up to %0d cycles during a paused stash line", slowest));
+        $display("case 13: read hits during a paused stash line take at most %0d cycles", slowest);
+        lines.push_back(CASE_B);
+        read_back(lines);
+      end
+      14: begin
+        // owner bits of write-backs after stash hits on clean and on dirty lines
+        exact_mode = 1'b1;
+        exact_mask(1, 'h01);
+        exact_mask(2, 'h01);
+        exact_core(0, CASE_A, 0, 1'b0);
+        exact_stash(1, CASE_A);
+        exact_core(0, CASE_B, 0, 1'b0);
+        exact_core(0, CASE_A, 0, 1'b1);
+        exact_stash(1, CASE_A);
+        exact_core(0, CASE_B, 0, 1'b0);
+        exact_mode = 1'b0;
+        case_lines_back();
+      end
+      default: begin
+        // a stash line to a line whose miss is being filled and replayed, at each offset
+        set_fabric(100, 40, 40, 1);
+        for (int offset = -12; offset <= 24; offset++) begin
+          line = make_line(4, 40, offset + 12, 'h600);
+          lines.push_back(line);
+          reads_before = fabric_read_count;
+          op = core_request(0, line, 2, 1'b1);
+          wait_fabric_reads(reads_before + 1);
+          start = cycle;
+          while (cycle < start + 40 + offset - 1)
+            @(posedge clk);
+          item = stash_request(0, line);
+          wait_quiet(3000);
+        end
+        set_masks('hff, 'hff);
+        for (int index = 0; index < 8; index++)
+          op = core_request(index, make_line(4, 40, 40 + index, 'h600), 0, 1'b0);
+        wait_quiet(3000);
+        read_back(lines);
+      end
+    endcase
+  endtask
+
+  task automatic test_protocol();
+    int only;
+    begin_test();
+    if (!$value$plusargs("case=%d", only))
+      only = 0;
+    for (int number = 1; number <= 15; number++)
+      if (only == 0 || only == number) begin
+        $display("protocol case %0d", number);
+        fresh_start();
+        protocol_case(number);
+      end
+    fresh_start();
+    check_registers(1'b1);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "one_set": test_one_set();
+      "collisions": test_collisions();
+      "resets": test_resets();
+      "review": test_review();
+      "replacement": test_replacement();
+      "protocol": test_protocol();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+  endtask
+
+  // run
+
+  initial begin : main
+    real ring_phase;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    if ($value$plusargs("trace=%h", trace_line))
+      trace_on = 1'b1;
+    stimulus = new(64'(seed) * 64'd7919 + 64'd17);
+    stash_random = new(64'(seed) * 64'd104729 + 64'd3);
+    fabric_random = new(64'(seed) * 64'd1299709 + 64'd5);
+    ring_random = new(64'(seed) * 64'd15485863 + 64'd11);
+    for (int core = 0; core < CORES; core++) begin
+      core_random[core] = new(64'(seed) * 64'd32452843 + 64'(core) * 64'd977 + 64'd13);
+      core_req_valid[core] = 1'b0;
+      core_req_addr[core] = '0;
+      core_req_write[core] = 1'b0;
+      core_req_data[core] = '0;
+      core_req_id[core] = '0;
+      core_order[core] = 0;
+      core_current[core] = null;
+      core_clear(core);
+    end
+    for (int port = 0; port < STASH_PORTS; port++) begin
+      stash_valid[port] = 1'b0;
+      stash_addr[port] = '0;
+      stash_data[port] = '0;
+      stash_last[port] = 1'b0;
+      stash_credits[port] = 0;
+      stash_pulses[port] = 0;
+      stash_next_beat[port] = 0;
+      stash_first_credit[port] = 0;
+      stash_hold[port] = 0;
+      stash_current[port] = null;
+    end
+    for (int id = 0; id < 64; id++)
+      fabric_id_busy[id] = 1'b0;
+    for (int slot = 0; slot < 2; slot++) begin
+      ring_slot_kind[slot] = SLOT_IDLE;
+      ring_slot_frame[slot] = '0;
+      ring_slot_op[slot] = null;
+    end
+    core_mask_values.push_back('hfc);
+    stash_mask_values.push_back('h03);
+    ring_phase = 0.1 + 0.001 * (seed % 977);
+    $display("test %s seed %0d clk %0.3f ns ring_clk %0.3f ns", test_name, seed, period_ns, ring_period_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(ring_phase);
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+
+    // power-on reset of both domains
+    #0.2;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    reset_applied = 1'b1;
+    ring_reset_applied = 1'b1;
+    clk_reset_asserted();
+    repeat (6) @(posedge ring_clk);
+    #(ring_period_ns * 0.5);
+    ring_rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 1'b1;
+
+    run_test();
+
+    $display("traffic: %0d core requests, %0d stash beats, %0d fabric reads, %0d write-backs, %0d ring answers, %0d ring bounces, %0d cycles with no stash credit",
+             core_accepts, stash_beats, fabric_read_count, fabric_write_back_count, ring_answers, ring_bounces, credit_starved);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
