@@ -171,7 +171,7 @@ module bank_lookup
   assign data_way = hit_any ? hit : victim;
 
   // tag writes: dirty on a write to a clean line, the new tag on an allocation
-  assign stash_retag = stash_hit && (!hit_dirty || hit_owner != lookup_owner);
+  assign stash_retag = stash_hit && !hit_dirty;
   assign tag_write = (core_hit && lookup_write && !hit_dirty) || core_miss || stash_retag || stash_clean_miss || stash_dirty_miss;
   assign tag_write_way = hit_any ? way_index(hit) : victim_way;
 
