@@ -1,0 +1,108 @@
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIBS := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+
+# slow corner, every flavour; the macros have a typical view only
+slow_libs = $(foreach vt,$(VTS),$(addprefix $(ASAP7_LIBS)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+MACRO_LIBS := $(addprefix $(ASAP7_LIBS)/,fakeram_256x128.lib fakeram7_64x28.lib fakeregfile_64x64.lib)
+
+# DFFHQx4 has no scan twin, scan flops come in only by the scan swap, and the RTL has no latches
+# or falling-edge flops; the rest is the platform's own list. Clock gates come from the RTL alone,
+# and repair in layout takes no SLVT, which would otherwise pass the limit of a quarter of the cells.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFFL* DHL* DLL*
+DONT_USE := $(SYNTH_DONT_USE) ICG* *_ASAP7_75t_SL
+
+PACKAGE := rtl/masan_pkg.sv
+COMMON_RTL := $(wildcard rtl/common/*.sv)
+SLICE_RTL := $(wildcard rtl/slice/*.sv)
+TOP_RTL := $(wildcard rtl/top/*.sv)
+
+sources_cache_slice = $(PACKAGE) $(COMMON_RTL) $(SLICE_RTL)
+sources_stash_cache = $(PACKAGE) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)
+blackboxes_cache_slice :=
+blackboxes_stash_cache := cache_slice
+
+# the top is synthesized against the slice's slow view
+view_libs_cache_slice :=
+view_libs_stash_cache := build/cache_slice/results/cache_slice_slow.lib
+
+# saved stages are kept for restarts
+.PRECIOUS: build/%/results/1_2_yosys.v build/%/results/2_floorplan.odb build/%/results/3_place.odb
+
+# one flow call for a level
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  PROJECT_DIR=$(CURDIR) \
+  WORK_HOME=$(CURDIR)/build/$(1) \
+  RESULTS_DIR=$(CURDIR)/build/$(1)/results \
+  LOG_DIR=$(CURDIR)/build/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
+  OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+# synthesis
+build/%/results/1_2_yosys.v: $$(sources_$$*) constraints/%_func.sdc tools/synth.tcl
+	mkdir -p build/$*/results build/$*/logs build/$*/reports
+	DESIGN_NAME=$* \
+	SYNTH_OUT=$(CURDIR)/build/$*/synth \
+	SYNTH_SOURCES="$(abspath $(sources_$*))" \
+	SYNTH_BLACKBOXES="$(blackboxes_$*)" \
+	SYNTH_LIBS="$(slow_libs)" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(abspath $(view_libs_$*))" \
+	SYNTH_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_EFFORT=$(or $(SYNTH_EFFORT),medium) \
+	SDC_FILE=$(CURDIR)/constraints/$*_func.sdc \
+	NUM_CORES=$(THREADS) \
+	$(GATESYN) tools/synth.tcl > build/$*/logs/1_2_synth.log 2>&1 || (tail -20 build/$*/logs/1_2_synth.log; false)
+	grep -h "FLOW-040\|FLOW-046\|PROOF-001" build/$*/logs/1_2_synth.log
+	cp build/$*/synth/netlist.v build/$*/results/1_2_yosys.v
+	cp constraints/$*_func.sdc build/$*/results/1_2_yosys.sdc
+	cp build/$*/synth/cell_counts.txt build/$*/reports/synth_cell_counts.txt
+	cat build/$*/reports/synth_cell_counts.txt | head -9
+
+# laypnr session on a saved stage: utilization, timing at the slow corner and the placed DEF
+report = PROJECT_DIR=$(CURDIR) LEVEL=$(1) STAGE=$(2) RESULTS_DIR=$(CURDIR)/build/$(1)/results \
+  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(slow_libs) $(MACRO_LIBS) $(abspath $(view_libs_$(1)))" \
+  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/report_stage.tcl \
+  > build/$(1)/reports/$(2)_summary.txt 2>&1 || (tail -30 build/$(1)/reports/$(2)_summary.txt; false)
+
+# floorplan: netlist into the database, outline, macros, taps, grid, scan swap
+build/%/results/2_floorplan.odb: build/%/results/1_2_yosys.v flow/%/config.mk flow/%/macro_place.tcl flow/%/pdn.tcl \
+  flow/common/scan_swap.tcl
+	$(call orfs,$*) do-1_synth do-floorplan
+	$(call report,$*,2_floorplan)
+	grep -A12 "^floorplan" build/$*/reports/2_floorplan_summary.txt
+
+# placement: global placement, scan stitch, pins, timing-driven placement, repair, legalization
+build/%/results/3_place.odb: build/%/results/2_floorplan.odb flow/%/pins.tcl flow/common/scan_stitch.tcl \
+  flow/common/repair_cells.tcl $$(wildcard flow/$$*/regions.tcl)
+	$(call orfs,$*) do-place do-3_6_place_repair_timing
+	cp build/$*/results/3_6_place_repair_timing.odb build/$*/results/3_place.odb
+
+build/%/results/3_place.def: build/%/results/3_place.odb
+	$(call report,$*,3_place)
+	grep -A12 "^floorplan" build/$*/reports/3_place_summary.txt
+	grep -A8 "^timing" build/$*/reports/3_place_summary.txt
+
+# abstract of a placed level: LEF and a timing view for each corner, one corner a session
+fast_libs = $(subst _SS_,_FF_,$(slow_libs))
+typical_libs = $(subst _SS_,_TT_,$(slow_libs))
+view = PROJECT_DIR=$(CURDIR) LEVEL=$(1) VIEW_CORNER=$(2) RESULTS_DIR=$(CURDIR)/build/$(1)/results \
+  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$(3) $(MACRO_LIBS)" \
+  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/abstract.tcl \
+  > build/$(1)/logs/abstract_$(2).log 2>&1 || (tail -30 build/$(1)/logs/abstract_$(2).log; false)
+
+build/cache_slice/results/cache_slice_slow.lib: build/cache_slice/results/3_place.odb flow/common/abstract.tcl
+	$(call view,cache_slice,slow,$(slow_libs))
+	$(call view,cache_slice,typ,$(typical_libs))
+	$(call view,cache_slice,fast,$(fast_libs))
