@@ -1,0 +1,54 @@
+export PLATFORM = asap7
+export DESIGN_NAME = cache_slice
+export DESIGN_NICKNAME = cache_slice
+export LEVEL_DIR = $(PROJECT_DIR)/flow/cache_slice
+export COMMON_DIR = $(PROJECT_DIR)/flow/common
+
+# libraries
+# LVT comes first, so flops and clock buffers are LVT; RVT holds the clock gate that the RTL
+# instantiates
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x28.lef fakeregfile_64x64.lef)
+export MACRO_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram_256x128.lib fakeram7_64x28.lib fakeregfile_64x64.lib)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/cache_slice_func.sdc
+export SCAN_EN_FREE = 1
+
+# floorplan
+# One stack of two data macros (2 x 84 um and a 0.54 um gap) sets the core's height, 625 rows. The
+# width gives 55% utilization from the first synthesis with scan flops, 5,954 um2 of cells, 211
+# of taps and 24,344 of macros: 328.752 um, four pairs of data stacks (2 x 16.72 um each) and
+# their 48.75 um channels.
+export DIE_AREA = 0 0 330.912 170.91
+export CORE_AREA = 1.08 1.08 329.832 169.83
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/macro_place.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_FIRST_CHAIN = 0
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/repair_cells.tcl

@@ -1,0 +1,59 @@
+export PLATFORM = asap7
+export DESIGN_NAME = stash_cache
+export DESIGN_NICKNAME = stash_cache
+export LEVEL_DIR = $(PROJECT_DIR)/flow/stash_cache
+export COMMON_DIR = $(PROJECT_DIR)/flow/common
+export SLICE_DIR = $(PROJECT_DIR)/build/cache_slice/results
+
+# libraries: the slice's abstract from its own placed run
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SLICE_DIR)/cache_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_DIR)/cache_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_DIR)/cache_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_DIR)/cache_slice_fast.lib
+
+# constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/stash_cache_func.sdc
+export SCAN_EN_FREE = 1
+
+# floorplan
+# The six slices (330.912 x 170.91 um each) stand in one row, flush with the core's west and east
+# edges and 9.72 um apart: 2,034.07 um. By the RTL's widths about 2,750 wires cross mid-strip in
+# the north band (eight request lanes of 181 bits, eight response buses of 133, the response
+# lookahead, grants and credits) and about 850 in the south band (two stash lanes, the two fabric
+# chains and the fill bus). M4 and M6 give 36.4 tracks per um, of which 60% are taken as free for
+# long wires, so the north band needs 126 um and is 132.03 um (489 rows). The south band needs 39
+# um and is 54 um (200 rows), for the stash ingress FIFOs. The strip is 2,036 x 359 um, 5.7 to 1.
+# Placement counts 3,100 to 3,700 nets across the cut in the north band, short ones of the lanes
+# and response arbiters that stand on it included.
+export DIE_AREA = 0 0 2036.232 359.1
+export CORE_AREA = 1.08 1.08 2035.152 358.02
+export SLICE_CHANNEL = 9.72
+export SOUTH_BAND = 54.0
+export MACRO_PLACE_HALO = 2 2
+# rows between slices would be under 14 um wide and get no taps, so the halo takes them all
+export MACRO_ROWS_HALO_X = 5.4
+export MACRO_ROWS_HALO_Y = 2
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/macro_place.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan: the top's own four chains, scan_in[51:48]
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 48
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/repair_cells.tcl
