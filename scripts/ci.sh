@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# The landing checks. The function checks of both levels run beside the flow; a step that needs an
+# earlier step's output waits for it. The last line counts the steps.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $seconds s"
+    tail -3 "build/ci/$name.log"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $seconds s"
+    tail -40 "build/ci/$name.log"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  "$@" > "build/ci/$name.log" 2>&1
+  record "$name" $? $((SECONDS - start))
+}
+
+# a placed level's setup slack is negative only where signoff/pending lists it
+placed_setup() {
+  local level=$1 summary=build/$1/reports/3_place_summary.txt
+  local wns
+  wns=$(sed -n 's/^ *setup WNS *\(-\{0,1\}[0-9.]*\) ps.*/\1/p' "$summary" | tail -1)
+  if [ -z "$wns" ]; then
+    echo "no setup WNS in $summary"
+    return 1
+  fi
+  echo "placed setup WNS of $level: $wns ps"
+  if awk -v wns="$wns" 'BEGIN { exit !(wns < 0) }'; then
+    if grep -q "^${level}_placed_setup " signoff/pending; then
+      echo "negative, and listed in signoff/pending"
+      return 0
+    fi
+    echo "negative, and not listed in signoff/pending"
+    return 1
+  fi
+}
+
+step lock signoff lock
+
+# function checks of both levels, beside the flow
+for level in cache_slice stash_cache; do
+  (
+    start=$SECONDS
+    signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$level" \
+      > "build/ci/function_$level.log" 2>&1
+    echo "$? $((SECONDS - start))" > "build/ci/function_$level.status"
+  ) &
+done
+
+for level in cache_slice stash_cache; do
+  step "flow_$level" make "place-$level"
+  if [ -f "build/$level/results/3_place.def" ]; then
+    step "placed_setup_$level" placed_setup "$level"
+    step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/results/3_place.def" \
+      --out "build/ci/early_$level"
+    step "targets_$level" make "check-floorplan-$level"
+  fi
+done
+
+wait
+for level in cache_slice stash_cache; do
+  echo "=== function_$level: signoff run signoff/$level.toml --only lock,design,bench,mutants"
+  if [ -f "build/ci/function_$level.status" ]; then
+    read -r status seconds < "build/ci/function_$level.status"
+  else
+    status=1
+    seconds=0
+  fi
+  record "function_$level" "$status" "$seconds"
+done
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
