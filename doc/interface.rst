@@ -244,8 +244,12 @@ after the write-back of that line returns the written-back data.
 
 ``fabric_in_ready`` is high in all cycles outside reset. Accepting a fill does not depend on
 ``fabric_out``, because a miss sends its read only after its dirty victim has been copied into the
-eviction buffer. From the cycle a miss or a stash line chooses a dirty victim until ``fabric_out``
-has accepted the last beat of the victim's write-back, all requests to the victim's line wait.
+eviction buffer. From the cycle a miss or a stash line chooses a dirty victim until the bank has
+passed the last beat of the victim's write-back to the fabric egress, all requests to the victim's
+line wait. The egress keeps each bank's order, so a later read of that line leaves ``fabric_out``
+after the write-back. A stash line or a core write may then give the line newer data in the bank,
+and be credited or answered, while the older write-back still waits for ``fabric_out``. The fabric's
+copy is then older than the bank's dirty copy, as for any dirty line.
 
 The transfers of one bank leave ``fabric_out`` in the order in which the bank issued them. The order
 between banks is free.
@@ -451,11 +455,12 @@ were accepted.
      - The request waits until the miss's replay has been performed and is performed after it. The
        requests behind it in the same bank queue wait with it.
    * - A request meets a line chosen as a dirty victim
-     - The request waits until ``fabric_out`` has accepted the last beat of the write-back. If it
-       then misses, its read returns the written-back data.
+     - The request waits until the bank has passed the last beat of the write-back to the egress.
+       If it then misses, its read leaves ``fabric_out`` after the write-back and returns the
+       written-back data.
    * - An eviction and a fill of one line
      - They cannot overlap. A fill of the line needs a read, which waits until the line's write-back
-       has been accepted. A fill into a way comes only after that way's dirty victim has been copied
+       has left the bank. A fill into a way comes only after that way's dirty victim has been copied
        out.
    * - A way mask is written while misses are in flight
      - Allocations chosen after the new mask reaches the bank use it, and whether a given request in

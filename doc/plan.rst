@@ -333,10 +333,11 @@ allocation.
 If the victim is valid and dirty, an eviction entry is allocated in the same cycle with the victim's
 line, way and owner, and the victim is copied out beat by beat into the eviction buffer. The miss
 sends its read to the fabric only after the copy-out has finished. Otherwise the read is sent at
-once. From the cycle a dirty victim is chosen until ``fabric_out`` has accepted its last write-back
-beat, all requests to the victim's line are blocked. The fabric completes an accepted write-back
-before any later read of the same line, so a read issued after that point returns the written-back
-data.
+once. From the cycle a dirty victim is chosen until the bank has passed its last write-back beat to
+the fabric egress, all requests to the victim's line are blocked. The egress keeps each bank's
+order to ``fabric_out``, and the fabric completes an accepted write-back before any later read of
+the same line, so a read issued after that point returns the written-back data. The bank does not
+wait for ``fabric_out`` itself, which would need an acknowledge from mid-strip for each bank.
 
 These rules prevent two failures. A fill does not wait for an eviction, because its way was emptied
 before the read left. Accepting fills therefore does not depend on ``fabric_out``. A read of the

@@ -7,6 +7,12 @@ package stash_cache_model;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam int UNITS = SLICES * BANKS;
   localparam int INITIATOR_NONE = -1;
+  localparam int SET_MRU_A = int'(LEADER_MRU_A);
+  localparam int SET_MRU_B = int'(LEADER_MRU_B);
+  localparam int SET_ALT_A = int'(LEADER_ALT_A);
+  localparam int SET_ALT_B = int'(LEADER_ALT_B);
+  localparam int INSERT_MRU = int'(RANK_MRU);
+  localparam int INSERT_ALT = int'(RANK_ALT);
 
   typedef bit [LINE_W-1:0] line_t;
   typedef bit [LINE_W+BEAT_W-1:0] beat_key_t;
@@ -15,7 +21,7 @@ package stash_cache_model;
   // address map
 
   function automatic int slice_of(line_t line);
-    return 2 * int'(line % 3) + int'(line[0] ^ line[7]);
+    return 2 * int'({1'b0, line} % 32'd3) + (int'(line[0]) ^ int'(line[7]));
   endfunction
 
   function automatic int bank_of(line_t line);
@@ -59,7 +65,7 @@ package stash_cache_model;
   endfunction
 
   // data tokens
-  // Every written beat carries a value that no other write uses, so a read names the write it saw.
+  // every written beat carries a value that no other write uses, so a read names the write it saw.
   // [127:124] kind, [123:120] source, [119:96] serial, [95:94] beat, [93:63] line
 
   localparam bit [3:0] TOKEN_FABRIC = 4'h1;
@@ -76,7 +82,7 @@ package stash_cache_model;
   endfunction
 
   function automatic data_t make_token(bit [3:0] kind, int source, int serial, line_t line, int beat);
-    return {kind, source[3:0], serial[23:0], beat[1:0], line, mix({kind, source[3:0], serial[23:0], beat[1:0], line})};
+    return {kind, source[3:0], serial[23:0], beat[1:0], line, mix({kind[2:0], source[3:0], serial[23:0], beat[1:0], line})};
   endfunction
 
   function automatic data_t fabric_initial(beat_key_t key);
@@ -96,7 +102,7 @@ package stash_cache_model;
   endfunction
 
   // writes of one beat
-  // Only the order of writes that the ports constrain is known: a write that has answered precedes every
+  // only the order of writes that the ports constrain is known: a write that has answered precedes every
   // request accepted later, and the requests of one core to one line keep their order. Any other order
   // is free, so a read may return any write that it may follow and that no known-earlier write hides.
 
@@ -212,7 +218,7 @@ package stash_cache_model;
   endclass
 
   // replacement model
-  // Followed only while requests come one at a time, so that the block's serial order is the issue order.
+  // followed only while requests come one at a time, so that the block's serial order is the issue order.
 
   typedef struct {
     bit write_back;
@@ -286,11 +292,11 @@ package stash_cache_model;
     endfunction
 
     function int insertion_rank(int set);
-      if (set == LEADER_MRU_A || set == LEADER_MRU_B)
-        return RANK_MRU;
-      if (set == LEADER_ALT_A || set == LEADER_ALT_B)
-        return RANK_ALT;
-      return selector[9] ? RANK_ALT : RANK_MRU;
+      if (set == SET_MRU_A || set == SET_MRU_B)
+        return INSERT_MRU;
+      if (set == SET_ALT_A || set == SET_ALT_B)
+        return INSERT_ALT;
+      return selector[9] ? INSERT_ALT : INSERT_MRU;
     endfunction
 
     function void evict(int unit, int set, int way);
@@ -325,20 +331,21 @@ package stash_cache_model;
         item.line = line;
         item.owners = 3'b001;
         expected.push_back(item);
-        if ((set == LEADER_MRU_A || set == LEADER_MRU_B) && selector < 1023)
+        if ((set == SET_MRU_A || set == SET_MRU_B) && selector < 1023)
           selector++;
-        if ((set == LEADER_ALT_A || set == LEADER_ALT_B) && selector > 0)
+        if ((set == SET_ALT_A || set == SET_ALT_B) && selector > 0)
           selector--;
       end
       slot = index(unit, set, way);
-      move_rank(unit, set, way, RANK_MRU);
+      move_rank(unit, set, way, INSERT_MRU);
       unread[slot] = 0;
       if (write)
         dirty[slot] = 1;
       last_way = way;
     endfunction
 
-    // A stash hit on a clean line writes the owner with dirty; a hit on a dirty line writes no tag.
+    // a stash hit on a clean line takes the port as owner. On a dirty line the owner may stay or become the
+    // port, since the rules that write the owner disagree for that case.
     function void stash_access(line_t line, int port);
       int unit;
       int set;
@@ -359,6 +366,8 @@ package stash_cache_model;
       slot = index(unit, set, way);
       if (!last_hit || !dirty[slot])
         owners[slot] = 3'b010 << port;
+      else
+        owners[slot] = owners[slot] | (3'b010 << port);
       dirty[slot] = 1;
       move_rank(unit, set, way, insertion_rank(set));
       unread[slot] = 1;
@@ -396,7 +405,7 @@ package stash_cache_model;
     function int below(int limit);
       bit [63:0] value;
       value = next();
-      return int'(value[62:32] % limit);
+      return int'({1'b0, value[62:32]} % 32'(limit));
     endfunction
 
     function int range(int low, int high);

@@ -5,8 +5,12 @@ module stash_cache_tb;
   import masan_pkg::*;
   import stash_cache_model::*;
 
-  localparam int ERROR_LIMIT = 8;
-  localparam int FABRIC_BOUND = FABRIC_MAX_READ_CYCLES;
+  localparam longint FABRIC_BOUND = longint'(FABRIC_MAX_READ_CYCLES);
+  localparam longint DRAIN_BOUND = longint'(DRAIN_CYCLES);
+
+  // from the release of rst_n to the first ready edge, as the specification states it
+  localparam longint INIT_CYCLES = 260;
+  localparam longint RING_ACCESS_LIMIT = 16;
 
   // run settings
 
@@ -14,8 +18,9 @@ module stash_cache_tb;
   int seed = 1;
   real period_ns = 0.952;
   real ring_period_ns = 8.0;
-  longint watchdog_cycles = 200000;
+  longint watchdog_cycles = 80000;
   longint response_timeout = 3000;
+  int error_limit = 8;
 
   // ports
 
@@ -276,8 +281,7 @@ module stash_cache_tb;
   longint stash_beats = 0;
   longint fabric_read_count = 0;
   longint fabric_write_back_count = 0;
-  longint leader_mru_reads = 0;
-  longint leader_alt_reads = 0;
+  int selector_value = 512;
   longint max_timed_latency = 0;
   longint timed_reads = 0;
   longint max_exact_latency = 0;
@@ -315,7 +319,7 @@ module stash_cache_tb;
     ring_edge <= ring_edge + 1;
 
   always @(posedge clk)
-    if (errors >= ERROR_LIMIT || cycle > watchdog_cycles) begin
+    if (errors >= error_limit || cycle > watchdog_cycles) begin
       if (cycle > watchdog_cycles)
         fail("watchdog: the run did not finish");
       $display("BENCH FAIL %0d errors", errors);
@@ -436,14 +440,18 @@ module stash_cache_tb;
 
   function automatic void core_clear(int core);
     core_op kept[$];
+    int held;
     foreach (open_ops[i])
       if (open_ops[i].core != core)
         kept.push_back(open_ops[i]);
     open_ops = kept;
     free_ids[core].delete();
+    held = -1;
+    if (core_current[core] != null)
+      held = core_current[core].id;
     for (int id = 0; id < 16; id++) begin
       core_outstanding[core][id] = null;
-      if (core_current[core] == null || core_current[core].id != id)
+      if (id != held)
         free_ids[core].push_back(id);
     end
   endfunction
@@ -451,6 +459,8 @@ module stash_cache_tb;
   always @(posedge clk) begin : core_agents
     core_op op;
     int pick;
+    bit waiting;
+    bit gap;
     for (int core = 0; core < CORES; core++) begin
       if (!rst_n) begin
         if (!cores_hold_in_reset)
@@ -462,10 +472,16 @@ module stash_cache_tb;
         if (core_req_valid[core] === 1'b1 && core_req_ready[core] === 1'b1)
           core_accept(core);
       end
-      if (core_current[core] == null && core_queue[core].size() > 0 && core_queue[core][0].delay > 0)
-        core_queue[core][0].delay--;
-      else if (core_current[core] == null && core_queue[core].size() > 0 && (rst_n || cores_hold_in_reset)
-          && !core_random[core].chance(core_gap_percent)) begin
+      waiting = 1'b0;
+      if (core_current[core] == null && core_queue[core].size() > 0) begin
+        op = core_queue[core][0];
+        if (op.delay > 0) begin
+          op.delay--;
+          waiting = 1'b1;
+        end
+      end
+      gap = core_random[core].chance(core_gap_percent);
+      if (core_current[core] == null && core_queue[core].size() > 0 && !waiting && (rst_n || cores_hold_in_reset) && !gap) begin
         if (free_ids[core].size() > 0) begin
           op = core_queue[core].pop_front();
           pick = core_random[core].below(free_ids[core].size());
@@ -518,6 +534,7 @@ module stash_cache_tb;
   always @(posedge clk) begin : stash_agents
     stash_item line;
     int beat;
+    bit gap;
     for (int port = 0; port < STASH_PORTS; port++) begin
       if (!rst_n) begin
         stash_current[port] = null;
@@ -569,10 +586,10 @@ module stash_cache_tb;
       end
 
       // next beat
-      if (stash_current[port] == null && stash_queue[port].size() > 0 && stash_credits[port] == 0)
+      if (stash_current[port] == null && stash_queue[port].size() > 0 && stash_credits[port] == 0 && init_seen)
         credit_starved++;
-      if (stash_current[port] == null && stash_queue[port].size() > 0 && stash_credits[port] > 0
-          && !stash_random.chance(stash_gap_percent)) begin
+      gap = stash_random.chance(stash_gap_percent);
+      if (stash_current[port] == null && stash_queue[port].size() > 0 && stash_credits[port] > 0 && !gap) begin
         stash_current[port] = stash_queue[port].pop_front();
         stash_credits[port]--;
         stash_next_beat[port] = 0;
@@ -581,8 +598,7 @@ module stash_cache_tb;
         stash_hold[port]++;
         stash_valid[port] <= 1'b0;
         stash_last[port] <= 1'b0;
-      end else if (stash_current[port] != null && stash_next_beat[port] < BEATS
-          && (stash_next_beat[port] == 0 || !stash_random.chance(stash_gap_percent))) begin
+      end else if (stash_current[port] != null && stash_next_beat[port] < BEATS && (stash_next_beat[port] == 0 || !gap)) begin
         if (stash_next_beat[port] == 0)
           stash_hold[port] = 0;
         beat = stash_next_beat[port];
@@ -617,7 +633,7 @@ module stash_cache_tb;
   endfunction
 
   // fabric model
-  // Reads are answered from the memory as it stands when the read is accepted; a write-back enters the
+  // reads are answered from the memory as it stands when the read is accepted; a write-back enters the
   // memory with its fourth beat. Fills of reads from before a reset are still delivered, with data that no
   // request may ever return.
 
@@ -638,22 +654,23 @@ module stash_cache_tb;
     read.accept = cycle;
     read.sent = 0;
     if (fabric_delay_script.size() > 0)
-      due = cycle + fabric_delay_script.pop_front();
+      due = cycle + longint'(fabric_delay_script.pop_front());
     else
-      due = cycle + fabric_random.range(fabric_delay_min, fabric_delay_max);
+      due = cycle + longint'(fabric_random.range(fabric_delay_min, fabric_delay_max));
     for (int beat = 0; beat < BEATS; beat++) begin
       read.due[beat] = due;
       read.data[beat] = memory.fabric_value(key_of(read.line, beat));
-      due += fabric_random.range(1, fabric_beat_gap);
+      due += longint'(fabric_random.range(1, fabric_beat_gap));
     end
     fabric_reads.push_back(read);
     trace(read.line, $sformatf("fabric read id %02h", read.id));
     fabric_id_busy[fabric_out_id] = 1'b1;
     fabric_read_count++;
-    if (set_of(read.line) == LEADER_MRU_A || set_of(read.line) == LEADER_MRU_B)
-      leader_mru_reads++;
-    if (set_of(read.line) == LEADER_ALT_A || set_of(read.line) == LEADER_ALT_B)
-      leader_alt_reads++;
+    // every core miss that allocates sends exactly one read, so the reads of leader sets move the selector
+    if ((set_of(read.line) == SET_MRU_A || set_of(read.line) == SET_MRU_B) && selector_value < 1023)
+      selector_value++;
+    if ((set_of(read.line) == SET_ALT_A || set_of(read.line) == SET_ALT_B) && selector_value > 0)
+      selector_value--;
     if (exact_mode) begin
       seen.write_back = 0;
       seen.line = read.line;
@@ -666,6 +683,7 @@ module stash_cache_tb;
     fabric_expect_t seen;
     beat_key_t key;
     string legal;
+    bit reported;
     if (fabric_out_kind[2:1] == 2'b11)
       fail($sformatf("write-back of %h with owner 11", fabric_out_addr));
     if (int'(fabric_out_id[MSHR_W-1:0]) >= EVICT_ENTRIES)
@@ -692,11 +710,15 @@ module stash_cache_tb;
     write_back_data[write_back_count] = fabric_out_data;
     write_back_count++;
     if (write_back_count == BEATS) begin
+      reported = 1'b0;
       for (int beat = 0; beat < BEATS; beat++) begin
         key = key_of(write_back_line, beat);
         memory.prune(key, horizon());
-        if (!memory.check_read(key, write_back_data[beat], write_back_start, cycle, INITIATOR_NONE, 0, legal))
-          fail($sformatf("write-back of %h beat %0d carries {%s}, legal:%s", write_back_line, beat, token_text(write_back_data[beat]), legal));
+        if (!memory.check_read(key, write_back_data[beat], write_back_start, cycle, INITIATOR_NONE, 0, legal) && !reported) begin
+          fail($sformatf("write-back of %h (kind %b) beat %0d carries {%s}, legal:%s", write_back_line, write_back_kind, beat,
+                         token_text(write_back_data[beat]), legal));
+          reported = 1'b1;
+        end
         memory.write_back(key, write_back_data[beat]);
       end
       write_back_active = 1'b0;
@@ -730,6 +752,12 @@ module stash_cache_tb;
 
   always @(posedge clk) begin : fabric_agent
     fabric_read best;
+    fabric_read urgent;
+    int work;
+    bit swap;
+    bit ready;
+    logic [LINE_W-1:0] junk_addr;
+    logic [FABRIC_KIND_W-1:0] junk_kind;
     if (!rst_n) begin
       write_back_active = 1'b0;
       foreach (fabric_reads[i])
@@ -756,6 +784,8 @@ module stash_cache_tb;
     if (fabric_in_valid === 1'b1 && fabric_in_ready === 1'b1 && rst_n) begin
       trace(fabric_current.line, $sformatf("fill beat %0d id %02h%s", fabric_current.sent, fabric_current.id, fabric_current.stale ? " (stale)" : ""));
       fabric_current.sent++;
+      if (fabric_current.sent == BEATS && !fabric_current.stale && cycle - fabric_current.accept > FABRIC_BOUND)
+        fail($sformatf("bench fabric: fill of %h took %0d cycles, over its bound", fabric_current.line, cycle - fabric_current.accept));
       if (fabric_current.sent == BEATS) begin
         foreach (fabric_reads[i])
           if (fabric_reads[i] == fabric_current) begin
@@ -767,15 +797,30 @@ module stash_cache_tb;
       end
       fabric_current = null;
     end
+    // fills go oldest first, with a random one now and then to interleave them
+    // A read turns urgent, and is served before its due time, once the cycles left before its bound
+    // barely cover its own beats and those of every older read.
     if (fabric_current == null && !fabric_fill_hold) begin
       best = null;
-      foreach (fabric_reads[i])
+      urgent = null;
+      foreach (fabric_reads[i]) begin
+        swap = fabric_random.chance(20);
+        work = 4 * i + 4 * (BEATS - fabric_reads[i].sent) + 12;
+        if (urgent == null && fabric_reads[i].accept + FABRIC_BOUND - cycle <= longint'(work))
+          urgent = fabric_reads[i];
         if (fabric_reads[i].due[fabric_reads[i].sent] <= cycle) begin
           if (best == null)
             best = fabric_reads[i];
-          else if (fabric_interleave ? fabric_reads[i].sent < best.sent : (fabric_reads[i].accept < best.accept || fabric_random.chance(20)))
+          else if (fabric_interleave) begin
+            if (fabric_reads[i].sent < best.sent)
+              best = fabric_reads[i];
+          end else if (fabric_reads[i].accept < best.accept || swap) begin
             best = fabric_reads[i];
+          end
         end
+      end
+      if (urgent != null && !fabric_interleave)
+        best = urgent;
       fabric_current = best;
     end
     if (fabric_current != null) begin
@@ -783,8 +828,10 @@ module stash_cache_tb;
       fabric_in_id <= fabric_current.id[FABRIC_ID_W-1:0];
       fabric_in_data <= fabric_current.data[fabric_current.sent];
       fabric_in_last <= fabric_current.sent == BEATS - 1;
-      fabric_in_addr <= fabric_junk_fields ? LINE_W'(fabric_random.next()) : fabric_current.line;
-      fabric_in_kind <= fabric_junk_fields ? FABRIC_KIND_W'(fabric_random.next()) : 3'b000;
+      junk_addr = LINE_W'(fabric_random.next());
+      junk_kind = FABRIC_KIND_W'(fabric_random.next());
+      fabric_in_addr <= fabric_junk_fields ? junk_addr : fabric_current.line;
+      fabric_in_kind <= fabric_junk_fields ? junk_kind : 3'b000;
     end else begin
       fabric_in_valid <= 1'b0;
     end
@@ -798,11 +845,12 @@ module stash_cache_tb;
     out_last_before = fabric_out_last;
     if (!rst_n)
       out_valid_before = 1'b0;
-    fabric_out_ready <= !fabric_stall && fabric_random.chance(fabric_ready_percent);
+    ready = fabric_random.chance(fabric_ready_percent);
+    fabric_out_ready <= !fabric_stall && ready;
   end
 
   // ring master
-  // The node's output slot two ring edges after a frame is sent shows what the node made of it.
+  // the node's output slot two ring edges after a frame is sent shows what the node made of it.
 
   typedef enum int {
     SLOT_IDLE,
@@ -821,6 +869,8 @@ module stash_cache_tb;
   int ring_quiet = 0;
   int ring_bounces = 0;
   int ring_answers = 0;
+  longint ring_longest = 0;
+  bit ring_frame_in_reset = 1'b0;
   int core_mask_values[$];
   int stash_mask_values[$];
 
@@ -903,6 +953,10 @@ module stash_cache_tb;
   function automatic void ring_answer(logic [RING_DATA_W-1:0] frame);
     ring_op op;
     op = ring_pending;
+    if (!op.clk_reset_during && ring_through_percent == 0 && ring_edge - ring_pending_edge > RING_ACCESS_LIMIT)
+      fail($sformatf("ring access to register %0d answered after %0d ring cycles", op.address, ring_edge - ring_pending_edge));
+    if (!op.clk_reset_during && ring_edge - ring_pending_edge > ring_longest)
+      ring_longest = ring_edge - ring_pending_edge;
     ring_pending = null;
     ring_answer_edge = ring_edge;
     ring_answers++;
@@ -916,7 +970,9 @@ module stash_cache_tb;
   // a ring reset loses the access in flight; a write may or may not have been performed
   function automatic void ring_lose(ring_op op);
     int values[$];
-    if (op == null || op.done)
+    if (op == null)
+      return;
+    if (op.done)
       return;
     op.lost = 1'b1;
     op.done = 1'b1;
@@ -932,7 +988,9 @@ module stash_cache_tb;
   endfunction
 
   function automatic void ring_mark_clk_reset(ring_op op);
-    if (op == null || op.done || op.clk_reset_during)
+    if (op == null)
+      return;
+    if (op.done || op.clk_reset_during)
       return;
     op.clk_reset_during = 1'b1;
     op.prior_values = op.address == 1 ? core_mask_values : stash_mask_values;
@@ -982,6 +1040,8 @@ module stash_cache_tb;
 
   always @(posedge ring_clk) begin : ring_agent
     ring_op op;
+    bit probe;
+    bit through;
     logic [RING_DATA_W-1:0] frame;
     int hop;
     if (!ring_rst_n) begin
@@ -1001,7 +1061,8 @@ module stash_cache_tb;
       ring_slot_kind[0] = SLOT_IDLE;
       ring_slot_kind[1] = SLOT_IDLE;
       ring_quiet = 3;
-      ring_in_valid <= 1'b0;
+      ring_in_valid <= ring_frame_in_reset;
+      ring_in_data <= {3'd0, 1'b0, 1'b1, 1'b0, 2'b00, 8'h01, 16'h0055};
     end else begin
       ring_reset_edges = 0;
       ring_check_slot();
@@ -1009,10 +1070,11 @@ module stash_cache_tb;
       ring_slot_frame[0] = ring_slot_frame[1];
       ring_slot_op[0] = ring_slot_op[1];
       ring_slot_kind[1] = SLOT_IDLE;
+      probe = ring_random.chance(ring_probe_percent);
+      through = ring_random.chance(ring_through_percent);
       if (ring_quiet > 0) begin
         ring_quiet--;
-      end else if (ring_queue.size() > 0 && !ring_hold && ring_slot_kind[0] != SLOT_NODE
-                   && (ring_pending == null || ring_random.chance(ring_probe_percent))) begin
+      end else if (ring_queue.size() > 0 && !ring_hold && ring_slot_kind[0] != SLOT_NODE && (ring_pending == null || probe)) begin
         op = ring_queue.pop_front();
         if (op.launch_cycle < 0)
           op.launch_cycle = cycle;
@@ -1020,10 +1082,16 @@ module stash_cache_tb;
         ring_slot_kind[1] = SLOT_NODE;
         ring_slot_frame[1] = frame;
         ring_slot_op[1] = op;
-      end else if (ring_random.chance(ring_through_percent)) begin
+      end else if (through) begin
         hop = ring_random.range(0, 7);
-        frame = {hop[2:0], ring_random.chance(40) || hop == 0, 1'b0, ring_random.chance(20), 2'b00, 24'(ring_random.next())};
+        frame = 32'(ring_random.next());
+        frame[31:29] = hop[2:0];
+        frame[28] = ring_random.chance(40);
+        if (hop == 0)
+          frame[28] = 1'b1;
         frame[27] = ring_random.chance(50);
+        frame[26] = ring_random.chance(20);
+        frame[25:24] = 2'b00;
         ring_slot_kind[1] = SLOT_FORWARD;
         ring_slot_frame[1] = frame[28] ? frame : {frame[31:29] - 3'd1, frame[28:0]};
       end
@@ -1104,15 +1172,17 @@ module stash_cache_tb;
         fail($sformatf("fabric_in_ready low %0d cycles after the reset", cycle - release_edge));
       if (!init_seen) begin
         for (int port = 0; port < STASH_PORTS; port++)
-          if (stash_credit[port] === 1'b1 && cycle - release_edge < DRAIN_CYCLES)
+          if (stash_credit[port] === 1'b1 && cycle - release_edge < DRAIN_BOUND)
             fail($sformatf("stash %0d: credit %0d cycles after the reset, before the drain window ends", port, cycle - release_edge));
         for (int core = 0; core < CORES; core++)
-          if (core_req_ready[core] === 1'b1) begin
-            if (cycle - release_edge < DRAIN_CYCLES)
+          if (core_req_ready[core] === 1'b1 && !init_seen) begin
+            if (cycle - release_edge < DRAIN_BOUND)
               fail($sformatf("core %0d: ready %0d cycles after the reset, before the drain window ends", core, cycle - release_edge));
             init_seen = 1'b1;
             init_edge = cycle;
             init_cycles = cycle - release_edge;
+            if (init_cycles != INIT_CYCLES)
+              fail($sformatf("initialization ends %0d cycles after the release of rst_n, not %0d", init_cycles, INIT_CYCLES));
           end
       end
     end
@@ -1127,8 +1197,7 @@ module stash_cache_tb;
   function automatic void clk_reset_asserted();
     memory.reset();
     exact.reset();
-    leader_mru_reads = 0;
-    leader_alt_reads = 0;
+    selector_value = 512;
     last_reset_cycle = cycle;
     last_reset_ring_edge = ring_edge;
     ring_mark_clk_reset(ring_pending);
@@ -1248,7 +1317,7 @@ module stash_cache_tb;
         end
 
   // exact sequences
-  // One request at a time, so the block's order is the issue order and the replacement model predicts
+  // one request at a time, so the block's order is the issue order and the replacement model predicts
   // every fabric transfer.
 
   function automatic string transfer_name(bit write_back);
@@ -1340,12 +1409,6 @@ module stash_cache_tb;
       fail($sformatf("selector reads %0d, expected %0d", result, expected));
   endtask
 
-  function automatic int selector_from_reads();
-    longint value;
-    value = 512 + leader_mru_reads - leader_alt_reads;
-    return value < 0 ? 0 : (value > 1023 ? 1023 : int'(value));
-  endfunction
-
   task automatic check_registers(bit selector_known);
     int result;
     ring_access(1'b0, 0, 0, result);
@@ -1354,15 +1417,26 @@ module stash_cache_tb;
     ring_access(1'b0, 5, 0, result);
     ring_access(1'b0, 3, 0, result);
     if (selector_known)
-      check_selector(exact_mode ? exact.selector : selector_from_reads());
+      check_selector(exact_mode ? exact.selector : selector_value);
   endtask
 
   // traffic helpers
+  // draws are made one per statement, as the order of calls inside one expression differs between simulators
+
+  function automatic core_op random_request(int core, line_t pool[$], int first, int count, int write_percent);
+    int index;
+    int beat;
+    bit write;
+    index = first + stimulus.below(count);
+    beat = stimulus.below(BEATS);
+    write = stimulus.chance(write_percent);
+    return core_request(core, pool[index], beat, write);
+  endfunction
 
   function automatic void random_core_ops(int core, line_t pool[$], int count, int write_percent);
     core_op op;
     for (int i = 0; i < count; i++)
-      op = core_request(core, pool[stimulus.below(pool.size())], stimulus.below(BEATS), stimulus.chance(write_percent));
+      op = random_request(core, pool, 0, pool.size(), write_percent);
   endfunction
 
   function automatic void random_stash_lines(int port, line_t pool[$], int count);
@@ -1391,7 +1465,7 @@ module stash_cache_tb;
   endfunction
 
   // first accesses after a reset
-  // A core request waits at the port through the reset and initialization and must be taken at the first
+  // a core request waits at the port through the reset and initialization and must be taken at the first
   // ready edge; the DMA starts a line in the cycle after its first credit.
 
   core_op first_request;
@@ -1432,6 +1506,7 @@ module stash_cache_tb;
 
   function automatic void random_ring_op();
     ring_op op;
+    bit write;
     int choice;
     int value;
     choice = stimulus.below(10);
@@ -1449,7 +1524,10 @@ module stash_cache_tb;
       6: op = ring_start(1'b1, 3, stimulus.chance(50) ? 1 : value);
       7: op = ring_start(1'b1, 5, value);
       8: op = ring_start(1'b1, stimulus.chance(50) ? 0 : 4, value);
-      default: op = ring_start(stimulus.chance(50), 6 + stimulus.below(250), value);
+      default: begin
+        write = stimulus.chance(50);
+        op = ring_start(write, 6 + stimulus.below(250), value);
+      end
     endcase
   endfunction
 
@@ -1506,7 +1584,7 @@ module stash_cache_tb;
     beats_start = 0;
     fabric_start = 0;
     window_start = 0;
-    for (int step = 0; step < 300 + window_cycles; step++) begin
+    for (longint step = 0; step < 300 + window_cycles; step++) begin
       if (step == 300) begin
         timing_window = 1'b1;
         beats_start = core_accepts + stash_beats;
@@ -1516,7 +1594,7 @@ module stash_cache_tb;
       end
       for (int core = 0; core < CORES; core++)
         while (core_queue[core].size() < 4)
-          op = core_request(core, lines[core * 24 + stimulus.below(24)], stimulus.below(BEATS), stimulus.chance(50));
+          op = random_request(core, lines, core * 24, 24, 50);
       for (int port = 0; port < STASH_PORTS; port++)
         while (stash_queue[port].size() < 2) begin
           item = stash_request(port, ring_lines[port * 12 + next_ring[port]]);
@@ -1556,11 +1634,15 @@ module stash_cache_tb;
         hot.push_back(make_line(unit, set, index, 'h900 + 'h100 * pair));
     end
     for (int index = 0; index < 4; index++) begin
-      pool.push_back(make_line(stimulus.below(UNITS), LEADER_MRU_A, index, 'h400));
-      pool.push_back(make_line(stimulus.below(UNITS), LEADER_ALT_B, index, 'h400));
+      pool.push_back(make_line(stimulus.below(UNITS), SET_MRU_A, index, 'h400));
+      pool.push_back(make_line(stimulus.below(UNITS), SET_ALT_B, index, 'h400));
     end
     for (int index = 0; index < 40; index++)
-      pool.push_back(make_line(stimulus.below(UNITS), stimulus.below(SETS), 0, 'h2000 + index * 'h40));
+    begin
+      unit = stimulus.below(UNITS);
+      set = stimulus.below(SETS);
+      pool.push_back(make_line(unit, set, 0, 'h2000 + index * 'h40));
+    end
     foreach (hot[i])
       pool.push_back(hot[i]);
     core_gap_percent = 15 + stimulus.below(20);
@@ -1579,6 +1661,8 @@ module stash_cache_tb;
         begin
           for (int op = 0; op < 8; op++) begin
             random_ring_op();
+            if (stimulus.chance(50))
+              random_ring_op();
             ring_settle();
           end
         end
@@ -1622,7 +1706,7 @@ module stash_cache_tb;
         exact_core(unit, lines[unit * 12 + index], 0, 1'b1);
 
     // one core per bank streams hits, every cycle
-    // One requester per bank, all hits: the bank takes them in issue order, so the rank stack is known.
+    // one requester per bank, all hits: the bank takes them in issue order, so the rank stack is known.
     for (int step = 0; step < 240; step++)
       for (int unit = 0; unit < 2; unit++) begin
         line = lines[unit * 12 + stimulus.below(8)];
@@ -1655,6 +1739,8 @@ module stash_cache_tb;
 
   // requests that meet on one line or one resource
   task automatic test_collisions();
+    longint starved;
+    line_t fresh[$];
     line_t shared_line;
     line_t missed_line;
     line_t victim_line;
@@ -1672,14 +1758,14 @@ module stash_cache_tb;
     lines.push_back(shared_line);
     for (int step = 0; step < 60; step++)
       for (int core = 0; core < 2; core++)
-        op = core_request(core, shared_line, stimulus.below(BEATS), stimulus.chance(50));
+        op = random_request(core, lines, 0, 1, 50);
     wait_quiet(5000);
 
     // a core and the stash ports on one line
     shared_line = make_line(5, 10, 0, 'h500);
     lines.push_back(shared_line);
     for (int step = 0; step < 48; step++) begin
-      op = core_request(2, shared_line, stimulus.below(BEATS), stimulus.chance(40));
+      op = random_request(2, lines, 1, 1, 40);
       op = core_request(3, shared_line, stimulus.below(BEATS), 1'b0);
       if (step % 4 == 0)
         item = stash_request(step % 8 == 0 ? 0 : 1, shared_line);
@@ -1748,23 +1834,25 @@ module stash_cache_tb;
 
     // credit exhaustion: stash lines wait behind misses with slow fills
     set_fabric(100, 150, 190, 4);
-    for (int index = 0; index < 4; index++) begin
-      op = core_request(index, pool[index], 0, 1'b0);
-      op = core_request(index + 4, pool[index + UNITS], 0, 1'b0);
+    for (int index = 0; index < 8; index++) begin
+      fresh.push_back(make_line(index, 30, 0, 'h700));
+      op = core_request(index, fresh[index], 0, 1'b0);
     end
     repeat (20) @(posedge clk);
     for (int index = 0; index < 14; index++) begin
-      item = stash_request(0, pool[index % 4]);
-      item = stash_request(1, pool[UNITS + index % 4]);
+      item = stash_request(0, fresh[index % 4]);
+      item = stash_request(1, fresh[4 + index % 4]);
     end
-    repeat (60) @(posedge clk);
-    if (stash_credits[0] != 0 && stash_credits[1] != 0)
-      $display("note: stash credits were not exhausted (%0d, %0d)", stash_credits[0], stash_credits[1]);
+    starved = credit_starved;
     wait_quiet(10000);
+    if (credit_starved == starved)
+      fail("credit exhaustion case: the stash ports never ran out of credits");
 
     set_fabric(100, 4, 30, 2);
     foreach (pool[i])
       lines.push_back(pool[i]);
+    foreach (fresh[i])
+      lines.push_back(fresh[i]);
     read_back(lines);
     check_registers(1'b1);
   endtask
@@ -1776,14 +1864,17 @@ module stash_cache_tb;
     start = cycle;
     while (cycle - start < 50) begin
       @(posedge clk);
-      if (line == null || line.accept >= 0)
+      if (line == null)
+        break;
+      if (line.accept >= 0)
         break;
     end
     foreach (held[i])
       if (held[i].accept != init_edge)
         fail($sformatf("core %0d: request held through the reset accepted at %0d, first ready edge %0d", held[i].core, held[i].accept, init_edge));
-    if (line != null && line.accept != stash_first_credit[0] + 1)
-      fail($sformatf("stash 0: first line after the reset taken at %0d, first credit at %0d", line.accept, stash_first_credit[0]));
+    if (line != null)
+      if (line.accept != stash_first_credit[0] + 1)
+        fail($sformatf("stash 0: first line after the reset taken at %0d, first credit at %0d", line.accept, stash_first_credit[0]));
   endtask
 
   function automatic void held_requests(ref core_op held[$]);
@@ -1813,8 +1904,8 @@ module stash_cache_tb;
     longint launch;
     longint crossing;
     begin_test();
-    for (int index = 0; index < 48; index++)
-      pool.push_back(make_line(index % UNITS, 2 + index % 5, index / UNITS, 'h800));
+    for (int index = 0; index < 80; index++)
+      pool.push_back(make_line(index % 4, 2 + index / 4 % 2, index / 8, 'h800));
     cores_hold_in_reset = 1'b1;
     ring_through_percent = 25;
 
@@ -1847,9 +1938,14 @@ module stash_cache_tb;
     while (op.launch_cycle < 0)
       @(posedge clk);
     repeat (30) @(posedge clk);
+    ring_frame_in_reset = 1'b1;
     ring_reset(4);
+    ring_frame_in_reset = 1'b0;
     wait_quiet(40000);
     ring_access(1'b0, 2, 0, result);
+    ring_access(1'b0, 1, 0, result);
+    if (result == 'h55)
+      fail("a ring write sent during ring reset was performed");
     restore_masks();
 
     // both resets together at their minimum lengths
@@ -1903,18 +1999,17 @@ module stash_cache_tb;
       @(posedge clk);
     crossing = cycle - launch;
     $display("ring write: %0d clk cycles from launch to answer", crossing);
-    for (int offset = 0; offset <= crossing + 4; offset++) begin
+    for (longint offset = 0; offset <= crossing + 4; offset++) begin
       op = ring_start(1'b1, 2, offset % 2 == 0 ? 'h30 : 'h0c);
       while (op.launch_cycle < 0)
         @(posedge clk);
-      repeat (offset) @(posedge clk);
+      repeat (int'(offset)) @(posedge clk);
       clk_reset(4);
       while (!op.done)
         @(posedge clk);
       if (offset % 16 == 0) begin
         wait_ready();
-        op = null;
-        exact_core_free(offset);
+        short_access(int'(offset));
       end
       ring_access(1'b0, 2, 0, result);
     end
@@ -1937,7 +2032,7 @@ module stash_cache_tb;
   endtask
 
   // a short core access after a reset in the sweep
-  task automatic exact_core_free(int offset);
+  task automatic short_access(int offset);
     core_op op;
     op = core_request(offset % CORES, make_line(offset % UNITS, 50, 0, 'h880), 0, 1'b1);
     op = core_request((offset + 1) % CORES, make_line(offset % UNITS, 50, 0, 'h880), 0, 1'b0);
@@ -1964,17 +2059,17 @@ module stash_cache_tb;
       end
     wait_quiet(5000);
     for (int step = 0; step < 120; step++) begin
-      op = core_request(0, lines[(step % 3) * 4 + stimulus.below(4)], stimulus.below(BEATS), 1'b0);
-      op = core_request(1, lines[stimulus.below(4)], stimulus.below(BEATS), stimulus.chance(50));
-      op = core_request(2, lines[stimulus.below(4)], stimulus.below(BEATS), stimulus.chance(50));
-      op = core_request(3, lines[4 + stimulus.below(4)], stimulus.below(BEATS), 1'b0);
+      op = random_request(0, lines, (step % 3) * 4, 4, 0);
+      op = random_request(1, lines, 0, 4, 50);
+      op = random_request(2, lines, 0, 4, 50);
+      op = random_request(3, lines, 4, 4, 0);
     end
     wait_quiet(5000);
 
     // a bank arbiter refuses requests: two cores stream to one bank
     for (int step = 0; step < 160; step++) begin
-      op = core_request(4, lines[8 + stimulus.below(4)], stimulus.below(BEATS), stimulus.chance(50));
-      op = core_request(5, lines[8 + stimulus.below(4)], stimulus.below(BEATS), stimulus.chance(50));
+      op = random_request(4, lines, 8, 4, 50);
+      op = random_request(5, lines, 8, 4, 50);
     end
     wait_quiet(5000);
 
@@ -1994,8 +2089,8 @@ module stash_cache_tb;
       set_lines.push_back(make_line(6, 7, index, 'hb00));
     for (int step = 0; step < 80; step++) begin
       op = core_request(6, set_lines[6 + step % 8], 0, step % 3 == 0);
-      op = core_request(7, set_lines[stimulus.below(set_lines.size())], stimulus.below(BEATS), 1'b0);
-      op = core_request(5, set_lines[stimulus.below(set_lines.size())], stimulus.below(BEATS), 1'b0);
+      op = random_request(7, set_lines, 0, set_lines.size(), 0);
+      op = random_request(5, set_lines, 0, set_lines.size(), 0);
     end
     wait_quiet(10000);
 
@@ -2084,6 +2179,10 @@ module stash_cache_tb;
 
   // one request at a time against the replacement model: victims, masks, insertion ranks, selector
   task automatic test_replacement();
+    core_op op;
+    int core;
+    int beat;
+    bit write;
     line_t lines[$];
     int sets[5];
     int unit;
@@ -2094,10 +2193,10 @@ module stash_cache_tb;
     set_fabric(100, 6, 14, 1);
     exact_mode = 1'b1;
     sets[0] = 9;
-    sets[1] = LEADER_MRU_A;
-    sets[2] = LEADER_ALT_A;
-    sets[3] = LEADER_MRU_B;
-    sets[4] = LEADER_ALT_B;
+    sets[1] = SET_MRU_A;
+    sets[2] = SET_ALT_A;
+    sets[3] = SET_MRU_B;
+    sets[4] = SET_ALT_B;
     for (int index = 0; index < 5; index++)
       for (int way = 0; way < 11; way++)
         lines.push_back(make_line(2 + index, sets[index], way, 'h1000));
@@ -2134,11 +2233,16 @@ module stash_cache_tb;
       choice = stimulus.below(100);
       line = lines[stimulus.below(lines.size())];
       if (choice < 60) begin
-        exact_core(stimulus.below(CORES), line, stimulus.below(BEATS), stimulus.chance(50));
+        core = stimulus.below(CORES);
+        beat = stimulus.below(BEATS);
+        write = stimulus.chance(50);
+        exact_core(core, line, beat, write);
       end else if (choice < 90) begin
         exact_stash(stimulus.below(STASH_PORTS), line);
       end else if (choice < 97) begin
-        value = stimulus.chance(15) ? 0 : stimulus.below(256);
+        value = stimulus.below(256);
+        if (stimulus.chance(15))
+          value = 0;
         exact_mask(1 + stimulus.below(2), value);
       end else begin
         check_selector(exact.selector);
@@ -2148,6 +2252,24 @@ module stash_cache_tb;
     $display("replacement: selector %0d, longest read hit %0d cycles", exact.selector, max_exact_latency);
     exact_mode = 1'b0;
     check_registers(1'b0);
+
+    // selector to both ends: misses in the leader sets of all twelve banks
+    if (selector_value != exact.selector)
+      fail($sformatf("selector count from the fabric reads %0d, from the model %0d", selector_value, exact.selector));
+    set_fabric(100, 4, 12, 1);
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < (round == 0 ? 24 : 46); index++)
+        for (int unit = 0; unit < UNITS; unit++)
+          for (int leader = 0; leader < 2; leader++) begin
+            line = make_line(unit, round == 0 ? (leader == 0 ? SET_MRU_A : SET_MRU_B) : (leader == 0 ? SET_ALT_A : SET_ALT_B),
+                             index, 'h3000);
+            op = core_request((unit + leader) % CORES, line, index % BEATS, 1'b0);
+          end
+      wait_quiet(20000);
+      if (selector_value != (round == 0 ? 1023 : 0))
+        fail($sformatf("selector count %0d after the leader misses", selector_value));
+      check_selector(selector_value);
+    end
   endtask
 
   // cases from the protocol models' counterexamples, each from a fresh reset
@@ -2203,10 +2325,11 @@ module stash_cache_tb;
     foreach (fabric_reads[i])
       if (fabric_reads[i].stale)
         for (int beat = 0; beat < BEATS; beat++)
-          fabric_reads[i].due[beat] = first + beat;
+          fabric_reads[i].due[beat] = first + longint'(beat);
   endfunction
 
   task automatic protocol_case(int number);
+    int limit;
     core_op op;
     core_op other;
     core_op reads[$];
@@ -2367,6 +2490,22 @@ module stash_cache_tb;
         fabric_stall = 1'b0;
         wait_quiet(3000);
         case_lines_back();
+
+        // the same, and then a second stash line that evicts the line again before the first write-back leaves
+        fresh_start();
+        set_masks('h01, 'h03);
+        op = core_request(0, CASE_A, 0, 1'b1);
+        wait_quiet(3000);
+        fabric_stall = 1'b1;
+        op = core_request(0, CASE_B, 0, 1'b0);
+        repeat (30) @(posedge clk);
+        item = stash_request(0, CASE_A);
+        repeat (60) @(posedge clk);
+        item = stash_request(1, CASE_C);
+        repeat (100) @(posedge clk);
+        fabric_stall = 1'b0;
+        wait_quiet(3000);
+        case_lines_back();
       end
       9: begin
         // a fill one cycle after its read, behind a dirty victim
@@ -2434,13 +2573,13 @@ module stash_cache_tb;
         wait_fabric_reads(reads_before + 1);
         fabric_stall = 1'b1;
         other = core_request(2, make_line(4, 5, 9, 'h400), 0, 1'b0);
-        item = null;
         start = cycle;
         while (op.answered < 0 && cycle - start < 1000)
           @(posedge clk);
         if (op.answered < 0)
           fail("case 12: a fill is not taken while fabric_out is held");
-        repeat (1000 - (cycle - start)) @(posedge clk);
+        while (cycle - start < 1000)
+          @(posedge clk);
         fabric_stall = 1'b0;
         wait_quiet(3000);
         lines.push_back(CASE_A);
@@ -2496,7 +2635,8 @@ module stash_cache_tb;
           op = core_request(0, line, 2, 1'b1);
           wait_fabric_reads(reads_before + 1);
           start = cycle;
-          while (cycle < start + 40 + offset - 1)
+          limit = 40 + offset - 1;
+          while (cycle - start < longint'(limit))
             @(posedge clk);
           item = stash_request(0, line);
           wait_quiet(3000);
@@ -2548,6 +2688,8 @@ module stash_cache_tb;
     if ($value$plusargs("seed=%d", seed))
       ;
     if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    if ($value$plusargs("error_limit=%d", error_limit))
       ;
     if ($value$plusargs("trace=%h", trace_line))
       trace_on = 1'b1;
@@ -2614,6 +2756,7 @@ module stash_cache_tb;
 
     run_test();
 
+    $display("ring: longest access %0d ring cycles", ring_longest);
     $display("traffic: %0d core requests, %0d stash beats, %0d fabric reads, %0d write-backs, %0d ring answers, %0d ring bounces, %0d cycles with no stash credit",
              core_accepts, stash_beats, fabric_read_count, fabric_write_back_count, ring_answers, ring_bounces, credit_starved);
     $display("FIGURE cycles %0d", cycle);
