@@ -19,6 +19,11 @@ set_timing_derate -late 1.10 -cell_delay $memories
 # scan_en is low in function; the flow leaves it free so that the shift paths get hold repair
 if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} elseif {![info exists ::env(BLOCK_VIEW)]} {
+  # Free, scan_en would be timed to every scan flop and clock gate in one functional period. It
+  # only changes between shift cycles, so the flow bounds its paths by the 10 ns shift period.
+  # A block's timing view keeps the plain arcs.
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # port drive and load
@@ -65,3 +70,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # keeps its assertion within that time, and no hold check applies.
 set_max_delay 1904 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# recency loop
+# The first ECO adds about 40 gates a bank to this loop, so the base keeps it 100 ps inside the
+# period; synthesis and repair would otherwise size it down to the clock like any other path.
+set_max_delay 852 -to [get_pins -hierarchical {*u_recency.update_word*/D *u_recency.write_word*/D}]

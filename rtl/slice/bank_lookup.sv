@@ -35,6 +35,7 @@ module bank_lookup
   input  logic [WAYS-1:0]                     stash_way_mask,
   output logic [WAYS-1:0]                     candidates,
   input  logic [WAYS-1:0]                     victim,
+  input  logic                                victim_dirty,
   output logic                                accept,
   output logic                                reject,
   output logic                                rewind,
@@ -76,7 +77,6 @@ module bank_lookup
   logic [TAG_WORD_W-1:0]  hit_word;
   logic [TAG_WORD_W-1:0]  victim_word;
   logic                   victim_found;
-  logic                   victim_dirty;
   logic                   hit_dirty;
   logic [1:0]             hit_owner;
   logic                   line_blocked;
@@ -121,7 +121,6 @@ module bank_lookup
   assign hit_dirty = hit_word[TAG_DIRTY_BIT];
   assign hit_owner = hit_word[TAG_OWNER_LSB +: 2];
   assign victim_found = |candidates;
-  assign victim_dirty = victim_word[TAG_VALID_BIT] && victim_word[TAG_DIRTY_BIT];
   assign victim_owner = victim_word[TAG_OWNER_LSB +: 2];
   assign victim_line = {victim_word[TAG_W-1:0], lookup_set};
   assign victim_way = way_index(victim);

@@ -90,7 +90,7 @@ module cache_bank
   logic [MSHR_W-1:0]        b1_entry;
   logic [WAY_W-1:0]         b1_way;
   logic                     b1_port;
-  logic [RANK_W-1:0]        b1_rank;
+  logic                     b1_rank_alt;
 
   logic                     b2_access;
   logic                     b2_write;
@@ -296,6 +296,7 @@ module cache_bank
   logic [WAYS*TAG_WORD_W-1:0]       tag_words;
   logic [WAYS-1:0]                  candidates;
   logic [WAYS-1:0]                  victim;
+  logic                             victim_dirty;
   logic                             accept;
   logic                             reject;
   logic                             rewind;
@@ -368,7 +369,7 @@ module cache_bank
   logic [STASH_INDEX_W-1:0] issue_index;
   logic [MSHR_W-1:0]        issue_entry;
   logic [WAY_W-1:0]         issue_way;
-  logic [RANK_W-1:0]        insert_rank;
+  logic                     insert_alt;
   logic [MSHR_W-1:0]        fill_issue_mshr;
   logic [BANK_ADDR_W-1:0]   replay_line;
 
@@ -414,13 +415,11 @@ module cache_bank
   // stash insertion rank from the set's dueling role
   always_comb begin
     if (issue_set == LEADER_MRU_A || issue_set == LEADER_MRU_B) begin
-      insert_rank = RANK_MRU;
+      insert_alt = 1'b0;
     end else if (issue_set == LEADER_ALT_A || issue_set == LEADER_ALT_B) begin
-      insert_rank = RANK_ALT;
-    end else if (insert_rank5) begin
-      insert_rank = RANK_ALT;
+      insert_alt = 1'b1;
     end else begin
-      insert_rank = RANK_MRU;
+      insert_alt = insert_rank5;
     end
   end
 
@@ -451,7 +450,7 @@ module cache_bank
     b1_entry <= issue_entry;
     b1_way <= issue_way;
     b1_port <= stash_issue_entry[BANK_ADDR_W];
-    b1_rank <= grant_stash_lookup ? insert_rank : RANK_MRU;
+    b1_rank_alt <= grant_stash_lookup && insert_alt;
   end
 
   // set matches for the next lookup, taking in the allocation that the current one makes
@@ -520,13 +519,14 @@ module cache_bank
     .init_set(init_set),
     .candidates(candidates),
     .victim(victim),
+    .victim_dirty(victim_dirty),
     .update_hit(update_hit),
     .update_miss(update_miss),
     .way_dirty(way_dirty),
     .evict_free(evict_free),
     .hit_any(hit_any),
     .hit(hit),
-    .update_rank(b1_rank),
+    .update_rank(b1_rank_alt ? RANK_ALT : RANK_MRU),
     .update_unread(b1_stash),
     .parity_error(recency_parity_error)
   );
@@ -574,6 +574,7 @@ module cache_bank
     .stash_way_mask(stash_mask),
     .candidates(candidates),
     .victim(victim),
+    .victim_dirty(victim_dirty),
     .accept(accept),
     .reject(reject),
     .rewind(rewind),

@@ -50,10 +50,11 @@ module cache_slice
   localparam int AHEAD_W = 3 * (CORE_W + 1);
 
   logic                   rst_n_sync;
-  logic                   fill_valid_in;
-  logic [FABRIC_ID_W-1:0] fill_id_in;
+  logic [BANKS-1:0]       fill_valid_in;
+  logic [MSHR_W-1:0]      fill_entry_in;
   logic [DATA_W-1:0]      fill_data_in;
-  logic                   fill_here;
+  logic [WAYS-1:0]        core_mask_in;
+  logic [WAYS-1:0]        stash_mask_in;
   logic [BANKS-1:0]       bank_done;
 
   reset_sync u_reset_sync (
@@ -65,21 +66,34 @@ module cache_slice
   // scan chains are stitched after placement
   assign scan_out = '0;
 
-  // fill input register
+  // fill input registers
+  // the beat's slice and bank are matched ahead of the register to keep the compare out of the
+  // banks' issue logic
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      fill_valid_in <= 1'b0;
+      fill_valid_in <= '0;
     end else begin
-      fill_valid_in <= fill_valid;
+      for (int b = 0; b < BANKS; b++) begin
+        fill_valid_in[b] <= fill_valid && fill_id[FABRIC_ID_W-1 -: SLICE_W] == slice_id && (BANKS == 1 || fill_id[MSHR_W] == b[0]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_id_in <= fill_id;
+    fill_entry_in <= fill_id[MSHR_W-1:0];
     fill_data_in <= fill_data;
   end
 
-  assign fill_here = fill_valid_in && fill_id_in[FABRIC_ID_W-1 -: SLICE_W] == slice_id;
+  // way masks arrive late from mid-strip and are registered here before any compare
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      core_mask_in <= 8'hFC;
+      stash_mask_in <= 8'h03;
+    end else begin
+      core_mask_in <= core_way_mask;
+      stash_mask_in <= stash_way_mask;
+    end
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     cache_bank #(
@@ -103,8 +117,8 @@ module cache_slice
       .stash_data(stash_data[DATA_W*b +: DATA_W]),
       .stash_free(stash_free[b]),
       .stash_done(stash_done[STASH_PORTS*b +: STASH_PORTS]),
-      .fill_valid(fill_here && (BANKS == 1 || fill_id_in[MSHR_W] == b[0])),
-      .fill_entry(fill_id_in[MSHR_W-1:0]),
+      .fill_valid(fill_valid_in[b]),
+      .fill_entry(fill_entry_in),
       .fill_data(fill_data_in),
       .fabric_valid(fabric_valid[b]),
       .fabric_ready(fabric_ready[b]),
@@ -119,8 +133,8 @@ module cache_slice
       .rsp_data(rsp_data[DATA_W*b +: DATA_W]),
       .rsp_send(rsp_send[b]),
       .rsp_ahead(rsp_ahead[AHEAD_W*b +: AHEAD_W]),
-      .core_way_mask(core_way_mask),
-      .stash_way_mask(stash_way_mask),
+      .core_way_mask(core_mask_in),
+      .stash_way_mask(stash_mask_in),
       .follower_rank5(follower_rank5),
       .duel_mru_miss(duel_mru_miss[b]),
       .duel_alt_miss(duel_alt_miss[b]),
