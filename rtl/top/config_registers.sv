@@ -5,6 +5,7 @@ module config_registers
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic [SLICES-1:0]      slice_rst_n,
   input  logic                   scan_en,
   input  logic                   access_valid,
   input  logic                   access_write,
@@ -30,9 +31,12 @@ module config_registers
 
   logic [WAYS-1:0]       core_way_mask;
   logic [WAYS-1:0]       stash_way_mask;
+  logic                  init_seen;
   logic [15:0]           parity_errors;
-  logic [BANK_COUNT-1:0] parity_seen;
+  logic [1:0]            slice_parity [SLICES];
+  logic [1:0]            slice_parity_next [SLICES];
   logic [3:0]            parity_count;
+  logic [3:0]            parity_count_next;
   logic [16:0]           parity_sum;
   logic                  write_core_mask;
   logic                  write_stash_mask;
@@ -77,26 +81,49 @@ module config_registers
     end
   end
 
-  // recency parity errors from every bank, saturating and cleared by any write
+  // recency parity errors, counted beside each slice, summed at mid-strip, then added saturating;
+  // any write clears the count
   always_comb begin
-    parity_count = '0;
-    for (int b = 0; b < BANK_COUNT; b++) begin
-      parity_count = parity_count + {3'd0, parity_seen[b]};
+    for (int s = 0; s < SLICES; s++) begin
+      slice_parity_next[s] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        slice_parity_next[s] = slice_parity_next[s] + {1'b0, parity_error[BANKS*s+b]};
+      end
     end
-    parity_sum = {1'b0, parity_errors} + {13'd0, parity_count};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!slice_rst_n[s]) begin
+        slice_parity[s] <= '0;
+      end else begin
+        slice_parity[s] <= slice_parity_next[s];
+      end
+    end
+  end
+
+  always_comb begin
+    parity_count_next = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      parity_count_next = parity_count_next + {2'b00, slice_parity[s]};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parity_seen <= '0;
+      parity_count <= '0;
+      init_seen <= 1'b0;
     end else begin
-      parity_seen <= parity_error;
+      parity_count <= parity_count_next;
+      init_seen <= init_done;
     end
   end
 
+  assign parity_sum = {1'b0, parity_errors} + {13'd0, parity_count};
+
   clock_gate u_parity_gate (
     .clk(clk),
-    .enable(write_parity | (|parity_seen) | ~rst_n),
+    .enable(write_parity | (parity_count != '0) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(parity_clock)
   );
@@ -116,7 +143,7 @@ module config_registers
   // read back, with no flop behind the policy register in this revision
   always_comb begin
     case (access_addr)
-      ADDR_STATUS: read_data = {DESIGN_VERSION, 7'd0, init_done};
+      ADDR_STATUS: read_data = {DESIGN_VERSION, 7'd0, init_seen};
       ADDR_CORE_WAY_MASK: read_data = {8'd0, core_way_mask};
       ADDR_STASH_WAY_MASK: read_data = {8'd0, stash_way_mask};
       ADDR_POLICY: read_data = '0;
@@ -129,7 +156,7 @@ module config_registers
   // one copy of the masks beside each slice
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (!rst_n) begin
+      if (!slice_rst_n[s]) begin
         slice_core_way_mask[s] <= CORE_WAY_MASK_RESET;
         slice_stash_way_mask[s] <= STASH_WAY_MASK_RESET;
       end else begin

@@ -146,6 +146,16 @@ module config_sync
     end
   end
 
+  // the held request is copied into clk flops as the access starts, so that the crossing paths end
+  // on flops with no logic in front of them
+  always_ff @(posedge clk) begin
+    if (clk_state == CLK_IDLE && armed && request_sync) begin
+      access_write <= held_write;
+      access_addr <= held_addr;
+      access_data <= held_data;
+    end
+  end
+
   // the register is read back a cycle after the access, then held for the ring side
   always_ff @(posedge clk) begin
     if (clk_state == CLK_CAPTURE) begin
@@ -154,8 +164,5 @@ module config_sync
   end
 
   assign access_valid = clk_state == CLK_ACCESS;
-  assign access_write = held_write;
-  assign access_addr = held_addr;
-  assign access_data = held_data;
 
 endmodule

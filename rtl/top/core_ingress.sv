@@ -1,6 +1,7 @@
 module core_ingress
   import masan_pkg::*;
 #(
+  localparam int TARGETS = SLICES * BANKS,
   localparam int PAYLOAD_W = BANK_ADDR_W + BEAT_W + 1 + REQ_ID_W + DATA_W
 ) (
   input  logic                     clk,
@@ -15,107 +16,114 @@ module core_ingress
   input  logic [REQ_ID_W-1:0]      req_id,
   input  logic                     lane_ready,
   output logic                     lane_valid,
-  output logic [SLICE_W:0]         lane_target,
+  output logic [TARGETS-1:0]       lane_target,
   output logic [PAYLOAD_W-1:0]     lane_payload
 );
 
-  localparam int ENTRY_W = LINE_W + BEAT_W + 1 + REQ_ID_W + DATA_W;
+  localparam int REST_W = BEAT_W + 1 + REQ_ID_W + DATA_W;
 
   logic                 ready_reg;
+  logic                 init_seen;
   logic                 accept;
-  logic                 main_valid;
-  logic                 skid_valid;
   logic                 send;
-  logic                 main_load;
-  logic                 skid_load;
-  logic                 skid_valid_next;
-  logic [ENTRY_W-1:0]   port_entry;
-  logic [ENTRY_W-1:0]   main_entry;
-  logic [ENTRY_W-1:0]   skid_entry;
-  logic                 main_clock;
-  logic                 skid_clock;
-  logic [LINE_W-1:0]    main_line;
-  logic [BEAT_W-1:0]    main_beat;
-  logic                 main_write;
-  logic [REQ_ID_W-1:0]  main_id;
-  logic [DATA_W-1:0]    main_data;
+  logic [LINE_W-1:0]    port_line;
+  logic [REST_W-1:0]    port_rest;
+  logic [LINE_W-1:0]    entry_line [2];
+  logic [REST_W-1:0]    entry_rest [2];
+  logic [1:0]           entry_clock;
+  logic                 write_index;
+  logic                 read_index;
+  logic                 hash_index;
+  logic [1:0]           held;
+  logic [1:0]           held_next;
+  logic                 held_any;
+  logic [LINE_W-2:0]    head_line;
+  logic [REST_W-1:0]    head_rest;
+  logic [LINE_W-1:0]    hash_line;
   logic [SLICE_W-1:0]   hash_slice;
   logic                 hash_bank;
+  logic [TARGETS-1:0]   hash_target;
 
   // port handshake, forced low at once by the synchronized reset
   assign req_ready = ready_reg & rst_n;
   assign accept = req_valid & req_ready;
-  assign port_entry = {req_addr[ADDR_W-1:ADDR_W-LINE_W], req_addr[5:4], req_write, req_id, req_data};
+  assign port_line = req_addr[ADDR_W-1:ADDR_W-LINE_W];
+  assign port_rest = {req_addr[5:4], req_write, req_id, req_data};
 
-  // main register and skid register
-  assign send = main_valid & lane_ready;
-  assign main_load = (~main_valid | send) & (skid_valid | accept);
-  assign skid_load = accept & main_valid & ~send;
-
-  always_comb begin
-    skid_valid_next = skid_valid;
-    if (~main_valid | send) begin
-      skid_valid_next = 1'b0;
-    end else if (accept) begin
-      skid_valid_next = 1'b1;
-    end
-  end
+  // two-entry buffer; the lane's ready comes from mid-strip, so it feeds register inputs only
+  assign send = held_any & lane_ready;
+  assign held_next = held + {1'b0, accept} - {1'b0, send};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
+      hash_index <= 1'b0;
+      held <= '0;
+      held_any <= 1'b0;
       ready_reg <= 1'b0;
+      init_seen <= 1'b0;
     end else begin
-      main_valid <= (main_valid & ~send) | skid_valid | accept;
-      skid_valid <= skid_valid_next;
-      ready_reg <= init_done & ~skid_valid_next;
+      write_index <= write_index ^ accept;
+      read_index <= read_index ^ send;
+      hash_index <= read_index ^ send;
+      held <= held_next;
+      held_any <= held_next != '0;
+      ready_reg <= init_seen & (held_next != 2'd2);
+      init_seen <= init_done;
     end
   end
 
-  clock_gate u_main_gate (
-    .clk(clk),
-    .enable(main_load),
-    .test_enable(scan_en),
-    .gated_clk(main_clock)
-  );
+  for (genvar e = 0; e < 2; e++) begin : gen_entry
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(accept & (write_index == e[0])),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock[e])
+    );
 
-  always_ff @(posedge main_clock) begin
-    main_entry <= skid_valid ? skid_entry : port_entry;
+    logic [LINE_W-1:0] stored_line;
+    logic [REST_W-1:0] stored_rest;
+
+    always_ff @(posedge entry_clock[e]) begin
+      stored_line <= port_line;
+      stored_rest <= port_rest;
+    end
+
+    assign entry_line[e] = stored_line;
+    assign entry_rest[e] = stored_rest;
   end
 
-  clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load),
-    .test_enable(scan_en),
-    .gated_clk(skid_clock)
-  );
-
-  always_ff @(posedge skid_clock) begin
-    skid_entry <= port_entry;
-  end
-
-  // slice and bank of the line
-  assign {main_line, main_beat, main_write, main_id, main_data} = main_entry;
+  // oldest entry, with a copy of the read index for the hash that the wide mux does not load
+  assign head_line = read_index ? entry_line[1][LINE_W-1:1] : entry_line[0][LINE_W-1:1];
+  assign head_rest = read_index ? entry_rest[1] : entry_rest[0];
+  assign hash_line = hash_index ? entry_line[1] : entry_line[0];
 
   slice_hash u_hash (
-    .line(main_line),
+    .line(hash_line),
     .slice(hash_slice),
     .bank(hash_bank)
   );
 
-  // lane driver
+  always_comb begin
+    for (int t = 0; t < TARGETS; t++) begin
+      hash_target[t] = {hash_slice, hash_bank} == (SLICE_W + 1)'(t);
+    end
+  end
+
+  // lane driver, with no target bit set when nothing is sent
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
+      lane_target <= '0;
     end else begin
       lane_valid <= send;
+      lane_target <= hash_target & {TARGETS{send}};
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_target <= {hash_slice, hash_bank};
-    lane_payload <= {main_line[LINE_W-1:1], main_beat, main_write, main_id, main_data};
+    lane_payload <= {head_line, head_rest};
   end
 
 endmodule

@@ -5,49 +5,64 @@ module duel_selector
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [SLICES-1:0]     slice_rst_n,
   input  logic [BANK_COUNT-1:0] mru_miss,
   input  logic [BANK_COUNT-1:0] alt_miss,
   output logic [PSEL_W-1:0]     selector,
   output logic [SLICES-1:0]     follower_rank5
 );
 
-  localparam logic [PSEL_W+1:0] SELECTOR_MAX = (PSEL_W + 2)'((1 << PSEL_W) - 1);
+  localparam logic signed [PSEL_W+1:0] SELECTOR_MAX = (PSEL_W + 2)'((1 << PSEL_W) - 1);
 
-  logic [BANK_COUNT-1:0] mru_seen;
-  logic [BANK_COUNT-1:0] alt_seen;
-  logic [3:0]            mru_count;
-  logic [3:0]            alt_count;
-  logic [PSEL_W+1:0]     raised;
-  logic [PSEL_W+1:0]     lowered;
-  logic [PSEL_W-1:0]     selector_next;
+  logic signed [2:0]        slice_change [SLICES];
+  logic signed [2:0]        slice_change_next [SLICES];
+  logic signed [4:0]        total_change;
+  logic signed [4:0]        total_change_next;
+  logic signed [PSEL_W+1:0] moved;
+  logic [PSEL_W-1:0]        selector_next;
 
-  // every bank's leader-set misses of one cycle are summed, then the selector saturates
+  // each slice's leader-set misses of one cycle, net of the two kinds, registered beside the slice
   always_comb begin
-    mru_count = '0;
-    alt_count = '0;
-    for (int b = 0; b < BANK_COUNT; b++) begin
-      mru_count = mru_count + {3'd0, mru_seen[b]};
-      alt_count = alt_count + {3'd0, alt_seen[b]};
+    for (int s = 0; s < SLICES; s++) begin
+      slice_change_next[s] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        slice_change_next[s] = slice_change_next[s] + 3'(mru_miss[BANKS*s+b]) - 3'(alt_miss[BANKS*s+b]);
+      end
     end
-    raised = {2'b00, selector} + {8'd0, mru_count};
-    lowered = raised - {8'd0, alt_count};
-    if (raised < {8'd0, alt_count}) begin
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!slice_rst_n[s]) begin
+        slice_change[s] <= '0;
+      end else begin
+        slice_change[s] <= slice_change_next[s];
+      end
+    end
+  end
+
+  // the six slices summed at mid-strip, then the selector moves by the sum and saturates
+  always_comb begin
+    total_change_next = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      total_change_next = total_change_next + 5'(slice_change[s]);
+    end
+    moved = $signed({2'b00, selector}) + (PSEL_W + 2)'(total_change);
+    if (moved < 0) begin
       selector_next = '0;
-    end else if (lowered > SELECTOR_MAX) begin
+    end else if (moved > SELECTOR_MAX) begin
       selector_next = '1;
     end else begin
-      selector_next = lowered[PSEL_W-1:0];
+      selector_next = moved[PSEL_W-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mru_seen <= '0;
-      alt_seen <= '0;
+      total_change <= '0;
       selector <= PSEL_RESET;
     end else begin
-      mru_seen <= mru_miss;
-      alt_seen <= alt_miss;
+      total_change <= total_change_next;
       selector <= selector_next;
     end
   end
@@ -55,7 +70,7 @@ module duel_selector
   // follower policy, one register beside each slice
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (!rst_n) begin
+      if (!slice_rst_n[s]) begin
         follower_rank5[s] <= PSEL_RESET[PSEL_W-1];
       end else begin
         follower_rank5[s] <= selector[PSEL_W-1];

@@ -6,6 +6,7 @@ module fabric_egress
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic [SLICES-1:0]        stage_rst_n,
   input  logic                     scan_en,
   input  logic [BANK_COUNT-1:0]    bank_valid,
   input  logic [FABRIC_BEAT_W-1:0] bank_beat [BANK_COUNT],
@@ -64,7 +65,7 @@ module fabric_egress
 
     fabric_chain_stage u_stage (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(stage_rst_n[s]),
       .scan_en(scan_en),
       .source_valid(source_valid),
       .source_beat(source_beat),

@@ -2,32 +2,36 @@ module response_return
   import masan_pkg::*;
 #(
   parameter int PORT = 0,
-  localparam int BANK_COUNT = SLICES * BANKS
+  localparam int BANK_COUNT = SLICES * BANKS,
+  localparam int BANK_W = 4
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [BANK_COUNT-1:0]    bank_rst_n,
+  input  logic                     port_rst_n,
   input  logic [12*BANK_COUNT-1:0] rsp_ahead,
-  input  logic [BANK_COUNT-1:0] sent_now,
-  input  logic [BANK_COUNT-1:0] sent_next,
-  input  logic [REQ_ID_W-1:0]   rsp_id [BANK_COUNT],
-  input  logic [DATA_W-1:0]     rsp_data [BANK_COUNT],
-  output logic [BANK_COUNT-1:0] grant_far,
-  output logic [BANK_COUNT-1:0] grant_mid,
-  output logic [BANK_COUNT-1:0] grant_near,
-  output logic                  port_valid,
-  output logic [REQ_ID_W-1:0]   port_id,
-  output logic [DATA_W-1:0]     port_data
+  input  logic [BANK_COUNT-1:0]    sent_now,
+  input  logic [BANK_COUNT-1:0]    sent_next,
+  input  logic [REQ_ID_W-1:0]      rsp_id [BANK_COUNT],
+  input  logic [DATA_W-1:0]        rsp_data [BANK_COUNT],
+  output logic [BANK_COUNT-1:0]    grant_far,
+  output logic [BANK_COUNT-1:0]    grant_near,
+  output logic                     port_valid,
+  output logic [REQ_ID_W-1:0]      port_id,
+  output logic [DATA_W-1:0]        port_data
 );
 
-  localparam int BANK_W = 4;
-
-  logic [1:0]            ahead_index [BANK_COUNT];
-  logic [3:0]            ahead_entry [BANK_COUNT];
+  logic [2:0]            entry_match [BANK_COUNT];
   logic [BANK_COUNT-1:0] eligible;
+  logic [BANK_COUNT-1:0] upper_mask;
   logic [BANK_COUNT-1:0] upper;
-  logic [BANK_W-1:0]     round_robin;
-  logic [BANK_W-1:0]     winner;
+  logic [BANK_COUNT-1:0] above_upper;
+  logic [BANK_COUNT-1:0] above_eligible;
+  logic                  upper_any;
   logic [BANK_COUNT-1:0] granted;
+  logic                  bus_select_valid;
+  logic [BANK_W-1:0]     bus_select_bank;
+  logic [BANK_W-1:0]     grant_far_bank;
   logic                  bus_valid;
   logic [REQ_ID_W-1:0]   bus_id;
   logic [DATA_W-1:0]     bus_data;
@@ -35,50 +39,77 @@ module response_return
   logic [DATA_W-1:0]     gated_data;
   logic                  port_valid_reg;
 
+  // positions that have a set bit below them
+  function automatic logic [BANK_COUNT-1:0] has_lower(input logic [BANK_COUNT-1:0] value);
+    logic [BANK_COUNT-1:0] result;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      result[b] = (value & ({BANK_COUNT{1'b1}} >> (BANK_COUNT - b))) != '0;
+    end
+    return result;
+  endfunction
+
   // the head of each bank two cycles ahead, past the sends already granted for this cycle and the next
   always_comb begin
     for (int b = 0; b < BANK_COUNT; b++) begin
-      ahead_index[b] = {1'b0, sent_now[b]} + {1'b0, sent_next[b]};
-      ahead_entry[b] = rsp_ahead[12*b + 4*ahead_index[b] +: 4];
-      eligible[b] = ahead_entry[b][3] && (ahead_entry[b][2:0] == CORE_W'(PORT));
+      for (int i = 0; i < 3; i++) begin
+        entry_match[b][i] = rsp_ahead[12*b + 4*i + 3] && (rsp_ahead[12*b + 4*i +: 3] == CORE_W'(PORT));
+      end
+      eligible[b] = (entry_match[b][0] & ~sent_now[b] & ~sent_next[b])
+                  | (entry_match[b][1] & (sent_now[b] ^ sent_next[b]))
+                  | (entry_match[b][2] & sent_now[b] & sent_next[b]);
     end
   end
 
   // round robin over the banks
-  always_comb begin
-    for (int b = 0; b < BANK_COUNT; b++) begin
-      upper[b] = eligible[b] && (b >= int'(round_robin));
-    end
-    winner = '0;
-    for (int b = BANK_COUNT - 1; b >= 0; b--) begin
-      if (eligible[b]) begin
-        winner = BANK_W'(b);
-      end
-    end
-    for (int b = BANK_COUNT - 1; b >= 0; b--) begin
-      if (upper[b]) begin
-        winner = BANK_W'(b);
-      end
-    end
-    granted = '0;
-    granted[winner] = |eligible;
-  end
+  assign upper = eligible & upper_mask;
+  assign above_upper = has_lower(upper);
+  assign above_eligible = has_lower(eligible);
+  assign upper_any = upper != '0;
+  assign granted = upper_any ? upper & ~above_upper : eligible & ~above_eligible;
 
   // grant registered at mid-strip, then again near each bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_robin <= '0;
+      upper_mask <= '0;
       grant_far <= '0;
-      grant_mid <= '0;
-      grant_near <= '0;
     end else begin
-      if (|eligible) begin
-        round_robin <= (winner == BANK_W'(BANK_COUNT - 1)) ? '0 : winner + 1'b1;
+      if (eligible != '0) begin
+        upper_mask <= upper_any ? above_upper : above_eligible;
       end
       grant_far <= granted;
-      grant_mid <= grant_far;
-      grant_near <= grant_far;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      if (!bank_rst_n[b]) begin
+        grant_near[b] <= 1'b0;
+      end else begin
+        grant_near[b] <= grant_far[b];
+      end
+    end
+  end
+
+  // bus select, a mid-strip copy kept apart from the near copies
+  always_comb begin
+    grant_far_bank = '0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      grant_far_bank = grant_far_bank | (BANK_W'(b) & {BANK_W{grant_far[b]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_select_valid <= 1'b0;
+      bus_valid <= 1'b0;
+    end else begin
+      bus_select_valid <= grant_far != '0;
+      bus_valid <= bus_select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_select_bank <= grant_far_bank;
   end
 
   // the granted head onto this port's bus
@@ -86,28 +117,32 @@ module response_return
     gated_id = '0;
     gated_data = '0;
     for (int b = 0; b < BANK_COUNT; b++) begin
-      gated_id = gated_id | (rsp_id[b] & {REQ_ID_W{grant_near[b]}});
-      gated_data = gated_data | (rsp_data[b] & {DATA_W{grant_near[b]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bus_valid <= 1'b0;
-      port_valid_reg <= 1'b0;
-    end else begin
-      bus_valid <= |grant_near;
-      port_valid_reg <= bus_valid;
+      if (bus_select_valid && bus_select_bank == BANK_W'(b)) begin
+        gated_id = gated_id | rsp_id[b];
+        gated_data = gated_data | rsp_data[b];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     bus_id <= gated_id;
     bus_data <= gated_data;
+  end
+
+  // port register at the core
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      port_valid_reg <= 1'b0;
+    end else begin
+      port_valid_reg <= bus_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     port_id <= bus_id;
     port_data <= bus_data;
   end
 
-  assign port_valid = port_valid_reg & rst_n;
+  assign port_valid = port_valid_reg & port_rst_n;
 
 endmodule

@@ -111,12 +111,18 @@ module stash_cache
 );
 
   localparam int BANK_COUNT = SLICES * BANKS;
-  localparam int TARGET_W = SLICE_W + 1;
   localparam int CORE_PAYLOAD_W = BANK_ADDR_W + BEAT_W + 1 + REQ_ID_W + DATA_W;
   localparam int STASH_PAYLOAD_W = BANK_ADDR_W + 1 + DATA_W;
   localparam int FABRIC_BEAT_W = FABRIC_KIND_W + LINE_W + FABRIC_ID_W + 1 + DATA_W;
+  localparam int WEST_SLICES = SLICES / 2;
 
-  logic                      clk_rst_n;
+  logic [CORES-1:0]          core_rst_n;
+  logic [STASH_PORTS-1:0]    stash_rst_n;
+  logic [SLICES-1:0]         north_rst_n;
+  logic [SLICES-1:0]         south_rst_n;
+  logic [BANK_COUNT-1:0]     bank_north_rst_n;
+  logic                      middle_north_rst_n;
+  logic                      middle_south_rst_n;
   logic                      ring_domain_rst_n;
 
   logic [CORES-1:0]          core_req_valid;
@@ -130,28 +136,28 @@ module stash_cache
   logic [REQ_ID_W-1:0]       core_rsp_id [CORES];
 
   logic [CORES-1:0]          core_drive_valid;
-  logic [TARGET_W-1:0]       core_drive_target [CORES];
+  logic [BANK_COUNT-1:0]     core_drive_target [CORES];
   logic [CORE_PAYLOAD_W-1:0] core_drive_payload [CORES];
   logic [CORES-1:0]          core_lane_ready;
   logic [BANK_COUNT-1:0]     core_lane_request [CORES];
   logic [CORE_PAYLOAD_W-1:0] core_lane_payload [CORES];
-  logic [CORES-1:0]          core_lane_accepted;
+  logic [BANK_COUNT-1:0]     core_lane_grant [CORES];
   logic [CORES-1:0]          core_grant [BANK_COUNT];
 
-  logic [STASH_PORTS-1:0]    stash_port_valid;
-  logic [LINE_W-1:0]         stash_port_addr [STASH_PORTS];
-  logic [DATA_W-1:0]         stash_port_data [STASH_PORTS];
-  logic [STASH_PORTS-1:0]    stash_port_last;
-  logic [STASH_PORTS-1:0]    stash_port_credit;
-  logic [BANK_COUNT-1:0]     stash_line_done [STASH_PORTS];
-  logic [STASH_PORTS-1:0]    stash_drive_valid;
-  logic [TARGET_W-1:0]       stash_drive_target [STASH_PORTS];
+  logic [STASH_PORTS-1:0]     stash_port_valid;
+  logic [LINE_W-1:0]          stash_port_addr [STASH_PORTS];
+  logic [DATA_W-1:0]          stash_port_data [STASH_PORTS];
+  logic [STASH_PORTS-1:0]     stash_port_last;
+  logic [STASH_PORTS-1:0]     stash_port_credit;
+  logic [3:0]                 stash_lines_done [STASH_PORTS];
+  logic [STASH_PORTS-1:0]     stash_drive_valid;
+  logic [BANK_COUNT-1:0]      stash_drive_target [STASH_PORTS];
   logic [STASH_PAYLOAD_W-1:0] stash_drive_payload [STASH_PORTS];
-  logic [STASH_PORTS-1:0]    stash_lane_ready;
-  logic [BANK_COUNT-1:0]     stash_lane_request [STASH_PORTS];
+  logic [STASH_PORTS-1:0]     stash_lane_ready;
+  logic [BANK_COUNT-1:0]      stash_lane_request [STASH_PORTS];
   logic [STASH_PAYLOAD_W-1:0] stash_lane_payload [STASH_PORTS];
-  logic [STASH_PORTS-1:0]    stash_lane_accepted;
-  logic [STASH_PORTS-1:0]    stash_grant [BANK_COUNT];
+  logic [BANK_COUNT-1:0]      stash_lane_grant [STASH_PORTS];
+  logic [STASH_PORTS-1:0]     stash_grant [BANK_COUNT];
 
   logic [BANK_COUNT-1:0]                bank_core_valid;
   logic [BANK_COUNT*BANK_ADDR_W-1:0]    bank_core_addr;
@@ -189,10 +195,9 @@ module stash_cache
   logic [BANK_COUNT-1:0]                bank_parity_error;
 
   logic [BANK_COUNT-1:0]     grant_far [CORES];
-  logic [BANK_COUNT-1:0]     grant_mid [CORES];
   logic [BANK_COUNT-1:0]     grant_near [CORES];
-  logic [BANK_COUNT-1:0]     sent_now;
   logic [BANK_COUNT-1:0]     sent_next;
+  logic [BANK_COUNT-1:0]     sent_now;
 
   logic [SLICES-1:0]         slice_init_done;
   logic                      drain_done;
@@ -200,6 +205,15 @@ module stash_cache
   logic                      fill_valid;
   logic [FABRIC_ID_W-1:0]    fill_id;
   logic [DATA_W-1:0]         fill_data;
+  logic                      west_fill_valid;
+  logic [FABRIC_ID_W-1:0]    west_fill_id;
+  logic [DATA_W-1:0]         west_fill_data;
+  logic                      east_fill_valid;
+  logic [FABRIC_ID_W-1:0]    east_fill_id;
+  logic [DATA_W-1:0]         east_fill_data;
+  logic [SLICES-1:0]         slice_fill_valid;
+  logic [FABRIC_ID_W-1:0]    slice_fill_id [SLICES];
+  logic [DATA_W-1:0]         slice_fill_data [SLICES];
 
   logic [PSEL_W-1:0]         selector;
   logic [SLICES-1:0]         follower_rank5;
@@ -218,12 +232,36 @@ module stash_cache
   logic [RING_REG_W-1:0]     access_data;
   logic [RING_REG_W-1:0]     access_read_data;
 
-  // resets
-  reset_sync u_reset_sync (
+  // resets, one synchronizer per region of the strip
+  reset_sync u_reset_sync_north_middle (
     .clk(clk),
     .rst_n(rst_n),
-    .rst_n_sync(clk_rst_n)
+    .rst_n_sync(middle_north_rst_n)
   );
+
+  reset_sync u_reset_sync_south_middle (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst_n_sync(middle_south_rst_n)
+  );
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_slice_reset
+    reset_sync u_reset_sync_north (
+      .clk(clk),
+      .rst_n(rst_n),
+      .rst_n_sync(north_rst_n[s])
+    );
+
+    reset_sync u_reset_sync_south (
+      .clk(clk),
+      .rst_n(rst_n),
+      .rst_n_sync(south_rst_n[s])
+    );
+  end
+
+  for (genvar g = 0; g < BANK_COUNT; g++) begin : gen_bank_reset
+    assign bank_north_rst_n[g] = north_rst_n[g / BANKS];
+  end
 
   reset_sync u_reset_sync_ring (
     .clk(ring_clk),
@@ -313,9 +351,15 @@ module stash_cache
   assign core7_rsp_id = core_rsp_id[7];
 
   for (genvar n = 0; n < CORES; n++) begin : gen_core
+    reset_sync u_reset_sync_core (
+      .clk(clk),
+      .rst_n(rst_n),
+      .rst_n_sync(core_rst_n[n])
+    );
+
     core_ingress u_core_ingress (
       .clk(clk),
-      .rst_n(clk_rst_n),
+      .rst_n(core_rst_n[n]),
       .scan_en(scan_en),
       .init_done(init_done),
       .req_valid(core_req_valid[n]),
@@ -334,7 +378,7 @@ module stash_cache
       .PAYLOAD_W(CORE_PAYLOAD_W)
     ) u_lane (
       .clk(clk),
-      .rst_n(clk_rst_n),
+      .rst_n(middle_north_rst_n),
       .scan_en(scan_en),
       .in_valid(core_drive_valid[n]),
       .in_target(core_drive_target[n]),
@@ -342,14 +386,11 @@ module stash_cache
       .in_ready(core_lane_ready[n]),
       .out_request(core_lane_request[n]),
       .out_payload(core_lane_payload[n]),
-      .accepted(core_lane_accepted[n])
+      .grant(core_lane_grant[n])
     );
 
-    always_comb begin
-      core_lane_accepted[n] = 1'b0;
-      for (int g = 0; g < BANK_COUNT; g++) begin
-        core_lane_accepted[n] = core_lane_accepted[n] | core_grant[g][n];
-      end
+    for (genvar g = 0; g < BANK_COUNT; g++) begin : gen_grant
+      assign core_lane_grant[n][g] = core_grant[g][n];
     end
   end
 
@@ -364,13 +405,15 @@ module stash_cache
   assign stash1_credit = stash_port_credit[1];
 
   for (genvar p = 0; p < STASH_PORTS; p++) begin : gen_stash
-    for (genvar g = 0; g < BANK_COUNT; g++) begin : gen_done
-      assign stash_line_done[p][g] = bank_stash_done[STASH_PORTS*g + p];
-    end
+    reset_sync u_reset_sync_stash (
+      .clk(clk),
+      .rst_n(rst_n),
+      .rst_n_sync(stash_rst_n[p])
+    );
 
     stash_ingress u_stash_ingress (
       .clk(clk),
-      .rst_n(clk_rst_n),
+      .rst_n(stash_rst_n[p]),
       .scan_en(scan_en),
       .init_done(init_done),
       .stash_valid(stash_port_valid[p]),
@@ -378,7 +421,7 @@ module stash_cache
       .stash_data(stash_port_data[p]),
       .stash_last(stash_port_last[p]),
       .stash_credit(stash_port_credit[p]),
-      .line_done(stash_line_done[p]),
+      .lines_done(stash_lines_done[p]),
       .lane_ready(stash_lane_ready[p]),
       .lane_valid(stash_drive_valid[p]),
       .lane_target(stash_drive_target[p]),
@@ -389,7 +432,7 @@ module stash_cache
       .PAYLOAD_W(STASH_PAYLOAD_W)
     ) u_lane (
       .clk(clk),
-      .rst_n(clk_rst_n),
+      .rst_n(middle_south_rst_n),
       .scan_en(scan_en),
       .in_valid(stash_drive_valid[p]),
       .in_target(stash_drive_target[p]),
@@ -397,16 +440,22 @@ module stash_cache
       .in_ready(stash_lane_ready[p]),
       .out_request(stash_lane_request[p]),
       .out_payload(stash_lane_payload[p]),
-      .accepted(stash_lane_accepted[p])
+      .grant(stash_lane_grant[p])
     );
 
-    always_comb begin
-      stash_lane_accepted[p] = 1'b0;
-      for (int g = 0; g < BANK_COUNT; g++) begin
-        stash_lane_accepted[p] = stash_lane_accepted[p] | stash_grant[g][p];
-      end
+    for (genvar g = 0; g < BANK_COUNT; g++) begin : gen_grant
+      assign stash_lane_grant[p][g] = stash_grant[g][p];
     end
   end
+
+  // stash credits: lines written, gathered beside each slice and then at mid-strip
+  stash_done_gather u_stash_done_gather (
+    .clk(clk),
+    .rst_n(middle_south_rst_n),
+    .slice_rst_n(south_rst_n),
+    .stash_done(bank_stash_done),
+    .lines_done(stash_lines_done)
+  );
 
   // arbiters above and below each bank
   for (genvar g = 0; g < BANK_COUNT; g++) begin : gen_bank
@@ -423,7 +472,7 @@ module stash_cache
 
     bank_arbiter u_bank_arbiter (
       .clk(clk),
-      .rst_n(clk_rst_n),
+      .rst_n(north_rst_n[g / BANKS]),
       .lane_request(core_request),
       .lane_payload(core_lane_payload),
       .grant(core_grant[g]),
@@ -439,7 +488,7 @@ module stash_cache
 
     stash_arbiter u_stash_arbiter (
       .clk(clk),
-      .rst_n(clk_rst_n),
+      .rst_n(south_rst_n[g / BANKS]),
       .lane_request(stash_request),
       .lane_payload(stash_lane_payload),
       .grant(stash_grant[g]),
@@ -454,6 +503,41 @@ module stash_cache
     assign bank_fabric_beat[g] = {bank_fabric_kind[FABRIC_KIND_W*g +: FABRIC_KIND_W], bank_fabric_addr[LINE_W*g +: LINE_W], bank_fabric_id[FABRIC_ID_W*g +: FABRIC_ID_W], bank_fabric_last[g], bank_fabric_data[DATA_W*g +: DATA_W]};
     assign bank_rsp_id_array[g] = bank_rsp_id[REQ_ID_W*g +: REQ_ID_W];
     assign bank_rsp_data_array[g] = bank_rsp_data[DATA_W*g +: DATA_W];
+  end
+
+  // fills: the broadcast from mid-strip is registered again in each half of the strip
+  fill_stage u_fill_west (
+    .clk(clk),
+    .rst_n(middle_south_rst_n),
+    .in_valid(fill_valid),
+    .in_id(fill_id),
+    .in_data(fill_data),
+    .out_valid(west_fill_valid),
+    .out_id(west_fill_id),
+    .out_data(west_fill_data)
+  );
+
+  fill_stage u_fill_east (
+    .clk(clk),
+    .rst_n(middle_south_rst_n),
+    .in_valid(fill_valid),
+    .in_id(fill_id),
+    .in_data(fill_data),
+    .out_valid(east_fill_valid),
+    .out_id(east_fill_id),
+    .out_data(east_fill_data)
+  );
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_fill
+    if (s < WEST_SLICES) begin : gen_west
+      assign slice_fill_valid[s] = west_fill_valid;
+      assign slice_fill_id[s] = west_fill_id;
+      assign slice_fill_data[s] = west_fill_data;
+    end else begin : gen_east
+      assign slice_fill_valid[s] = east_fill_valid;
+      assign slice_fill_id[s] = east_fill_id;
+      assign slice_fill_data[s] = east_fill_data;
+    end
   end
 
   // slices
@@ -479,9 +563,9 @@ module stash_cache
     .stash_last(bank_stash_last[BANKS*0 +: BANKS]),
     .stash_free(bank_stash_free[BANKS*0 +: BANKS]),
     .stash_done(bank_stash_done[BANKS*STASH_PORTS*0 +: BANKS*STASH_PORTS]),
-    .fill_valid(fill_valid),
-    .fill_id(fill_id),
-    .fill_data(fill_data),
+    .fill_valid(slice_fill_valid[0]),
+    .fill_id(slice_fill_id[0]),
+    .fill_data(slice_fill_data[0]),
     .fabric_valid(bank_fabric_valid[BANKS*0 +: BANKS]),
     .fabric_ready(bank_fabric_ready[BANKS*0 +: BANKS]),
     .fabric_kind(bank_fabric_kind[BANKS*FABRIC_KIND_W*0 +: BANKS*FABRIC_KIND_W]),
@@ -526,9 +610,9 @@ module stash_cache
     .stash_last(bank_stash_last[BANKS*1 +: BANKS]),
     .stash_free(bank_stash_free[BANKS*1 +: BANKS]),
     .stash_done(bank_stash_done[BANKS*STASH_PORTS*1 +: BANKS*STASH_PORTS]),
-    .fill_valid(fill_valid),
-    .fill_id(fill_id),
-    .fill_data(fill_data),
+    .fill_valid(slice_fill_valid[1]),
+    .fill_id(slice_fill_id[1]),
+    .fill_data(slice_fill_data[1]),
     .fabric_valid(bank_fabric_valid[BANKS*1 +: BANKS]),
     .fabric_ready(bank_fabric_ready[BANKS*1 +: BANKS]),
     .fabric_kind(bank_fabric_kind[BANKS*FABRIC_KIND_W*1 +: BANKS*FABRIC_KIND_W]),
@@ -573,9 +657,9 @@ module stash_cache
     .stash_last(bank_stash_last[BANKS*2 +: BANKS]),
     .stash_free(bank_stash_free[BANKS*2 +: BANKS]),
     .stash_done(bank_stash_done[BANKS*STASH_PORTS*2 +: BANKS*STASH_PORTS]),
-    .fill_valid(fill_valid),
-    .fill_id(fill_id),
-    .fill_data(fill_data),
+    .fill_valid(slice_fill_valid[2]),
+    .fill_id(slice_fill_id[2]),
+    .fill_data(slice_fill_data[2]),
     .fabric_valid(bank_fabric_valid[BANKS*2 +: BANKS]),
     .fabric_ready(bank_fabric_ready[BANKS*2 +: BANKS]),
     .fabric_kind(bank_fabric_kind[BANKS*FABRIC_KIND_W*2 +: BANKS*FABRIC_KIND_W]),
@@ -620,9 +704,9 @@ module stash_cache
     .stash_last(bank_stash_last[BANKS*3 +: BANKS]),
     .stash_free(bank_stash_free[BANKS*3 +: BANKS]),
     .stash_done(bank_stash_done[BANKS*STASH_PORTS*3 +: BANKS*STASH_PORTS]),
-    .fill_valid(fill_valid),
-    .fill_id(fill_id),
-    .fill_data(fill_data),
+    .fill_valid(slice_fill_valid[3]),
+    .fill_id(slice_fill_id[3]),
+    .fill_data(slice_fill_data[3]),
     .fabric_valid(bank_fabric_valid[BANKS*3 +: BANKS]),
     .fabric_ready(bank_fabric_ready[BANKS*3 +: BANKS]),
     .fabric_kind(bank_fabric_kind[BANKS*FABRIC_KIND_W*3 +: BANKS*FABRIC_KIND_W]),
@@ -667,9 +751,9 @@ module stash_cache
     .stash_last(bank_stash_last[BANKS*4 +: BANKS]),
     .stash_free(bank_stash_free[BANKS*4 +: BANKS]),
     .stash_done(bank_stash_done[BANKS*STASH_PORTS*4 +: BANKS*STASH_PORTS]),
-    .fill_valid(fill_valid),
-    .fill_id(fill_id),
-    .fill_data(fill_data),
+    .fill_valid(slice_fill_valid[4]),
+    .fill_id(slice_fill_id[4]),
+    .fill_data(slice_fill_data[4]),
     .fabric_valid(bank_fabric_valid[BANKS*4 +: BANKS]),
     .fabric_ready(bank_fabric_ready[BANKS*4 +: BANKS]),
     .fabric_kind(bank_fabric_kind[BANKS*FABRIC_KIND_W*4 +: BANKS*FABRIC_KIND_W]),
@@ -714,9 +798,9 @@ module stash_cache
     .stash_last(bank_stash_last[BANKS*5 +: BANKS]),
     .stash_free(bank_stash_free[BANKS*5 +: BANKS]),
     .stash_done(bank_stash_done[BANKS*STASH_PORTS*5 +: BANKS*STASH_PORTS]),
-    .fill_valid(fill_valid),
-    .fill_id(fill_id),
-    .fill_data(fill_data),
+    .fill_valid(slice_fill_valid[5]),
+    .fill_id(slice_fill_id[5]),
+    .fill_data(slice_fill_data[5]),
     .fabric_valid(bank_fabric_valid[BANKS*5 +: BANKS]),
     .fabric_ready(bank_fabric_ready[BANKS*5 +: BANKS]),
     .fabric_kind(bank_fabric_kind[BANKS*FABRIC_KIND_W*5 +: BANKS*FABRIC_KIND_W]),
@@ -739,31 +823,29 @@ module stash_cache
     .init_done(slice_init_done[5])
   );
 
-  // responses: one arbiter per core port at mid-strip
-  always_comb begin
-    sent_now = '0;
-    sent_next = '0;
-    bank_rsp_send = '0;
-    for (int n = 0; n < CORES; n++) begin
-      sent_now = sent_now | grant_mid[n];
-      sent_next = sent_next | grant_far[n];
-      bank_rsp_send = bank_rsp_send | grant_near[n];
-    end
-  end
+  // responses: one arbiter per core port at mid-strip, and the sends they share
+  send_track u_send_track (
+    .clk(clk),
+    .rst_n(middle_north_rst_n),
+    .grant_far(grant_far),
+    .sent_next(sent_next),
+    .sent_now(sent_now)
+  );
 
   for (genvar n = 0; n < CORES; n++) begin : gen_response
     response_return #(
       .PORT(n)
     ) u_response_return (
       .clk(clk),
-      .rst_n(clk_rst_n),
+      .rst_n(middle_north_rst_n),
+      .bank_rst_n(bank_north_rst_n),
+      .port_rst_n(core_rst_n[n]),
       .rsp_ahead(bank_rsp_ahead),
       .sent_now(sent_now),
       .sent_next(sent_next),
       .rsp_id(bank_rsp_id_array),
       .rsp_data(bank_rsp_data_array),
       .grant_far(grant_far[n]),
-      .grant_mid(grant_mid[n]),
       .grant_near(grant_near[n]),
       .port_valid(core_rsp_valid[n]),
       .port_id(core_rsp_id[n]),
@@ -771,10 +853,19 @@ module stash_cache
     );
   end
 
+  // each bank's send, from its near grant copies only
+  always_comb begin
+    bank_rsp_send = '0;
+    for (int n = 0; n < CORES; n++) begin
+      bank_rsp_send = bank_rsp_send | grant_near[n];
+    end
+  end
+
   // fabric
   fabric_egress u_fabric_egress (
     .clk(clk),
-    .rst_n(clk_rst_n),
+    .rst_n(middle_south_rst_n),
+    .stage_rst_n(south_rst_n),
     .scan_en(scan_en),
     .bank_valid(bank_fabric_valid),
     .bank_beat(bank_fabric_beat),
@@ -790,7 +881,7 @@ module stash_cache
 
   fabric_ingress u_fabric_ingress (
     .clk(clk),
-    .rst_n(clk_rst_n),
+    .rst_n(middle_south_rst_n),
     .drain_done(drain_done),
     .fabric_in_valid(fabric_in_valid),
     .fabric_in_ready(fabric_in_ready),
@@ -804,7 +895,8 @@ module stash_cache
   // initialization
   init_control u_init_control (
     .clk(clk),
-    .rst_n(clk_rst_n),
+    .rst_n(middle_north_rst_n),
+    .slice_rst_n(north_rst_n),
     .slice_init_done(slice_init_done),
     .drain_done(drain_done),
     .init_done(init_done)
@@ -813,7 +905,8 @@ module stash_cache
   // set dueling
   duel_selector u_duel_selector (
     .clk(clk),
-    .rst_n(clk_rst_n),
+    .rst_n(middle_north_rst_n),
+    .slice_rst_n(north_rst_n),
     .mru_miss(bank_duel_mru_miss),
     .alt_miss(bank_duel_alt_miss),
     .selector(selector),
@@ -848,7 +941,7 @@ module stash_cache
     .done(ring_done),
     .done_data(ring_done_data),
     .clk(clk),
-    .rst_n(clk_rst_n),
+    .rst_n(middle_north_rst_n),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_addr(access_addr),
@@ -858,7 +951,8 @@ module stash_cache
 
   config_registers u_config_registers (
     .clk(clk),
-    .rst_n(clk_rst_n),
+    .rst_n(middle_north_rst_n),
+    .slice_rst_n(north_rst_n),
     .scan_en(scan_en),
     .access_valid(access_valid),
     .access_write(access_write),

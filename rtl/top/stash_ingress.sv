@@ -1,7 +1,7 @@
 module stash_ingress
   import masan_pkg::*;
 #(
-  localparam int BANK_COUNT = SLICES * BANKS,
+  localparam int TARGETS = SLICES * BANKS,
   localparam int PAYLOAD_W = BANK_ADDR_W + 1 + DATA_W
 ) (
   input  logic                  clk,
@@ -13,43 +13,45 @@ module stash_ingress
   input  logic [DATA_W-1:0]     stash_data,
   input  logic                  stash_last,
   output logic                  stash_credit,
-  input  logic [BANK_COUNT-1:0] line_done,
+  input  logic [3:0]            lines_done,
   input  logic                  lane_ready,
   output logic                  lane_valid,
-  output logic [SLICE_W:0]      lane_target,
+  output logic [TARGETS-1:0]    lane_target,
   output logic [PAYLOAD_W-1:0]  lane_payload
 );
 
   localparam int BEAT_ENTRIES = STASH_CREDITS * BEATS;
-  localparam int LINE_ENTRY_W = BANK_ADDR_W + SLICE_W + 1;
+  localparam int LINE_ENTRY_W = BANK_ADDR_W + TARGETS;
 
-  logic                    port_valid;
-  logic [LINE_W-1:0]       port_addr;
-  logic [DATA_W-1:0]       port_data;
-  logic                    port_last;
-  logic                    in_line;
-  logic                    first_beat;
-  logic [SLICE_W-1:0]      hash_slice;
-  logic                    hash_bank;
-  logic [DATA_W:0]         beat_entry [BEAT_ENTRIES];
-  logic [BEAT_ENTRIES-1:0] beat_clock;
-  logic [LINE_ENTRY_W-1:0] line_entry [STASH_CREDITS];
+  logic                     port_valid;
+  logic [LINE_W-1:0]        port_addr;
+  logic [DATA_W-1:0]        port_data;
+  logic                     port_last;
+  logic                     in_line;
+  logic                     first_beat;
+  logic [SLICE_W-1:0]       hash_slice;
+  logic                     hash_bank;
+  logic [TARGETS-1:0]       hash_target;
+  logic [DATA_W:0]          beat_entry [BEAT_ENTRIES];
+  logic [BEAT_ENTRIES-1:0]  beat_clock;
+  logic [LINE_ENTRY_W-1:0]  line_entry [STASH_CREDITS];
   logic [STASH_CREDITS-1:0] line_clock;
-  logic [4:0]              beat_write;
-  logic [4:0]              beat_read;
-  logic [5:0]              beat_count;
-  logic [2:0]              line_write;
-  logic [2:0]              line_read;
-  logic                    send;
-  logic [DATA_W:0]         head_beat;
-  logic [LINE_ENTRY_W-1:0] head_line;
-  logic                    head_last;
-  logic [BANK_COUNT-1:0]   done_seen;
-  logic [3:0]              done_total;
-  logic                    credits_started;
-  logic [4:0]              owed;
-  logic [4:0]              owed_total;
-  logic                    credit_reg;
+  logic [BEAT_ENTRIES-1:0]  beat_write;
+  logic [BEAT_ENTRIES-1:0]  beat_read;
+  logic [5:0]               beat_count;
+  logic [5:0]               beat_count_next;
+  logic                     beat_held;
+  logic [STASH_CREDITS-1:0] line_write;
+  logic [STASH_CREDITS-1:0] line_read;
+  logic                     send;
+  logic [DATA_W:0]          head_beat;
+  logic [LINE_ENTRY_W-1:0]  head_line;
+  logic                     head_last;
+  logic                     init_seen;
+  logic                     credits_started;
+  logic [4:0]               owed;
+  logic [4:0]               owed_total;
+  logic                     credit_reg;
 
   // port register, taking every beat because the DMA sends only against credits
   always_ff @(posedge clk) begin
@@ -70,7 +72,7 @@ module stash_ingress
     port_last <= stash_last;
   end
 
-  // line address and hash from the first beat
+  // line address and target bank from the first beat
   assign first_beat = port_valid & ~in_line;
 
   slice_hash u_hash (
@@ -79,11 +81,17 @@ module stash_ingress
     .bank(hash_bank)
   );
 
-  // beat and line buffers, deep enough for every credit's line
+  always_comb begin
+    for (int t = 0; t < TARGETS; t++) begin
+      hash_target[t] = {hash_slice, hash_bank} == (SLICE_W + 1)'(t);
+    end
+  end
+
+  // beat and line buffers, deep enough for every credit's line, with one-hot pointers
   for (genvar e = 0; e < BEAT_ENTRIES; e++) begin : gen_beat
     clock_gate u_gate (
       .clk(clk),
-      .enable(port_valid & (beat_write == 5'(e))),
+      .enable(port_valid & beat_write[e]),
       .test_enable(scan_en),
       .gated_clk(beat_clock[e])
     );
@@ -100,7 +108,7 @@ module stash_ingress
   for (genvar e = 0; e < STASH_CREDITS; e++) begin : gen_line
     clock_gate u_gate (
       .clk(clk),
-      .enable(first_beat & (line_write == 3'(e))),
+      .enable(first_beat & line_write[e]),
       .test_enable(scan_en),
       .gated_clk(line_clock[e])
     );
@@ -108,76 +116,87 @@ module stash_ingress
     logic [LINE_ENTRY_W-1:0] stored;
 
     always_ff @(posedge line_clock[e]) begin
-      stored <= {port_addr[LINE_W-1:1], hash_slice, hash_bank};
+      stored <= {port_addr[LINE_W-1:1], hash_target};
     end
 
     assign line_entry[e] = stored;
   end
 
-  assign head_beat = beat_entry[beat_read];
-  assign head_line = line_entry[line_read];
+  always_comb begin
+    head_beat = '0;
+    for (int e = 0; e < BEAT_ENTRIES; e++) begin
+      head_beat = head_beat | (beat_entry[e] & {(DATA_W + 1){beat_read[e]}});
+    end
+    head_line = '0;
+    for (int e = 0; e < STASH_CREDITS; e++) begin
+      head_line = head_line | (line_entry[e] & {LINE_ENTRY_W{line_read[e]}});
+    end
+  end
+
   assign head_last = head_beat[DATA_W];
-  assign send = lane_ready & (beat_count != 6'd0);
+
+  // the lane's ready comes from mid-strip and reaches only register inputs here
+  assign send = lane_ready & beat_held;
+  assign beat_count_next = beat_count + {5'd0, port_valid} - {5'd0, send};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_write <= '0;
-      beat_read <= '0;
+      beat_write <= BEAT_ENTRIES'(1);
+      beat_read <= BEAT_ENTRIES'(1);
       beat_count <= '0;
-      line_write <= '0;
-      line_read <= '0;
+      beat_held <= 1'b0;
+      line_write <= STASH_CREDITS'(1);
+      line_read <= STASH_CREDITS'(1);
     end else begin
       if (port_valid) begin
-        beat_write <= (beat_write == 5'(BEAT_ENTRIES - 1)) ? '0 : beat_write + 1'b1;
+        beat_write <= {beat_write[BEAT_ENTRIES-2:0], beat_write[BEAT_ENTRIES-1]};
       end
       if (send) begin
-        beat_read <= (beat_read == 5'(BEAT_ENTRIES - 1)) ? '0 : beat_read + 1'b1;
+        beat_read <= {beat_read[BEAT_ENTRIES-2:0], beat_read[BEAT_ENTRIES-1]};
       end
-      beat_count <= beat_count + {5'd0, port_valid} - {5'd0, send};
+      beat_count <= beat_count_next;
+      beat_held <= beat_count_next != 6'd0;
       if (first_beat) begin
-        line_write <= (line_write == 3'(STASH_CREDITS - 1)) ? '0 : line_write + 1'b1;
+        line_write <= {line_write[STASH_CREDITS-2:0], line_write[STASH_CREDITS-1]};
       end
       if (send & head_last) begin
-        line_read <= (line_read == 3'(STASH_CREDITS - 1)) ? '0 : line_read + 1'b1;
+        line_read <= {line_read[STASH_CREDITS-2:0], line_read[STASH_CREDITS-1]};
       end
     end
   end
 
-  // lane driver
+  // lane driver, with no target bit set when nothing is sent
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
+      lane_target <= '0;
     end else begin
       lane_valid <= send;
+      lane_target <= head_line[TARGETS-1:0] & {TARGETS{send}};
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_target <= head_line[SLICE_W:0];
-    lane_payload <= {head_line[LINE_ENTRY_W-1:SLICE_W+1], head_beat};
+    lane_payload <= {head_line[LINE_ENTRY_W-1:TARGETS], head_beat};
   end
 
   // credits, six after initialization and then one per line written in any bank
   always_comb begin
-    done_total = '0;
-    for (int b = 0; b < BANK_COUNT; b++) begin
-      done_total = done_total + {3'd0, done_seen[b]};
-    end
-    owed_total = owed + {1'b0, done_total};
-    if (init_done & ~credits_started) begin
+    owed_total = owed + {1'b0, lines_done};
+    if (init_seen & ~credits_started) begin
       owed_total = owed_total + 5'(STASH_CREDITS);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_seen <= '0;
+      init_seen <= 1'b0;
       credits_started <= 1'b0;
       owed <= '0;
       credit_reg <= 1'b0;
     end else begin
-      done_seen <= line_done;
-      credits_started <= credits_started | init_done;
+      init_seen <= init_done;
+      credits_started <= credits_started | init_seen;
       owed <= owed_total - {4'd0, owed_total != 5'd0};
       credit_reg <= owed_total != 5'd0;
     end
