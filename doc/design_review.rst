@@ -4,19 +4,27 @@ Masan-SC design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Each finding below comes with the case that fails. Findings R1 to R13 were raised against
-the first plan and S1 to S5 in a second review of the revised plan. Rows A1 to A4 record the changes
+the first plan and S1 to S5 in a second review of the revised plan. Rows A1 to A5 record the changes
 made to the architecture since the plan was first written, each with the case that fails without it.
 The fixes are described in Masan-SC plan and the resulting rules in Masan-SC interface.
 
+The last two columns name the runs that cover each row and whether they have been run. Testbench
+runs are named by their test: ``workload``, ``random`` (seeds 1 to 3), ``one_set``, ``collisions``,
+``resets`` (seeds 1 and 2), ``review``, ``replacement`` and ``protocol``. The protocol model runs
+are those of ``make model`` (Masan-SC plan, Protocol models). Placement and cell counts are those of
+Run 1: trial netlist placed at both levels. Static IR drop, the global route and routing have not
+been run yet.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 33 18
+   :widths: 5 30 8 29 17 11
 
    * - ID
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - State
    * - R1
      - Core 0 loses bank arbitration at bank 0 for one cycle, so its reads to bank 0 and bank 1 of
        one slice leave B4 in the same cycle. The response port has no ready, and one of the two
@@ -24,7 +32,8 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - serious
      - A six-entry response queue after B4 in each bank, with an entry reserved before a core lookup
        or replay is issued. The response return sends one bank a cycle to each port.
-     - review, workload
+     - testbench ``review``, ``workload``, ``random``
+     - run, passes
    * - R2
      - The tag macros have one port and each lookup reads all eight. Each write to a clean line
        needs a tag write to set dirty, which collides with the next lookup. A lookup right behind a
@@ -32,21 +41,25 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - serious
      - A tag write takes the lookup slot of one cycle, and a tag bypass in B2 serves the set's
        lookups until the write has landed. Dirty stays in the tag macro.
-     - one_set, review
+     - testbench ``one_set``, ``review``, ``bank_pipeline``
+     - run, passes
    * - R3
      - Stash lines that replace dirty lines need eight data macro cycles for four beats and saturate
        ``fabric_out``, so the ports move about 9 beats a cycle instead of 10.
      - moderate
      - None in the design. The throughput workload streams hits, with stash lines over a resident
        buffer ring, and the plan states the bound for dirty replacement.
-     - workload
+     - testbench ``workload``
+     - run, passes
    * - R4
      - A dirty line is evicted and waits for ``fabric_out``. A core reads the line, misses, and its
        read reaches the fabric before the write-back, so the fill returns stale data.
      - serious
-     - A read of a line whose write-back has not been accepted waits for it, and the fabric
-       completes an accepted write-back before a later read of the same line. S3 widens the rule.
-     - miss protocol model, collisions, review
+     - A read of a line whose write-back has not left the bank waits for it, the egress keeps each
+       bank's order, and the fabric completes an accepted write-back before a later read of the
+       same line. S3 widens the rule and A5 moves its end to the egress.
+     - ``miss_protocol``, testbench ``collisions``, ``review``
+     - run, passes
    * - R5
      - The spare latency cycle covers one direction only. A second request-lane stage between core 0
        and slice 5 would need a second response stage as well, which gives 13 cycles.
@@ -54,14 +67,16 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - All lane and response registers stand near mid-strip, so no segment is longer than about
        1,000 um and all pairs have the same count. No fallback stage is planned. The response path
        later took a second cycle (A1).
-     - workload, placed timing of the top
+     - testbench ``workload`` (latency), placed timing of the top in Run 1
+     - latency passes, top timing misses
    * - R6
      - The SRAMs are never initialized. From an all-ones start each tag is valid and dirty, and the
        first miss writes back a line that was never written.
      - serious
      - Each bank walks its 64 sets after reset, and no core port is ready and no credit is returned
        until all banks are done.
-     - resets, review
+     - testbench ``resets``, ``review``
+     - run, passes
    * - R7
      - A reset of ``clk`` alone lets stale fills and credits through. A fill for a miss issued
        before the reset lands in the miss-status entry reused after it, and the DMA's credit count
@@ -70,7 +85,8 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - The cores and the DMA share ``rst_n``. The DMA starts again at a line boundary with full
        credit after initialization, and fills of earlier reads are dropped. The plan's epoch bit for
        this was replaced by a drain window (S5).
-     - resets, review
+     - testbench ``resets``, ``review``, ``miss_protocol``
+     - run, passes
    * - R8
      - With no stash way, a stash miss has no victim and blocks its lane. With one core way, two
        misses to one set choose the same victim and the second fill overwrites a dirty line.
@@ -78,14 +94,17 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - Each miss-status entry records and reserves its victim way, later lookups skip reserved ways
        and wait when none is left, and a fill writes its recorded way. A mask write that would leave
        a class without a way is ignored.
-     - collisions, random, review
+     - testbench ``collisions``, ``random``, ``review``, ``replacement``, ``bank_pipeline``
+     - run, passes
    * - R9
      - The locked cell limits are twice the estimates.
      - none
      - Not changed. The limit is a ceiling at twice each level's estimate, because synthesis
-       settings alone move the count by half. The planned sizes stand in the plan, and the count is
-       reported at each synthesis.
-     - cell count at each synthesis
+       settings alone move the count by half. The first synthesis gave 26,580 cells a slice and
+       77,491 at the top, and the plan's sizes are corrected to them (Masan-SC plan, Budgets and
+       sizes).
+     - cell counts of Run 1
+     - run, within the bar
    * - R10
      - The top's limits carry no macro power, so the top's IR drop would be judged on the top's
        cells only.
@@ -93,14 +112,17 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - Not changed. Sign-off loads each hardened slice at the top with the power of its own run,
        which includes the macro powers.
      - sign-off IR drop of the top
+     - not run yet
    * - R11
      - With each response return unit tapping the buses of all 12 banks, the north band needs about
        3,330 wires and 173 um, and the strip no longer keeps its ratio.
      - serious
      - One response bus per core port, driven by the granted bank. Stash arbitration moves to the
        south band and the fabric egress is chained toward the middle. The band heights are derived
-       from the RTL's widths, and the strip stays between 5.5 and 6.5 to one.
-     - global route of the top at the trial netlist
+       from the RTL's widths, about 2,750 wires in the north band and 850 in the south band, and the
+       strip is 5.7 to one.
+     - global route of the top
+     - not run yet
    * - R12
      - An even split of the 3% IR drop leaves the top too little. The top carries 479 mW of macro
        power from the bumps to the slices' pins, which alone reads about 1.1 to 2.3%.
@@ -108,13 +130,16 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - 1.0% in each slice and 2.0% in the top, with the bump sites given to sign-off as the power
        sources.
      - sign-off IR drop at both levels
+     - not run yet
    * - R13
      - The top needs more than 33,000 cells once response storage and lane repeaters are counted.
      - moderate
      - Response storage is in the banks (R1), and repeaters added in placement are counted apart
-       from the synthesized cells. The replay buffers (S1) and the stash line buffers add flops at
-       the top, so the count is checked against the ceiling at the first synthesis.
-     - cell count at the first synthesis
+       from the synthesized cells. The replay buffers (S1), the stash line buffers and the arbiters'
+       payload muxes brought the top to 77,491 cells at the first synthesis, within the sign-off
+       size bar of 99,000. The design is not cut to meet the plan, and the plan's size is corrected.
+     - cell counts of Run 1
+     - run, over the plan, within the bar
    * - S1
      - Two cores stream to one bank. The arbiter grants one lane, and the other lane's request,
        already at the arbiter, has nowhere to wait. Holding it in the lane would need the refusal to
@@ -123,7 +148,8 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - serious
      - A replay buffer at each lane register and a registered grant. The arbiter also refuses the
        lane's next request, so a lane's requests to one bank keep their order.
-     - collisions, review
+     - testbench ``collisions``, ``review``
+     - run, passes
    * - S2
      - A miss with a dirty victim sends its read at once. The eviction buffer is full and the fabric
        stalls ``fabric_out`` until it has delivered its fills. The fill cannot be written because
@@ -132,16 +158,18 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - serious
      - A miss sends its read only after its dirty victim is in the eviction buffer, and accepting a
        fill never depends on ``fabric_out``.
-     - miss protocol model, random, review
+     - ``miss_protocol``, testbench ``random``, ``review``
+     - run, passes
    * - S3
      - A miss chooses a dirty victim and replaces the tag at once. Before the victim has been copied
        out, a read of the victim's line misses, its read overtakes the write-back at the fabric, and
        it returns the old memory data.
      - serious
      - At allocation the tag is replaced and the victim's address entered in the eviction buffer in
-       the same cycle. All requests to that line wait until ``fabric_out`` has accepted the last
-       beat of its write-back.
-     - miss protocol model, collisions, review
+       the same cycle. All requests to that line wait until the bank has passed the last beat of its
+       write-back to the egress, which keeps the bank's order to ``fabric_out`` (A5).
+     - ``miss_protocol``, ``bank_pipeline``, testbench ``collisions``, ``review``
+     - run, passes
    * - S4
      - A credit returns when the stash ingress takes the line. The DMA publishes its descriptor, a
        core reads the descriptor and then a packet line, and that read reaches the bank before the
@@ -149,7 +177,8 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - serious
      - A credit returns only when the line is written and visible at all core ports. The DMA
        publishes a descriptor only after the credits of its lines are back.
-     - collisions, review
+     - testbench ``collisions``, ``review``
+     - run, passes
    * - S5
      - The one-bit epoch in the fabric id toggles at each reset. After two resets within the
        fabric's read time, a fill of a read from before the first reset carries the current epoch
@@ -158,7 +187,8 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - serious
      - No epoch bit. After each reset, fills are accepted and dropped for a drain window that is
        longer than the fabric's maximum read time.
-     - resets, review
+     - ``miss_protocol``, testbench ``resets``, ``review``
+     - run, passes
    * - A1
      - Hit latency of 11 cycles. In the plan's count of 10, the response request registered in B3
        must reach the arbiter at mid-strip and its grant must return to the bank within one cycle,
@@ -166,8 +196,11 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - serious
      - The grant is registered at mid-strip and again near the bank, and each bank reports its next
        three heads so that the arbiter picks two cycles ahead. A read hit takes 11 cycles against 12
-       allowed, with one cycle to spare.
-     - workload, placed timing of the top
+       allowed, with one cycle to spare. The first placement found a path from each arbiter to the
+       bank and back through the shared send signal, so the arbiters now learn which banks send
+       from a tracker at mid-strip that uses only the mid-strip grants.
+     - testbench ``workload`` (latency), placed timing of the top in Run 1
+     - latency passes, top timing misses
    * - A2
      - Request-lane replay. A lane's request to bank 0 is refused and its next request, also to bank
        0 and already sent, is granted, so two requests of one core to one line are performed out of
@@ -175,15 +208,18 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - serious
      - The arbiter refuses the lane's next request as well, so the lane replays both in order. A
        refused lane has priority at that arbiter the next time.
-     - collisions, review
+     - testbench ``collisions``, ``review``
+     - run, passes
    * - A3
      - Credits on visibility. If the time from a line's first beat to its credit exceeds the 24
        beats that six credits cover, a stash port can no longer move one beat a cycle and the
        throughput workload falls below its goal.
      - moderate
-     - The round trip is kept under 24 cycles (Masan-SC plan, Throughput). A line that waits for a
-       miss or eviction of the same line holds only its own credit.
-     - workload
+     - The round trip is kept under 24 cycles (Masan-SC plan, Throughput), and is 18 cycles without
+       contention. A line that waits for a miss or eviction of the same line holds only its own
+       credit.
+     - testbench ``workload``
+     - run, passes
    * - A4
      - Drain window instead of an epoch bit. A fill of a read from before the reset is taken by a
        reused miss-status entry if it arrives after the window, or if new misses can start during
@@ -193,4 +229,17 @@ The fixes are described in Masan-SC plan and the resulting rules in Masan-SC int
      - The window is 256 cycles from the top's synchronized release, and the fabric's 200-cycle
        bound counts only cycles with ``fabric_in_ready`` high. Initialization, and with it the first
        accepted request, ends only after the window.
-     - resets
+     - testbench ``resets``, ``protocol``, ``miss_protocol``
+     - run, passes
+   * - A5
+     - Dirty-victim hold at the egress. The requests to a dirty victim's line are held until the
+       bank has passed the last write-back beat to the egress, not until ``fabric_out`` accepts it.
+       A stash line of that line can then be written and credited, or a core write answered, while
+       the older write-back still waits for ``fabric_out``.
+     - none
+     - Not changed, because it is legal. The egress keeps each bank's order, so a later read of the
+       line leaves ``fabric_out`` after the write-back and returns the written-back data. The
+       fabric's copy is older than the bank's dirty copy, as for any dirty line. Holding until
+       ``fabric_out`` accepts would need an acknowledge from mid-strip for each bank.
+     - testbench ``protocol``, ``collisions``, ``random``
+     - run, passes

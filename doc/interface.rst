@@ -10,8 +10,13 @@ are described in Masan-SC plan.
 
 Handshakes are valid and ready, and a transfer takes place on an edge at which both are high. A
 sender keeps its fields steady while valid is high and ready is low, and does not withdraw valid
-before the transfer except through reset. An output marked "register" below comes straight from a
-flip-flop, apart from the reset gating described in Resets.
+before the transfer. The exception is reset. While ``rst_n`` is low, a valid may fall without a
+transfer, on the block's outputs and on its inputs alike. An output marked "register" below comes
+straight from a flip-flop, apart from the reset gating described in Resets.
+
+Cycle counts use the following convention. Edge k is the k-th rising edge of ``clk`` after a
+reference edge 0, and cycle k lies between edges k and k + 1, so a transfer in cycle k takes place
+at edge k + 1.
 
 Clocks and resets
 =================
@@ -99,12 +104,14 @@ port carries at most one response a cycle.
 Responses may return out of order across lines. Two requests of one core to one line are performed
 in the order in which they were accepted, and their responses return in that order.
 
-A read that hits, without contention, is answered in 11 cycles. If the transfer at the port takes
-place in cycle 0, ``rsp_valid`` is high in cycle 11. Without contention means that no other request
-is queued or in flight for the same bank and no other response is waiting for the same port. The
-requirement is at most 12 cycles.
+A read that hits, without contention, is answered in 11 cycles. If the request is presented in
+cycle 0 and transferred at edge 1, ``rsp_valid`` is high in cycle 11. Without contention means that
+no other request is queued or in flight for the same bank and no other response is waiting for the
+same port. The requirement is at most 12 cycles.
 
-``req_ready`` is low from reset until initialization ends (see Resets).
+``req_ready`` is low from reset until initialization ends (see Resets). After that it is low only
+while the port's two-entry input buffer is full, because the request lane is taking requests more
+slowly than the core sends them.
 
 Stash ports
 ===========
@@ -145,11 +152,18 @@ or non-consecutive cycles, and the lines of one port never interleave. The port 
 beat with ``valid`` high is taken, and the DMA's flow control is the credits.
 
 Credits count lines. After initialization ends, the block returns 6 credits on each port as six
-pulses on consecutive cycles. The DMA starts a line only while it holds a credit and spends one
-credit at the first beat of each line, so it never holds more than 6. A credit is returned only when
-the four beats of its line are written in the bank. Any core read accepted at any core port after
-the credit pulse returns the new data or newer data. The DMA may publish a descriptor only after the
+pulses on consecutive cycles (see Resets). The DMA starts a line only while it holds a credit and
+spends one credit at the first beat of each line, so it never holds more than 6. Beats sent without
+a credit are not detected and overwrite the port's line buffer. A credit is returned only when the
+four beats of its line are written in the bank. Any core read accepted at any core port after the
+credit pulse returns the new data or newer data. The DMA may publish a descriptor only after the
 credits of all the lines that the descriptor depends on are back.
+
+The bank looks a line up only when all four of its beats have arrived, so a line's credit always
+comes after its last beat. For a line whose beats come on consecutive cycles, whose bank is idle and
+which hits or replaces a clean or invalid way, the credit pulse comes 18 cycles after the cycle of
+the first beat. This is less than the 24 beats that six credits cover, so a port can send a beat in
+every cycle. When several credits are owed to one port, their pulses come one a cycle.
 
 A stash line writes a whole line. It hits a resident line in any way, or allocates a victim among
 the ways of the stash way mask. It does not read from the fabric. The line becomes dirty and the
@@ -227,20 +241,38 @@ Fabric ports
      - fourth beat of the fill, for information only since the bank counts beats
 
 The entry field of the id is the miss-status entry for a read and the eviction buffer entry for a
-write-back. Owner codes are 00 for a line filled by a core miss, 01 for stash port 0 and 10 for
-stash port 1. A line takes its owner when it is allocated, and a stash line that writes over a clean
-line sets the owner to its port. A core write, or a stash line over a dirty line, leaves the owner
-unchanged.
+write-back. A bank always takes the lowest-numbered free entry of each kind. Owner codes are 00 for
+a line filled by a core miss, 01 for stash port 0 and 10 for stash port 1. The owner of a line is
+set as follows, and a write-back carries the owner that the line has when it is chosen as a victim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Owner afterwards
+   * - core miss, read or write, allocating the line
+     - 00
+   * - stash line allocating the line
+     - the stash port
+   * - stash line over a resident clean line
+     - the stash port
+   * - stash line over a resident dirty line
+     - unchanged
+   * - core write that hits, or the replay of a write miss
+     - unchanged
 
 A read is one transfer with kind 000, data zero and ``last`` high. The fabric answers each read with
 four fill beats on ``fabric_in``, beat 0 first, each carrying the read's id. Fills of different
 reads may interleave beat by beat. The fabric delivers all beats of a fill within 200 cycles of
-accepting the read, not counting cycles in which ``fabric_in_ready`` is low.
+accepting the read, counting only cycles in which ``fabric_in_ready`` is high.
 
 A write-back is four transfers with the same address and id, ``kind[0]`` high and ``kind[2:1]`` the
-owner, and ``last`` on the fourth. No other transfer comes between them. The fabric completes an
-accepted write-back before any later read of the same line, so a read of a line that is accepted
-after the write-back of that line returns the written-back data.
+owner, and ``last`` on the fourth. No other transfer comes between them. The fabric performs a
+write-back only when its fourth beat is accepted, so a write-back cut short by a reset leaves the
+fabric's copy of the line as it was. The fabric completes an accepted write-back before any later
+read of the same line, so a read of a line that is accepted after the write-back of that line
+returns the written-back data.
 
 ``fabric_in_ready`` is high in all cycles outside reset. Accepting a fill does not depend on
 ``fabric_out``, because a miss sends its read only after its dirty victim has been copied into the
@@ -251,8 +283,10 @@ after the write-back. A stash line or a core write may then give the line newer 
 and be credited or answered, while the older write-back still waits for ``fabric_out``. The fabric's
 copy is then older than the bank's dirty copy, as for any dirty line.
 
-The transfers of one bank leave ``fabric_out`` in the order in which the bank issued them. The order
-between banks is free.
+The transfers of one bank leave ``fabric_out`` in the order in which the bank issued them. A bank
+issues the next beat of a write-back in progress first, then the first beat of a write-back whose
+victim has been copied out, then the read of its lowest-numbered miss-status entry that is ready to
+send. The order between banks is free.
 
 Configuration ring
 ==================
@@ -314,12 +348,13 @@ The node registers each frame for one ``ring_clk`` cycle and forwards it, so ``r
   after the access. For a read this is the read data, and for a write the value now held, which is
   the old value if the write was ignored. The response goes out in the first ring cycle in which no
   frame is being forwarded.
-* While an access is in progress, from taking its frame off the ring until sending its response,
-  another frame for this node is forwarded at once with response 1 and busy 1 and is not performed.
-  The ring master retries it.
+* While an access is in progress, from taking its frame off the ring until sending its response and
+  until the handshake into ``clk`` has returned to idle, another frame for this node is forwarded at
+  once with response 1 and busy 1 and is not performed. The ring master retries it.
 
 An access takes about 6 to 10 ``ring_clk`` cycles, most of them in the synchronizers of the
-handshake.
+handshake. An access that meets a reset of ``rst_n`` completes at least 64 ``clk`` cycles after the
+release (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +395,8 @@ handshake.
      - ``parity_errors``
      - RW
      - 0x0000
-     - ``[15:0]`` recency parity errors seen, saturating, cleared by any write
+     - ``[15:0]`` recency parity errors seen, saturating. Any write clears it, except for errors
+       counted in the cycle of the write, which are kept.
    * - others
      -
      -
@@ -369,9 +405,13 @@ handshake.
 
 Bits not named in the table read 0, and writes to read-only registers are ignored. A write that
 would make a way mask zero is ignored and the register keeps its value. The masks may overlap. A new
-mask applies to allocations chosen after the write reaches the banks, a few cycles after the
-register is written. A miss that is already allocated keeps its recorded way, and its fill is
-written to that way whatever the masks hold by then. Hits do not depend on the masks.
+mask is used by every allocation decided in a bank from the third cycle after the edge that writes
+the register. This is long before the write's response leaves ``ring_out``, so every request
+accepted at a core or stash port after that response allocates under the new mask. Whether a
+request in flight at the time of the write sees the old or the new mask is free. A request that
+waits because no allowed way is free tries again when a mask changes. A miss that is already
+allocated keeps its recorded way, and its fill is written to that way whatever the masks hold by
+then. Hits do not depend on the masks.
 
 Scan
 ====
@@ -403,9 +443,10 @@ Replacement and set dueling
 Each set keeps ranks 0 to 7, rank 0 being the most recently used way.
 
 * The victim of an allocation is the way with the highest rank among the ways that the requester's
-  class mask allows and that are not reserved. A way is reserved while a miss-status entry of the
-  set records it, while a stash line of the set is being written to it, or while an eviction of the
-  set is being copied out of it. If no way is allowed and unreserved, the request waits.
+  class mask allows and that are not reserved. An invalid way is not preferred over a valid one. A
+  way is reserved while a miss-status entry of the set records it, while a stash line of the set is
+  being written to it, or while an eviction of the set is being copied out of it. If no way is
+  allowed and unreserved, the request waits.
 * An access moves way w from rank r to rank n. If n is below r, every way ranked n to r - 1 has its
   rank raised by one. If n is above r, every way ranked r + 1 to n has its rank lowered by one. Way
   w then takes rank n.
@@ -425,8 +466,9 @@ miss) adds 1 in an MRU-leader set and subtracts 1 in a rank-5 leader set. The ev
 in one cycle are summed, and the selector saturates at 0 and 1023. Each slice receives
 ``selector[9]`` through a register of its own.
 
-A recency word read with bad parity is replaced by the initial word (way w at rank w, unread bits
-clear) for that access, and the error is counted in ``parity_errors``.
+A recency word read from the macro with bad parity is replaced by the initial word (way w at rank
+w, unread bits clear) for that access and written back corrected. The error is counted once in
+``parity_errors``.
 
 Ordering and collisions
 =======================
@@ -488,7 +530,8 @@ were accepted.
    * - A ring frame reaches the node during an access
      - It is returned busy and not performed.
    * - A ring access meets ``rst_n``
-     - The access waits and completes after ``rst_n`` is released, on the reset values.
+     - The access waits and completes at least 64 ``clk`` cycles after ``rst_n`` is released, on
+       the reset values.
 
 Resets
 ======
@@ -496,8 +539,9 @@ Resets
 Each reset is asserted asynchronously and released on a clock edge of its domain. No port accepts a
 transfer while the logic behind it is in reset. While ``rst_n`` is low, ``coreN_req_ready``,
 ``coreN_rsp_valid``, ``stashS_credit``, ``fabric_out_valid`` and ``fabric_in_ready`` are low, and
-they fall as soon as ``rst_n`` falls. While ``ring_rst_n`` is low, frames on ``ring_in`` are ignored
-and ``ring_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_n`` falls.
+they fall as soon as ``rst_n`` falls, each gated by the reset synchronizer of its own region. While
+``ring_rst_n`` is low, frames on ``ring_in`` are ignored and ``ring_out_valid`` is low from the
+first ``ring_clk`` edge after ``ring_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +558,8 @@ and ``ring_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_
        boundary once credits return. Reads accepted before the reset are still answered by the
        fabric, and their fill beats are accepted and dropped during the drain window. A write-back
        whose last beat was accepted before the reset is complete. One cut short by the reset is not
-       completed and the fabric must discard its beats. The ring node keeps running.
+       performed (see Fabric ports). After the reset the order of accesses starts again from the
+       fabric's memory. The ring node keeps running.
    * - ``ring_rst_n`` alone
      - The ring node and the ring side of the handshake into ``clk`` are reset, and frames inside
        the node are lost. The ``clk`` domain and its registers are not touched and its traffic goes
@@ -539,22 +584,38 @@ and ``ring_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_
 Four cycles give one edge that clears the synchronously reset state, two edges that flush the
 synchronizer stages, which have no reset, and one edge of margin.
 
-After ``rst_n`` is released, each bank walks its 64 sets. The fabric side accepts and drops all fill
-beats for 256 cycles after the top's synchronized reset ends, which covers the 200-cycle fill bound
-of the fabric. Initialization ends when both are done. Only then does ``req_ready`` rise, and the
-stash credits of both ports are returned. The release is the first rising edge of ``clk`` at which
-``rst_n`` is high.
+After ``rst_n`` is released, each bank walks its 64 sets, and the fabric side accepts and drops all
+fill beats for a drain window of 256 cycles after the top's synchronized reset ends. The window
+covers the fabric's 200-cycle fill bound, which counts only cycles with ``fabric_in_ready`` high, so
+every fill of a read accepted before the reset arrives inside it. Initialization ends when the walk
+and the window are both done. Only then does ``req_ready`` rise, and the stash credits of both ports
+are returned.
+
+The release is edge 0, the first rising edge of ``clk`` that samples ``rst_n`` high. The table gives
+the cycles in which each port changes, counted from the release.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - From the release of ``rst_n`` to
-     - Cycles
-   * - the first cycle with ``coreN_req_ready`` high
-     - to be measured
-   * - the first ``stashS_credit`` pulse
-     - to be measured
+   * - Event
+     - Cycle
+   * - ``fabric_in_ready`` is high
+     - from 2
+   * - fill beats are accepted and dropped
+     - 2 to 256
+   * - fill beats are accepted and written
+     - from 257
+   * - ``coreN_req_ready`` is first high
+     - 259
+   * - ``stashS_credit`` pulses, six on each port
+     - 259 to 264
+
+A request presented in cycle 259 is accepted at edge 260, so the first request is accepted, and the
+first credit is seen, 260 cycles after the release. The ``clk`` side of the configuration handshake
+takes no request for 64 cycles after the release, and a ring access that waited for the reset is
+performed after that. When ``rst_n`` rises close to a clock edge, the reset synchronizers of
+different regions can release one cycle apart, and each count above can then be one cycle later.
 
 Slice interface
 ===============
@@ -646,7 +707,7 @@ the field of bank b occupies ``[b*W +: W]``, where W is the field's width. In th
    * - ``stash_last``
      - in
      - B
-     -
+     - not used, since a line is always four beats
    * - ``stash_free``
      - out
      - B
@@ -663,7 +724,7 @@ the field of bank b occupies ``[b*W +: W]``, where W is the field's width. In th
      - in
      - 6
      - the slice takes beats with ``fill_id[5:3]`` equal to ``slice_id``, and ``fill_id[2]`` is the
-       bank
+       bank. Beats for an entry that is not waiting for a fill, or after the fourth, are dropped.
    * - ``fill_data``
      - in
      - 128
@@ -723,15 +784,15 @@ the field of bank b occupies ``[b*W +: W]``, where W is the field's width. In th
    * - ``core_way_mask``
      - in
      - 8
-     - from the configuration registers
+     - from the configuration registers, registered at the input and again in each bank
    * - ``stash_way_mask``
      - in
      - 8
-     - from the configuration registers
+     - the same
    * - ``follower_rank5``
      - in
      - 1
-     - ``selector[9]``, from the duel selector
+     - ``selector[9]``, from the duel selector, registered in each bank
    * - ``duel_mru_miss``
      - out
      - B
@@ -748,6 +809,30 @@ the field of bank b occupies ``[b*W +: W]``, where W is the field's width. In th
      - out
      - 1
      - every bank of the slice has finished its initialization walk
+
+The slice's own cycle counts are given below for an idle bank. Cycle 0 is the cycle in which the
+named input or output is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - From cycle 0 to
+     - Cycle
+   * - ``core_valid`` of a read hit, to the response at the head of the queue (``rsp_valid``)
+     - 4
+   * - ``core_valid`` of a miss whose victim is clean or invalid, to ``fabric_valid`` of its read
+     - 3
+   * - ``fill_valid`` of the fourth fill beat, to the response at the head of the queue
+     - 6
+   * - ``stash_valid`` of beat 3, for a line that hits or replaces a clean or invalid way, to
+       ``stash_done``
+     - 7
+   * - a new value on ``core_way_mask`` or ``stash_way_mask``, to the first allocation decided with
+       it
+     - 2
+   * - the release of ``rst_n`` (edge 0), to ``init_done`` high
+     - 67
 
 Each bank's ``rsp_ahead`` holds three entries of ``{valid, port[2:0]}``, entry 0 in bits ``[3:0]``.
 The value registered at edge k lists, oldest first, the first three responses that the bank will

@@ -39,13 +39,15 @@ interface.
      - ``func``, and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_en`` high)
 
 The sizing parameter is ``BANKS`` in ``masan_pkg`` (1 or 2, planned 2). Two banks give 204 macros.
-One bank removes 102 macros and halves the throughput of each slice.
+One bank removes 102 macros and halves the throughput of each slice. The design is built with two
+banks, the top of the range. The slice takes ``BANKS`` from the package, but the steering at the top
+is written for two banks a slice, so a build with one bank would need changes at the top.
 
 Two functional changes are planned after netlist freeze, each as a script on the routed database.
 The first keeps the rank of a stash write that hits a line still marked stash-unread, which adds
 about 40 gates a bank to the recency loop and no flops. The second adds a ring-writable bit at the
 top that forces follower sets to MRU insertion, with one flop and about 15 gates. The base reserves
-setup slack on the recency loop and the register bit for them (see Budgets).
+setup slack on the recency loop and the register bit for them (see Budgets and sizes).
 
 Address mapping
 ===============
@@ -126,7 +128,9 @@ Top units
 =========
 
 The top holds the port logic, the long buses along the strip and the arbiters that sit next to each
-bank. Its units are listed below in the order a request meets them.
+bank. Its units are listed below in the order a request meets them. Each unit is placed where its
+registers meet their neighbours, so that no register-to-register wire is much longer than half the
+strip (about 1,000 um).
 
 .. list-table::
    :header-rows: 1
@@ -137,45 +141,74 @@ bank. Its units are listed below in the order a request meets them.
      - Function and place
    * - ``core_ingress``
      - 8
-     - At each core's pins on the north edge. Port register, skid buffer, slice and bank hash, lane
-       driver register. ``req_ready`` is a register.
+     - At each core's pins on the north edge. The port register is the first entry of a two-entry
+       buffer, and ``req_ready`` is a register that is high after initialization while the buffer is
+       not full. The slice and bank hash of the buffer's head feeds the lane driver register, which
+       carries a one-hot target of 12 banks. The clock gates of the buffer entries are enabled from
+       the port side only.
    * - ``stash_ingress``
      - 2
-     - South edge, at each stash port. Port register, a line buffer that holds all the beats that
-       the port's credits allow, the hash of each line from its first beat, the lane driver, and the
-       credit counter.
+     - South edge, at each stash port. Port register, a line buffer of 24 beats and 6 line entries
+       (six credits of four beats) with one-hot pointers, the hash of each line from its first beat,
+       the lane driver, and the credit counter.
    * - ``request_lane``
      - 10
-     - One per requester, with its register near mid-strip so that no segment is longer than about
-       1,000 um. The register holds a replay buffer (see Request lanes and arbitration).
+     - One per requester. The core lanes stand at mid-strip north and the stash lanes at mid-strip
+       south. A two-entry input buffer with a registered ready, and a replay register (see Request
+       lanes and arbitration).
    * - ``bank_arbiter``
      - 12
      - North band above each bank. Round robin among the eight core lanes, granting only against a
-       core queue credit of the bank.
+       core queue credit of the bank. The 8:1 payload mux of 165 bits is driven straight from the
+       winning lane.
    * - ``stash_arbiter``
      - 12
      - South band below each bank. The same between the two stash lanes, held on one lane from the
        first beat of a line to its last.
    * - ``response_return``
      - 8
-     - One per core port, side by side near mid-strip. Each picks one bank a cycle whose next head
-       is for its port and carries the response on one 136-bit bus per port.
+     - One per core port, side by side at mid-strip north. Each picks one bank a cycle whose head
+       will be for its port and carries the response on one 133-bit bus per port. The grant is
+       registered at mid-strip and again above the granted bank.
+   * - ``send_track``
+     - 1
+     - Mid-strip north, beside the response arbiters. It ORs their mid-strip grants into the set of
+       banks that send in the next cycle, and registers it as the set that sends in this cycle.
    * - ``fabric_egress``
      - 1
      - A chain stage below each slice merges its two banks with the chain from the west or east end.
-       The two chains meet at mid-strip, where an arbiter feeds the ``fabric_out`` register.
+       The two chains meet at mid-strip south in a last stage whose output register drives
+       ``fabric_out``. Every stage has an output register and a skid register, and offers its slot
+       to one source a cycle from a register.
    * - ``fabric_ingress``
      - 1
-     - The ``fabric_in`` register and the fill broadcast to all slices, with the drain window after
-       reset.
+     - Mid-strip south. The ``fabric_in`` register, with the drain window after reset.
+   * - ``fill_stage``
+     - 2
+     - At each stash port. The fill bus registered again, one stage for slices 0 to 2 and one for
+       slices 3 to 5.
+   * - ``stash_done_gather``
+     - 1
+     - The ``stash_done`` pulses registered beside each slice, then counted at mid-strip south for
+       the two credit counters.
    * - ``duel_selector``
      - 1
-     - The 10-bit set-dueling selector, moved by the leader-set events of all 12 banks, with one
-       registered copy of the follower policy bit for each slice.
-   * - ``ring_node``, ``config_sync``, ``config_registers``
+     - Mid-strip north. The 10-bit set-dueling selector, moved by the leader-set events of all 12
+       banks, which are registered beside each slice and summed at mid-strip. One registered copy
+       of the follower policy bit goes to each slice.
+   * - ``init_control``
+     - 1
+     - Mid-strip north. The slices' ``init_done`` flags, registered beside each slice and combined
+       at mid-strip, and the count of the drain window.
+   * - ``config_registers``, ``config_sync``
      - 1 each
-     - West end. The ring protocol in ``ring_clk``, a four-phase handshake into ``clk``, and the
-       registers held in ``clk`` flops.
+     - Mid-strip north. The registers held in ``clk`` flops, a copy of the way masks beside each
+       slice, the parity error counts gathered like the duel events, and the ``clk`` side of the
+       four-phase handshake.
+   * - ``ring_node``
+     - 1
+     - West edge, at the ring pins. The ring protocol and the ring side of the handshake in
+       ``ring_clk``.
 
 Request lanes and arbitration
 -----------------------------
@@ -183,11 +216,22 @@ Request lanes and arbitration
 A request that loses bank arbitration cannot be held by its lane in the same cycle, because the
 refusal would have to travel about 1,000 um back to the lane register and stop it within one period.
 Holding refused requests at the arbiters instead would cost about 16,400 flops (12 arbiters by 8
-lanes by 171 bits). The lane register therefore keeps a replay buffer. Each request that it sends
-learns its outcome one cycle later from the arbiter's registered grant, and refused requests are
-sent again, oldest first. An arbiter that refuses a lane also refuses that lane's next request,
-which is already on its way behind the first, so the requests of one lane to one bank keep their
-order. A lane that was refused gets priority at that arbiter the next time, so no lane starves.
+lanes by 171 bits). The lane therefore keeps the request that it presented in the last cycle and the
+one from the cycle before. It learns the outcome of each request one cycle later, as the OR of its
+12 registered grant bits. A refused request is presented again at once, and newer requests wait in
+the input buffer. The arbiter that refused a lane also refuses that lane's next request, which is
+already on its way behind the first, so the requests of one lane to one bank keep their order. A
+refusal forced in this way does not cause another one. Each refusal costs the lane two cycles, and
+a lane without contention moves one request a cycle.
+
+A refused lane becomes a waiting lane. One waiting lane at a time holds the priority of the arbiter
+and wins whenever it presents a request for that bank. While it has no request there, other lanes
+are granted only if the bank has two or more core queue credits, so one credit is kept for it. No
+lane starves. With eight cores streaming to one bank, the forced refusals hold the bank to about
+0.75 requests a cycle. The round-robin mask and the priority lane are registers.
+
+The stash arbiter locks onto a lane from the first beat of a line to its last. When it is free, a
+lane that waited has the first claim on the next line.
 
 Bank pipeline
 =============
@@ -217,6 +261,9 @@ fills and stash lines on the same macros.
    * - B4
      - Way mux (8 buses of 128 bits) into the response queue.
 
+The way masks arrive late from mid-strip, so they are registered at the slice's inputs and again in
+each bank before any compare. The follower policy bit is registered in each bank as well.
+
 Queues
 ------
 
@@ -224,14 +271,24 @@ The core queue holds 4 requests, the stash queue 8 beats and the fill queue 4 be
 arrives at edge 4 can be issued in cycle 4 when its queue is empty. The scheduler issues
 speculatively with a read pointer and frees an entry only when its operation is accepted in B2. A
 rejected operation rewinds the read pointer to itself, and the one younger operation of the same
-queue that was already issued is squashed in B2 the next cycle. A queue whose head was rejected
-waits until a miss-status entry, an eviction entry or a stash line is released, and then issues
-again.
+queue that was already issued is squashed in B2 the next cycle.
+
+A queue whose head was rejected waits until a miss-status entry, an eviction entry or a stash line
+is released, or a way mask changes, and then issues again. A release in the cycle of the rejection
+counts as well. The last beat of a write-back can leave the bank in exactly the cycle in which a
+lookup of its line is rejected, and a queue that waited only for later releases would then wait for
+ever.
+
+The stash scheduler issues a lookup only when all four beats of the line are in the stash queue.
+The DMA may pause inside a line, and a lookup started on beat 0 alone would hold every core lookup
+of the bank for as long as the pause lasts. With eight beats of queue the stash rate is not
+reduced.
 
 The core queue and the stash queue return one credit to their arbiters for each entry freed. The
 response queue holds 6 responses, the B4 register counting as its first entry when the queue is
 empty. The bank issues a core lookup or a replay only when a response queue entry is reserved for
-it, so B4 never stalls.
+it, so B4 never stalls. A core miss gives up its reservation when it is accepted, and its replay
+reserves an entry again before it is issued.
 
 Scheduler
 ---------
@@ -244,7 +301,11 @@ never issued in a cycle that writes a tag. The priorities are as follows.
 2. A pending tag write from a B2 decision. It takes the tag port and can share the cycle with any
    operation of priority 3 to 5, since those need only the data port.
 3. A fill beat from the fill queue, written into the recorded way and set of its miss-status entry.
-4. The follow-on beats 1 to 3 of the stash line being written. No lookup comes between them.
+   A fill beat is issued in every cycle that one is present, so the fill queue holds at most two
+   beats outside initialization.
+4. The beats of the stash line being written. After a lookup that hits or takes a clean or invalid
+   way these are beats 1 to 3, and after the copy-out of a dirty victim all four beats. No lookup
+   comes between them.
 5. Copy-out reads of an eviction, beat by beat into the eviction buffer.
 6. The replay of a miss-status entry whose four fill beats are written. It is a lookup that hits.
 7. Lookups from the core queue and the stash queue, round robin between the two.
@@ -255,9 +316,11 @@ Tag port and tag bypass
 The tag macros have one read-write port and each lookup reads all eight. A tag write is needed for
 an allocation and for the first write to a clean line, which sets dirty. It takes the lookup slot of
 one cycle, which is the only throughput cost of a tag write. Until a tag write has landed in the
-macro, the lookups of that set compare against the pending or in-flight value through a tag bypass
-in B2. Without the bypass, a lookup right behind a replacement would read the old tag and hit the
-line that was just replaced.
+macro, the lookups of that set compare against the new value through a tag bypass in B2. Without the
+bypass, a lookup right behind a replacement would read the old tag and hit the line that was just
+replaced. The bypass is one register, holding the tag write decided in the previous B2, which is
+written in the current cycle. A second entry is not needed, because no lookup is issued in a cycle
+that writes a tag.
 
 Lookup decisions
 ----------------
@@ -265,29 +328,41 @@ Lookup decisions
 B2 takes one of the following decisions for a lookup.
 
 * Block. The line matches a valid miss-status entry other than the replaying one, an eviction entry
-  whose write-back ``fabric_out`` has not yet accepted in full, or the stash line being written. A
-  lookup also blocks when a miss needs a resource that is not free (a miss-status entry for a core
-  miss, an eviction entry for a dirty victim, or an allowed way that is not reserved). The lookup is
-  rejected and waits in its queue.
+  whose last write-back beat has not yet left the bank, or the stash line being written. A lookup
+  also blocks when a miss needs a resource that is not free (a miss-status entry for a core miss, an
+  eviction entry for a dirty victim, or an allowed way that is not reserved). The lookup is rejected
+  and waits in its queue.
 * Core hit. The beat is read or written in B3 and the response goes through B4. A write to a clean
-  line schedules a tag write that sets dirty. The way's rank becomes 0 and its stash-unread bit is
-  cleared.
+  line schedules a tag write that sets dirty and keeps the owner. The way's rank becomes 0 and its
+  stash-unread bit is cleared.
 * Core miss. See Miss handling.
 * Stash lookup. See Stash lines.
+
+The victim of an allocation is chosen by rank alone, as the allowed and unreserved way of highest
+rank. An invalid way is not preferred.
 
 Recency loop
 ------------
 
 The recency loop updates the rank stack of a set in one cycle, so that back-to-back accesses to one
-set see each other's update. It is the bypass select, the rank of the hit or victim way, eight rank
-compares and the rank adjust, ending in the update register that writes the macro on the next edge.
-The recency macro returns the old word when it is read on the edge of a write to the same word, so
-the two accesses that follow an update take it from a bypass rather than from the macro. The select
-between the previous update, the one before it and the macro output is therefore precomputed in B1
-and registered, which keeps it off the loop.
+set see each other's update. Every lookup writes its set's word back at the next edge. The word
+changes only when the lookup is accepted and moves a way, and a rejected, squashed or blocked lookup
+writes it back unchanged. The recency macro returns the old word when it is read on the edge of a
+write to the same word, so the two lookups that follow a lookup of the same set take the word from a
+bypass rather than from the macro. The select between the previous lookup's word, the one before it
+and the macro output is decided in B1 and registered, which keeps it off the loop.
 
-The longest path into the update register starts at the tag macro output. The estimate below rests
-on the typical-only Liberty of the macros and on about 25 ps for a simple gate at the slow corner.
+In B2 the loop compares the eight ranks pairwise, picks the victim as the highest allowed rank, and
+builds the move of the hit way and the move of the victim side by side. The victim's move compares
+each way with all allowed ways at once instead of waiting for the victim to be known. Both moves are
+also built from the initial word, and the parity of the macro word chooses between the two results
+just before the update register. The insertion rank of a stash line is decided in B1 and reaches B2
+as a one-bit flag. The macro's write port has its own registers (word, set and enable), which keeps
+the hold repair on its pins off the bypass and the set compare.
+
+The longest path into the update register starts at the tag macro output. The first estimate below
+rests on the typical-only Liberty of the macros and on about 25 ps for a simple gate at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -312,48 +387,56 @@ on the typical-only Liberty of the macros and on about 25 ps for a simple gate a
    * - total
      - 740
 
-This leaves about 210 ps against the 100 ps that the first functional change needs. The victim path
-(recency word through the bypass, highest allowed rank, victim's rank, compares and adjust) is of
-similar length.
+The first functional change adds about 40 gates a bank to this loop, for which the base keeps 100 ps
+of setup slack. Synthesis and repair size every path down until it meets the clock, and at the first
+placement the loop kept only about 60 ps (Run 1: trial netlist placed at both levels). The slice
+constraints therefore bound the loop's endpoints, the update register and the write-port register,
+at 852 ps, 100 ps inside the period. The bound is tighter than the clock and relaxes no path. With
+it the placed loop keeps more than 140 ps against the period.
 
 The rank rules, the leader sets and the selector are specified in Masan-SC interface, Replacement
-and set dueling. A recency word read with bad parity is replaced by the initial word for that
-access, and the error is counted.
+and set dueling. A recency word read from the macro with bad parity is replaced by the initial word
+for that lookup and written back corrected, and the error is counted once.
 
 Miss handling
 =============
 
-A core miss allocates a miss-status entry, which records the line, the victim way and the whole
-request. The tag write of the new line (valid, clean, owner core) is scheduled at once, and the
-victim way stays reserved until the entry is freed, so that no other allocation can choose it. A
-fill is always written into the recorded way, whatever the way masks hold by then. A miss in a
-leader set sends a leader-set event to the top. A core miss changes no rank and sends no response at
-allocation.
+A core miss allocates the lowest-numbered free miss-status entry, which records the line, the victim
+way and the whole request. The tag write of the new line (valid, clean, owner core) is scheduled at
+once, for a write miss as well, and the replay of a write sets dirty later. The victim way stays
+reserved until the entry is freed, so that no other allocation can choose it. A fill is always
+written into the recorded way, whatever the way masks hold by then. A miss in a leader set sends a
+leader-set event to the top. A core miss changes no rank and sends no response at allocation.
 
-If the victim is valid and dirty, an eviction entry is allocated in the same cycle with the victim's
-line, way and owner, and the victim is copied out beat by beat into the eviction buffer. The miss
-sends its read to the fabric only after the copy-out has finished. Otherwise the read is sent at
-once. From the cycle a dirty victim is chosen until the bank has passed its last write-back beat to
-the fabric egress, all requests to the victim's line are blocked. The egress keeps each bank's
-order to ``fabric_out``, and the fabric completes an accepted write-back before any later read of
-the same line, so a read issued after that point returns the written-back data. The bank does not
-wait for ``fabric_out`` itself, which would need an acknowledge from mid-strip for each bank.
+If the victim is valid and dirty, the lowest-numbered free eviction entry is allocated in the same
+cycle with the victim's line, way and owner, and the victim is copied out beat by beat into the
+eviction buffer. The copy-out is complete when its fourth beat is in the buffer, and only then does
+the miss send its read to the fabric. Otherwise the read is sent at once. From the cycle a dirty
+victim is chosen until the bank has passed its last write-back beat to the fabric egress, all
+requests to the victim's line are blocked. The egress keeps each bank's order to ``fabric_out``, and
+the fabric completes an accepted write-back before any later read of the same line, so a read issued
+after that point returns the written-back data. The bank does not wait for ``fabric_out`` itself,
+which would need an acknowledge from mid-strip for each bank.
 
 These rules prevent two failures. A fill does not wait for an eviction, because its way was emptied
 before the read left. Accepting fills therefore does not depend on ``fabric_out``. A read of the
 victim line cannot reach the fabric ahead of the victim's write-back, because it is blocked until
-the write-back has been accepted.
+the write-back has left the bank, and the egress keeps it behind.
 
 Fill beats are written into the recorded way as they arrive. Only the initialization walk comes
 before them, because a pending tag write shares the cycle with a fill beat. The fill bus brings at
 most one beat a cycle and a bank writes one a cycle, so the four-beat fill queue cannot overflow and
-the block does not have to refuse a fill. After the fourth beat the entry replays its request as a
-lookup that hits. The replay reads or writes its beat, sends the response, moves the way to rank 0
-and, for a write, sets dirty by a tag write. The entry is freed when the replay is accepted in B2.
+the block does not have to refuse a fill. A beat for an entry that is not waiting for a fill, or a
+beat after the fourth, is dropped. After the fourth beat the entry replays its request as a lookup
+that hits. The replay reads or writes its beat, sends the response, moves the way to rank 0 and, for
+a write, sets dirty by a tag write. The entry is freed when the replay is accepted in B2.
 
-Each eviction entry sends its four beats to ``fabric_out`` without a break once its copy-out is
-complete, and is freed when the fourth beat is accepted. A bank has one fabric request register with
-valid and ready, and its reads and write-backs leave in the order the bank issues them.
+Each eviction entry sends its four beats without a break once its copy-out is complete, and is freed
+when the egress takes its fourth beat. A bank has one fabric request register with valid and ready.
+It loads, in this order of priority, the next beat of a write-back in progress, the first beat of an
+eviction entry whose copy-out is complete, and the read of the lowest-numbered miss-status entry
+that is ready to send. Write-backs therefore leave the bank ahead of reads, and each of the two
+streams keeps its own order.
 
 .. list-table::
    :header-rows: 1
@@ -373,38 +456,47 @@ Stash lines
 ===========
 
 A stash line is a whole-line write of four beats. Its lookup carries beat 0 and is issued from the
-stash queue like any other lookup.
+stash queue like any other lookup, once all four beats are queued.
 
 * On a hit, or on a miss whose victim is clean or invalid, beat 0 is written in B3 and beats 1 to 3
   follow in the next slots. The follow-on beats are issued speculatively and are squashed if the
-  lookup is rejected. A tag write follows if the line was clean or new. The way takes the insertion
-  rank and its stash-unread bit is set.
-* On a miss with a dirty victim, the eviction entry and the tag write are made at once, the line is
-  marked as allocated to that way, and beat 0 is not written. After the copy-out the line is issued
-  again as four writes without a lookup.
+  lookup is rejected. A tag write (valid, dirty, owner the stash port) follows if the line was new
+  or clean. A hit on a dirty line writes no tag and keeps the line's owner. The way takes the
+  insertion rank and its stash-unread bit is set.
+* On a miss with a dirty victim, the lookup is accepted. The eviction entry and the tag write are
+  made at once, the way takes the insertion rank and its stash-unread bit is set, and the line is
+  marked as allocated to that way. No beat is written and no stash queue entry is freed. The read
+  pointer goes back to beat 0 and the speculative beat 1 is squashed. After the copy-out the line is
+  issued again as four writes at the priority of follow-on beats, without a lookup, and each queue
+  entry is freed when its beat is accepted.
 
-A stash line does not read from the fabric. While a stash line is being written, all lookups of the
-same line are blocked, so core reads see the whole line either before or after it. The bank pulses
-``stash_done`` after beat 3 is written, and the top returns the port's credit from that pulse, so a
-credit cannot return before the line is visible at all core ports.
+A stash line takes its place in the bank's order of accesses at its accepted lookup. From then until
+its last beat is accepted in B2, all lookups of the same line are blocked, so core reads see the
+whole line either before or after it. The bank pulses ``stash_done`` with the data write of beat 3
+in B3, and the top returns the port's credit from that pulse, so a credit cannot return before the
+line is visible at all core ports. A stash line does not read from the fabric.
 
 Set dueling
 ===========
 
 In each bank two leader sets insert stash lines at MRU and two at rank 5. Core misses that allocate
 in leader sets move a 10-bit saturating selector at the top, and the follower sets of all banks
-insert at the rank that the selector favours. The 12 banks' events of one cycle are summed, and the
-policy bit reaches each slice through a register of its own. The sets, the selector's reset value
-and its rule are specified in Masan-SC interface, Replacement and set dueling.
+insert at the rank that the selector favours. The events of each slice are registered beside it and
+the 12 banks' events of one cycle are summed at mid-strip. The policy bit reaches each slice through
+a register of its own. The sets, the selector's reset value and its rule are specified in Masan-SC
+interface, Replacement and set dueling.
 
 Initialization
 ==============
 
 After its reset ends, each bank walks sets 0 to 63, one set a cycle, writing an invalid word into
 all eight tag macros and the initial recency word (way w at rank w, unread bits clear, correct
-parity). The walk takes 64 cycles. The slice raises ``init_done`` when both banks are done. The top
-ends initialization when all six slices are done and the drain window of ``fabric_ingress`` is over.
-Only then do the core ports become ready and the stash credits return.
+parity). The walk takes 64 cycles. The slice raises ``init_done`` when both banks are done, which
+takes the two synchronizer edges, the walk, the bank's flag and the slice's register. The top
+registers each slice's flag beside the slice and ends initialization when all six are set and the
+drain window of ``fabric_ingress`` is over. The window is the longer of the two and sets the time
+from the release to the first accepted request, which Masan-SC interface, Resets gives. Only then do
+the core ports become ready and the stash credits return.
 
 Latency
 =======
@@ -427,7 +519,7 @@ edge k ends cycle k - 1, so the response is valid in cycle 11.
      - north band, at the core
    * - 3
      - request lane
-     - near mid-strip
+     - mid-strip
    * - 4
      - bank arbiter
      - above the bank
@@ -438,34 +530,58 @@ edge k ends cycle k - 1, so the response is valid in cycle 11.
      - B2, hit way and recency loop
      - slice
    * - 7
-     - B3, data macro captures the address, response request
+     - B3, data macro captures the address, response request, ``rsp_ahead``
      - slice
    * - 8
-     - B4, way mux into the response queue
-     - slice
+     - B4, way mux into the response queue, response grant at mid-strip
+     - slice, mid-strip
    * - 9
-     - response grant, registered again near the bank
+     - response grant again, ``rsp_send``
      - above the bank
    * - 10
      - response bus
-     - near mid-strip
+     - mid-strip
    * - 11
      - core response port register
      - north edge, at the core
 
 The read hit therefore answers in 11 cycles, against 12 allowed. The count holds for the farthest
 pair (core 0 and slice 5 bank 1, about 1,900 um apart), because all lane and response registers
-stand near mid-strip and no segment is longer than about 1,000 um. Such a segment takes about 400 ps
+stand at mid-strip and no segment is longer than about 1,000 um. Such a segment takes about 400 ps
 with repeaters on M4 or M6 at the slow corner.
 
 The response arbitration needs two cycles. The response request, registered in B3, travels up to
 1,000 um to the arbiters at mid-strip, and the grant travels the same distance back to the bank. In
 one cycle this would be about 400 ps of wire each way plus the pick among 12 banks (about 150 ps),
 clock-to-output, setup and uncertainty, which is more than 952 ps. The grant is therefore registered
-at mid-strip (edge 8) and again near the bank (edge 9). To hide the extra cycle, each bank sends the
-arbiter a registered list of its next three heads (``rsp_ahead``), and the arbiter picks the head
-that the bank will hold two cycles later. The one spare cycle of the 12 is not planned for any
-stage.
+at mid-strip (edge 8) and again above the bank (edge 9), where it drives ``rsp_send``. A separate
+4-bit register at mid-strip selects the granted bank onto the port's bus. To hide the extra cycle,
+each bank sends the arbiters a registered list of its next three heads (``rsp_ahead``), and each
+arbiter picks the head that the bank will hold two cycles later. It learns which banks send in this
+cycle and the next from ``send_track``, which uses only the grant registers at mid-strip, so that no
+arbiter path runs to a bank and back. After ``rsp_ahead`` arrives, each arbiter needs an AND of four
+terms for each entry, a 3:1 select and a 12-way round robin into its grant register. The one spare
+cycle of the 12 is not planned for any stage.
+
+The other paths through the top add the registers below when they are free. The slice's own cycle
+counts are given in Masan-SC interface, Slice interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Registers or cycles
+   * - bank ``fabric_valid`` to ``fabric_out``
+     - one register for each chain stage passed and one at mid-strip, so 2 for slices 2 and 3, 3 for
+       slices 1 and 4 and 4 for slices 0 and 5, and one cycle more where a stage offers its slot to
+       another source
+   * - ``fabric_in`` to the slice's ``fill_valid``
+     - 2 registers
+   * - slice ``stash_done`` to ``stashS_credit``
+     - 3 cycles
+   * - leader-set event or parity error of a bank to the selector or ``parity_errors``
+     - 3 cycles
 
 Throughput
 ==========
@@ -483,8 +599,11 @@ The rate falls in the following cases.
 * Write-backs share ``fabric_out``, which carries one beat a cycle for the whole block. When all
   stash lines replace dirty lines, the two stash ports together move at most one beat a cycle, about
   half a beat a port, and less when core misses also use ``fabric_out``.
+* A refused core request costs its lane two cycles. With all eight cores streaming to one bank, the
+  forced refusals hold that bank to about 0.75 requests a cycle.
 * A stash port sustains one beat a cycle only while the time from a line's first beat at the port to
-  its credit pulse stays under 24 cycles (6 credits of 4 beats).
+  its credit pulse stays under 24 cycles (6 credits of 4 beats). Without contention it stays well
+  under that (Masan-SC interface, Stash ports).
 
 Memories
 ========
@@ -537,15 +656,13 @@ a logic channel between the stacks of each pair. All pins of a pair face its cha
 and recency macros of the bank sit in those channels beside the compare logic. The slice has four
 channels, and each bank gathers its data buses from two of them.
 
-The height is set by the data macros. A stack of two is 2 x 84.0 = 168 um, and 2 um at the north and
-south edges for boundary rows and pin access give 172 um.
+The height is set by the data macros. A stack of two is 2 x 84.0 um with a gap of 0.54 um, 168.54
+um, which fits in 625 rows of 0.27 um, a core height of 168.75 um. The die adds 1.08 um at each
+edge.
 
 The width is set by the 55% starting utilization (cells, taps and macros over the core area). The
-macros of a slice cover 16 x 16.72 x 84.0 + 16 x 14.63 x 6.0 + 2 x 8.36 x 28.0 = 24,340 um2. The
-cells are estimated from the planned 50,000. About 12,800 of them are flip-flops (about 6,300 a
-bank, of which 5,100 hold the queues, miss-status entries, eviction buffer and response queue), at
-0.36 um2 for a scan flop, and 37,000 are other cells at about 0.07 um2. This gives about 7,300 um2
-of cells and 150 um2 of taps.
+macros of a slice cover 16 x 16.72 x 84.0 + 16 x 14.63 x 6.0 + 2 x 8.36 x 28.0 = 24,344 um2. The
+first synthesis with scan flops gave 5,954 um2 of cells, and the taps take 211 um2.
 
 .. list-table::
    :header-rows: 1
@@ -553,89 +670,103 @@ of cells and 150 um2 of taps.
 
    * - Quantity
      - Value
-   * - area at 55%, (24,340 + 7,300 + 150) / 0.55
-     - 57,800 um2
-   * - width, 57,800 / 172
-     - about 335 um
-   * - four channels, (335 - 8 x 16.72) / 4
-     - about 50 um each
-   * - cell density in the channels, (7,300 + 1,870) / (4 x 50 x 172)
-     - about 27%
+   * - core area at 55%, (24,344 + 5,954 + 211) / 0.55
+     - 55,470 um2
+   * - core width, 55,470 / 168.75, on the site grid
+     - 328.752 um
+   * - four channels, (328.752 - 8 x 16.72) / 4
+     - 48.75 um each
+   * - die
+     - 330.912 x 170.91 um
+   * - utilization at floorplan
+     - 55.0%
+   * - density in the channels, (5,954 + 211 + 1,873) / (4 x 48.75 x 168.75)
+     - about 24%
 
-The channels are lightly filled on purpose. Each bank gathers eight 128-bit data buses and eight tag
-buses into one way mux beside three input queues, so the slice runs out of wiring before it runs out
-of placement room. The outline is derived again from the area of the first synthesis, keeping the
-height at 172 um.
+The last line counts the cells, the taps and the tag and recency macros against the area of the
+channels. The channels are lightly filled on purpose. Each bank gathers eight 128-bit data buses and
+eight tag buses into one way mux beside three input queues, so the slice runs out of wiring before
+it runs out of placement room. The outline is fixed from here on.
 
 Strip
 -----
 
-The six slices stand in one row through the middle of the strip, west to east, with 10 um channels
-between them and 10 um at each end. The strip is 6 x 335 + 5 x 10 + 2 x 10 = 2,080 um long. A north
-band above the slices holds the core ingress, request lanes, bank arbiters and response return. A
-south band below holds the stash ingress, the fabric units and the fill bus. The slices route only
-on M1 to M6 and M7 is vertical, so all wires along the strip run in the bands, on the horizontal
-layers M2, M4 and M6.
+The six slices stand in one row through the middle of the strip, west to east, flush with the west
+and east edges of the core and 9.72 um apart. The core is 6 x 330.912 + 5 x 9.72 = 2,034.07 um
+long. A north band above the slices holds the core ingress, request lanes, bank arbiters and
+response return. A south band below holds the stash ingress, the fabric units and the fill bus. The
+slices route only on M1 to M6 and M7 is vertical, so all wires along the strip run in the bands, on
+the horizontal layers.
 
-Both bands are sized by the wires that cross them at the busiest point, which lies beside the lane
-and response registers near mid-strip. On either side of those registers the north band carries all
-eight request lanes leaving them and the lanes of the four cores on that side arriving, and likewise
-twelve response buses.
+Both bands are sized by the wires that cross them at mid-strip, where the lanes and the response
+and fabric arbiters stand. The widths are those of the RTL.
 
 .. list-table::
    :header-rows: 1
    :widths: 62 18 20
 
-   * - North band, beside the mid-strip registers
+   * - North band, at mid-strip
      - Bits
      - Wires
-   * - request lanes, 8 leaving the registers and 4 arriving
-     - 171
-     - 2,050
-   * - response buses, 8 arriving at the registers and 4 leaving
-     - 136
-     - 1,630
-   * - bank grants, response requests and grants, duel events, masks
+   * - request lanes, 8
+     - 181
+     - 1,448
+   * - response buses, 8
+     - 133
+     - 1,064
+   * - response lookahead, grants, credits, events and masks
      -
-     - 250
+     - about 240
    * - total
      -
-     - 3,930
+     - about 2,750
 
 .. list-table::
    :header-rows: 1
    :widths: 62 18 20
 
-   * - South band, between a stash port and mid-strip
+   * - South band, at mid-strip
      - Bits
      - Wires
-   * - stash lanes, 2 leaving the registers and 1 arriving
-     - 164
-     - 490
-   * - fabric egress chain from one end
+   * - stash lanes, 2
      - 171
-     - 171
-   * - fill broadcast
+     - 342
+   * - fabric egress chains from the west and east ends, 2
+     - 170
+     - 340
+   * - fill bus
      - 135
      - 135
    * - stash arbiter grants and credit returns
      -
-     - 50
+     - about 30
    * - total
      -
-     - 850
+     - about 850
 
-The horizontal tracks are 25.9 per um on M2 (seven per 0.27 um row), 20.8 per um on M4 and 15.6 per
-um on M6, 62.3 per um together. The band cells cover only a few percent of the band's area, so most
-of M2 is free for long wires. Taking 55% of the tracks for signals, the north band needs 3,930 /
-(0.55 x 62.3) = 115 um, set at 120 um. M4 and M6 alone would need 90% of their tracks at that
-height, so the north band's buses use M2 as well. The south band needs 850 / (0.55 x 62.3) = 25 um
-for wires, and is set at 50 um by its cells, mainly the two stash line buffers (about 1,400 um2
-each) and the fabric units.
+The long wires are counted on M4 and M6, with 20.8 and 15.6 horizontal tracks per um, 36.4 together,
+of which 60% are taken as free for them. The north band then needs 2,750 / (0.6 x 36.4) = 126 um and
+is set at 132.03 um (489 rows). The south band needs 850 / (0.6 x 36.4) = 39 um for wires and is set
+at 54 um (200 rows) by its cells, mainly the two stash line buffers.
 
-The strip is then 2,080 x (120 + 172 + 50) = 2,080 x 342 um, a ratio of 6.1 to one. The north band
-can grow to about 156 um before the ratio falls below 5.5, and the band heights are checked against
-the first global route of the top.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - core height, 132.03 + 170.91 + 54.0
+     - 356.94 um
+   * - die
+     - 2,036.232 x 359.1 um
+   * - ratio of length to height
+     - 5.7 to one
+   * - utilization at floorplan
+     - 48.9%
+
+Placement counts 3,100 to 3,700 nets across a cut of the north band at mid-strip, which includes
+the short nets of the lanes and response arbiters that stand on it. The band heights are to be
+checked against the first global route of the top, which has not been run yet.
 
 Pins
 ----
@@ -676,23 +807,62 @@ and the ring side of the configuration handshake.
 The two clocks are asynchronous. The only crossing is the four-phase request and acknowledge
 handshake between the ring node and the configuration registers. Request and acknowledge each pass a
 two-flop synchronizer, and the sender holds the data steady from before the request until the
-acknowledge, so the data paths are bounded only by a maximum delay and have no hold check.
+acknowledge, so the data paths are bounded only by a maximum delay and have no hold check. The
+``clk`` side copies the held request into its own flops when the access starts, so that the
+crossing paths end on flops with no logic in front of them.
 
 Reset
 =====
 
 Each reset is asserted asynchronously and released synchronously through a reset synchronizer, which
-releases on the second clock edge. The top has one for ``clk`` and one for ``ring_clk``, and each
-slice has its own for ``clk``, fed by the raw ``rst_n``. All state resets synchronously from the
-synchronizer outputs, because the scan flops of ASAP7 have no asynchronous reset. The handshake
-outputs of the ports are gated by the synchronized reset so that they fall at once.
+releases on the second clock edge. All state resets synchronously from the synchronizer outputs,
+because the scan flops of ASAP7 have no asynchronous reset. A single synchronizer for the whole top
+would drive a reset net along the 2 mm strip, which missed the clock by up to 805 ps at the first
+placement. The raw ``rst_n`` therefore reaches one synchronizer for each region.
 
-When ``rst_n`` rises close to a clock edge, the synchronizers of the top and the slices can release
-one cycle apart. This is harmless because the top sends no request, stash beat or fill to a slice
-before all slices report ``init_done`` and the drain window is over.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 60
 
-What each reset alone does, the minimum lengths and the drain window are specified in Masan-SC
-interface, Resets.
+   * - Synchronizer
+     - Count
+     - Resets
+   * - ``u_reset_sync_core``
+     - 8
+     - a core's ingress and response port register
+   * - ``u_reset_sync_stash``
+     - 2
+     - a stash port's ingress
+   * - ``u_reset_sync_north``
+     - 6
+     - the registers beside a slice in the north band (bank arbiters, grant copies, masks, gathers)
+   * - ``u_reset_sync_south``
+     - 6
+     - the registers beside a slice in the south band (stash arbiters, chain stage, gathers)
+   * - ``u_reset_sync_north_middle``
+     - 1
+     - core lanes, response arbiters, ``send_track``, configuration, selector, initialization
+   * - ``u_reset_sync_south_middle``
+     - 1
+     - stash lanes, fabric ingress, fill stages, the mid-strip egress stage, the credit gather
+   * - ``u_reset_sync_ring``
+     - 1
+     - the ring node and the ring side of the handshake, in ``ring_clk``
+   * - ``u_reset_sync`` in each slice
+     - 6
+     - the slice
+
+The handshake outputs of each port are gated by the synchronizer of their own region, so that they
+fall at once. When ``rst_n`` rises close to a clock edge, the synchronizers can release one cycle
+apart. This is harmless because no region sends a request, stash beat or fill to another before
+initialization ends, and the count of initialization runs from the mid-strip north synchronizer.
+
+After its reset the ``clk`` side of the configuration handshake waits 64 cycles before it takes a
+request. Without the wait, a reset in the middle of a handshake can make the ``clk`` side repeat the
+access while the ring side is still reading the response data.
+
+What each reset alone does, the minimum lengths, the drain window and the cycle counts after the
+release are specified in Masan-SC interface, Resets.
 
 Scan
 ====
@@ -727,8 +897,8 @@ over short straps. The macros are taken at 4.0 mW a data macro, 0.8 mW a tag mac
 recency macro. This is 16 x 4.0 + 16 x 0.8 + 2 x 1.5 = 79.8 mW a slice and 479 mW for the six slices
 before cell power, which sign-off adds from the activity of each level.
 
-Budgets
-=======
+Budgets and sizes
+=================
 
 .. list-table::
    :header-rows: 1
@@ -741,8 +911,9 @@ Budgets
    * - input and output delay
      - core 430 ps, stash 475 ps, fabric 380 ps, ring 4 ns, so each port meets a register in its
        band
-   * - cells
-     - about 50,000 a slice and 33,000 at the top in synthesis, lane repeaters counted apart
+   * - cells in synthesis
+     - planned at about 50,000 a slice and 33,000 at the top, corrected below to the first
+       synthesis, with repeaters added in placement counted apart
    * - SLVT
      - at most 25% of the cells at each level
    * - utilization
@@ -758,16 +929,201 @@ Budgets
    * - IR drop
      - 1.0% in the slice, 2.0% at the top
    * - room for the functional changes
-     - 100 ps of setup slack on the recency loop, one reserved register bit, and at most 300 added
-       or moved instances a level for each change
+     - 100 ps of setup slack on the recency loop, kept by the 852 ps bound, one reserved register
+       bit, and at most 300 added or moved instances a level for each change
+
+The planned cell counts were estimates made before the RTL. The first synthesis gave the counts
+below. The design is neither padded nor cut to meet the plan, and ``BANKS`` is already at the top of
+its range, so the planned sizes are corrected here instead. Both levels meet the sign-off size bar,
+which allows 1.5 times the locked cell counts (150,000 for the slice and 99,000 for the top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 20 22
+
+   * - Level
+     - Planned cells
+     - First synthesis, cells
+     - First synthesis, registers
+     - Registers after the timing rework
+   * - ``cache_slice``
+     - 50,000
+     - 26,580
+     - 11,716
+     - 11,737
+   * - ``stash_cache``
+     - 33,000
+     - 77,491
+     - 28,147
+     - 29,239
+
+The slice is about half of its plan. The plan's count of registers was close (about 12,800), but it
+took about 37,000 other cells where the banks need far fewer. Each bank is about 12,800 cells and
+5,800 registers. Its largest units are the response queue (about 1,540 cells), the stash queue
+(1,340), the eviction buffer (1,290), the recency unit (880), the miss-status entries (860), the
+fabric request register (820), the core queue (720) and the fill queue (560). The rest is the
+scheduler, the tag compares, the lookup decision and the way mux.
+
+The top is more than twice its plan. The plan did not count the storage that the reviews added (the
+replay and input buffers of the lanes and the stash line buffers) or the width of the arbiters'
+payload muxes. Its units at the first synthesis are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 12 46
+
+   * - Unit
+     - Count
+     - Cells
+     - Registers
+     - Main contributor
+   * - ``request_lane``
+     - 10
+     - 14,455
+     - 6,922
+     - input buffers and replay registers of 165 or 159 bits
+   * - ``bank_arbiter``
+     - 12
+     - 12,666
+     - 2,436
+     - twelve 8:1 payload muxes of 165 bits
+   * - ``stash_ingress``
+     - 2
+     - 11,383
+     - 7,334
+     - line buffers for six credits of four beats on each port
+   * - ``response_return``
+     - 8
+     - 9,904
+     - 2,448
+     - eight 12:1 response buses
+   * - ``core_ingress``
+     - 8
+     - 8,979
+     - 4,040
+     - two-entry buffers and lane drivers
+   * - ``fabric_egress``
+     - 1
+     - 6,857
+     - 2,415
+     - seven chain stages with output and skid registers
+   * - ``stash_arbiter``
+     - 12
+     - 4,503
+     - 2,088
+     - 2:1 payload muxes
+   * - other units
+     -
+     - 1,031
+     - 464
+     - ring, configuration, selector, fabric ingress, initialization
+   * - between the units
+     -
+     - 7,713
+     - 0
+     - logic of the top module itself
+   * - total
+     -
+     - 77,491
+     - 28,147
+     -
+
+Repeaters are counted apart. At the first placement, before the timing rework, the repair added
+about 113,000 buffers on the long wires of the top (Run 1: trial netlist placed at both levels).
 
 Verification
 ============
 
 The specification and a transaction-level reference model come before the RTL. The self-checking
 top-level testbench is written from Masan-SC interface apart from the RTL, and checks each response,
-fabric transfer and credit against the model. Its workload run measures the beats moved per 1,000
-cycles and the longest uncontended read-hit latency, and gives the activity for power. Two small
-Murphi models check the miss, fill and eviction protocol and the bank pipeline cycle by cycle, at
-the smallest size at which requests to one line collide. The slice is tested where it stands,
-through the top's testbench.
+fabric transfer and credit against the model. Its runs are listed below. The slice is tested where
+it stands, through the top's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Traffic
+   * - ``workload``
+     - Ten requesters streaming hits to a bank each. It measures the beats moved per 1,000 cycles
+       and the longest uncontended read-hit latency, and gives the activity for power.
+   * - ``random``
+     - Random traffic of all ports, ring accesses and fabric delays, with several seeds.
+   * - ``one_set``
+     - Back-to-back accesses to one set, for the tag and recency bypasses.
+   * - ``collisions``
+     - Requests of several ports to one line, a line with a miss outstanding or a write-back
+       waiting, a mask write in flight, back-pressure on ``fabric_out`` and credit exhaustion.
+   * - ``resets``
+     - Each reset alone and both together in mid-traffic, at their minimum lengths, in each cycle
+       of a ring access crossing into ``clk``, and an access in the first cycle after each reset.
+   * - ``review``
+     - The failing cases of Masan-SC design review.
+   * - ``replacement``
+     - The rank rules in the leader and follower sets, and the selector driven to both ends.
+   * - ``protocol``
+     - The counterexamples of the protocol models, each from a fresh reset.
+
+No run injects a recency parity error, so the repair of a bad word and its count are not exercised
+by the testbench.
+
+Protocol models
+===============
+
+Two Murphi models in ``protocol/`` check the bank's miss, fill, eviction and stash protocol at the
+smallest size at which requests to one line collide. ``make model`` runs both outside CI, with 4
+threads and a limit of 300 s a run, and then runs 12 mutants of the models, each of which must end
+with an error trace. A time-out, a crash or a missing summary fails the run. The state counts and
+run times are recorded in Run 2: protocol models of the bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Model
+     - Covers
+     - Leaves out
+   * - ``miss_protocol``
+     - Messages, each rule one atomic step. Two cores with two ids each, two lines of one set, two
+       ways, two miss-status entries, one eviction entry, a core queue of two, one stash port with
+       one line credit, fills of two beats, the fabric with its memory, and one reset with its drain
+       window in each run. All nine pairs of way masks are start states. The victim is any allowed
+       and unreserved way.
+     - Ranks, the pipeline, write-back beats (a write-back is one transfer), a write-back cut by a
+       reset, more than one stash line at a time, the ring.
+   * - ``bank_pipeline``
+     - Cycle by cycle. The three queues with speculative issue, acceptance in B2, rewind and squash,
+       the B1 scheduler, the B2 decisions with the tag bypass and the two-deep recency bypass, B3,
+       B4 and the response queue credit, the miss-status entries, the eviction buffer with its
+       copy-out, the stash line with its dirty-victim path, the fabric request register and the
+       fabric. Two lines, two ways, two beats a line, two miss-status entries, one eviction entry,
+       queues of two, one stash credit, at most three core requests and one stash line a run, in
+       four way-mask configurations.
+     - The initialization walk, parity, set dueling, more than one set or bank, reset, the ring and
+       the top. The response queue drains every cycle, a source that becomes ready loads the fabric
+       request register one cycle early, and a copy-out beat is captured at B3.
+
+Both models check ownership (one way for each line, the latest data of a line in exactly one place,
+copy-outs and write-backs that carry their own line, replays that hit, the owner of a write-back),
+data (each read returns the latest write to its beat, and stash lines are atomic), order (the
+requests of one core to one line are performed and answered in the order accepted) and deadlock.
+A message that a state does not expect is an error, for example a fill for an idle entry, a
+duplicate fabric id, a credit beyond the count or a read between the beats of a write-back. The
+liveness proof that every request is answered runs on ``miss_protocol`` and on the one-way
+configuration of ``bank_pipeline``. The three other configurations detect deadlock as stuttering
+states only, because the proof did not fit in the time limit there. A run with four core requests
+and two stash lines explored 1.8 million states without an error, but its liveness proof did not
+finish in five minutes, so it is not part of ``make model``.
+
+The models found two faults in the rules as first written. Both are corrected in Bank pipeline and
+Stash lines, and two mutants of ``bank_pipeline`` keep the first rules.
+
+* A stash line that took a dirty victim was accepted together with its speculative follow-on beats,
+  so beat 1 was written into the victim way before the copy-out read it. The write-back then carried
+  another line's data.
+* A queue whose head was rejected waited for a later release. A release in the cycle of the
+  rejection, the last write-back beat leaving the bank, was lost, and the bank never issued again.
+
+The models also fixed the points that the rules had left open, and Bank pipeline, Miss handling and
+Stash lines state them. Each counterexample is a case of the testbench's ``protocol`` run.
