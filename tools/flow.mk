@@ -3,6 +3,9 @@ LAYPNR ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
+# an OpenROAD session for scripts that only read a DEF
+LAYOUT_SHELL ?= openroad -exit -no_init -no_splash
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIBS := $(PLATFORM_DIR)/lib/NLDM
 VTS := LVT RVT SLVT
@@ -14,10 +17,18 @@ slow_libs = $(foreach vt,$(VTS),$(addprefix $(ASAP7_LIBS)/asap7sc7p5t_,AO_$(vt)_
 MACRO_LIBS := $(addprefix $(ASAP7_LIBS)/,fakeram_256x128.lib fakeram7_64x28.lib fakeregfile_64x64.lib)
 
 # DFFHQx4 has no scan twin, scan flops come in only by the scan swap, and the RTL has no latches
-# or falling-edge flops; the rest is the platform's own list. Clock gates come from the RTL alone,
-# and repair in layout takes no SLVT, which would otherwise pass the limit of a quarter of the cells.
+# or falling-edge flops; the rest is the platform's own list. Clock gates come from the RTL alone.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* DFFL* DHL* DLL*
-DONT_USE := $(SYNTH_DONT_USE) ICG* *_ASAP7_75t_SL
+DONT_USE := $(SYNTH_DONT_USE) ICG*
+
+# Repair in layout takes no SLVT in the slice, where it would otherwise pass the limit of a quarter
+# of the cells. The top's repeaters drive lanes of up to 1,000 um, on which the smallest buffers
+# are more than twice as slow per um as a strong one, so layout there starts at BUFx4f and may take
+# SLVT for the strong buffers alone (9% of the top's cells).
+slvt_cells = $(shell zcat -f $(foreach lib,$(slow_libs),$(if $(findstring _SLVT_,$(lib)),$(lib))) | sed -n 's/^ *cell *( *"*\([A-Za-z0-9_]*_SL\)"* *).*/\1/p')
+strong_slvt_buffers := $(foreach size,6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+dont_use_cache_slice := *_ASAP7_75t_SL
+dont_use_stash_cache = BUFx2_* BUFx3_* BUFx4_* $(filter-out $(strong_slvt_buffers),$(slvt_cells))
 
 PACKAGE := rtl/masan_pkg.sv
 COMMON_RTL := $(wildcard rtl/common/*.sv)
@@ -46,8 +57,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
   OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
   OPENROAD_EXE=$(LAYPNR) \
+  PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/place_settings.tcl \
   NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$(DONT_USE)"
+  DONT_USE_CELLS="$(DONT_USE) $(dont_use_$(1))"
 
 # synthesis
 build/%/results/1_2_yosys.v: $$(sources_$$*) constraints/%_func.sdc tools/synth.tcl
@@ -70,22 +82,26 @@ build/%/results/1_2_yosys.v: $$(sources_$$*) constraints/%_func.sdc tools/synth.
 	cp build/$*/synth/cell_counts.txt build/$*/reports/synth_cell_counts.txt
 	cat build/$*/reports/synth_cell_counts.txt | head -9
 
+# a level's wire prices, where it has its own
+parasitics = $(or $(wildcard $(CURDIR)/flow/$(1)/parasitics.tcl),$(PLATFORM_DIR)/setRC.tcl)
+
 # laypnr session on a saved stage: utilization, timing at the slow corner and the placed DEF
 report = PROJECT_DIR=$(CURDIR) LEVEL=$(1) STAGE=$(2) RESULTS_DIR=$(CURDIR)/build/$(1)/results \
-  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(slow_libs) $(MACRO_LIBS) $(abspath $(view_libs_$(1)))" \
+  PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(call parasitics,$(1)) \
+  SLOW_LIBS="$(slow_libs) $(MACRO_LIBS) $(abspath $(view_libs_$(1)))" \
   $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/report_stage.tcl \
   > build/$(1)/reports/$(2)_summary.txt 2>&1 || (tail -30 build/$(1)/reports/$(2)_summary.txt; false)
 
 # floorplan: netlist into the database, outline, macros, taps, grid, scan swap
 build/%/results/2_floorplan.odb: build/%/results/1_2_yosys.v flow/%/config.mk flow/%/macro_place.tcl flow/%/pdn.tcl \
-  flow/common/scan_swap.tcl
+  flow/common/scan_swap.tcl $$(wildcard flow/$$*/parasitics.tcl)
 	$(call orfs,$*) do-1_synth do-floorplan
 	$(call report,$*,2_floorplan)
 	grep -A12 "^floorplan" build/$*/reports/2_floorplan_summary.txt
 
 # placement: global placement, scan stitch, pins, timing-driven placement, repair, legalization
 build/%/results/3_place.odb: build/%/results/2_floorplan.odb flow/%/pins.tcl flow/common/scan_stitch.tcl \
-  flow/common/repair_cells.tcl $$(wildcard flow/$$*/regions.tcl)
+  flow/common/repair_cells.tcl flow/common/rebuffer.tcl $$(wildcard flow/$$*/regions.tcl) tools/place_settings.tcl
 	$(call orfs,$*) do-place do-3_6_place_repair_timing
 	cp build/$*/results/3_6_place_repair_timing.odb build/$*/results/3_place.odb
 
@@ -98,7 +114,7 @@ build/%/results/3_place.def: build/%/results/3_place.odb
 fast_libs = $(subst _SS_,_FF_,$(slow_libs))
 typical_libs = $(subst _SS_,_TT_,$(slow_libs))
 view = PROJECT_DIR=$(CURDIR) LEVEL=$(1) VIEW_CORNER=$(2) RESULTS_DIR=$(CURDIR)/build/$(1)/results \
-  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$(3) $(MACRO_LIBS)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(call parasitics,$(1)) VIEW_LIBS="$(3) $(MACRO_LIBS)" \
   $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/abstract.tcl \
   > build/$(1)/logs/abstract_$(2).log 2>&1 || (tail -30 build/$(1)/logs/abstract_$(2).log; false)
 

@@ -1,0 +1,8 @@
+# laypnr's own repair settings, run before global placement and kept in the database for the
+# later steps. At the top the cells take about a tenth of the free rows, so repair may trade
+# area for speed: by default it values 1 % of the period at 1.2 % of area and takes back most
+# of its buffering on the long lanes. Where the worst ends stay missed, it also closes the ends
+# within reach, as its log asks (RSZ-9945).
+if {$::env(DESIGN_NAME) eq "stash_cache"} {
+  set_opt_config -area_per_period 20 -close_reachable 1
+}
