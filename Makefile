@@ -23,5 +23,20 @@ abstract-cache_slice: build/cache_slice/results/cache_slice_slow.lib
 # the top is synthesized against the slice's timing view and floorplanned around its abstract
 build/stash_cache/results/1_2_yosys.v: build/cache_slice/results/cache_slice_slow.lib
 
+# pictures of a placed level, drawn by KLayout
+.PHONY: picture $(foreach level,$(LEVELS),picture-$(level))
+picture: $(foreach level,$(LEVELS),picture-$(level))
+$(foreach level,$(LEVELS),picture-$(level)): picture-%: build/%/reports/$$*_place.png
+
+KIT_LEF_DIR := $(PLATFORM_DIR)/lef
+picture_lefs_cache_slice := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(addprefix $(KIT_LEF_DIR)/,fakeram_256x128.lef fakeram7_64x28.lef fakeregfile_64x64.lef)
+picture_lefs_stash_cache := $(picture_lefs_cache_slice) build/cache_slice/results/cache_slice.lef
+
+build/%_place.png: build/$$(notdir $$*)/results/3_place.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $@ 900 $(PLATFORM_DIR)/KLayout/asap7.lyp $< $(picture_lefs_$(notdir $*))
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+include scripts/project.mk

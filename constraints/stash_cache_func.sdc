@@ -28,6 +28,11 @@ set_timing_derate -late 1.05 -net_delay
 # scan_en is low in function; the flow leaves it free so that the shift paths get hold repair
 if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} elseif {![info exists ::env(BLOCK_VIEW)]} {
+  # Free, scan_en would be timed to every scan flop and clock gate in one functional period. It
+  # only changes between shift cycles, so the flow bounds its paths by the 10 ns shift period.
+  # A block's timing view keeps the plain arcs.
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # port drive and load

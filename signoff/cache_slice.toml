@@ -38,3 +38,68 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the raw reset reaches only the slice's reset synchronizer"
+
+# every port: the SDC's driver and load
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+# shift: the tester drives and samples every port 2 ns from the clock edge
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# requests and stash beats from the arbiter registers above and below the bank
+[[timing.port]]
+name = ["core_valid*", "core_addr*", "core_beat*", "core_write*", "core_data*", "core_id*", "core_port*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["stash_valid*", "stash_addr*", "stash_port*", "stash_data*", "stash_last*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+
+# response send, duel choice and the tied slice number, from registers near the bank
+[[timing.port]]
+name = ["rsp_send*", "follower_rank5", "slice_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+
+# ready from the egress chain stage, which answers through logic
+[[timing.port]]
+name = "fabric_ready*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+
+# fills and way masks from mid-strip
+[[timing.port]]
+name = ["fill_valid", "fill_id*", "fill_data*", "core_way_mask*", "stash_way_mask*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+# credits and the fabric request, to registers near the slice
+[[timing.port]]
+name = ["core_free*", "stash_free*", "fabric_valid*", "fabric_kind*", "fabric_addr*", "fabric_id*", "fabric_data*", "fabric_last*"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+# responses, stash completions and status, to mid-strip
+[[timing.port]]
+name = ["stash_done*", "rsp_valid*", "rsp_id*", "rsp_port*", "rsp_data*", "rsp_ahead*", "duel_mru_miss*", "duel_alt_miss*", "parity_error*", "init_done"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+# scan ports in function
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]

@@ -44,3 +44,27 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each raw reset reaches only its own reset synchronizer"
+
+# every port: the SDC's driver and load
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+# shift: the tester drives and samples every port 2 ns from the clock edge
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# scan ports in function
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]

@@ -13,7 +13,7 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 set ::env(SCAN_EN_FREE) 1
 set ::env(BLOCK_VIEW) 1
 read_sdc $::env(PROJECT_DIR)/constraints/${level}_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PARASITICS)
 estimate_parasitics -placement
 
 # arcs count from the block's clock pin

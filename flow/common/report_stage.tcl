@@ -119,7 +119,7 @@ if {![string match 3_* $stage]} {
 
 # timing with the functional constraints: scan_en held low
 read_sdc $::env(PROJECT_DIR)/constraints/${level}_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PARASITICS)
 estimate_parasitics -placement
 
 puts "timing $level $stage, slow corner, placement parasitics"

@@ -14,9 +14,10 @@ export ADDITIONAL_LIBS = $(SLICE_DIR)/cache_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_DIR)/cache_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_DIR)/cache_slice_fast.lib
 
-# constraints
+# constraints and wire prices
 export SDC_FILE = $(PROJECT_DIR)/constraints/stash_cache_func.sdc
 export SCAN_EN_FREE = 1
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
 
 # floorplan
 # The six slices (330.912 x 170.91 um each) stand in one row, flush with the core's west and east
@@ -55,5 +56,6 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(COMMON_DIR)/rebuffer.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/repair_cells.tcl
