@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one placement or sign-off run that decided something; its record holds the report
+lines, the diagnosis and the fix that followed. Setup figures are at the slow corner with placement
+parasitics until a level is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+   * - `r01 <r01_trial_placement.rst>`_
+     - ``cache_slice``
+     - placement
+     - +56.8 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,546 um2
+   * - `r01 <r01_trial_placement.rst>`_
+     - ``stash_cache``
+     - placement
+     - -1,021.1 ps
+     - -2,397 ns
+     - not run
+     - not run
+     - not run
+     - 26,488 um2
+   * - `r04 <r04_reworked_placement.rst>`_
+     - ``cache_slice``
+     - placement
+     - +44.0 ps (loop bound)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,497 um2
+   * - `r04 <r04_reworked_placement.rst>`_
+     - ``stash_cache``
+     - placement
+     - -262.3 ps
+     - -397 ns
+     - not run
+     - not run
+     - not run
+     - 26,920 um2
+
+Other records: `r02 <r02_protocol_models.rst>`_ (protocol models) and
+`r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run). The pictures
+``cache_slice_place.png`` and ``stash_cache_place.png`` are of run r04.
