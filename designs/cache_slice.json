@@ -65,11 +65,14 @@
       "+test=workload +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=one_set +seed=3",
-      "+test=collisions +seed=4",
-      "+test=resets +seed=5",
-      "+test=review +seed=6",
-      "+test=replacement +seed=7"
+      "+test=random +seed=3",
+      "+test=one_set +seed=1",
+      "+test=collisions +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=review +seed=1",
+      "+test=replacement +seed=1",
+      "+test=protocol +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,24 +65,36 @@ package stash_cache_model;
   endfunction
 
   // data tokens
-  // every written beat carries a value that no other write uses, so a read names the write it saw.
-  // [127:124] kind, [123:120] source, [119:96] serial, [95:94] beat, [93:63] line
+  // every written beat carries a value that no other write uses, so a read names the write it saw. The
+  // name {kind, source, serial, beat, line} is XORed with its own hash, which is sent in the low bits, so
+  // that every data bit takes both values over a few writes.
 
   localparam bit [3:0] TOKEN_FABRIC = 4'h1;
   localparam bit [3:0] TOKEN_CORE = 4'hc;
   localparam bit [3:0] TOKEN_STASH = 4'h5;
   localparam bit [3:0] TOKEN_STALE = 4'hd;
 
+  typedef bit [64:0] token_name_t;
+
   function automatic bit [62:0] mix(bit [63:0] seed);
     bit [63:0] value;
     value = seed * 64'h9e37_79b9_7f4a_7c15;
     value = value ^ (value >> 29);
     value = value * 64'hbf58_476d_1ce4_e5b9;
+    value = value ^ (value >> 32);
     return value[62:0];
   endfunction
 
+  function automatic token_name_t spread(bit [62:0] hash);
+    return {hash[40:39], hash[20:0], hash[62:21]};
+  endfunction
+
   function automatic data_t make_token(bit [3:0] kind, int source, int serial, line_t line, int beat);
-    return {kind, source[3:0], serial[23:0], beat[1:0], line, mix({kind[2:0], source[3:0], serial[23:0], beat[1:0], line})};
+    token_name_t name;
+    bit [62:0] hash;
+    name = {kind, source[3:0], serial[23:0], beat[1:0], line};
+    hash = mix({kind[2:0], source[3:0], serial[23:0], beat[1:0], line});
+    return {name ^ spread(hash), hash};
   endfunction
 
   function automatic data_t fabric_initial(beat_key_t key);
@@ -91,14 +103,18 @@ package stash_cache_model;
 
   function automatic string token_text(data_t value);
     string kind;
-    case (value[127:124])
+    token_name_t name;
+    name = value[127:63] ^ spread(value[62:0]);
+    case (name[64:61])
       TOKEN_FABRIC: kind = "memory";
       TOKEN_CORE: kind = "core";
       TOKEN_STASH: kind = "stash";
       TOKEN_STALE: kind = "stale fill";
       default: kind = "unknown";
     endcase
-    return $sformatf("%s %0d #%0d line %h beat %0d", kind, value[123:120], value[119:96], value[93:63], value[95:94]);
+    if (make_token(name[64:61], int'(name[60:57]), int'(name[56:33]), name[30:0], int'(name[32:31])) != value)
+      kind = {kind, " (damaged)"};
+    return $sformatf("%s %0d #%0d line %h beat %0d", kind, name[60:57], name[56:33], name[30:0], name[32:31]);
   endfunction
 
   // writes of one beat
@@ -137,6 +153,8 @@ package stash_cache_model;
   class memory_model;
     data_t fabric[beat_key_t];
     beat_history beats[beat_key_t];
+    longint refilled[line_t];
+    write_record saved[beat_key_t];
 
     function data_t fabric_value(beat_key_t key);
       if (fabric.exists(key))
@@ -163,16 +181,34 @@ package stash_cache_model;
       return record;
     endfunction
 
-    // drop writes that a finished write hides from every request accepted from horizon on
+    // victim choice
+    // a dirty victim is chosen after its line's last fill, since the miss keeps its way until the replay, but
+    // its write-back may reach fabric_out long after the bank let newer writes to the line go on.
+    function longint victim_floor(beat_key_t key);
+      line_t line;
+      line = key[LINE_W+1:2];
+      if (refilled.exists(line))
+        return refilled[line];
+      return -1;
+    endfunction
+
+    function void fill_done(line_t line, longint at);
+      refilled[line] = at;
+    endfunction
+
+    // drop writes that a finished write hides from every request accepted from horizon on, and from every
+    // write-back still to come
     function void prune(beat_key_t key, longint horizon);
       beat_history entry;
       write_record kept[$];
       bit hidden;
+      longint limit;
       entry = history(key);
+      limit = horizon < victim_floor(key) ? horizon : victim_floor(key);
       foreach (entry.writes[i]) begin
         hidden = 0;
         foreach (entry.writes[j])
-          if (i != j && entry.writes[j].done < horizon && precedes(entry.writes[i], entry.writes[j].accept, entry.writes[j].initiator, entry.writes[j].order))
+          if (i != j && entry.writes[j].done < limit && precedes(entry.writes[i], entry.writes[j].accept, entry.writes[j].initiator, entry.writes[j].order))
             hidden = 1;
         if (!hidden)
           kept.push_back(entry.writes[i]);
@@ -180,17 +216,21 @@ package stash_cache_model;
       entry.writes = kept;
     endfunction
 
-    // a read of one beat, accepted and answered at the given edges
-    function bit check_read(beat_key_t key, data_t value, longint accept, longint respond, int initiator, longint order, output string legal);
+    // the writes that a read accepted and answered at the given edges may return, and that do not precede after
+    function bit check_value(beat_key_t key, data_t value, longint accept, longint respond, int initiator, longint order,
+                             write_record after, output string legal, output write_record seen);
       beat_history entry;
       bit may;
       bit hidden;
       bit found;
       entry = history(key);
       legal = "";
+      seen = null;
       found = 0;
       foreach (entry.writes[i]) begin
         may = entry.writes[i].accept < respond && !program_order(initiator, order, entry.writes[i].initiator, entry.writes[i].order);
+        if (after != null && entry.writes[i] != after && precedes(entry.writes[i], after.accept, after.initiator, after.order))
+          may = 0;
         hidden = 0;
         foreach (entry.writes[j])
           if (i != j && precedes(entry.writes[j], accept, initiator, order) && precedes(entry.writes[i], entry.writes[j].accept, entry.writes[j].initiator, entry.writes[j].order))
@@ -199,11 +239,36 @@ package stash_cache_model;
           legal = {legal, " {", token_text(entry.writes[i].value), "}"};
           if (entry.writes[i].value == value) begin
             found = 1;
+            seen = entry.writes[i];
             if (entry.writes[i].done > respond)
               entry.writes[i].done = respond;
           end
         end
       end
+      return found;
+    endfunction
+
+    // a read of one beat, accepted and answered at the given edges
+    function bit check_read(beat_key_t key, data_t value, longint accept, longint respond, int initiator, longint order, output string legal);
+      write_record seen;
+      return check_value(key, value, accept, respond, initiator, order, null, legal, seen);
+    endfunction
+
+    // a fabric read needs every finished write of its line in the fabric, because the egress keeps the
+    // line's write-backs ahead of it
+    function bit check_fabric(beat_key_t key, longint at, output string legal);
+      return check_read(key, fabric_value(key), at, at, INITIATOR_NONE, 0, legal);
+    endfunction
+
+    // a write-back that starts at fabric_out at the given edge; it is never older than the write-back before it
+    function bit check_write_back(beat_key_t key, data_t value, longint start, output string legal);
+      write_record after;
+      write_record seen;
+      bit found;
+      after = saved.exists(key) ? saved[key] : null;
+      found = check_value(key, value, victim_floor(key), start, INITIATOR_NONE, 0, after, legal, seen);
+      if (found)
+        saved[key] = seen;
       return found;
     endfunction
 
@@ -214,6 +279,8 @@ package stash_cache_model;
     // clk reset: the cache loses its contents and the memory behind the fabric is what remains
     function void reset();
       beats.delete();
+      refilled.delete();
+      saved.delete();
     endfunction
   endclass
 

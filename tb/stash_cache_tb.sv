@@ -287,6 +287,8 @@ module stash_cache_tb;
   longint max_exact_latency = 0;
   bit timing_window = 1'b0;
   longint credit_starved = 0;
+  longint credit_log[STASH_PORTS * 64];
+  int credit_count[STASH_PORTS];
 
   // +trace=LINE prints every event of one line
   bit trace_on = 1'b0;
@@ -553,6 +555,9 @@ module stash_cache_tb;
         if (stash_pulses[port] == 0)
           stash_first_credit[port] = cycle;
         stash_pulses[port]++;
+        if (credit_count[port] < 64)
+          credit_log[64 * port + credit_count[port]] = cycle;
+        credit_count[port]++;
         if (stash_credits[port] == STASH_CREDITS) begin
           for (int i = 0; i < stash_unwritten[port].size(); i++) begin
             stash_unwritten[port][i].written = cycle;
@@ -641,6 +646,9 @@ module stash_cache_tb;
     fabric_read read;
     fabric_expect_t seen;
     longint due;
+    beat_key_t key;
+    string legal;
+    bit reported;
     if (fabric_out_kind !== 3'b000 || fabric_out_last !== 1'b1 || fabric_out_data !== '0)
       fail($sformatf("fabric read of %h: kind %b last %b data %h", fabric_out_addr, fabric_out_kind, fabric_out_last, fabric_out_data));
     if (fabric_id_busy[fabric_out_id])
@@ -648,6 +656,7 @@ module stash_cache_tb;
     foreach (fabric_reads[i])
       if (fabric_reads[i].stale && fabric_reads[i].id == int'(fabric_out_id) && cycle - fabric_reads[i].accept < FABRIC_BOUND)
         fail($sformatf("fabric read id %h reused within %0d cycles of a read from before the reset", fabric_out_id, FABRIC_BOUND));
+    reported = 1'b0;
     read = new();
     read.line = fabric_out_addr;
     read.id = int'(fabric_out_id);
@@ -661,6 +670,13 @@ module stash_cache_tb;
       read.due[beat] = due;
       read.data[beat] = memory.fabric_value(key_of(read.line, beat));
       due += longint'(fabric_random.range(1, fabric_beat_gap));
+      key = key_of(read.line, beat);
+      memory.prune(key, horizon());
+      if (!memory.check_fabric(key, cycle, legal) && !reported) begin
+        fail($sformatf("read of %h leaves fabric_out while beat %0d holds {%s} in the fabric, legal:%s", read.line, beat,
+                       token_text(read.data[beat]), legal));
+        reported = 1'b1;
+      end
     end
     fabric_reads.push_back(read);
     trace(read.line, $sformatf("fabric read id %02h", read.id));
@@ -714,7 +730,7 @@ module stash_cache_tb;
       for (int beat = 0; beat < BEATS; beat++) begin
         key = key_of(write_back_line, beat);
         memory.prune(key, horizon());
-        if (!memory.check_read(key, write_back_data[beat], write_back_start, cycle, INITIATOR_NONE, 0, legal) && !reported) begin
+        if (!memory.check_write_back(key, write_back_data[beat], write_back_start, legal) && !reported) begin
           fail($sformatf("write-back of %h (kind %b) beat %0d carries {%s}, legal:%s", write_back_line, write_back_kind, beat,
                          token_text(write_back_data[beat]), legal));
           reported = 1'b1;
@@ -786,6 +802,8 @@ module stash_cache_tb;
       fabric_current.sent++;
       if (fabric_current.sent == BEATS && !fabric_current.stale && cycle - fabric_current.accept > FABRIC_BOUND)
         fail($sformatf("bench fabric: fill of %h took %0d cycles, over its bound", fabric_current.line, cycle - fabric_current.accept));
+      if (fabric_current.sent == BEATS && !fabric_current.stale)
+        memory.fill_done(fabric_current.line, cycle);
       if (fabric_current.sent == BEATS) begin
         foreach (fabric_reads[i])
           if (fabric_reads[i] == fabric_current) begin
@@ -1401,6 +1419,82 @@ module stash_cache_tb;
     ring_access(1'b1, address, value, result);
     repeat (24) @(posedge clk);
   endtask
+
+  // exact batches
+  // one request a bank, all banks at once: each bank's order is still the issue order. The selector moves
+  // only in batches of core requests, so a stash line's insertion rank never races a leader-set miss.
+
+  typedef struct {
+    bit stash;
+    int requester;
+    line_t line;
+    int beat;
+    bit write;
+  } exact_step_t;
+
+  task automatic exact_batch(exact_step_t steps[$], string what);
+    core_op ops[$];
+    stash_item items[$];
+    fabric_expect_t wanted[$];
+    longint start;
+    bit busy;
+    exact.expected.delete();
+    foreach (steps[i])
+      if (steps[i].stash)
+        exact.stash_access(steps[i].line, steps[i].requester);
+      else
+        exact.core_access(steps[i].line, steps[i].write);
+    wanted = exact.expected;
+    fabric_seen.delete();
+    foreach (steps[i])
+      if (steps[i].stash)
+        items.push_back(stash_request(steps[i].requester, steps[i].line));
+      else
+        ops.push_back(core_request(steps[i].requester, steps[i].line, steps[i].beat, steps[i].write));
+    start = cycle;
+    busy = 1'b1;
+    while (busy) begin
+      @(posedge clk);
+      busy = 1'b0;
+      foreach (ops[i])
+        if (ops[i].answered < 0)
+          busy = 1'b1;
+      foreach (items[i])
+        if (items[i].written == NEVER)
+          busy = 1'b1;
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s does not complete", what));
+        break;
+      end
+    end
+
+    // a write-back may leave after the credit of the stash line that evicted it
+    start = cycle;
+    while (fabric_seen.size() < wanted.size() && cycle - start < 200)
+      @(posedge clk);
+    repeat (6) @(posedge clk);
+    expect_fabric(wanted, what);
+  endtask
+
+  function automatic exact_step_t core_step(int core, line_t line, int beat, bit write);
+    exact_step_t step;
+    step.stash = 1'b0;
+    step.requester = core;
+    step.line = line;
+    step.beat = beat;
+    step.write = write;
+    return step;
+  endfunction
+
+  function automatic exact_step_t stash_step(int port, line_t line);
+    exact_step_t step;
+    step.stash = 1'b1;
+    step.requester = port;
+    step.line = line;
+    step.beat = 0;
+    step.write = 1'b1;
+    return step;
+  endfunction
 
   task automatic check_selector(int expected);
     int result;
@@ -2177,79 +2271,80 @@ module stash_cache_tb;
     check_registers(1'b1);
   endtask
 
-  // one request at a time against the replacement model: victims, masks, insertion ranks, selector
+  localparam int TRIAL_SETS = 6;
+  localparam int TRIAL_LINES = 11;
+
+  // one request a bank at a time against the replacement model, all banks at once: victims, masks,
+  // insertion ranks, selector
   task automatic test_replacement();
-    core_op op;
-    int core;
-    int beat;
-    bit write;
+    exact_step_t steps[$];
     line_t lines[$];
-    int sets[5];
-    int unit;
+    int sets[TRIAL_SETS];
+    int port_lines[STASH_PORTS];
     int choice;
     int value;
+    int port;
+    bit stash_batch;
+    bit near_bound;
+    core_op op;
     line_t line;
     begin_test();
     set_fabric(100, 6, 14, 1);
     exact_mode = 1'b1;
-    sets[0] = 9;
-    sets[1] = SET_MRU_A;
-    sets[2] = SET_ALT_A;
-    sets[3] = SET_MRU_B;
-    sets[4] = SET_ALT_B;
-    for (int index = 0; index < 5; index++)
-      for (int way = 0; way < 11; way++)
-        lines.push_back(make_line(2 + index, sets[index], way, 'h1000));
 
-    // fill a follower set, reorder it with hits, then evict in rank order
-    for (int way = 0; way < 6; way++)
-      exact_core(way % CORES, lines[way], way % BEATS, 1'b1);
-    exact_core(1, lines[2], 0, 1'b0);
-    exact_core(2, lines[0], 1, 1'b1);
-    exact_core(3, lines[5], 2, 1'b0);
-    for (int way = 6; way < 9; way++)
-      exact_core(4, lines[way], 0, 1'b0);
+    // six sets a bank: the four leaders, set bits all high, and alternate bits
+    for (int unit = 0; unit < UNITS; unit++) begin
+      sets[0] = SET_MRU_A;
+      sets[1] = 63;
+      sets[2] = SET_ALT_A;
+      sets[3] = SET_MRU_B;
+      sets[4] = SET_ALT_B;
+      sets[5] = unit % 2 == 0 ? 42 : 21;
+      for (int index = 0; index < TRIAL_SETS; index++)
+        for (int way = 0; way < TRIAL_LINES; way++)
+          lines.push_back(make_line(unit, sets[index], way, 'h1000));
+    end
 
-    // stash lines: followers take rank 5 while the selector reads 512
-    exact_stash(0, lines[9]);
-    exact_stash(1, lines[10]);
-    exact_stash(0, lines[9]);
-    for (int way = 0; way < 4; way++)
-      exact_core(5, lines[way], 3, 1'b0);
-    check_selector(exact.selector);
-
-    // masks: overlapping classes, a zero write, a reserved bit
-    exact_mask(1, 'h0f);
-    exact_mask(2, 'h3c);
-    exact_mask(1, 'h00);
-    exact_mask(3, 'h01);
-    for (int step = 0; step < 6; step++)
-      exact_core(step, lines[11 + step % 11], 0, step % 2 == 1);
-    for (int step = 0; step < 4; step++)
-      exact_stash(step % 2, lines[11 + 5 + step]);
-
-    // random single requests over the five sets, masks changing now and then
-    for (int step = 0; step < 180; step++) begin
+    // random batches, masks changing now and then
+    for (int batch = 0; batch < 170; batch++) begin
       choice = stimulus.below(100);
-      line = lines[stimulus.below(lines.size())];
-      if (choice < 60) begin
-        core = stimulus.below(CORES);
-        beat = stimulus.below(BEATS);
-        write = stimulus.chance(50);
-        exact_core(core, line, beat, write);
-      end else if (choice < 90) begin
-        exact_stash(stimulus.below(STASH_PORTS), line);
-      end else if (choice < 97) begin
+      if (choice < 6) begin
         value = stimulus.below(256);
         if (stimulus.chance(15))
           value = 0;
         exact_mask(1 + stimulus.below(2), value);
-      end else begin
-        check_selector(exact.selector);
+        continue;
       end
+      if (choice < 8) begin
+        check_selector(exact.selector);
+        continue;
+      end
+      stash_batch = choice < 36;
+      near_bound = exact.selector < 16 || exact.selector > 1007;
+      steps.delete();
+      port_lines[0] = 0;
+      port_lines[1] = 0;
+      // near the selector's ends the order of leader-set misses would matter, so core requests go to set 63 only
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (!stimulus.chance(85))
+          continue;
+        line = lines[TRIAL_SETS * TRIAL_LINES * unit + stimulus.below(TRIAL_SETS * TRIAL_LINES)];
+        if (near_bound && !stash_batch)
+          line = lines[TRIAL_SETS * TRIAL_LINES * unit + TRIAL_LINES + stimulus.below(TRIAL_LINES)];
+        if (stash_batch) begin
+          port = stimulus.below(STASH_PORTS);
+          if (port_lines[port] == STASH_CREDITS)
+            port = 1 - port;
+          port_lines[port]++;
+          steps.push_back(stash_step(port, line));
+        end else begin
+          steps.push_back(core_step(stimulus.below(CORES), line, stimulus.below(BEATS), stimulus.chance(50)));
+        end
+      end
+      exact_batch(steps, $sformatf("batch %0d", batch));
     end
     check_selector(exact.selector);
-    $display("replacement: selector %0d, longest read hit %0d cycles", exact.selector, max_exact_latency);
+    $display("replacement: selector %0d", exact.selector);
     exact_mode = 1'b0;
     check_registers(1'b0);
 
@@ -2258,7 +2353,7 @@ module stash_cache_tb;
       fail($sformatf("selector count from the fabric reads %0d, from the model %0d", selector_value, exact.selector));
     set_fabric(100, 4, 12, 1);
     for (int round = 0; round < 2; round++) begin
-      for (int index = 0; index < (round == 0 ? 24 : 46); index++)
+      for (int index = 0; index < (round == 0 ? 32 : 46); index++)
         for (int unit = 0; unit < UNITS; unit++)
           for (int leader = 0; leader < 2; leader++) begin
             line = make_line(unit, round == 0 ? (leader == 0 ? SET_MRU_A : SET_MRU_B) : (leader == 0 ? SET_ALT_A : SET_ALT_B),
@@ -2270,6 +2365,172 @@ module stash_cache_tb;
         fail($sformatf("selector count %0d after the leader misses", selector_value));
       check_selector(selector_value);
     end
+  endtask
+
+  // lines of the banks test: one a way in sets 13, 21 and 42 of every bank, then spares
+  function automatic line_t bank_line(int unit, int set, int index);
+    return make_line(unit, set, index, 'h2400);
+  endfunction
+
+  // every bank alike: data through every way, responses queued for every port, a full eviction buffer and
+  // queue heads that wait
+  task automatic test_banks();
+    core_op held[$];
+    core_op reads[$];
+    core_op op;
+    stash_item item;
+    line_t lines[$];
+    int unit;
+    longint start;
+    longint span;
+    longint slowest;
+    begin_test();
+    set_fabric(100, 6, 20, 2);
+
+    // one way at a time in every bank: two fills with core writes and a stash line, each read back
+    // the lines in ways 2 and 6 of set 21 stay clean
+    for (int way = 0; way < WAYS; way++) begin
+      set_masks(1 << way, 1 << way);
+      for (unit = 0; unit < UNITS; unit++) begin
+        op = core_request(unit % CORES, bank_line(unit, 21, way), way % BEATS, way % 4 != 2);
+        op = core_request((unit + 3) % CORES, bank_line(unit, 42, way), (way + 1) % BEATS, 1'b1);
+        item = stash_request(unit % STASH_PORTS, bank_line(unit, 13, way));
+      end
+      wait_quiet(5000);
+      for (unit = 0; unit < UNITS; unit++)
+        for (int beat = 0; beat < BEATS; beat++) begin
+          op = core_request((unit + beat) % CORES, bank_line(unit, 21, way), beat, 1'b0);
+          op = core_request((unit + beat + 4) % CORES, bank_line(unit, 42, way), beat, 1'b0);
+          op = core_request((unit + beat + 2) % CORES, bank_line(unit, 13, way), beat, 1'b0);
+        end
+      wait_quiet(5000);
+    end
+    set_masks('hff, 'h03);
+
+    // every core reads from every bank at once, then all from three banks, so that each bank holds
+    // responses for several ports
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 96; index++)
+        for (int core = 0; core < CORES; core++) begin
+          unit = round == 0 ? (index + 5 * core) % UNITS : (index / 8 + core) % 3;
+          op = core_request(core, bank_line(unit, 42, stimulus.below(WAYS)), stimulus.below(BEATS), stimulus.chance(10));
+        end
+      wait_quiet(10000);
+    end
+
+    // two dirty victims fill each bank's eviction buffer while fabric_out is held: a hit behind them and a
+    // miss with a clean victim still go on, and a third dirty victim waits
+    fabric_stall = 1'b1;
+    for (unit = 0; unit < UNITS; unit++) begin
+      op = core_request(unit % CORES, bank_line(unit, 21, 8), 0, 1'b0);
+      op = core_request(unit % CORES, bank_line(unit, 21, 9), 1, 1'b0);
+      held.push_back(core_request(unit % CORES, bank_line(unit, 21, 7), 2, 1'b0));
+      op = core_request(unit % CORES, bank_line(unit, 21, 10), 2, 1'b0);
+      held.push_back(core_request(unit % CORES, bank_line(unit, 21, 6), 3, 1'b0));
+      op = core_request(unit % CORES, bank_line(unit, 21, 11), 3, 1'b1);
+      op = core_request(unit % CORES, bank_line(unit, 21, 5), 0, 1'b0);
+    end
+    repeat (200) @(posedge clk);
+    foreach (held[i])
+      if (held[i].answered < 0)
+        fail($sformatf("core %0d: hit of %h behind two dirty victims waits for fabric_out", held[i].core, held[i].line));
+    fabric_stall = 1'b0;
+    wait_quiet(10000);
+
+    // a core queue head that waits for a miss-status entry issues again only when a line is released, so
+    // a port's stream of stash hits keeps a line every five cycles at worst once the bank's stash queue is
+    // full. The fills come late.
+    set_fabric(100, 185, 195, 1);
+    slowest = 0;
+    for (int round = 0; round < UNITS / 2; round++) begin
+      for (int port = 0; port < STASH_PORTS; port++)
+        for (int index = 0; index <= MSHRS; index++)
+          op = core_request(port, bank_line(round + port * UNITS / 2, 30 + index, 0), 0, 1'b0);
+      repeat (24) @(posedge clk);
+      credit_count[0] = 0;
+      credit_count[1] = 0;
+      for (int index = 0; index < 30; index++)
+        for (int port = 0; port < STASH_PORTS; port++)
+          item = stash_request(port, bank_line(round + port * UNITS / 2, 13, 2 + index % 6));
+      start = cycle;
+      while ((credit_count[0] < 30 || credit_count[1] < 30) && cycle - start < 1000)
+        @(posedge clk);
+      for (int port = 0; port < STASH_PORTS; port++) begin
+        span = credit_count[port] < 30 ? NEVER : credit_log[64 * port + 29] - credit_log[64 * port + 14];
+        if (span > 5 * 15 + 5)
+          fail($sformatf("bank %0d beside a waiting core head writes 15 stash lines in %0d cycles", round + port * UNITS / 2, span));
+        slowest = span > slowest ? span : slowest;
+      end
+      wait_quiet(5000);
+    end
+    $display("banks: beside a waiting core head, 15 stash lines take at most %0d cycles", slowest);
+
+    // a stash queue head that waits for a miss of its line leaves every lookup slot to the core queue
+    slowest = 0;
+    for (int round = 0; round < UNITS / 2; round++) begin
+      reads.delete();
+      for (int side = 0; side < 2; side++)
+        op = core_request(side, bank_line(round + side * UNITS / 2, 36, 0), 0, 1'b0);
+      repeat (12) @(posedge clk);
+      for (int side = 0; side < 2; side++)
+        item = stash_request(side, bank_line(round + side * UNITS / 2, 36, 0));
+      repeat (20) @(posedge clk);
+      for (int index = 0; index < 40; index++)
+        for (int side = 0; side < 2; side++)
+          reads.push_back(core_request(2 + side, bank_line(round + side * UNITS / 2, 13, 2 + index % 6), index % BEATS, 1'b0));
+      start = cycle;
+      while ((reads[78].answered < 0 || reads[79].answered < 0) && cycle - start < 1000)
+        @(posedge clk);
+      for (int side = 0; side < 2; side++) begin
+        span = reads[78 + side].answered - reads[side].accept;
+        if (span > 40 + 16)
+          fail($sformatf("bank %0d beside a waiting stash head answers 40 core hits in %0d cycles", round + side * UNITS / 2, span));
+        slowest = span > slowest ? span : slowest;
+      end
+      wait_quiet(5000);
+    end
+    $display("banks: beside a waiting stash head, 40 core hits take at most %0d cycles", slowest);
+    set_fabric(100, 6, 20, 2);
+
+    // core hits beside stash lines that evict dirty lines of the same bank: each line takes eight data
+    // slots and a tag write, the hits take the rest, and the last answer follows within the hit latency
+    // and a margin of 17 cycles
+    slowest = 0;
+    for (int round = 0; round < UNITS / 2; round++) begin
+      reads.delete();
+      for (int side = 0; side < 2; side++) begin
+        unit = round + side * UNITS / 2;
+        for (int index = 0; index < 40; index++)
+          reads.push_back(core_request(2 + side, bank_line(unit, 21, 4 + index % 4), index % BEATS, 1'b0));
+        for (int index = 0; index < 8; index++)
+          item = stash_request(side, bank_line(unit, 13, 9 + index));
+      end
+      start = cycle;
+      while ((reads[39].answered < 0 || reads[79].answered < 0) && cycle - start < 2000)
+        @(posedge clk);
+      for (int side = 0; side < 2; side++) begin
+        span = reads[40 * side + 39].answered - reads[40 * side].accept;
+        if (span > 40 + 8 * 9 + 11 + 17)
+          fail($sformatf("bank %0d answers 40 core hits in %0d cycles beside eight stash lines with dirty victims", round + side * UNITS / 2, span));
+        slowest = span > slowest ? span : slowest;
+      end
+      wait_quiet(3000);
+    end
+    $display("banks: beside stash lines with dirty victims, 40 core hits take at most %0d cycles", slowest);
+
+    for (unit = 0; unit < UNITS; unit++) begin
+      for (int index = 0; index < 12; index++)
+        lines.push_back(bank_line(unit, 21, index));
+      for (int index = 0; index < 13; index++)
+        lines.push_back(bank_line(unit, 42, index));
+      for (int index = 0; index < 17; index++)
+        lines.push_back(bank_line(unit, 13, index));
+      for (int index = 0; index <= MSHRS; index++)
+        lines.push_back(bank_line(unit, 30 + index, 0));
+      lines.push_back(bank_line(unit, 36, 0));
+    end
+    read_back(lines);
+    check_registers(1'b1);
   endtask
 
   // cases from the protocol models' counterexamples, each from a fresh reset
@@ -2675,6 +2936,7 @@ module stash_cache_tb;
       "review": test_review();
       "replacement": test_replacement();
       "protocol": test_protocol();
+      "banks": test_banks();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
