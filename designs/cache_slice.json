@@ -45,13 +45,16 @@
       "rtl/top/fabric_chain_stage.sv",
       "rtl/top/fabric_egress.sv",
       "rtl/top/fabric_ingress.sv",
+      "rtl/top/fill_stage.sv",
       "rtl/top/init_control.sv",
       "rtl/top/request_lane.sv",
       "rtl/top/response_return.sv",
       "rtl/top/ring_node.sv",
+      "rtl/top/send_track.sv",
       "rtl/top/slice_hash.sv",
       "rtl/top/stash_arbiter.sv",
       "rtl/top/stash_cache.sv",
+      "rtl/top/stash_done_gather.sv",
       "rtl/top/stash_ingress.sv",
       "tb/stash_cache_model.sv",
       "tb/stash_cache_tb.sv"
