@@ -75,7 +75,8 @@
       "+test=resets +seed=2",
       "+test=review +seed=1",
       "+test=replacement +seed=1",
-      "+test=protocol +seed=1"
+      "+test=protocol +seed=1",
+      "+test=banks +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2284,6 +2284,9 @@ module stash_cache_tb;
     int choice;
     int value;
     int port;
+    int core;
+    int beat;
+    bit write;
     bit stash_batch;
     bit near_bound;
     core_op op;
@@ -2304,6 +2307,27 @@ module stash_cache_tb;
         for (int way = 0; way < TRIAL_LINES; way++)
           lines.push_back(make_line(unit, sets[index], way, 'h1000));
     end
+
+    // eight dirty lines of set 5 in every bank, hits and stash lines that take each way through the ranks,
+    // then misses that write the lines back in rank order
+    exact_mask(1, 'hff);
+    for (int step = 0; step < 3 * WAYS + 40; step++) begin
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++) begin
+        if (step < WAYS)
+          line = make_line(unit, 5, step, 'h1800);
+        else if (step < WAYS + 40)
+          line = make_line(unit, 5, stimulus.below(WAYS), 'h1800);
+        else
+          line = make_line(unit, 5, step - 40, 'h1800);
+        if (step >= WAYS && step < WAYS + 40 && step % 8 == 7)
+          steps.push_back(stash_step(unit % STASH_PORTS, line));
+        else
+          steps.push_back(core_step(unit % CORES, line, step % BEATS, step < WAYS || step % 3 == 0));
+      end
+      exact_batch(steps, $sformatf("ranks step %0d", step));
+    end
+    exact_mask(1, 'hfc);
 
     // random batches, masks changing now and then
     for (int batch = 0; batch < 170; batch++) begin
@@ -2338,7 +2362,10 @@ module stash_cache_tb;
           port_lines[port]++;
           steps.push_back(stash_step(port, line));
         end else begin
-          steps.push_back(core_step(stimulus.below(CORES), line, stimulus.below(BEATS), stimulus.chance(50)));
+          core = stimulus.below(CORES);
+          beat = stimulus.below(BEATS);
+          write = stimulus.chance(50);
+          steps.push_back(core_step(core, line, beat, write));
         end
       end
       exact_batch(steps, $sformatf("batch %0d", batch));
@@ -2380,6 +2407,7 @@ module stash_cache_tb;
     core_op op;
     stash_item item;
     line_t lines[$];
+    line_t resident[$];
     int unit;
     longint start;
     longint span;
@@ -2409,14 +2437,36 @@ module stash_cache_tb;
 
     // every core reads from every bank at once, then all from three banks, so that each bank holds
     // responses for several ports
+    for (unit = 0; unit < UNITS; unit++)
+      for (int way = 0; way < WAYS; way++)
+        resident.push_back(bank_line(unit, 42, way));
     for (int round = 0; round < 2; round++) begin
       for (int index = 0; index < 96; index++)
         for (int core = 0; core < CORES; core++) begin
           unit = round == 0 ? (index + 5 * core) % UNITS : (index / 8 + core) % 3;
-          op = core_request(core, bank_line(unit, 42, stimulus.below(WAYS)), stimulus.below(BEATS), stimulus.chance(10));
+          op = random_request(core, resident, WAYS * unit, WAYS, 10);
         end
       wait_quiet(10000);
     end
+
+    // all cores stream hits to one bank: the round robin among the lanes answers every core about once in
+    // eight cycles, and never three rounds apart
+    slowest = 0;
+    for (unit = 0; unit < UNITS; unit++) begin
+      reads.delete();
+      for (int index = 0; index < 24; index++)
+        for (int core = 0; core < CORES; core++)
+          reads.push_back(core_request(core, bank_line(unit, 42, (index + core) % WAYS), index % BEATS, 1'b0));
+      wait_quiet(3000);
+      for (int core = 0; core < CORES; core++)
+        for (int index = 1; index < 24; index++) begin
+          span = reads[CORES * index + core].answered - reads[CORES * (index - 1) + core].answered;
+          if (span > 3 * CORES)
+            fail($sformatf("core %0d: %0d cycles between answers while all cores read from bank %0d", core, span, unit));
+          slowest = span > slowest ? span : slowest;
+        end
+    end
+    $display("banks: with all cores on one bank, at most %0d cycles between the answers to one core", slowest);
 
     // two dirty victims fill each bank's eviction buffer while fabric_out is held: a hit behind them and a
     // miss with a clean victim still go on, and a third dirty victim waits
