@@ -5,19 +5,26 @@ LEVELS := cache_slice stash_cache
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan place abstract clean
-all: place
+.PHONY: all synth floorplan place cts route final abstract clean
+all: final
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
 abstract: abstract-cache_slice
 
 # per level and stage
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) abstract-$(level))
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) abstract-$(level))
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: build/%/results/1_2_yosys.v
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: build/%/results/2_floorplan.odb
 $(foreach level,$(LEVELS),place-$(level)): place-%: build/%/results/3_place.def
+$(foreach level,$(LEVELS),cts-$(level)): cts-%: build/%/results/4_cts.odb
+$(foreach level,$(LEVELS),grt-$(level)): grt-%: build/%/results/5_1_grt.odb
+$(foreach level,$(LEVELS),route-$(level)): route-%: build/%/results/5_route.odb
+$(foreach level,$(LEVELS),final-$(level)): final-%: build/%/results/6_final.gds
 abstract-cache_slice: build/cache_slice/results/cache_slice_slow.lib
 
 # the top is synthesized against the slice's timing view and floorplanned around its abstract

@@ -52,3 +52,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/repair_cells.tcl
+
+# clock tree
+# The tree is built at the slow corner to 60 ps of slew, the limit that sign-off sets at the
+# typical corner, and its skew is bounded so that the port registers stay within 30 ps of the
+# mean arrival.
+export PRE_CTS_TCL = $(COMMON_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/clock_finish.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export CLOCK_DETACHED_MASTERS = fakeram_256x128 fakeram7_64x28 fakeregfile_64x64
+export CLOCK_MEMORY_BUFFER = BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr half
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+

@@ -57,8 +57,11 @@ set site 0.054
 set row 0.27
 
 # four pairs of stacks across the core; what is left is channel
+# The stacks of neighbouring pairs stand back to back. Their M4 edge shapes would be 20 nm apart
+# if the stacks touched, under the M4 spacing rule, so each stack keeps half of a 0.432 um gap.
+set back_gap 0.432
 set pair_width [expr {$core_width / 4.0}]
-set channel [expr {$pair_width - 2 * $data_width}]
+set channel [expr {$pair_width - 2 * $data_width - $back_gap}]
 if {$channel < 47.0} {
   utl::warn FLW 904 "channels of [format %.1f $channel] um leave rows of under 14 um beside the tag macros"
 }
@@ -76,7 +79,7 @@ dict for {key name} $found {
   }
   set stack [expr {4 * $bank + $way / 2}]
   set pair [expr {$stack / 2}]
-  set x [expr {$core_x + $pair * $pair_width}]
+  set x [expr {$core_x + $pair * $pair_width + $back_gap / 2.0}]
   if {$stack % 2} {
     set x [expr {$x + $data_width + $channel}]
     set orient R0
@@ -104,7 +107,7 @@ dict for {key name} $found {
     set pair [expr {2 * $bank + $way / 4}]
     set y [expr {$column_y + $recency_height + 2 * $row + ($way % 4) * ($tag_height + 2 * $row)}]
   }
-  set x [expr {$core_x + $pair * $pair_width + $data_width + ($channel - $tag_width) / 2.0}]
+  set x [expr {$core_x + $pair * $pair_width + $back_gap / 2.0 + $data_width + ($channel - $tag_width) / 2.0}]
   if {$pair % 2} {
     set orient R0
   } else {

@@ -113,19 +113,32 @@ if {$slice_bottom ne "" && [string match 3_* $stage]} {
   puts "  both bands     $crossing(both)"
 }
 
-if {![string match 3_* $stage]} {
+if {![regexp {^[345]_} $stage]} {
   exit
 }
 
-# timing with the functional constraints: scan_en held low
+# timing with the functional constraints: scan_en held low, port budgets from the tree once built
+set routed [string match 5_* $stage]
+if {![string match 3_* $stage]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_DIR)/constraints/${level}_func.sdc
+if {![string match 3_* $stage]} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PARASITICS)
-estimate_parasitics -placement
+set wires "placement"
+if {$routed && ![catch {estimate_parasitics -global_routing}]} {
+  set wires "global-route"
+} else {
+  estimate_parasitics -placement
+}
 
-puts "timing $level $stage, slow corner, placement parasitics"
+puts "timing $level $stage, slow corner, $wires parasitics"
 puts [format "  setup WNS      %.1f ps" [sta::worst_slack -max]]
 puts [format "  setup TNS      %.1f ps" [sta::total_negative_slack -max]]
 puts [format "  failing ends   %d" [sta::endpoint_violation_count max]]
+puts [format "  hold WNS       %.1f ps" [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
 
