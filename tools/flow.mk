@@ -45,7 +45,8 @@ view_libs_cache_slice :=
 view_libs_stash_cache := build/cache_slice/results/cache_slice_slow.lib
 
 # saved stages are kept for restarts
-.PRECIOUS: build/%/results/1_2_yosys.v build/%/results/2_floorplan.odb build/%/results/3_place.odb
+.PRECIOUS: build/%/results/1_2_yosys.v build/%/results/2_floorplan.odb build/%/results/3_place.odb \
+  build/%/results/4_cts.odb build/%/results/5_1_grt.odb build/%/results/5_route.odb
 
 # one flow call for a level
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -110,7 +111,26 @@ build/%/results/3_place.def: build/%/results/3_place.odb
 	grep -A12 "^floorplan" build/$*/reports/3_place_summary.txt
 	grep -A8 "^timing" build/$*/reports/3_place_summary.txt
 
-# abstract of a placed level: LEF and a timing view for each corner, one corner a session
+# clock tree: the level's own preparation and finish around the tree builder
+build/%/results/4_cts.odb: build/%/results/3_place.odb flow/common/clock_prepare.tcl flow/common/clock_finish.tcl
+	$(call orfs,$*) do-cts
+	$(call report,$*,4_cts)
+	grep -A9 "^timing" build/$*/reports/4_cts_summary.txt
+
+# global routing with repair on its wires, then detailed routing and fill cells
+build/%/results/5_1_grt.odb: build/%/results/4_cts.odb
+	$(call orfs,$*) do-grt
+	$(call report,$*,5_1_grt)
+	grep -A8 "^timing" build/$*/reports/5_1_grt_summary.txt
+
+build/%/results/5_route.odb: build/%/results/5_1_grt.odb
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist, parasitics and the merged GDS
+build/%/results/6_final.gds: build/%/results/5_route.odb
+	$(call orfs,$*) do-finish do-gds
+
+# abstract of a finished level: LEF and a timing view for each corner, one corner a session
 fast_libs = $(subst _SS_,_FF_,$(slow_libs))
 typical_libs = $(subst _SS_,_TT_,$(slow_libs))
 view = PROJECT_DIR=$(CURDIR) LEVEL=$(1) VIEW_CORNER=$(2) RESULTS_DIR=$(CURDIR)/build/$(1)/results \
@@ -118,7 +138,7 @@ view = PROJECT_DIR=$(CURDIR) LEVEL=$(1) VIEW_CORNER=$(2) RESULTS_DIR=$(CURDIR)/b
   $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/abstract.tcl \
   > build/$(1)/logs/abstract_$(2).log 2>&1 || (tail -30 build/$(1)/logs/abstract_$(2).log; false)
 
-build/cache_slice/results/cache_slice_slow.lib: build/cache_slice/results/3_place.odb flow/common/abstract.tcl
+build/cache_slice/results/cache_slice_slow.lib: build/cache_slice/results/6_final.gds flow/common/abstract.tcl
 	$(call view,cache_slice,slow,$(slow_libs))
 	$(call view,cache_slice,typ,$(typical_libs))
 	$(call view,cache_slice,fast,$(fast_libs))

@@ -6,3 +6,7 @@
 if {$::env(DESIGN_NAME) eq "stash_cache"} {
   set_opt_config -area_per_period 20 -close_reachable 1
 }
+
+# Sign-off wants a buffer at each port that switches; without this, repair takes out the port
+# buffers of outputs that have no slew limit (RSZ-9982).
+set_opt_config -keep_port_buffers 1
