@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["stash_last"]
+reason = "a stash line is always four beats and the bank counts them itself, so the slice leaves the top's last-beat flag unread (Masan-SC interface, slice ports)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

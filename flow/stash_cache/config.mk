@@ -59,3 +59,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(COMMON_DIR)/rebuffer.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/repair_cells.tcl
+
+# clock tree
+# The slices are sinks of the top's tree. Their views state their insertion delay (about 430 to
+# 490 ps at the slow corner), and the tree clocks their pins that much ahead of the top's
+# registers, so that registers on both sides of a slice port see one mean arrival.
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_spine.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/clock_finish.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
+# five stages left the top's registers 60 ps behind the slices' at the slow corner, and a stage is
+# about 45 ps
+export CLOCK_REGISTER_DELAY_STAGES = 4
+export CLOCK_DETACHED_MASTERS =
+export CLOCK_MEMORY_BUFFER = BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr half
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5

@@ -1,0 +1,140 @@
+# The top's clock runs in a balanced spine before the tree builder sees it. From the clk pin in
+# the middle of the north edge, a binary tree of repeaters along the north band splits the strip
+# in halves, quarters and eighths: every branch is 1/16 of the core's width long (127 um), and
+# every one of the eight taps is eight repeaters from the pin, with equal wire.
+#
+# Each slice clock pin hangs on the nearest tap through a buffer of its own. The slices' registers
+# sit about 440 ps (slow corner) behind their pin, so the top's registers of every tap hang on a
+# delay line of equal length behind the tap, and the tree builder builds their leaves below it.
+# The line's length is set so that the top's registers and the slices' registers meet one mean
+# arrival, as the slices' port budgets assume.
+
+source $::env(COMMON_DIR)/clock_prepare.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+set repeater [$db findMaster $::env(CLOCK_SPINE_BUFFER)]
+if {$repeater eq "NULL"} {
+  utl::error FLW 940 "no master $::env(CLOCK_SPINE_BUFFER) for the clock spine"
+}
+
+# the spine's line in the north band, above the bank arbiters
+set slice_top ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cache_slice"} {
+    set top [[$inst getBBox] yMax]
+    set slice_top [expr {$slice_top eq "" ? $top : max($slice_top, $top)}]
+  }
+}
+if {$slice_top eq ""} {
+  utl::error FLW 941 "no cache_slice instances found for the clock spine"
+}
+set spine_y [expr {$slice_top + [ord::microns_to_dbu 50.0]}]
+set width [$core dx]
+set middle [expr {[$core xMin] + $width / 2}]
+set segment [expr {$width / 16}]
+
+set source [[$block findBTerm clk] getNet]
+set sinks [$source getITerms]
+
+proc spine_buffer {name input x} {
+  global block repeater spine_y
+  set inst [odb::dbInst_create $block $repeater $name]
+  $inst setLocation [expr {int($x)}] $spine_y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# a branch of count segments from x toward x + step * count, one repeater a segment
+proc spine_branch {name input x step count} {
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [spine_buffer ${name}_$index $net [expr {$x + $step * $index}]]
+  }
+  return $net
+}
+
+set root [spine_buffer clock_spine_root $source $middle]
+set taps {}
+foreach half {-1 1} {
+  set half_x [expr {$middle + $half * 4 * $segment}]
+  set half_net [spine_branch clock_spine_h[expr {($half + 1) / 2}] $root $middle [expr {$half * $segment}] 4]
+  foreach quarter {-1 1} {
+    set quarter_x [expr {$half_x + $quarter * 2 * $segment}]
+    set quarter_name clock_spine_h[expr {($half + 1) / 2}]q[expr {($quarter + 1) / 2}]
+    set quarter_net [spine_branch $quarter_name $half_net $half_x [expr {$quarter * $segment}] 2]
+    foreach eighth {-1 1} {
+      set tap_x [expr {$quarter_x + $eighth * $segment}]
+      set tap_net [spine_branch ${quarter_name}e[expr {($eighth + 1) / 2}] $quarter_net $quarter_x [expr {$eighth * $segment}] 1]
+      lappend taps [list $tap_x $tap_net]
+    }
+  }
+}
+
+# a delay line behind every tap for the tap's registers
+set register_taps {}
+foreach tap $taps {
+  lassign $tap tap_x tap_net
+  set net $tap_net
+  set name [regsub {_net$} [$tap_net getName] {}]
+  for {set stage 1} {$stage <= $::env(CLOCK_REGISTER_DELAY_STAGES)} {incr stage} {
+    set net [spine_buffer ${name}_delay_$stage $net $tap_x]
+  }
+  lappend register_taps [list $tap_x $tap_net $net]
+}
+set register_taps [lsort -integer -index 0 $register_taps]
+
+# every sink moves to the tap of its eighth of the strip: a slice pin through its own buffer
+# beside it, a register or clock gate onto the tap's delay line
+set moved 0
+set slice_pins 0
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match clock_spine_* [$inst getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  set index [expr {min(7, max(0, int(($x - [$core xMin]) / (2 * $segment))))}]
+  lassign [lindex $register_taps $index] tap_x tap_net register_net
+  $iterm disconnect
+  if {[[$inst getMaster] isBlock]} {
+    set buffer [odb::dbInst_create $block $repeater clock_spine_slice_[incr slice_pins]]
+    $buffer setLocation [expr {int($x)}] [expr {int($y) + [ord::microns_to_dbu 2.0]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap_net
+    set pin_net [odb::dbNet_create $block clock_spine_slice_${slice_pins}_net]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+  } else {
+    $iterm connect $register_net
+  }
+  incr moved
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_spine_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# The tree builder takes the taps, the nets behind the clock gates, which it would otherwise leave
+# unbuffered, and the ring clock from its pin.
+set tap_names [lmap tap $register_taps {[lindex $tap 2] getName}]
+set gated 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tap_names [[[$inst findITerm GCLK] getNet] getName]
+    incr gated
+  }
+}
+lappend tap_names [[[$block findBTerm ring_clk] getNet] getName]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_names}"
+utl::info FLW 942 "clock spine: [llength $taps] taps, $moved sinks moved, $slice_pins slice pins, segment [format %.1f [ord::dbu_to_microns $segment]] um, $gated clock gates"
