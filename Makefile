@@ -4,6 +4,7 @@
 LEVELS := cache_slice stash_cache
 
 include tools/flow.mk
+include tools/sim.mk
 
 .PHONY: all synth floorplan place cts route final abstract clean
 all: final
@@ -43,6 +44,23 @@ picture_lefs_stash_cache := $(picture_lefs_cache_slice) build/cache_slice/result
 
 build/%_place.png: build/$$(notdir $$*)/results/3_place.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $@ 900 $(PLATFORM_DIR)/KLayout/asap7.lyp $< $(picture_lefs_$(notdir $*))
+
+# scan shift through every chain of a saved stage, and the four-state reset check
+.PHONY: scan-shift scan-shift-fails reset-x reset-x-fails reset-x-netlist
+scan-shift: | build/cache_slice/results/$(SCAN_STAGE).odb build/stash_cache/results/$(SCAN_STAGE).odb
+	$(run_scan_shift)
+
+scan-shift-fails: | build/cache_slice/results/$(SCAN_STAGE).odb build/stash_cache/results/$(SCAN_STAGE).odb
+	$(run_scan_shift_fails)
+
+reset-x:
+	$(run_reset_x)
+
+reset-x-fails:
+	$(run_reset_x_fails)
+
+reset-x-netlist: | build/cache_slice/results/1_2_yosys.v build/stash_cache/results/1_2_yosys.v
+	$(run_reset_x_netlist)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
