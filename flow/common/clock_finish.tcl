@@ -51,9 +51,10 @@ if {[llength $::memory_clock_pins] > 0 && [llength $leaves] == 0} {
   utl::error FLW 931 "no leaf of the register tree found for the memories"
 }
 
-# Each memory clock pin gets a leaf buffer of its own, beside it, fed from the net that feeds the
-# nearest register leaf buffer. It then sees the registers' insertion delay, and its large pin
-# and wire load stay off the registers' leaves.
+# Each memory clock pin gets a leaf buffer of its own, fed from the net that feeds the nearest
+# register leaf buffer and placed halfway to it. It then sees the registers' insertion delay, its
+# large pin and wire load stay off the registers' leaves, and neither of its wires is long enough
+# to slow the edge (placed beside the memory, its input edge took 94 ps at the typical corner).
 set memory_leaves 0
 foreach entry $::memory_clock_pins {
   lassign $entry iterm original
@@ -70,13 +71,16 @@ foreach entry $::memory_clock_pins {
   }
   $iterm connect [[$best findITerm A] getNet]
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  insert_buffer -buffer_cell $::env(CLOCK_MEMORY_BUFFER) -load_pins [get_pins $pin_name] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  lassign [$best getLocation] leaf_x leaf_y
+  set middle [list [ord::dbu_to_microns [expr {($x + $leaf_x) / 2}]] [ord::dbu_to_microns [expr {($y + $leaf_y) / 2}]]]
+  insert_buffer -buffer_cell $::env(CLOCK_MEMORY_BUFFER) -load_pins [get_pins $pin_name] -location $middle \
     -buffer_name clkbuf_memory -net_name clknet_memory
   incr memory_leaves
 }
 utl::info FLW 932 "$memory_leaves memory clock pins on leaf buffers of their own beside [llength $leaves] register leaves"
 detailed_placement
+
+source $::env(COMMON_DIR)/scan_reorder.tcl
 
 # port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1
