@@ -31,10 +31,11 @@ abstract-cache_slice: build/cache_slice/results/cache_slice_slow.lib
 # the top is synthesized against the slice's timing view and floorplanned around its abstract
 build/stash_cache/results/1_2_yosys.v: build/cache_slice/results/cache_slice_slow.lib
 
-# pictures of a placed level, drawn by KLayout
-.PHONY: picture $(foreach level,$(LEVELS),picture-$(level))
+# pictures of a placed and a finished level, drawn by KLayout
+.PHONY: picture $(foreach level,$(LEVELS),picture-$(level) picture-final-$(level))
 picture: $(foreach level,$(LEVELS),picture-$(level))
 $(foreach level,$(LEVELS),picture-$(level)): picture-%: build/%/reports/$$*_place.png
+$(foreach level,$(LEVELS),picture-final-$(level)): picture-final-%: build/%/reports/$$*_final.png
 
 KIT_LEF_DIR := $(PLATFORM_DIR)/lef
 picture_lefs_cache_slice := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -44,6 +45,10 @@ picture_lefs_stash_cache := $(picture_lefs_cache_slice) build/cache_slice/result
 
 build/%_place.png: build/$$(notdir $$*)/results/3_place.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $@ 900 $(PLATFORM_DIR)/KLayout/asap7.lyp $< $(picture_lefs_$(notdir $*))
+
+build/%_final.png: | build/$$(notdir $$*)/results/6_final.def
+	python3 scripts/layout_picture.py $@ 900 $(PLATFORM_DIR)/KLayout/asap7.lyp build/$(notdir $*)/results/6_final.def \
+	  $(picture_lefs_$(notdir $*))
 
 # scan shift through every chain of a saved stage, and the four-state reset check
 .PHONY: scan-shift scan-shift-fails reset-x reset-x-fails reset-x-netlist

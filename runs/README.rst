@@ -3,7 +3,7 @@ Runs
 
 Each row is one placement or sign-off run that decided something; its record holds the report
 lines, the diagnosis and the fix that followed. Setup figures are at the slow corner with placement
-parasitics until a level is routed.
+parasitics until a level is routed, and from sign-off's extraction once it is.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,16 @@ parasitics until a level is routed.
      - not run
      - not run
      - 26,920 um2
+
+   * - `r05 <r05_slice_routed.rst>`_
+     - ``cache_slice``
+     - GDS, sign-off of layout and timing
+     - +20.4 ps
+     - 0
+     - +0.5 ps (FF)
+     - none (all edges with free tracks)
+     - 0
+     - 7,677 um2
 
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models) and
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run). The pictures
