@@ -674,17 +674,18 @@ first synthesis with scan flops gave 5,954 um2 of cells, and the taps take 211 u
      - 55,470 um2
    * - core width, 55,470 / 168.75, on the site grid
      - 328.752 um
-   * - four channels, (328.752 - 8 x 16.72) / 4
-     - 48.75 um each
+   * - four channels, (328.752 - 8 x 16.72 - 4 x 0.432) / 4
+     - 48.32 um each
    * - die
      - 330.912 x 170.91 um
    * - utilization at floorplan
      - 55.0%
-   * - density in the channels, (5,954 + 211 + 1,873) / (4 x 48.75 x 168.75)
+   * - density in the channels, (5,954 + 211 + 1,873) / (4 x 48.32 x 168.75)
      - about 24%
 
-The last line counts the cells, the taps and the tag and recency macros against the area of the
-channels. The channels are lightly filled on purpose. Each bank gathers eight 128-bit data buses and
+Neighbouring pairs stand back to back with a gap of 0.432 um, because the edge shapes of two
+touching data macros stand 20 nm apart on M4, under the spacing rule. The last line counts the
+cells, the taps and the tag and recency macros against the area of the channels. The channels are lightly filled on purpose. Each bank gathers eight 128-bit data buses and
 eight tag buses into one way mux beside three input queues, so the slice runs out of wiring before
 it runs out of placement room. The outline is fixed from here on.
 
@@ -799,10 +800,30 @@ Pins
 Clocking
 ========
 
-``clk`` enters at the middle of the north edge. The top builds a balanced spine along the strip to
-each slice's clock pin and to the top's registers, which are balanced to the insertion delay that
-the slice's timing view gives. ``ring_clk`` enters on the west edge and clocks only the ring node
-and the ring side of the configuration handshake.
+``clk`` enters at the middle of the north edge. ``ring_clk`` enters on the west edge and clocks
+only the ring node and the ring side of the configuration handshake.
+
+The slice's tree is built at the slow corner to a slew of 60 ps at the registers, the limit that
+sign-off sets at the typical corner, with its skew bounded to 30 ps. The memories are taken off the
+clock while the tree is built, because the tree builder would give them a tree of their own,
+clocked well ahead of the registers, and every memory output would then need hold buffers. Each
+memory clock pin then gets a leaf buffer of its own, fed from the net that feeds the nearest
+ungated register leaf and placed halfway to it, so that it sees the registers' insertion delay and
+its large pin load stays off their leaves. The mean insertion delay of the slice's registers is
+386 ps at the slow corner, 283 ps at the typical and 226 ps at the fast one (Run 5).
+
+The top's clock runs in a balanced spine. From the pin, a binary tree of repeaters along the north
+band splits the strip into halves, quarters and eighths. Every branch is 1/16 of the core's width
+(127 um), routed on M6 and M7, so each of the eight taps is eight repeaters from the pin over equal
+wire. A slice clock pin hangs on the nearest tap through a buffer of its own. The slice's registers
+sit about 390 ps (slow corner) behind that pin, and the slice's port budgets assume that the top's
+registers at its ports are clocked at the same mean time. The top's registers of each tap therefore
+hang on a delay line of equal length behind the tap, and the tree builder builds their leaves below
+it and below the clock gates. A routed stage of the spine or the line takes 17 to 20 ps at the slow
+corner, which sets the line at 13 stages.
+
+Scan chains are stitched by location before the tree exists (see Scan), and ordered again once it
+stands.
 
 The two clocks are asynchronous. The only crossing is the four-phase request and acknowledge
 handshake between the ring node and the configuration registers. Request and acknowledge each pass a
@@ -869,7 +890,10 @@ Scan
 
 All flops except the synchronizer flops are scan flops. Each slice has 8 scan chains and the top 4,
 each on a pin pair of the top level, 52 in all. Chains are stitched by location after global
-placement, separately for the ``clk`` and ``ring_clk`` domains. In shift mode both clocks run at 100
+placement, separately for the ``clk`` and ``ring_clk`` domains. Once the clock tree stands, each
+chain keeps its flops and pins but is ordered again so that the flops of one clock leaf follow one
+another, because a shift path between two leaves sees their skew and needs hold buffers. In the
+slice this took the hold buffers from about 10,300 to 5,100 (Run 5). In shift mode both clocks run at 100
 MHz with ``scan_en`` high, and ``scan_en`` also drives the test enable of all clock gates so that
 all flops shift.
 
@@ -887,7 +911,9 @@ Power grid
 ==========
 
 The slice grid has M1 and M2 rails with M5 and M6 straps, and the slice's supply pins are its M6
-straps. The top adds M7, M8 and M9 straps over the whole strip and meets the slices' M6 pins. It is
+straps. The M5 straps also feed the memories' M4 supply bars, so they are 0.216 um wide every
+2.7 um. With straps of 0.12 um every 5.4 um, a tag macro's 1.1 mA ran along one strap to the
+nearest M6 strap and dropped 1.67%, over the slice's share. The top adds M7, M8 and M9 straps over the whole strip and meets the slices' M6 pins. It is
 fed from the chip's bump sites on M9, which are given to sign-off as the power sources.
 
 Static IR drop is limited to 3% of the supply per rail and split as 1.0% in each slice and 2.0% in
