@@ -38,13 +38,17 @@ set segment [expr {$width / 16}]
 set source [[$block findBTerm clk] getNet]
 set sinks [$source getITerms]
 
+# the flow sources this file inside a procedure, so the helpers read the spine's settings globally
+set ::spine_block $block
+set ::spine_repeater $repeater
+set ::spine_y $spine_y
+
 proc spine_buffer {name input x} {
-  global block repeater spine_y
-  set inst [odb::dbInst_create $block $repeater $name]
-  $inst setLocation [expr {int($x)}] $spine_y
+  set inst [odb::dbInst_create $::spine_block $::spine_repeater $name]
+  $inst setLocation [expr {int($x)}] $::spine_y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_net]
+  set output [odb::dbNet_create $::spine_block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -119,11 +123,16 @@ foreach iterm $sinks {
   }
   incr moved
 }
+# The spine keeps to M6 and M7, whose straps are the widest signal layers, as its delays were
+# counted; it and its line stay as built.
+set spine_nets {}
 foreach inst [$block getInsts] {
   if {[string match clock_spine_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
+    lappend spine_nets [[$inst findITerm Y] getNet]
   }
 }
+set_net_routing -layers M6-M7 [get_nets [lmap net $spine_nets {$net getName}]]
 
 # The tree builder takes the taps, the nets behind the clock gates, which it would otherwise leave
 # unbuffered, and the ring clock from its pin.

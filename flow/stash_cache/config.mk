@@ -68,12 +68,16 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_spine.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/clock_finish.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
-# five stages left the top's registers 60 ps behind the slices' at the slow corner, and a stage is
-# about 45 ps
-export CLOCK_REGISTER_DELAY_STAGES = 4
+# Routed, a stage of the spine or the line takes 17 to 20 ps at the slow corner. With four stages
+# the top's registers met the clock at 413 ps on average and the slices' at 576 ps (their pin at
+# 190 ps and 386 ps inside), so the line has nine stages more.
+export CLOCK_REGISTER_DELAY_STAGES = 13
 export CLOCK_DETACHED_MASTERS =
 export CLOCK_MEMORY_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr half
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report_rc.tcl
