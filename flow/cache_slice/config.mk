@@ -63,6 +63,7 @@ export LEVEL_SDC = $(SDC_FILE)
 export CLOCK_DETACHED_MASTERS = fakeram_256x128 fakeram7_64x28 fakeregfile_64x64
 export CLOCK_MEMORY_BUFFER = BUFx8_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_HOLD_REPAIR = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr half
 export SETUP_SLACK_MARGIN = 0
 # 5 ps left a memory data input 3.8 ps short of hold at the fast corner once routed (run 5)

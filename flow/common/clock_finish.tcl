@@ -87,6 +87,10 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+if {$::env(CLOCK_HOLD_REPAIR)} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose

@@ -75,9 +75,13 @@ export CLOCK_REGISTER_DELAY_STAGES = 13
 export CLOCK_DETACHED_MASTERS =
 export CLOCK_MEMORY_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# Placement wires price the spine at about 45 ps a stage where the routed spine takes 17 to 20, so
+# hold is repaired from the global routes on; at the tree it took 31,000 buffers for a skew that
+# the routes do not have.
+export CLOCK_HOLD_REPAIR = 0
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr half
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report_rc.tcl
