@@ -47,6 +47,10 @@
       "rtl/top/fabric_ingress.sv",
       "rtl/top/fill_stage.sv",
       "rtl/top/init_control.sv",
+      "rtl/top/late_select.sv",
+      "rtl/top/masked_any.sv",
+      "rtl/top/one_hot_select.sv",
+      "rtl/top/ordered_winner.sv",
       "rtl/top/request_lane.sv",
       "rtl/top/response_return.sv",
       "rtl/top/ring_node.sv",

@@ -1,7 +1,8 @@
 module bank_arbiter
   import masan_pkg::*;
 #(
-  localparam int PAYLOAD_W = BANK_ADDR_W + BEAT_W + 1 + REQ_ID_W + DATA_W
+  localparam int PAYLOAD_W = BANK_ADDR_W + BEAT_W + 1 + REQ_ID_W + DATA_W,
+  localparam int COPIES = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -18,31 +19,36 @@ module bank_arbiter
   output logic [CORE_W-1:0]      core_port
 );
 
+  logic [CORES-1:0]     request_seen;
+  logic                 priority_won;
+  logic [CORES-1:0]     refused_last;
+  logic [CORES-1:0]     allowed;
+  logic [CORES-1:0]     waiting;
+  logic [CORES-1:0]     waiting_held;
   logic [2:0]           credit;
-  logic [2:0]           credit_next;
+  logic [2:0]           credit_held;
   logic                 credit_some;
   logic                 credit_many;
   logic                 credit_one;
   logic                 credit_two;
-  logic [CORES-1:0]     refused_last;
-  logic [CORES-1:0]     waiting;
-  logic [CORES-1:0]     waiting_next;
+  logic                 credit_rest;
   logic [CORES-1:0]     priority_lane;
+  logic [CORES-1:0]     priority_held;
   logic                 priority_live;
+  logic                 priority_live_held;
   logic [CORES-1:0]     priority_pick;
+  logic [CORES-1:0]     priority_pick_held;
+  logic [CORES-1:0]     last_winner;
+  logic                 last_moved;
+  logic [CORES-1:0]     upper_held;
   logic [CORES-1:0]     upper_mask;
-  logic [CORES-1:0]     eligible;
-  logic [CORES-1:0]     upper;
-  logic [CORES-1:0]     above_upper;
-  logic [CORES-1:0]     above_eligible;
-  logic                 upper_any;
-  logic [CORES-1:0]     rotated_pick;
-  logic [CORES-1:0]     upper_mask_next;
-  logic                 priority_hit;
+  logic [CORES-1:0]     ahead [CORES];
   logic [CORES-1:0]     winner;
+  logic [CORES-1:0]     winner_copy [COPIES];
+  logic                 priority_hit;
+  logic                 request_any;
   logic                 grant_any;
   logic [CORES-1:0]     granted;
-  logic [CORES-1:0]     refused;
   logic [PAYLOAD_W-1:0] winner_payload;
   logic [CORE_W-1:0]    winner_index;
 
@@ -65,76 +71,136 @@ module bank_arbiter
     return candidates & ~has_lower(candidates);
   endfunction
 
-  // a freed queue entry can be granted in the cycle it returns
-  assign credit_one = credit_some | core_free;
-  assign credit_two = credit_many | (credit_some & core_free);
+  // The requests arrive from mid-strip late in the cycle, so only the winner, the grant, the
+  // payload select and a copy of the requests are registered behind them. The arbiter's state
+  // (refused and waiting lanes, credits, priority lane, round-robin mask) is brought up to date
+  // from those registers early in the next cycle, before the next requests arrive.
 
-  // a lane refused last cycle is refused again, which keeps its requests to this bank in order
-  assign eligible = lane_request & ~refused_last;
+  // outcome of the last cycle
+  assign refused_last = request_seen & ~grant;
+  assign waiting = (waiting_held | refused_last) & ~grant;
+  assign credit = credit_held - {2'b00, core_valid};
+  assign credit_some = credit != 3'd0;
+  assign credit_many = credit >= 3'd2;
+  assign priority_lane = (~priority_live_held | (priority_won & core_valid)) ? priority_pick_held : priority_held;
+  assign last_moved = core_valid & ~priority_won;
 
-  // round robin after the last winner
-  assign upper = eligible & upper_mask;
-  assign above_upper = has_lower(upper);
-  assign above_eligible = has_lower(eligible);
-  assign upper_any = upper != '0;
-  assign rotated_pick = upper_any ? upper & ~above_upper : eligible & ~above_eligible;
-  assign upper_mask_next = upper_any ? above_upper : above_eligible;
+  // round-robin mask after the last winner
+  assign upper_mask = last_moved ? has_lower(last_winner) : upper_held;
+
+  // A lane refused last cycle is refused again, which keeps its requests to this bank in order. No
+  // lane is allowed while the reset is on, so the registers behind the requests need no reset.
+  assign allowed = ~refused_last & {CORES{rst_n}};
+
+  // for each lane the allowed lanes that beat it: the priority lane, then round robin after the last winner
+  always_comb begin
+    for (int l = 0; l < CORES; l++) begin
+      for (int k = 0; k < CORES; k++) begin
+        if (k == l) begin
+          ahead[l][k] = 1'b0;
+        end else if (k < l) begin
+          ahead[l][k] = allowed[k] & (priority_lane[k] | (~priority_lane[l] & (upper_mask[k] | ~upper_mask[l])));
+        end else begin
+          ahead[l][k] = allowed[k] & (priority_lane[k] | (~priority_lane[l] & upper_mask[k] & ~upper_mask[l]));
+        end
+      end
+    end
+  end
 
   // the waiting lane with priority goes first, and keeps a credit back for its next try
-  assign priority_hit = (eligible & priority_lane) != '0;
-  assign winner = priority_hit ? priority_lane : rotated_pick;
-
-  always_comb begin
-    if (priority_hit) begin
-      grant_any = credit_one;
-    end else begin
-      grant_any = (eligible != '0) & (priority_live ? credit_two : credit_one);
-    end
-  end
-
-  assign granted = winner & {CORES{grant_any}};
-  assign credit_next = credit + {2'b00, core_free} - {2'b00, grant_any};
-  assign refused = eligible & ~granted;
-  assign waiting_next = (waiting | refused) & ~granted;
-
-  // the next priority lane comes from the registered waiting set, so it stays off the request path
   assign priority_live = (priority_lane & waiting) != '0;
   assign priority_pick = next_after(waiting & ~priority_lane, priority_lane);
+  assign credit_one = credit_some | core_free;
+  assign credit_two = credit_many | (credit_some & core_free);
+  assign credit_rest = priority_live ? credit_two : credit_one;
 
+  // The winner is built three times, each copy steering a third of the payload select, so that the
+  // request is not held up by the fan-out of one winner to all 165 bits.
+  for (genvar c = 0; c < COPIES; c++) begin : gen_winner
+    ordered_winner #(
+      .COUNT(CORES)
+    ) u_winner (
+      .request(lane_request),
+      .allowed(allowed),
+      .ahead(ahead),
+      .winner(winner_copy[c])
+    );
+  end
+
+  assign winner = winner_copy[0];
+
+  masked_any #(
+    .COUNT(CORES)
+  ) u_priority_hit (
+    .request(lane_request),
+    .mask(allowed & priority_lane),
+    .any(priority_hit)
+  );
+
+  masked_any #(
+    .COUNT(CORES)
+  ) u_request_any (
+    .request(lane_request),
+    .mask(allowed),
+    .any(request_any)
+  );
+
+  assign grant_any = (priority_hit & credit_one) | (request_any & credit_rest);
+  assign granted = winner & {CORES{grant_any}};
+
+  // registers behind the requests
+  always_ff @(posedge clk) begin
+    request_seen <= lane_request & allowed;
+    priority_won <= priority_hit;
+    last_winner <= winner;
+    grant <= granted;
+    core_valid <= grant_any;
+  end
+
+  // state registers, loaded from early signals only
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= 3'(CORE_QUEUE_DEPTH);
-      credit_some <= 1'b1;
-      credit_many <= 1'b1;
-      refused_last <= '0;
-      waiting <= '0;
-      priority_lane <= '0;
-      upper_mask <= '0;
-      grant <= '0;
-      core_valid <= 1'b0;
+      waiting_held <= '0;
+      credit_held <= 3'(CORE_QUEUE_DEPTH);
+      priority_held <= '0;
+      priority_pick_held <= '0;
+      priority_live_held <= 1'b0;
+      upper_held <= '0;
     end else begin
-      credit <= credit_next;
-      credit_some <= credit_next != 3'd0;
-      credit_many <= credit_next >= 3'd2;
-      refused_last <= refused;
-      waiting <= waiting_next;
-      if (~priority_live | (priority_hit & grant_any)) begin
-        priority_lane <= priority_pick;
-      end
-      if (grant_any & ~priority_hit) begin
-        upper_mask <= upper_mask_next;
-      end
-      grant <= granted;
-      core_valid <= grant_any;
+      waiting_held <= waiting;
+      credit_held <= credit + {2'b00, core_free};
+      priority_held <= priority_lane;
+      priority_pick_held <= priority_pick;
+      priority_live_held <= priority_live;
+      upper_held <= upper_mask;
     end
   end
 
-  // request register above the bank
+  // request register above the bank, loaded from the winner whether or not a credit is left,
+  // because the slice reads it only with core_valid
+  for (genvar c = 0; c < COPIES; c++) begin : gen_payload
+    localparam int LOW = c * PAYLOAD_W / COPIES;
+    localparam int HIGH = (c + 1) * PAYLOAD_W / COPIES;
+
+    logic [HIGH-LOW-1:0] part [CORES];
+
+    for (genvar l = 0; l < CORES; l++) begin : gen_part
+      assign part[l] = lane_payload[l][HIGH-1:LOW];
+    end
+
+    one_hot_select #(
+      .WIDTH(HIGH - LOW),
+      .COUNT(CORES)
+    ) u_payload_select (
+      .select(winner_copy[c]),
+      .choice(part),
+      .chosen(winner_payload[HIGH-1:LOW])
+    );
+  end
+
   always_comb begin
-    winner_payload = '0;
     winner_index = '0;
     for (int l = 0; l < CORES; l++) begin
-      winner_payload = winner_payload | (lane_payload[l] & {PAYLOAD_W{winner[l]}});
       winner_index = winner_index | (CORE_W'(l) & {CORE_W{winner[l]}});
     end
   end

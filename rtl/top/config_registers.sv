@@ -36,7 +36,8 @@ module config_registers
   logic [1:0]            slice_parity [SLICES];
   logic [1:0]            slice_parity_next [SLICES];
   logic [3:0]            parity_count;
-  logic [3:0]            parity_count_next;
+  logic                  parity_seen;
+  logic [1:0]            gathered_parity [SLICES];
   logic [16:0]           parity_sum;
   logic                  write_core_mask;
   logic                  write_stash_mask;
@@ -81,7 +82,7 @@ module config_registers
     end
   end
 
-  // recency parity errors, counted beside each slice, summed at mid-strip, then added saturating;
+  // recency parity errors, counted beside each slice, summed at mid-strip and added saturating;
   // any write clears the count
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -102,19 +103,31 @@ module config_registers
     end
   end
 
-  always_comb begin
-    parity_count_next = '0;
+  // each slice's count registered again at mid-strip before the sum, since the wire from the end
+  // slices takes most of a cycle
+  always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      parity_count_next = parity_count_next + {2'b00, slice_parity[s]};
+      if (!rst_n) begin
+        gathered_parity[s] <= '0;
+      end else begin
+        gathered_parity[s] <= slice_parity[s];
+      end
+    end
+  end
+
+  always_comb begin
+    parity_count = '0;
+    parity_seen = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      parity_count = parity_count + {2'b00, gathered_parity[s]};
+      parity_seen = parity_seen | (gathered_parity[s] != '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parity_count <= '0;
       init_seen <= 1'b0;
     end else begin
-      parity_count <= parity_count_next;
       init_seen <= init_done;
     end
   end
@@ -123,7 +136,7 @@ module config_registers
 
   clock_gate u_parity_gate (
     .clk(clk),
-    .enable(write_parity | (parity_count != '0) | ~rst_n),
+    .enable(write_parity | parity_seen | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(parity_clock)
   );

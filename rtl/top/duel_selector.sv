@@ -18,6 +18,7 @@ module duel_selector
   logic signed [2:0]        slice_change_next [SLICES];
   logic signed [4:0]        total_change;
   logic signed [4:0]        total_change_next;
+  logic signed [2:0]        gathered_change [SLICES];
   logic signed [PSEL_W+1:0] moved;
   logic [PSEL_W-1:0]        selector_next;
 
@@ -41,11 +42,13 @@ module duel_selector
     end
   end
 
-  // the six slices summed at mid-strip, then the selector moves by the sum and saturates
+  // Each slice's change is registered again at mid-strip, because the wire from the end slices
+  // takes most of a cycle. The six are then summed into a register, and the selector moves by the
+  // sum and saturates.
   always_comb begin
     total_change_next = '0;
     for (int s = 0; s < SLICES; s++) begin
-      total_change_next = total_change_next + 5'(slice_change[s]);
+      total_change_next = total_change_next + 5'(gathered_change[s]);
     end
     moved = $signed({2'b00, selector}) + (PSEL_W + 2)'(total_change);
     if (moved < 0) begin
@@ -54,6 +57,16 @@ module duel_selector
       selector_next = '1;
     end else begin
       selector_next = moved[PSEL_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!rst_n) begin
+        gathered_change[s] <= '0;
+      end else begin
+        gathered_change[s] <= slice_change[s];
+      end
     end
   end
 

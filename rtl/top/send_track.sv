@@ -5,10 +5,17 @@ module send_track
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [BANK_COUNT-1:0] grant_far [CORES],
+  input  logic [REQ_ID_W-1:0]   rsp_id [BANK_COUNT],
+  input  logic [DATA_W-1:0]     rsp_data [BANK_COUNT],
   output logic [BANK_COUNT-1:0] sent_next,
-  output logic [BANK_COUNT-1:0] sent_now
+  output logic [BANK_COUNT-1:0] sent_now,
+  output logic [REQ_ID_W-1:0]   sent_id [BANK_COUNT],
+  output logic [DATA_W-1:0]     sent_data [BANK_COUNT]
 );
+
+  logic [BANK_COUNT-1:0] capture_clock;
 
   // banks that send in the next cycle and in this one, from the grant registers at mid-strip only
   always_comb begin
@@ -24,6 +31,29 @@ module send_track
     end else begin
       sent_now <= sent_next;
     end
+  end
+
+  // The head that a bank sends is captured at mid-strip as it arrives, with no select in front,
+  // because the wire from the far banks takes most of the cycle. The ports select among the
+  // captures in the next cycle.
+  for (genvar b = 0; b < BANK_COUNT; b++) begin : gen_capture
+    logic [REQ_ID_W-1:0] stored_id;
+    logic [DATA_W-1:0]   stored_data;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(sent_now[b]),
+      .test_enable(scan_en),
+      .gated_clk(capture_clock[b])
+    );
+
+    always_ff @(posedge capture_clock[b]) begin
+      stored_id <= rsp_id[b];
+      stored_data <= rsp_data[b];
+    end
+
+    assign sent_id[b] = stored_id;
+    assign sent_data[b] = stored_data;
   end
 
 endmodule

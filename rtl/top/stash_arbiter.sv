@@ -17,12 +17,17 @@ module stash_arbiter
 );
 
   logic [3:0]           credit;
+  logic [3:0]           credit_kept;
+  logic [3:0]           credit_taken;
+  logic [4:0]           credit_next;
+  logic                 credit_some;
   logic                 credit_one;
   logic                 locked;
   logic                 lock_lane;
   logic [1:0]           refused_last;
   logic [1:0]           waiting;
   logic                 round_robin;
+  logic [1:0]           allowed;
   logic [1:0]           eligible;
   logic [1:0]           candidates;
   logic                 grant_any;
@@ -32,36 +37,47 @@ module stash_arbiter
   logic [PAYLOAD_W-1:0] winner_payload;
   logic                 winner_last;
 
-  assign credit_one = (credit != 4'd0) | stash_free;
+  assign credit_one = credit_some | stash_free;
 
-  // a locked line takes every beat up to its last, and a waiting lane starts the next line
+  // A locked line takes every beat up to its last, and a waiting lane starts the next line. The
+  // lanes that may win are settled from registers, so a request meets one AND before the select.
   always_comb begin
-    eligible = lane_request & ~refused_last;
     if (locked) begin
-      candidates = eligible & (lock_lane ? 2'b10 : 2'b01);
+      allowed = lock_lane ? 2'b10 : 2'b01;
     end else if (|waiting) begin
-      candidates = eligible & waiting;
+      allowed = waiting;
     end else begin
-      candidates = eligible;
+      allowed = 2'b11;
     end
-    if (candidates == 2'b11) begin
-      winner = round_robin;
-    end else begin
-      winner = candidates[1];
-    end
-    grant_any = (|candidates) & credit_one;
-    granted = '0;
-    granted[winner] = grant_any;
   end
 
   // a lane refused last cycle is refused again, which keeps its beats in order
+  assign eligible = lane_request & ~refused_last;
+  assign candidates = eligible & allowed;
+  assign winner = candidates[1] & (~candidates[0] | round_robin);
+  assign grant_any = (|candidates) & credit_one;
+  assign granted = {winner, ~winner} & {2{grant_any}};
   assign refused = eligible & ~granted;
   assign winner_payload = winner ? lane_payload[1] : lane_payload[0];
   assign winner_last = winner_payload[DATA_W];
 
+  // both credit counts prepared, the grant picks one
+  assign credit_kept = credit + {3'b000, stash_free};
+  assign credit_taken = credit_kept - 4'd1;
+
+  late_select #(
+    .WIDTH(5)
+  ) u_credit_select (
+    .select(grant_any),
+    .when_set({credit_taken, credit_taken != 4'd0}),
+    .when_clear({credit_kept, credit_kept != 4'd0}),
+    .chosen(credit_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 4'(STASH_QUEUE_DEPTH);
+      credit_some <= 1'b1;
       locked <= 1'b0;
       lock_lane <= 1'b0;
       refused_last <= '0;
@@ -70,16 +86,12 @@ module stash_arbiter
       grant <= '0;
       stash_valid <= 1'b0;
     end else begin
-      credit <= credit + {3'b000, stash_free} - {3'b000, grant_any};
+      {credit, credit_some} <= credit_next;
       refused_last <= refused;
       waiting <= (waiting | refused) & ~granted;
-      if (grant_any) begin
-        locked <= ~winner_last;
-        lock_lane <= winner;
-      end
-      if (grant_any & ~locked) begin
-        round_robin <= ~winner;
-      end
+      locked <= grant_any ? ~winner_last : locked;
+      lock_lane <= grant_any ? winner : lock_lane;
+      round_robin <= (grant_any & ~locked) ? ~winner : round_robin;
       grant <= granted;
       stash_valid <= grant_any;
     end

@@ -120,7 +120,6 @@ module stash_cache
   logic [STASH_PORTS-1:0]    stash_rst_n;
   logic [SLICES-1:0]         north_rst_n;
   logic [SLICES-1:0]         south_rst_n;
-  logic [BANK_COUNT-1:0]     bank_north_rst_n;
   logic                      middle_north_rst_n;
   logic                      middle_south_rst_n;
   logic                      ring_domain_rst_n;
@@ -198,6 +197,8 @@ module stash_cache
   logic [BANK_COUNT-1:0]     grant_near [CORES];
   logic [BANK_COUNT-1:0]     sent_next;
   logic [BANK_COUNT-1:0]     sent_now;
+  logic [REQ_ID_W-1:0]       sent_id [BANK_COUNT];
+  logic [DATA_W-1:0]         sent_data [BANK_COUNT];
 
   logic [SLICES-1:0]         slice_init_done;
   logic                      drain_done;
@@ -257,10 +258,6 @@ module stash_cache
       .rst_n(rst_n),
       .rst_n_sync(south_rst_n[s])
     );
-  end
-
-  for (genvar g = 0; g < BANK_COUNT; g++) begin : gen_bank_reset
-    assign bank_north_rst_n[g] = north_rst_n[g / BANKS];
   end
 
   reset_sync u_reset_sync_ring (
@@ -823,13 +820,18 @@ module stash_cache
     .init_done(slice_init_done[5])
   );
 
-  // responses: one arbiter per core port at mid-strip, and the sends they share
+  // responses: one arbiter per core port at mid-strip, and the sends and captured heads they share
   send_track u_send_track (
     .clk(clk),
     .rst_n(middle_north_rst_n),
+    .scan_en(scan_en),
     .grant_far(grant_far),
+    .rsp_id(bank_rsp_id_array),
+    .rsp_data(bank_rsp_data_array),
     .sent_next(sent_next),
-    .sent_now(sent_now)
+    .sent_now(sent_now),
+    .sent_id(sent_id),
+    .sent_data(sent_data)
   );
 
   for (genvar n = 0; n < CORES; n++) begin : gen_response
@@ -838,13 +840,12 @@ module stash_cache
     ) u_response_return (
       .clk(clk),
       .rst_n(middle_north_rst_n),
-      .bank_rst_n(bank_north_rst_n),
       .port_rst_n(core_rst_n[n]),
       .rsp_ahead(bank_rsp_ahead),
       .sent_now(sent_now),
       .sent_next(sent_next),
-      .rsp_id(bank_rsp_id_array),
-      .rsp_data(bank_rsp_data_array),
+      .sent_id(sent_id),
+      .sent_data(sent_data),
       .grant_far(grant_far[n]),
       .grant_near(grant_near[n]),
       .port_valid(core_rsp_valid[n]),
