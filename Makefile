@@ -70,3 +70,16 @@ reset-x-netlist: | build/cache_slice/results/1_2_yosys.v build/stash_cache/resul
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 include scripts/project.mk
+include tools/eq.mk
+
+# equivalence of each level's last netlist with its RTL, and the check seen to fail on a bad copy
+.PHONY: $(foreach level,$(LEVELS),eqcheck-$(level) eqcheck-fails-$(level)) flat-timing
+$(foreach level,$(LEVELS),eqcheck-$(level)): eqcheck-%: | build/%/results/6_final.gds
+	$(call run_eqcheck,$*)
+
+$(foreach level,$(LEVELS),eqcheck-fails-$(level)): eqcheck-fails-%: | build/%/results/6_final.gds
+	$(call run_eqcheck_fails,$*)
+
+# timing of the finished top with the slices' netlists and parasitics, each mode at each corner
+flat-timing: | build/stash_cache/results/6_final.gds build/cache_slice/results/cache_slice_slow.lib
+	$(run_flat_timing)

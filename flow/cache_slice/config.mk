@@ -40,6 +40,7 @@ export MAX_ROUTING_LAYER = M6
 
 # scan
 export SCAN_CHAINS = 8
+export SCAN_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 export SCAN_FIRST_CHAIN = 0
 
 # placement

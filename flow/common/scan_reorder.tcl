@@ -26,30 +26,36 @@ proc next_in_chain {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI" && !$inverted} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV)} $master -> kind]} {
-        lappend frontier [list [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+      } elseif {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} $master -> kind]} {
+        lappend frontier [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match *INV $kind]}]]
       }
     }
   }
   return $found
 }
 
-# the pin that first leads from a net toward a port's net, through buffers and inverters
-proc feed_toward {net port_net} {
-  if {$net eq $port_net} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+# whether a net reaches a port's net through buffers and inverters
+proc reaches_port {net port_net} {
+  set frontier [list $net]
+  set seen {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq $port_net} {
+      return 1
+    }
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq $port_net || [feed_toward $output $port_net] ne ""} {
-      return $iterm
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
     }
   }
-  return ""
+  return 0
 }
 
 set reordered 0
@@ -60,7 +66,7 @@ foreach bterm [$block getBTerms] {
   }
   set in_net [$bterm getNet]
   set out_port [$block findBTerm "scan_out\[$chain\]"]
-  if {$in_net eq "NULL" || $out_port eq "NULL"} {
+  if {$in_net eq "NULL" || $out_port eq "NULL" || [$out_port getNet] eq "NULL"} {
     continue
   }
 
@@ -81,16 +87,12 @@ foreach bterm [$block getBTerms] {
   if {[llength $order] == 0} {
     continue
   }
-  # what the last flop feeds toward scan_out: the port itself, or the input of its buffer
-  set last_net [[[lindex $order end] findITerm QN] getNet]
-  if {[$out_port getNet] eq $last_net} {
-    set port_feed $out_port
-  } else {
-    set port_feed [feed_toward $last_net [$out_port getNet]]
+  if {![reaches_port [[[lindex $order end] findITerm QN] getNet] [$out_port getNet]]} {
+    utl::error FLW 953 "chain $chain ends at [[lindex $order end] getName], which does not reach its scan_out"
   }
-  if {$port_feed eq ""} {
-    utl::error FLW 953 "chain $chain ends at [[lindex $order end] getName], not at its scan_out"
-  }
+
+  # the net on which the first flop's scan input sits, behind the port's buffer
+  set first_net [[[lindex $order 0] findITerm SI] getNet]
 
   # leaves in the order of their mean place along the chain
   set members [dict create]
@@ -115,15 +117,25 @@ foreach bterm [$block getBTerms] {
   }
 
   # stitched again: scan input pins off their old nets, each onto its new predecessor's output
-  set previous $in_net
+  set previous $first_net
   foreach flop $new_order {
     set si [$flop findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  $port_feed disconnect
-  $port_feed connect $previous
+  # The old last flop may reach scan_out through cells that also drive logic, so scan_out gets a
+  # buffer of its own from the new last flop; what fed it alone goes with the idle buffers.
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_reordered"]
+  $out_port disconnect
+  $out_port connect $port_net
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] "scan_out_${chain}_buffer"]
+  [$port_buffer findITerm A] connect $previous
+  [$port_buffer findITerm Y] connect $port_net
+  set pin_box [lindex [$out_port getBPins] 0]
+  set box [$pin_box getBBox]
+  $port_buffer setLocation [$box xMin] [$box yMin]
+  $port_buffer setPlacementStatus PLACED
   incr reordered [llength $new_order]
   incr chain_count
   utl::info FLW 954 "chain $chain: [llength $order] flops on [llength $leaves] clock leaves"

@@ -45,6 +45,7 @@ export MAX_ROUTING_LAYER = M7
 
 # scan: the top's own four chains, scan_in[51:48]
 export SCAN_CHAINS = 4
+export SCAN_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 export SCAN_FIRST_CHAIN = 48
 
 # placement
