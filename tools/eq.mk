@@ -1,0 +1,126 @@
+EQCHECK ?= eqcheck
+EQ_THREADS ?= 4
+EQ_BUDGET_S ?= 3600
+
+# The checker refuses a path through a symbolic link and inputs inside its working folder, so each
+# job runs in the real path of build/<level>/eqcheck, with its inputs in in/ below it.
+eq_dir = build/$(1)/eqcheck
+eq_clocks_cache_slice := clk
+eq_clocks_stash_cache := clk ring_clk
+eq_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+eq_libs = $(slow_libs) $(MACRO_LIBS)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+eq_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+
+# The scan chains are stitched in layout and the RTL ties scan_out low, so the outputs are taken off
+# the reference and off a copy of the netlist, and the check holds scan_en low.
+eq_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(eq_libs)) $(addprefix --blackbox ,$(blackboxes_$(1))) \
+  --remove-port scan_out --findings $(2)/ref.findings -o $(2)/ref.v $(abspath $(call eq_rtl,$(1)))
+eq_strip_scan_out = perl -0777 -pe 's/(module\s+\w+\s*\()([^;]*?)(\);)/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . $$3/e; \
+  s/^\s*output\s+(\[\d+:\d+\]\s*)?scan_out;/ wire $$1scan_out;/m'
+
+# Synthesis stages guide the search. A level with a black box gets none, because its stages do not
+# define the box and the checker then reads none of them.
+eq_hints = $(if $(blackboxes_$(1)),,hints: ['in/stages'])
+
+# job file of a level in folder $(2)
+define eq_job
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "liberty_files: $(call eq_list,$(eq_libs))" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: $(call eq_list,$(eq_clocks_$(1)))" \
+  $(if $(word 2,$(eq_clocks_$(1))),"control_rule: off") \
+  "constants: {scan_en: 0}" \
+  $(if $(call eq_hints,$(1)),"$(call eq_hints,$(1))") \
+  "threads: $(EQ_THREADS)" \
+  "budget_wall_s: $(EQ_BUDGET_S)" \
+  "report_json: 'out/report.json'" \
+  "log_file: 'out/eqcheck.log'" > $(2)/job.yaml
+endef
+
+# inputs of a level's job in folder $(2): reference, netlist copy, stages
+define eq_inputs
+rm -rf $(2)/in $(2)/out
+mkdir -p $(2)/in $(2)/out
+$(call eq_reference,$(1),$(2)/in) > $(2)/reference.log 2>&1 || (tail -20 $(2)/reference.log; false)
+grep -v "^\(wire\|memory\|module\|file\) " $(2)/in/ref.findings || true
+$(eq_strip_scan_out) build/$(1)/results/6_final.v > $(2)/in/netlist.v
+grep -q "^ *wire .*scan_out;" $(2)/in/netlist.v
+$(if $(call eq_hints,$(1)),cp -r build/$(1)/synth/stages $(2)/in/stages)
+$(call eq_job,$(1),$(2))
+endef
+
+# Only exit 0 passes; 2 (no answer) fails like 1.
+define run_eqcheck
+$(call eq_inputs,$(1),$(call eq_dir,$(1)))
+cd $$(cd $(call eq_dir,$(1)) && pwd -P) && start=$$(date +%s) && \
+  $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+  echo "eqcheck $(1): exit $$status in $$(( $$(date +%s) - start )) s" | tee -a run.log; \
+  grep "Verdict" run.log; exit $$status
+endef
+
+# The check is seen to fail on a copy of the netlist with the first AND2x2 turned into an OR2x2. It
+# must end with exit 1, a difference found.
+define run_eqcheck_fails
+$(call eq_inputs,$(1),$(call eq_dir,$(1))/fails)
+mv $(call eq_dir,$(1))/fails/in/netlist.v $(call eq_dir,$(1))/fails/unchanged.v
+sed '0,/^\( *\)AND2x2_\(ASAP7_75t_[LRS]*\) /s//\1OR2x2_\2 /' $(call eq_dir,$(1))/fails/unchanged.v > $(call eq_dir,$(1))/fails/in/netlist.v
+diff $(call eq_dir,$(1))/fails/unchanged.v $(call eq_dir,$(1))/fails/in/netlist.v; test $$? -eq 1
+cd $$(cd $(call eq_dir,$(1))/fails && pwd -P) && start=$$(date +%s) && \
+  $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+  echo "eqcheck $(1) with one gate changed: exit $$status in $$(( $$(date +%s) - start )) s" | tee -a run.log; \
+  grep "Verdict\|Found difference" run.log; test $$status -eq 1
+endef
+
+# Flat timing of the finished top: both netlists, the top's constraints, each mode at each corner in
+# a session of its own, beside each level timed alone. FLAT_TOP_RESULTS and FLAT_SLICE_RESULTS may
+# point at another build's results.
+FLAT_TOP_RESULTS ?= build/stash_cache/results
+FLAT_SLICE_RESULTS ?= build/cache_slice/results
+FLAT_REPORTS ?= build/stash_cache/reports
+FLAT_THREADS ?= 4
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+flat_libs_slow = $(slow_libs) $(MACRO_LIBS)
+flat_libs_fast = $(fast_libs) $(MACRO_LIBS)
+
+# Warnings that a session may give: no LEF is read, since timing alone needs none, and the slices'
+# timing views have pins that the top ties. Any other fails the run.
+FLAT_ALLOWED_WARNINGS := LPN-0068 STA-3793
+
+flat_reports = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_REPORTS)/flat_timing_$(mode)_$(corner).txt))
+
+define run_flat_timing
+mkdir -p $(FLAT_REPORTS)
+for mode in $(FLAT_MODES); do \
+  for corner in $(FLAT_CORNERS); do \
+    if [ $$corner = slow ]; then libs="$(flat_libs_slow)"; else libs="$(flat_libs_fast)"; fi; \
+    report=$(FLAT_REPORTS)/flat_timing_$${mode}_$$corner.txt; \
+    rm -f $$report; \
+    for view in flat top slice; do \
+      log=$(FLAT_REPORTS)/flat_timing_$${mode}_$${corner}_$$view.log; \
+      PROJECT_DIR=$(CURDIR) VIEW=$$view MODE=$$mode VIEW_CORNER=$$corner \
+        TOP_RESULTS=$(abspath $(FLAT_TOP_RESULTS)) SLICE_RESULTS=$(abspath $(FLAT_SLICE_RESULTS)) VIEW_LIBS="$$libs" \
+        $(LAYPNR) -exit -no_splash -threads $(FLAT_THREADS) flow/common/flat_timing.tcl > $$log 2>&1 \
+        || { tail -20 $$log; exit 1; }; \
+      ! grep "\[\(WARNING\|ERROR\)" $$log | grep -v "$(subst $(space),\|,$(FLAT_ALLOWED_WARNINGS))" || exit 1; \
+      grep -q "^  hold failing" $$log || { echo "$$log: no figures"; exit 1; }; \
+      sed -n '/^timing /,$$p' $$log >> $$report; \
+      echo >> $$report; \
+    done; \
+    grep -A14 "^timing flat" $$report | grep "^timing\|^  "; \
+  done; \
+done
+grep -h "^flat timing" $(flat_reports)
+test "$$(grep -h "^flat timing .*: met$$" $(flat_reports) | wc -l)" -eq $(words $(flat_reports))
+endef
