@@ -11,6 +11,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(SLICE_DIR)/cache_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_DIR)/cache_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_DIR)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_DIR)/cache_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_DIR)/cache_slice_fast.lib
 
@@ -82,7 +84,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_HOLD_REPAIR = 0
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr half
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# The global-route estimate prices a spine stage at about 60 ps where the extracted spine takes 17
+# to 20, so hold repaired there put chains of up to 27 buffers on paths that had no hold problem
+# once routed (Run 7). Hold is repaired on the routed, extracted design instead, and the earlier
+# steps take only ends that miss hold by over a nanosecond.
+export HOLD_SLACK_MARGIN = -1000
+export ROUTED_HOLD_MARGIN = 10
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report_rc.tcl
