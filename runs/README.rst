@@ -64,6 +64,17 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - 0
      - 7,677 um2
 
+   * - `r07 <r07_top_routed.rst>`_
+     - ``stash_cache``
+     - GDS (flow), no sign-off
+     - -227.2 ps (extracted)
+     - -1,032 ns (flow's report)
+     - -132.0 ps (extracted, slow)
+     - none short of tracks
+     - 120
+     - 38,538 um2
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models) and
-`r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run). The pictures
+`r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
+`r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures
 ``cache_slice_place.png`` and ``stash_cache_place.png`` are of run r04.

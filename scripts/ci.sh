@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The landing checks. The function checks of both levels run beside the flow; a step that needs an
-# earlier step's output waits for it. The last line counts the steps.
+# The landing checks. The function checks of both levels run beside the flow, which takes each level
+# through detailed routing; a step that needs an earlier step's output waits for it. The last line
+# counts the steps.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -52,6 +53,33 @@ placed_setup() {
   fi
 }
 
+# A routed level has no router DRC violation and no setup or hold violation in the flow's final
+# report, unless signoff/pending lists it under <level>_routed_drc, _routed_setup or _routed_hold.
+routed() {
+  local level=$1 drc_report=build/$1/reports/5_route_drc.rpt final_report=build/$1/reports/6_finish.rpt
+  local status=0 drc setup hold
+  if [ ! -f "$drc_report" ] || [ ! -f "$final_report" ]; then
+    echo "missing $drc_report or $final_report"
+    return 1
+  fi
+  drc=$(grep -c "^violation type" "$drc_report")
+  setup=$(sed -n 's/^setup violation count \([0-9]*\)$/\1/p' "$final_report")
+  hold=$(sed -n 's/^hold violation count \([0-9]*\)$/\1/p' "$final_report")
+  if [ -z "$setup" ] || [ -z "$hold" ]; then
+    echo "no violation counts in $final_report"
+    return 1
+  fi
+  for entry in "drc $drc" "setup $setup" "hold $hold"; do
+    set -- $entry
+    echo "routed $level: $1 violations $2"
+    if [ "$2" -ne 0 ] && ! grep -q "^${level}_routed_$1 " signoff/pending; then
+      echo "  not listed in signoff/pending"
+      status=1
+    fi
+  done
+  return $status
+}
+
 step lock signoff lock
 
 # function checks of both levels, beside the flow
@@ -71,6 +99,16 @@ for level in cache_slice stash_cache; do
     step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/results/3_place.def" \
       --out "build/ci/early_$level"
     step "targets_$level" make "check-floorplan-$level"
+  fi
+  step "route_$level" make "final-$level"
+  if [ "$level" = cache_slice ]; then
+    step "views_$level" make "abstract-$level"
+  fi
+  if [ -f "build/$level/results/6_final.gds" ]; then
+    step "routed_$level" routed "$level"
+    step "layout_$level" signoff run "signoff/$level.toml" \
+      --only placement,macros,grid,routing,sdc,constrained,exceptions --out "build/ci/layout_$level"
+    step "eqcheck_$level" make "eqcheck-$level"
   fi
 done
 
