@@ -161,7 +161,7 @@ credits of all the lines that the descriptor depends on are back.
 
 The bank looks a line up only when all four of its beats have arrived, so a line's credit always
 comes after its last beat. For a line whose beats come on consecutive cycles, whose bank is idle and
-which hits or replaces a clean or invalid way, the credit pulse comes 18 cycles after the cycle of
+which hits or replaces a clean or invalid way, the credit pulse comes 19 cycles after the cycle of
 the first beat. This is less than the 24 beats that six credits cover, so a port can send a beat in
 every cycle. When several credits are owed to one port, their pulses come one a cycle.
 

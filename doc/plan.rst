@@ -159,8 +159,10 @@ strip (about 1,000 um).
    * - ``bank_arbiter``
      - 12
      - North band above each bank. Round robin among the eight core lanes, granting only against a
-       core queue credit of the bank. The 8:1 payload mux of 165 bits is driven straight from the
-       winning lane.
+       core queue credit of the bank. The order of the lanes, the allowed lanes and the credits are
+       formed from registers before the requests arrive, so a request passes only the winner's AND
+       and the payload select. The winner is built three times, each copy driving a third of the
+       8:1 payload select of 165 bits.
    * - ``stash_arbiter``
      - 12
      - South band below each bank. The same between the two stash lanes, held on one lane from the
@@ -168,12 +170,15 @@ strip (about 1,000 um).
    * - ``response_return``
      - 8
      - One per core port, side by side at mid-strip north. Each picks one bank a cycle whose head
-       will be for its port and carries the response on one 133-bit bus per port. The grant is
-       registered at mid-strip and again above the granted bank.
+       will be for its port. The grant is registered at mid-strip and again above the granted bank.
+       A cycle after the send, the port selects the granted bank's head from the captures in
+       ``send_track`` and registers it at the core.
    * - ``send_track``
      - 1
      - Mid-strip north, beside the response arbiters. It ORs their mid-strip grants into the set of
-       banks that send in the next cycle, and registers it as the set that sends in this cycle.
+       banks that send in the next cycle, and registers it as the set that sends in this cycle. It
+       also captures, in one register per bank, the head that each bank sends, as it arrives at
+       mid-strip.
    * - ``fabric_egress``
      - 1
      - A chain stage below each slice merges its two banks with the chain from the west or east end.
@@ -189,13 +194,13 @@ strip (about 1,000 um).
        slices 3 to 5.
    * - ``stash_done_gather``
      - 1
-     - The ``stash_done`` pulses registered beside each slice, then counted at mid-strip south for
-       the two credit counters.
+     - The ``stash_done`` pulses registered beside each slice and again at mid-strip south, then
+       counted there for the two credit counters.
    * - ``duel_selector``
      - 1
      - Mid-strip north. The 10-bit set-dueling selector, moved by the leader-set events of all 12
-       banks, which are registered beside each slice and summed at mid-strip. One registered copy
-       of the follower policy bit goes to each slice.
+       banks, which are registered beside each slice and again at mid-strip, then summed into a
+       register. One registered copy of the follower policy bit goes to each slice.
    * - ``init_control``
      - 1
      - Mid-strip north. The slices' ``init_done`` flags, registered beside each slice and combined
@@ -209,6 +214,13 @@ strip (about 1,000 um).
      - 1
      - West edge, at the ring pins. The ring protocol and the ring side of the handshake in
        ``ring_clk``.
+
+Four small units hold the selects behind the long wires and are kept whole by synthesis, which
+would otherwise rebuild them for area and put the late signal 8 to 11 gates deep:
+``ordered_winner`` (the winner of a set of requests from a registered order), ``one_hot_select``
+(a two-level AND-OR select), ``late_select`` (a 2:1 select whose select arrives late) and
+``masked_any`` (a two-level OR of masked requests). Keeping them whole cost about 10,000 cells at
+synthesis (87,127 against 76,966).
 
 Request lanes and arbitration
 -----------------------------
@@ -228,7 +240,9 @@ A refused lane becomes a waiting lane. One waiting lane at a time holds the prio
 and wins whenever it presents a request for that bank. While it has no request there, other lanes
 are granted only if the bank has two or more core queue credits, so one credit is kept for it. No
 lane starves. With eight cores streaming to one bank, the forced refusals hold the bank to about
-0.75 requests a cycle. The round-robin mask and the priority lane are registers.
+0.75 requests a cycle. The last winner, the round-robin mask, the priority lane, the waiting lanes
+and the credits are brought up to date from registers at the start of each cycle, so that the order
+of the lanes is settled before the requests arrive.
 
 The stash arbiter locks onto a lane from the first beat of a line to its last. When it is free, a
 lane that waited has the first claim on the next line.
@@ -539,7 +553,7 @@ edge k ends cycle k - 1, so the response is valid in cycle 11.
      - response grant again, ``rsp_send``
      - above the bank
    * - 10
-     - response bus
+     - sent head captured (``send_track``)
      - mid-strip
    * - 11
      - core response port register
@@ -554,8 +568,9 @@ The response arbitration needs two cycles. The response request, registered in B
 1,000 um to the arbiters at mid-strip, and the grant travels the same distance back to the bank. In
 one cycle this would be about 400 ps of wire each way plus the pick among 12 banks (about 150 ps),
 clock-to-output, setup and uncertainty, which is more than 952 ps. The grant is therefore registered
-at mid-strip (edge 8) and again above the bank (edge 9), where it drives ``rsp_send``. A separate
-4-bit register at mid-strip selects the granted bank onto the port's bus. To hide the extra cycle,
+at mid-strip (edge 8) and again above the bank (edge 9), where it drives ``rsp_send``. A one-hot copy
+of the grant, registered at mid-strip in cycles 9 and 10, selects the captured head of the granted
+bank into the port register. To hide the extra cycle,
 each bank sends the arbiters a registered list of its next three heads (``rsp_ahead``), and each
 arbiter picks the head that the bank will hold two cycles later. It learns which banks send in this
 cycle and the next from ``send_track``, which uses only the grant registers at mid-strip, so that no
@@ -579,8 +594,10 @@ counts are given in Masan-SC interface, Slice interface.
    * - ``fabric_in`` to the slice's ``fill_valid``
      - 2 registers
    * - slice ``stash_done`` to ``stashS_credit``
-     - 3 cycles
-   * - leader-set event or parity error of a bank to the selector or ``parity_errors``
+     - 4 cycles
+   * - leader-set event of a bank to the selector
+     - 4 cycles
+   * - parity error of a bank to ``parity_errors``
      - 3 cycles
 
 Throughput
