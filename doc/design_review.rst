@@ -67,8 +67,8 @@ been run yet.
      - All lane and response registers stand near mid-strip, so no segment is longer than about
        1,000 um and all pairs have the same count. No fallback stage is planned. The response path
        later took a second cycle (A1).
-     - testbench ``workload`` (latency), placed timing of the top in Run 1
-     - latency passes, top timing misses
+     - testbench ``workload`` (latency), placed and routed timing of the top in Runs 1, 4 and 7
+     - latency passes, top timing misses (placed -103.7 ps, Run 7)
    * - R6
      - The SRAMs are never initialized. From an all-ones start each tag is valid and dirty, and the
        first miss writes back a line that was never written.
@@ -121,8 +121,8 @@ been run yet.
        south band and the fabric egress is chained toward the middle. The band heights are derived
        from the RTL's widths, about 2,750 wires in the north band and 850 in the south band, and the
        strip is 5.7 to one.
-     - global route of the top
-     - not run yet
+     - global route of the top in Run 7
+     - run, no edge short of tracks; horizontal use of the whole die 38% on M2, 50% on M4, 61% on M6
    * - R12
      - An even split of the 3% IR drop leaves the top too little. The top carries 479 mW of macro
        power from the bumps to the slices' pins, which alone reads about 1.1 to 2.3%.
@@ -130,7 +130,8 @@ been run yet.
      - 1.0% in each slice and 2.0% in the top, with the bump sites given to sign-off as the power
        sources.
      - sign-off IR drop at both levels
-     - not run yet
+     - slice 0.62% (sign-off, Run 5); top 2.67% in the flow's own analysis (Run 7), sign-off not
+       run yet
    * - R13
      - The top needs more than 33,000 cells once response storage and lane repeaters are counted.
      - moderate
@@ -138,7 +139,8 @@ been run yet.
        from the synthesized cells. The replay buffers (S1), the stash line buffers and the arbiters'
        payload muxes brought the top to 77,491 cells at the first synthesis, within the sign-off
        size bar of 99,000. The design is not cut to meet the plan, and the plan's size is corrected.
-     - cell counts of Run 1
+       The selects kept whole behind the long wires brought it to 87,603 (Run 7).
+     - cell counts of Runs 1 and 7
      - run, over the plan, within the bar
    * - S1
      - Two cores stream to one bank. The arbiter grants one lane, and the other lane's request,
@@ -199,8 +201,8 @@ been run yet.
        allowed, with one cycle to spare. The first placement found a path from each arbiter to the
        bank and back through the shared send signal, so the arbiters now learn which banks send
        from a tracker at mid-strip that uses only the mid-strip grants.
-     - testbench ``workload`` (latency), placed timing of the top in Run 1
-     - latency passes, top timing misses
+     - testbench ``workload`` (latency), placed and routed timing of the top in Runs 1, 4 and 7
+     - latency passes, top timing misses (placed -103.7 ps, Run 7)
    * - A2
      - Request-lane replay. A lane's request to bank 0 is refused and its next request, also to bank
        0 and already sent, is granted, so two requests of one core to one line are performed out of
