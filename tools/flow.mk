@@ -123,7 +123,7 @@ build/%/results/5_1_grt.odb: build/%/results/4_cts.odb
 	$(call report,$*,5_1_grt)
 	grep -A8 "^timing" build/$*/reports/5_1_grt_summary.txt
 
-build/%/results/5_route.odb: build/%/results/5_1_grt.odb
+build/%/results/5_route.odb: build/%/results/5_1_grt.odb $$(wildcard flow/$$*/route_repair.tcl)
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF, netlist, parasitics and the merged GDS
