@@ -39,6 +39,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["core*_req_addr[0]", "core*_req_addr[1]", "core*_req_addr[2]", "core*_req_addr[3]"]
+reason = "accesses are whole 16-byte beats, so the four byte-offset bits of a core address are not read (Masan-SC interface, core ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["fabric_in_kind", "fabric_in_addr", "fabric_in_last"]
+reason = "a fill is routed by its id and its four beats are counted, so the fill's kind, address and last flag are not read (Masan-SC interface, fabric ports)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
