@@ -74,7 +74,18 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - 120
      - 38,538 um2
 
-Other records: `r02 <r02_protocol_models.rst>`_ (protocol models) and
+   * - `r08 <r08_top_routed_repair.rst>`_
+     - ``stash_cache``
+     - GDS (flow), sign-off of layout and timing
+     - -241.6 ps (extracted, slow)
+     - -952.7 ns (flow's SPEF)
+     - -139.8 ps (extracted, slow)
+     - none short of tracks
+     - 0
+     - 33,048 um2 at global routing
+
+Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
-`r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures
-``cache_slice_place.png`` and ``stash_cache_place.png`` are of run r04.
+`r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures ``cache_slice_place.png`` and
+``stash_cache_place.png`` are of run r04, ``cache_slice_final.png`` of run r05 and
+``stash_cache_final.png`` of run r08.

@@ -1,0 +1,61 @@
+Run 8: the top routed again, hold repaired on the routed design
+===============================================================
+
+The top was taken again from its floorplan to GDS with the M8 and M9 straps 2.4 um apart, hold
+left alone before detailed routing, and the routed repair of ``flow/stash_cache/route_repair.tcl``
+(flow of commit 0b243b7, RTL of commit b874179, the slice of Run 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7
+     - Run 8
+   * - Cells after global routing
+     - 246,376
+     - 200,093
+   * - Router DRC
+     - 120 (M8 and M9 straps)
+     - 0
+   * - Setup WNS, own extraction, slow corner
+     - -227.2 ps
+     - -241.6 ps
+   * - Hold WNS, own extraction, slow corner
+     - -132.0 ps
+     - -139.8 ps
+   * - Setup and hold ends, the flow's final report
+     - 6,905 and 5,914
+     - 5,699 and 2,327
+   * - Static drop, the flow's own analysis
+     - 2.67%
+     - 2.46%
+   * - Mean clock arrival of the top's registers, slow corner
+     - 569 ps
+     - 577 ps (slices 576 ps)
+
+The routed repair started from setup -889.5 ps and hold -352.3 ps as its own extraction read them,
+and kept two rounds that left setup where it was and hold at -314 ps:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -889.515, total -928517.714, hold slack -352.277
+   [INFO RCX-0911] Round 1 kept: setup slack -890.650, total -964682.120, hold slack -314.007
+   [INFO RCX-0911] Round 2 kept: setup slack -890.796, total -979513.882, hold slack -314.130
+
+The same layout, extracted in a session of the slow corner alone, reads -241.6 ps, and the worst
+ends there are the response ports of core 7: each port register feeds 16 hold buffers before its
+output buffer, because the output's hold check counts the port's clock against the mean arrival of
+all registers with 5% derates on both, over about 580 ps of clock tree at the slow corner. The
+flow's final report and the flat timing, which read the flow's SPEF, give -891.5 ps on a lane
+payload path, where they price a spine stage at 40 to 48 ps against 17 to 20 in the other
+extraction. Sign-off's own extraction decides; its figures are below where it ran.
+
+Checks on this layout:
+
+* equivalence of the final netlist with the RTL (``make eqcheck-stash_cache``): equivalent, 21 s;
+* scan shift (``make scan-shift SCAN_STAGE=6_final``): 52 of 52 chains shift, the top's chains of
+  10,043 to 10,045 flops and the ring chain of 102;
+* flat timing (``make flat-timing``): func slow -891.5 ps setup, 5,546 ends, hold -354.3 ps; func
+  fast -394.6 ps setup, hold -260.9 ps; the slices inside the flat design miss setup by up to
+  443.9 ps on their input paths, where alone they meet it, and meet hold (+28.7 ps); the flow's top
+  SPEF leaves 5,858 drivers unannotated, so these figures are estimates.
