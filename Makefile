@@ -67,6 +67,30 @@ reset-x-fails:
 reset-x-netlist: | build/cache_slice/results/1_2_yosys.v build/stash_cache/results/1_2_yosys.v
 	$(run_reset_x_netlist)
 
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC of each mode
+HANDOFF := build/handoff
+.PHONY: handoff signoff
+handoff: final abstract
+	mkdir -p $(HANDOFF)/cache_slice $(HANDOFF)/stash_cache
+	for level in $(LEVELS); do \
+	  cp build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp build/cache_slice/results/cache_slice.lef build/cache_slice/results/cache_slice_*.lib $(HANDOFF)/cache_slice/
+	ls -l $(HANDOFF)/*
+
+# every level rebuilt to GDS, the sign-off command on each, then the project's own checks
+signoff: handoff
+	signoff run signoff/cache_slice.toml --out build/signoff/cache_slice
+	signoff run signoff/stash_cache.toml --out build/signoff/stash_cache
+	$(MAKE) scan-shift SCAN_STAGE=6_final
+	$(MAKE) reset-x
+	$(MAKE) eqcheck-cache_slice eqcheck-stash_cache
+	$(MAKE) clock-report-cache_slice clock-report-stash_cache
+	$(MAKE) flat-timing
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 include scripts/project.mk
