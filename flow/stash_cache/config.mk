@@ -82,7 +82,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # hold is repaired from the global routes on; at the tree it took 31,000 buffers for a skew that
 # the routes do not have.
 export CLOCK_HOLD_REPAIR = 0
-export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr half
+# The ring clock runs 1,000 um from its pin on the west edge to the handshake at mid-strip, which the
+# tree builder left as one wire of 2.7 ns slew unless told to put a buffer every 80 um.
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -max_slew 60 -max_skew 30 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr half -distance_between_buffers 80
 export SETUP_SLACK_MARGIN = 0
 # The global-route estimate prices a spine stage at about 60 ps where the extracted spine takes 17
 # to 20, so hold repaired there put chains of up to 27 buffers on paths that had no hold problem
