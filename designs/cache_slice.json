@@ -78,7 +78,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=review +seed=1",
-      "+test=replacement +seed=1",
+      "+test=replacement +seed=1 +recency_fault=700,5000",
       "+test=protocol +seed=1",
       "+test=banks +seed=1"
     ]

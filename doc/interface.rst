@@ -466,9 +466,13 @@ miss) adds 1 in an MRU-leader set and subtracts 1 in a rank-5 leader set. The ev
 in one cycle are summed, and the selector saturates at 0 and 1023. Each slice receives
 ``selector[9]`` through a register of its own.
 
-A recency word read from the macro with bad parity is replaced by the initial word (way w at rank
-w, unread bits clear) for that access and written back corrected. The error is counted once in
-``parity_errors``.
+A recency word is checked when a lookup reads it from the macro. A lookup that takes the word from
+one of the two previous updates of its set does not read the macro and sees no error. On bad
+parity the lookup chooses its victim and moves the ranks as if the set held the initial word (way w
+at rank w, unread bits clear), and writes the result back with good parity. A lookup that changes
+no rank (a core miss, or a lookup that must wait) writes the initial word back. Since every lookup
+writes its set back, a bad word is counted once in ``parity_errors``, whatever kind of lookup reads
+it. A word that the initialization walk rewrites before any lookup reads it is not counted.
 
 Ordering and collisions
 =======================

@@ -505,7 +505,8 @@ Initialization
 
 After its reset ends, each bank walks sets 0 to 63, one set a cycle, writing an invalid word into
 all eight tag macros and the initial recency word (way w at rank w, unread bits clear, correct
-parity). The walk takes 64 cycles. The slice raises ``init_done`` when both banks are done, which
+parity). The walk takes 64 cycles, and writes the recency word of set s into the macro at edge
+s + 3 after the release of ``rst_n`` (edge 0), the same edge in every bank. The slice raises ``init_done`` when both banks are done, which
 takes the two synchronizer edges, the walk, the bank's flag and the slice's register. The top
 registers each slice's flag beside the slice and ends initialization when all six are set and the
 drain window of ``fabric_ingress`` is over. The window is the longer of the two and sets the time
@@ -1108,8 +1109,12 @@ it stands, through the top's testbench.
    * - ``protocol``
      - The counterexamples of the protocol models, each from a fresh reset.
 
-No run injects a recency parity error, so the repair of a bad word and its count are not exercised
-by the testbench.
+The ``replacement`` run also injects recency parity errors. The behavioural model of the recency
+macro sets bit (address mod 33) of every stored word at the clock edges that ``+recency_fault``
+lists. The first fault falls in the initialization walk after a timed reset, the second on
+resident lines, and the reference model predicts every error, the repaired victim and rank order,
+and the count in ``parity_errors``. The ``banks`` run sends every requester to banks of every
+slice at once.
 
 Protocol models
 ===============

@@ -306,6 +306,8 @@ package stash_cache_model;
     fabric_expect_t expected[$];
     int last_way;
     bit last_hit;
+    bit faulty[UNITS*SETS];
+    int parity_errors;
 
     function new();
       reset();
@@ -320,9 +322,12 @@ package stash_cache_model;
         rank[i] = i % WAYS;
         unread[i] = 0;
       end
+      foreach (faulty[i])
+        faulty[i] = 0;
       core_mask = 8'hfc;
       stash_mask = 8'h03;
       selector = 512;
+      parity_errors = 0;
       expected.delete();
     endfunction
 
@@ -358,6 +363,47 @@ package stash_cache_model;
       rank[index(unit, set, way)] = target;
     endfunction
 
+    function line_t line_at(int unit, int set, int way);
+      return line_from(unit, set, tag[index(unit, set, way)]);
+    endfunction
+
+    // recency parity
+    // a fault sets bit (set mod 33) of the recency word of each set. The next lookup of the set reads the
+    // word; if the bit was 0 the parity is bad, the error is counted and the lookup starts from the
+    // initial word.
+
+    function bit [32:0] recency_word(int unit, int set);
+      bit [32:0] word;
+      word = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        word[3 * way +: 3] = 3'(rank[index(unit, set, way)]);
+        word[24 + way] = unread[index(unit, set, way)];
+      end
+      word[32] = ^word[31:0];
+      return word;
+    endfunction
+
+    function void fault(int first_set, int last_set);
+      for (int unit = 0; unit < UNITS; unit++)
+        for (int set = first_set; set <= last_set; set++)
+          faulty[unit * SETS + set] = 1;
+    endfunction
+
+    function void lookup(int unit, int set);
+      bit [32:0] word;
+      if (!faulty[unit * SETS + set])
+        return;
+      faulty[unit * SETS + set] = 0;
+      word = recency_word(unit, set);
+      if (word[set % 33])
+        return;
+      parity_errors++;
+      for (int way = 0; way < WAYS; way++) begin
+        rank[index(unit, set, way)] = way;
+        unread[index(unit, set, way)] = 0;
+      end
+    endfunction
+
     function int insertion_rank(int set);
       if (set == SET_MRU_A || set == SET_MRU_B)
         return INSERT_MRU;
@@ -384,6 +430,7 @@ package stash_cache_model;
       fabric_expect_t item;
       unit = unit_of(line);
       set = set_of(line);
+      lookup(unit, set);
       way = find(unit, set, tag_of(line));
       last_hit = way >= 0;
       if (way < 0) begin
@@ -420,6 +467,7 @@ package stash_cache_model;
       int slot;
       unit = unit_of(line);
       set = set_of(line);
+      lookup(unit, set);
       way = find(unit, set, tag_of(line));
       last_hit = way >= 0;
       if (way < 0) begin

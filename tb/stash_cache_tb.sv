@@ -290,6 +290,9 @@ module stash_cache_tb;
   longint credit_log[STASH_PORTS * 64];
   int credit_count[STASH_PORTS];
 
+  // +recency_fault=E1,E2 gives the clk edges at which the recency macros take a fault
+  longint fault_edges[$];
+
   // +trace=LINE prints every event of one line
   bit trace_on = 1'b0;
   line_t trace_line = '0;
@@ -311,6 +314,40 @@ module stash_cache_tb;
   function automatic longint min_of(longint first, longint second);
     return first < second ? first : second;
   endfunction
+
+  // numbers separated by commas
+  typedef longint longint_queue_t[$];
+
+  function automatic longint_queue_t edge_list(string text);
+    longint_queue_t values;
+    longint value;
+    bit digits;
+    value = 0;
+    digits = 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] >= "0" && text[i] <= "9") begin
+        value = value * 10 + longint'(text[i] - "0");
+        digits = 1'b1;
+      end else if (digits) begin
+        values.push_back(value);
+        value = 0;
+        digits = 1'b0;
+      end
+    end
+    if (digits)
+      values.push_back(value);
+    return values;
+  endfunction
+
+  // the number of clk edges so far; the first rising edge comes half a period after time 0
+  function automatic longint edge_index();
+    return longint'($floor($realtime / period_ns + 0.5 + 1.0e-6));
+  endfunction
+
+  task automatic wait_edge(longint target);
+    while (edge_index() < target)
+      @(posedge clk);
+  endtask
 
   // clocks
 
@@ -959,8 +996,16 @@ module stash_cache_tb;
     case (op.address)
       0: if (value[15:1] != 15'h0080)
           fail($sformatf("ring status reads %h", value));
-      3, 5: if (value != 0)
+      3: if (value != 0)
           fail($sformatf("ring register %0d reads %h", op.address, value));
+      5: begin
+        if (op.write && value != 0)
+          fail($sformatf("parity_errors holds %0d after a write", value));
+        else if (!op.write && value != exact.parity_errors)
+          fail($sformatf("parity_errors reads %0d, expected %0d", value, exact.parity_errors));
+        if (op.write)
+          exact.parity_errors = 0;
+      end
       4: if (value[15:10] != 0)
           fail($sformatf("ring selector reads %h", value));
       default: if (value != 0)
@@ -2142,6 +2187,10 @@ module stash_cache_tb;
     core_op op;
     stash_item item;
     int result;
+    ring_op ring;
+    longint reads_before;
+    longint begun;
+    longint start;
     begin_test();
     set_fabric(100, 6, 20, 1);
 
@@ -2249,6 +2298,45 @@ module stash_cache_tb;
       lines.push_back(set_lines[i]);
     restore_masks();
 
+    // a core miss, then a stash line, that waits for a way goes on when a mask write allows another
+    // one, while the fill that holds the only allowed way is kept back within the fabric's bound
+    set_lines.delete();
+    for (int index = 0; index < 4; index++)
+      set_lines.push_back(make_line(5, 52 + index / 2, index % 2, 'h1c00));
+    for (int stash = 0; stash < 2; stash++) begin
+      set_masks('h01, 'h01);
+      fabric_fill_hold = 1'b1;
+      reads_before = fabric_read_count;
+      op = core_request(0, set_lines[2 * stash], 0, 1'b0);
+      wait_fabric_reads(reads_before + 1);
+      if (stash == 0)
+        op = core_request(1, set_lines[1], 1, 1'b0);
+      else
+        item = stash_request(0, set_lines[3]);
+      repeat (30) @(posedge clk);
+      if (fabric_read_count != reads_before + 1 || (stash == 1 && item.written != NEVER))
+        fail("a request took the way that a miss holds");
+      ring = ring_start(1'b1, stash == 0 ? 1 : 2, 'h03);
+      begun = cycle;
+      start = -1;
+      while ((start < 0 || cycle - start < 40) && cycle - begun < 2000) begin
+        @(posedge clk);
+        if (start < 0 && ring.done)
+          start = cycle;
+        if (stash == 0 ? fabric_read_count == reads_before + 2 : item.written != NEVER)
+          break;
+      end
+      if (stash == 0 && fabric_read_count != reads_before + 2)
+        fail("a core miss that waits for a way does not try again after the core mask write");
+      if (stash == 1 && item.written == NEVER)
+        fail("a stash line that waits for a way does not try again after the stash mask write");
+      fabric_fill_hold = 1'b0;
+      wait_quiet(5000);
+    end
+    foreach (set_lines[i])
+      lines.push_back(set_lines[i]);
+    restore_masks();
+
     // a descriptor published after the credits of its packet lines: the core sees the packet
     set_fabric(100, 6, 20, 1);
     for (int index = 0; index < 6; index++) begin
@@ -2271,6 +2359,190 @@ module stash_cache_tb;
     check_registers(1'b1);
   endtask
 
+  // recency parity
+  // +recency_fault=E1,E2 makes every recency macro set bit (set mod 33) of each word at edges E1 and E2.
+  // A reset is timed so that E1 comes in the initialization walk, which writes set s at edge s + 3 after
+  // the release: sets 0 to 31 keep the fault and sets 32 and up are written after it. E2 comes on
+  // resident lines while the block is idle. The replacement model predicts every error and repair.
+
+  localparam int WALK_WRITE_EDGE = 3;
+  localparam int WALK_LAST_FAULTY = 31;
+  localparam int FAULT_SET_HIT = 25;
+  localparam int FAULT_SET_STASH = 0;
+
+  task automatic parity_count(string what);
+    int result;
+    ring_access(1'b0, 5, 0, result);
+    $display("parity: %0d errors %s", result, what);
+    ring_access(1'b1, 5, 0, result);
+  endtask
+
+  task automatic parity_cases();
+    exact_step_t steps[$];
+    int walk_sets[$];
+    int extra_sets[$];
+    core_op ops[$];
+    stash_item items[$];
+    longint release_at;
+    longint start;
+    bit busy;
+    line_t line;
+
+    if (fault_edges.size() != 2) begin
+      fail($sformatf("+recency_fault gives %0d edges, the parity cases take two", fault_edges.size()));
+      return;
+    end
+
+    // E1 in the walk: bits 3 and 9 are already 1 in the initial word, so sets 3 and 9 stay good
+    release_at = fault_edges[0] - WALK_WRITE_EDGE - WALK_LAST_FAULTY;
+    if (edge_index() > release_at - 6) begin
+      fail($sformatf("edge %0d is too late for a release at edge %0d", edge_index(), release_at));
+      return;
+    end
+    wait_edge(release_at - 5);
+    assert_clk_reset();
+    release_clk_reset(4);
+    wait_ready();
+    wait_quiet(2000);
+    exact.fault(0, WALK_LAST_FAULTY);
+    walk_sets = '{1, 3, 9, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33};
+    foreach (walk_sets[i]) begin
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++)
+        steps.push_back(core_step(unit % CORES, make_line(unit, walk_sets[i], 0, 'h4000), i % BEATS, 1'b0));
+      exact_batch(steps, $sformatf("read of set %0d after the fault in the walk", walk_sets[i]));
+    end
+
+    // slice k reads k more faulty sets, so that no two slices count alike
+    extra_sets = '{2, 4, 5, 6, 8};
+    foreach (extra_sets[i]) begin
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++)
+        if (unit / BANKS > i)
+          steps.push_back(core_step(unit % CORES, make_line(unit, extra_sets[i], 0, 'h4000), 0, 1'b0));
+      exact_batch(steps, $sformatf("read of set %0d after the fault in the walk", extra_sets[i]));
+    end
+    parity_count("after the fault in the walk");
+
+    // resident lines for E2: eight dirty lines in one set, a dirty line in way 2 of sets 40 and 41, a
+    // stash line in sets 57 and 58, and set 0 as the walk left it
+    exact_mask(1, 'hff);
+    for (int index = 0; index < WAYS; index++) begin
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++)
+        steps.push_back(core_step(unit % CORES, make_line(unit, FAULT_SET_HIT, 1 + index, 'h4000), index % BEATS, 1'b1));
+      exact_batch(steps, $sformatf("write %0d of set %0d", index, FAULT_SET_HIT));
+    end
+    exact_mask(1, 'h04);
+    for (int set = 40; set <= 41; set++) begin
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++)
+        steps.push_back(core_step(unit % CORES, make_line(unit, set, 0, 'h4000), 0, 1'b1));
+      exact_batch(steps, $sformatf("write of set %0d", set));
+    end
+    for (int set = 57; set <= 58; set++) begin
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++)
+        steps.push_back(stash_step(unit % STASH_PORTS, make_line(unit, set, 0, 'h4000)));
+      exact_batch(steps, $sformatf("stash line of set %0d", set));
+    end
+
+    // one more lookup of each set read after the first fault, so that a bit that a lookup's write gets
+    // wrong is not put right by the replay's write
+    foreach (walk_sets[i]) begin
+      if (walk_sets[i] == FAULT_SET_HIT)
+        continue;
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++)
+        steps.push_back(core_step(unit % CORES, make_line(unit, walk_sets[i], 0, 'h4000), 3, 1'b0));
+      exact_batch(steps, $sformatf("second read of set %0d", walk_sets[i]));
+    end
+    if (edge_index() > fault_edges[1] - 16) begin
+      fail($sformatf("edge %0d is too late for the fault at edge %0d", edge_index(), fault_edges[1]));
+      return;
+    end
+    wait_edge(fault_edges[1] + 2);
+    exact.fault(0, SETS - 1);
+
+    // two dirty victims fill each bank's eviction buffer while fabric_out is held, then a stash line
+    // misses in set 0 with a clean victim: its word is repaired and the stash way must still move
+    exact.expected.delete();
+    fabric_seen.delete();
+    fabric_stall = 1'b1;
+    for (int set = 40; set <= 41; set++)
+      for (int unit = 0; unit < UNITS; unit++) begin
+        line = make_line(unit, set, 1, 'h4000);
+        exact.core_access(line, 1'b0);
+        ops.push_back(core_request(unit % CORES, line, 1, 1'b0));
+      end
+    repeat (60) @(posedge clk);
+    for (int unit = 0; unit < UNITS; unit++) begin
+      line = make_line(unit, FAULT_SET_STASH, 0, 'h4400);
+      exact.stash_access(line, unit % STASH_PORTS);
+      items.push_back(stash_request(unit % STASH_PORTS, line));
+    end
+    start = cycle;
+    busy = 1'b1;
+    while (busy && cycle - start < 1000) begin
+      @(posedge clk);
+      busy = 1'b0;
+      foreach (items[i])
+        if (items[i].written == NEVER)
+          busy = 1'b1;
+    end
+    if (busy)
+      fail("stash lines beside full eviction buffers are not written");
+    fabric_stall = 1'b0;
+    foreach (ops[i])
+      wait_answer(ops[i]);
+    start = cycle;
+    while (fabric_seen.size() < exact.expected.size() && cycle - start < 400)
+      @(posedge clk);
+    repeat (6) @(posedge clk);
+    expect_fabric(exact.expected, "misses with dirty victims and stash lines after the fault");
+
+    // the next stash line of set 0 takes the other stash way
+    steps.delete();
+    for (int unit = 0; unit < UNITS; unit++)
+      steps.push_back(stash_step(unit % STASH_PORTS, make_line(unit, FAULT_SET_STASH, 1, 'h4400)));
+    exact_batch(steps, $sformatf("second stash line of set %0d after the fault", FAULT_SET_STASH));
+
+    // hits on the stash lines of sets 57 and 58 and on way 4 of the set of eight dirty lines, each the
+    // first lookup of its set after the fault, then a hit on way 0. A rank that the repair left on two
+    // ways would make way 0 the victim before way 4. Misses then show the ranks.
+    for (int set = 57; set <= 58; set++) begin
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++)
+        steps.push_back(core_step(unit % CORES, make_line(unit, set, 0, 'h4000), 3, 1'b0));
+      exact_batch(steps, $sformatf("read of the stash line of set %0d after the fault", set));
+    end
+    for (int way = 4; way >= 0; way -= 4) begin
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++)
+        steps.push_back(core_step(unit % CORES, exact.line_at(unit, FAULT_SET_HIT, way), 2, 1'b0));
+      exact_batch(steps, $sformatf("hit on way %0d of set %0d after the fault", way, FAULT_SET_HIT));
+    end
+    exact_mask(1, 'hff);
+    for (int index = 0; index < WAYS; index++) begin
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++)
+        steps.push_back(core_step(unit % CORES, make_line(unit, FAULT_SET_HIT, 9 + index, 'h4000), 0, 1'b0));
+      exact_batch(steps, $sformatf("miss %0d in set %0d after the fault", index, FAULT_SET_HIT));
+    end
+
+    // the words that lookups wrote after the first fault, each with its own bit set by the second
+    foreach (walk_sets[i]) begin
+      if (walk_sets[i] == FAULT_SET_HIT)
+        continue;
+      steps.delete();
+      for (int unit = 0; unit < UNITS; unit++)
+        steps.push_back(core_step(unit % CORES, make_line(unit, walk_sets[i], 0, 'h4000), 0, 1'b0));
+      exact_batch(steps, $sformatf("read of set %0d after the fault on resident lines", walk_sets[i]));
+    end
+    parity_count("after the fault on resident lines");
+    exact_mask(1, 'hfc);
+  endtask
+
   localparam int TRIAL_SETS = 6;
   localparam int TRIAL_LINES = 11;
 
@@ -2289,11 +2561,23 @@ module stash_cache_tb;
     bit write;
     bit stash_batch;
     bit near_bound;
+    bit [63:0] generator_state;
     core_op op;
     line_t line;
     begin_test();
     set_fabric(100, 6, 14, 1);
     exact_mode = 1'b1;
+
+    // the parity cases leave the generator as they found it and the block reset, so that the batches
+    // below are those of a run without faults
+    if (fault_edges.size() > 0) begin
+      generator_state = stimulus.state;
+      parity_cases();
+      stimulus.state = generator_state;
+      clk_reset(4);
+      wait_ready();
+      wait_quiet(2000);
+    end
 
     // six sets a bank: the four leaders, set bits all high, and alternate bits
     for (int unit = 0; unit < UNITS; unit++) begin
@@ -2567,6 +2851,15 @@ module stash_cache_tb;
       wait_quiet(3000);
     end
     $display("banks: beside stash lines with dirty victims, 40 core hits take at most %0d cycles", slowest);
+
+    // every core reads from the six banks of slices 3 to 5 at once, more than these banks can look up, so
+    // that each of them queues responses for several ports behind its head
+    for (int index = 0; index < 96; index++)
+      for (int core = 0; core < CORES; core++) begin
+        unit = UNITS / 2 + (index + core) % (UNITS / 2);
+        op = core_request(core, bank_line(unit, 42, (index + core) % WAYS), index % BEATS, 1'b0);
+      end
+    wait_quiet(5000);
 
     for (unit = 0; unit < UNITS; unit++) begin
       for (int index = 0; index < 12; index++)
@@ -2995,6 +3288,7 @@ module stash_cache_tb;
 
   initial begin : main
     real ring_phase;
+    string fault_text;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
@@ -3005,6 +3299,8 @@ module stash_cache_tb;
       ;
     if ($value$plusargs("trace=%h", trace_line))
       trace_on = 1'b1;
+    if ($value$plusargs("recency_fault=%s", fault_text))
+      fault_edges = edge_list(fault_text);
     stimulus = new(64'(seed) * 64'd7919 + 64'd17);
     stash_random = new(64'(seed) * 64'd104729 + 64'd3);
     fabric_random = new(64'(seed) * 64'd1299709 + 64'd5);
