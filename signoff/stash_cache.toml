@@ -50,10 +50,28 @@ names = ["fabric_in_kind", "fabric_in_addr", "fabric_in_last"]
 reason = "a fill is routed by its id and its four beats are counted, so the fill's kind, address and last flag are not read (Masan-SC interface, fabric ports)"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*"]
+modes = ["func"]
+reason = "inside each slice the raw reset reaches only the slice's own reset synchronizer, which the slice's own run checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each raw reset reaches only its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.acknowledge", "u_config_sync.request"]
+reason = "the four-phase request and acknowledge of the ring access each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held_addr", "u_config_sync.held_data", "u_config_sync.held_write", "u_config_sync.response_data"]
+to = ["u_config_sync.access_addr", "u_config_sync.access_data", "u_config_sync.access_write", "u_config_sync.done_data"]
+reason = "the sender holds the access and the response steady from before the request until the acknowledge; the receiver copies them on the edge that its synchronized request enables"
 
 # every port: the SDC's driver and load
 [[timing.port]]
