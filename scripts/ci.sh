@@ -106,8 +106,11 @@ for level in cache_slice stash_cache; do
   fi
   if [ -f "build/$level/results/6_final.gds" ]; then
     step "routed_$level" routed "$level"
+    # Placement legality and the constraints come from sign-off. An unrouted net stops the flow's
+    # detailed routing, and an unconnected supply its final drop analysis; sign-off's grid and
+    # routing checks take about an hour at the top, so they run in make signoff only.
     step "layout_$level" signoff run "signoff/$level.toml" \
-      --only placement,macros,grid,routing,sdc,constrained,exceptions --out "build/ci/layout_$level"
+      --only placement,sdc,constrained,exceptions --out "build/ci/layout_$level"
     step "eqcheck_$level" make "eqcheck-$level"
   fi
 done
