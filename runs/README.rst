@@ -84,6 +84,16 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - 0
      - 33,048 um2 at global routing
 
+   * - `r09 <r09_slice_signoff.rst>`_
+     - ``cache_slice``
+     - whole sign-off run
+     - +17.3 ps
+     - 0
+     - +9.9 ps
+     - none short of tracks
+     - 0
+     - 7,180 um2
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
 `r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures ``cache_slice_place.png`` and
