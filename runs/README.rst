@@ -77,9 +77,9 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
    * - `r08 <r08_top_routed_repair.rst>`_
      - ``stash_cache``
      - GDS (flow), sign-off of layout and timing
-     - -241.6 ps (extracted, slow)
+     - -1,009.8 ps (sign-off, SS)
      - -952.7 ns (flow's SPEF)
-     - -139.8 ps (extracted, slow)
+     - -354.3 ps (sign-off, SS), -260.1 ps (FF)
      - none short of tracks
      - 0
      - 33,048 um2 at global routing

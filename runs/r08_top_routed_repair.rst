@@ -42,13 +42,25 @@ and kept two rounds that left setup where it was and hold at -314 ps:
    [INFO RCX-0911] Round 1 kept: setup slack -890.650, total -964682.120, hold slack -314.007
    [INFO RCX-0911] Round 2 kept: setup slack -890.796, total -979513.882, hold slack -314.130
 
-The same layout, extracted in a session of the slow corner alone, reads -241.6 ps, and the worst
-ends there are the response ports of core 7: each port register feeds 16 hold buffers before its
+Sign-off's own extraction agrees with the repair's: in function at the slow corner setup misses by
+1,009.8 ps on the lane payload from cores 2 and 3 into bank 11's arbiter, whose global routes go
+round the crowded north band through some 30 repeaters, and hold misses by 354.3 ps (260.1 ps at
+the fast corner) on core input ports into the gated core ingress registers:
+
+.. code-block:: text
+
+   func SS  setup -1.0098  gen_core[3].u_lane.out_payload[59] -> gen_bank[11].u_bank_arbiter.core_data[59]
+   func SS  hold  -0.3543
+   func FF  hold  -0.2601  core6_req_data[117] -> gen_core[6].u_core_ingress.gen_entry[0].stored_rest[117]
+
+A session of the project's own with the slow corner alone read -241.6 ps; it priced the spine and
+the long lanes lower than sign-off does, and its figure is not used. Its worst ends were the
+response ports of core 7: each port register feeds 16 hold buffers before its
 output buffer, because the output's hold check counts the port's clock against the mean arrival of
 all registers with 5% derates on both, over about 580 ps of clock tree at the slow corner. The
 flow's final report and the flat timing, which read the flow's SPEF, give -891.5 ps on a lane
 payload path, where they price a spine stage at 40 to 48 ps against 17 to 20 in the other
-extraction. Sign-off's own extraction decides; its figures are below where it ran.
+extraction.
 
 Checks on this layout:
 
