@@ -71,3 +71,25 @@ Checks on this layout:
   fast -394.6 ps setup, hold -260.9 ps; the slices inside the flat design miss setup by up to
   443.9 ps on their input paths, where alone they meet it, and meet hold (+28.7 ps); the flow's top
   SPEF leaves 5,858 drivers unannotated, so these figures are estimates.
+
+Sign-off on this layout (``--only`` placement, size, structure, crossings, macros, grid, routing,
+sdc, constrained, exceptions, parasitics, corners, slack, clocks, electrical, power and ir, 4
+cores):
+
+.. code-block:: text
+
+   PASS   size, grid (53 minutes), parasitics, corners
+   FAIL   structure    67 unread inputs not listed (core address byte offsets, fill kind,
+                       address and last; listed since)
+   FAIL   crossings    the ring handshake and the raw reset into the slices not listed (listed
+                       since, not yet judged again)
+   FAIL   electrical   slew 2.7 ns at clkbuf_5_1_0_ring_clk/A (limit 0.32 ns); the tree now puts a
+                       buffer every 80 um
+   FAIL   slack        26 of 42; setup -1.0098 ns func SS, hold -0.3543 ns func SS,
+                       output hold -0.086 ns on core 7's response ports
+   ERROR  placement    legal: check_placement gave no verdict
+                       (vector::_M_range_check: __n (which is 864) >= this->size() (which is 675))
+
+The legality check failed inside the tool, not on the layout; the layout flow's own
+``check_placement`` on the same final database reports no fault. This stands in
+``signoff/pending`` as a tool fault.
