@@ -108,9 +108,12 @@ for level in cache_slice stash_cache; do
     step "routed_$level" routed "$level"
     # Placement legality and the constraints come from sign-off. An unrouted net stops the flow's
     # detailed routing, and an unconnected supply its final drop analysis; sign-off's grid and
-    # routing checks take about an hour at the top, so they run in make signoff only.
-    step "layout_$level" signoff run "signoff/$level.toml" \
-      --only placement,sdc,constrained,exceptions --out "build/ci/layout_$level"
+    # routing checks take about an hour at the top, so they run in make signoff only. At the top
+    # sign-off's legality check stops on a fault of its own (signoff/pending), and the flow's
+    # check_placement after the clock tree stands in for it.
+    checks=placement,sdc,constrained,exceptions
+    [ "$level" = stash_cache ] && checks=sdc,constrained,exceptions
+    step "layout_$level" signoff run "signoff/$level.toml" --only "$checks" --out "build/ci/layout_$level"
     step "eqcheck_$level" make "eqcheck-$level"
   fi
 done
