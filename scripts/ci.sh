@@ -106,14 +106,15 @@ for level in cache_slice stash_cache; do
   fi
   if [ -f "build/$level/results/6_final.gds" ]; then
     step "routed_$level" routed "$level"
-    # Placement legality and the constraints come from sign-off. An unrouted net stops the flow's
-    # detailed routing, and an unconnected supply its final drop analysis; sign-off's grid and
-    # routing checks take about an hour at the top, so they run in make signoff only. At the top
-    # sign-off's legality check stops on a fault of its own (signoff/pending), and the flow's
-    # check_placement after the clock tree stands in for it.
-    checks=placement,sdc,constrained,exceptions
-    [ "$level" = stash_cache ] && checks=sdc,constrained,exceptions
-    step "layout_$level" signoff run "signoff/$level.toml" --only "$checks" --out "build/ci/layout_$level"
+    # Placement legality and the constraints of the finished slice come from sign-off. An unrouted
+    # net stops the flow's detailed routing, and an unconnected supply its final drop analysis. At
+    # the top sign-off's grid check took 53 minutes and its constraint audit over half an hour a
+    # mode, and its legality check stops on a fault of its own (signoff/pending), so the top's
+    # constraints are judged on its placed layout above and the rest runs in make signoff only.
+    if [ "$level" = cache_slice ]; then
+      step "layout_$level" signoff run "signoff/$level.toml" --only placement,sdc,constrained,exceptions \
+        --out "build/ci/layout_$level"
+    fi
     step "eqcheck_$level" make "eqcheck-$level"
   fi
 done
