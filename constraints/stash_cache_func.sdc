@@ -67,9 +67,7 @@ set clk_scan_in [delete_from_list [get_ports {scan_en scan_in*}] [get_ports {sca
 set clk_scan_out [delete_from_list [get_ports scan_out*] [get_ports {scan_out[51]}]]
 set_input_delay {*}$outside -max 400 $clk_scan_in
 set_input_delay {*}$outside -min 0 $clk_scan_in
-# In function the scan outputs show the last flop of each chain, which nothing outside reads, so
-# they keep a budget of a whole cycle; the tester samples them in shift mode only.
-set_output_delay {*}$outside -max 0 $clk_scan_out
+set_output_delay {*}$outside -max 400 $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
 
 # ring ports

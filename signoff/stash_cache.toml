@@ -92,8 +92,7 @@ name = ["scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.400]
 
-# in function the scan outputs show the last chain flops, which nothing reads
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.400]
