@@ -4,3 +4,7 @@
 set_dont_use $::env(DONT_USE_CELLS)
 remove_buffers
 buffer_ports
+
+if {[info exists ::env(LONG_WIRE_SPAN)]} {
+  source $::env(COMMON_DIR)/long_wires.tcl
+}

@@ -58,8 +58,18 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
+# The placer's trial repairs leave inverter pairs on the long nets, which the planned repeaters
+# would then follow back and forth; it weights the nets by timing and leaves the netlist alone.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(COMMON_DIR)/rebuffer.tcl
+# Repeaters along the strip: a BUFx12f stage takes about 25 ps at the slow corner before its wire,
+# and M4's 20 ohm and 0.19 fF per um put the best spacing near 115 um, M6's near 155 um.
+export LONG_WIRE_SPAN = 250
+export LONG_WIRE_STEP = 130
+export LONG_WIRE_MAX_LOADS = 32
+export LONG_WIRE_BUFFER = BUFx12f_ASAP7_75t_L
+export LONG_WIRE_LAYERS = M4-M7
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_DIR)/repair_cells.tcl
 
