@@ -87,6 +87,9 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(CLOCK_GATE_DELAY_BUFFER)]} {
+  source $::env(LEVEL_DIR)/clock_gate_balance.tcl
+}
 if {$::env(CLOCK_HOLD_REPAIR)} {
   repair_timing_helper
 } else {

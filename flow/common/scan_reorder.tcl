@@ -147,7 +147,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]

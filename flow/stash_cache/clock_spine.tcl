@@ -80,21 +80,56 @@ foreach half {-1 1} {
   }
 }
 
-# a delay line behind every tap for the tap's registers
+# Behind every tap, a delay line for the tap's registers in the north band and one in the south
+# band, so that the tree builder never spans the slice between them. The south line starts with a
+# drop of 250 um over the slice on M7, which counts for CLOCK_SOUTH_DROP_STAGES stages. Clock gates
+# take lines of their own, shorter by CLOCK_GATE_ADVANCE_STAGES in the north and by
+# CLOCK_SOUTH_GATE_ADVANCE_STAGES in the south, where the gates feed larger trees; each gate then
+# gets the delay that its registers still need once the trees stand.
+set slice_bottom ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cache_slice"} {
+    set bottom [[$inst getBBox] yMin]
+    set slice_bottom [expr {$slice_bottom eq "" ? $bottom : min($slice_bottom, $bottom)}]
+  }
+}
+set south_y [expr {$slice_bottom - [ord::microns_to_dbu 5.0]}]
+set band_split [expr {($slice_top + $slice_bottom) / 2}]
+set north_stages $::env(CLOCK_REGISTER_DELAY_STAGES)
+set south_stages [expr {$north_stages - $::env(CLOCK_SOUTH_DROP_STAGES)}]
+set north_gate_stages [expr {max(1, $north_stages - $::env(CLOCK_GATE_ADVANCE_STAGES))}]
+set south_gate_stages [expr {max(1, $south_stages - $::env(CLOCK_SOUTH_GATE_ADVANCE_STAGES))}]
+
+proc delay_line {name input x y count} {
+  set saved $::spine_y
+  set ::spine_y $y
+  set net $input
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set net [spine_buffer ${name}_$stage $net $x]
+  }
+  set ::spine_y $saved
+  return $net
+}
+
 set register_taps {}
+set gate_offset [ord::microns_to_dbu 4.0]
 foreach tap $taps {
   lassign $tap tap_x tap_net
-  set net $tap_net
   set name [regsub {_net$} [$tap_net getName] {}]
-  for {set stage 1} {$stage <= $::env(CLOCK_REGISTER_DELAY_STAGES)} {incr stage} {
-    set net [spine_buffer ${name}_delay_$stage $net $tap_x]
-  }
-  lappend register_taps [list $tap_x $tap_net $net]
+  set north_net [delay_line ${name}_north_delay $tap_net $tap_x $spine_y $north_stages]
+  set north_gate_net [delay_line ${name}_north_gates $tap_net [expr {$tap_x + $gate_offset}] $spine_y $north_gate_stages]
+  set ::spine_y $south_y
+  set drop_net [spine_buffer ${name}_drop $tap_net $tap_x]
+  set gate_drop_net [spine_buffer ${name}_gate_drop $tap_net [expr {$tap_x + $gate_offset}]]
+  set ::spine_y $spine_y
+  set south_net [delay_line ${name}_south_delay $drop_net $tap_x $south_y $south_stages]
+  set south_gate_net [delay_line ${name}_south_gates $gate_drop_net [expr {$tap_x + $gate_offset}] $south_y $south_gate_stages]
+  lappend register_taps [list $tap_x $tap_net $north_net $north_gate_net $south_net $south_gate_net]
 }
 set register_taps [lsort -integer -index 0 $register_taps]
 
 # every sink moves to the tap of its eighth of the strip: a slice pin through its own buffer
-# beside it, a register or clock gate onto the tap's delay line
+# beside it, a register or clock gate onto the line of its band
 set moved 0
 set slice_pins 0
 foreach iterm $sinks {
@@ -107,7 +142,7 @@ foreach iterm $sinks {
     lassign [$inst getLocation] x y
   }
   set index [expr {min(7, max(0, int(($x - [$core xMin]) / (2 * $segment))))}]
-  lassign [lindex $register_taps $index] tap_x tap_net register_net
+  lassign [lindex $register_taps $index] tap_x tap_net north_net north_gate_net south_net south_gate_net
   $iterm disconnect
   if {[[$inst getMaster] isBlock]} {
     set buffer [odb::dbInst_create $block $repeater clock_spine_slice_[incr slice_pins]]
@@ -119,10 +154,43 @@ foreach iterm $sinks {
     [$buffer findITerm Y] connect $pin_net
     $iterm connect $pin_net
   } else {
-    $iterm connect $register_net
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {$y > $band_split} {
+      $iterm connect [expr {$gate ? $north_gate_net : $north_net}]
+    } else {
+      $iterm connect [expr {$gate ? $south_gate_net : $south_net}]
+    }
   }
   incr moved
 }
+
+set line_nets {}
+foreach tap $register_taps {
+  foreach net [lrange $tap 2 end] {
+    if {[llength [$net getITerms]] > 1} {
+      lappend line_nets [$net getName]
+    }
+  }
+}
+set line_nets [lsort -unique $line_nets]
+
+# line ends and gate buffers that no sink took are taken out again, back to the last one in use
+set unused 1
+while {$unused} {
+  set unused 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_spine_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set unused 1
+    }
+  }
+}
+
 # The spine keeps to M6 and M7, whose straps are the widest signal layers, as its delays were
 # counted; it and its line stay as built.
 set spine_nets {}
@@ -136,7 +204,7 @@ set_net_routing -layers M6-M7 [get_nets [lmap net $spine_nets {$net getName}]]
 
 # The tree builder takes the taps, the nets behind the clock gates, which it would otherwise leave
 # unbuffered, and the ring clock from its pin.
-set tap_names [lmap tap $register_taps {[lindex $tap 2] getName}]
+set tap_names $line_nets
 set gated 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -85,6 +85,15 @@ export CLOCK_SPINE_BUFFER = BUFx16f_ASAP7_75t_L
 # the top's registers met the clock at 413 ps on average and the slices' at 576 ps (their pin at
 # 190 ps and 386 ps inside), so the line has nine stages more.
 export CLOCK_REGISTER_DELAY_STAGES = 13
+# In Run 8 the tree builder rooted most taps' trees in one band and crossed the slice to the other,
+# 150 ps late, and clock gates and the trees behind them came 130 to 170 ps after the free leaves.
+# The 250 um drop to the south line is taken as two stages. Gates start seven stages early in the
+# north and eleven in the south, whose gates hold up to 400 registers each, and each then gets the
+# delay cells that bring its registers to the mean of the free ones in its band.
+export CLOCK_SOUTH_DROP_STAGES = 2
+export CLOCK_GATE_ADVANCE_STAGES = 7
+export CLOCK_SOUTH_GATE_ADVANCE_STAGES = 11
+export CLOCK_GATE_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_DETACHED_MASTERS =
 export CLOCK_MEMORY_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
