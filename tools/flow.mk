@@ -102,7 +102,8 @@ build/%/results/2_floorplan.odb: build/%/results/1_2_yosys.v flow/%/config.mk fl
 
 # placement: global placement, scan stitch, pins, timing-driven placement, repair, legalization
 build/%/results/3_place.odb: build/%/results/2_floorplan.odb flow/%/pins.tcl flow/common/scan_stitch.tcl \
-  flow/common/repair_cells.tcl flow/common/rebuffer.tcl $$(wildcard flow/$$*/regions.tcl) tools/place_settings.tcl
+  flow/common/repair_cells.tcl flow/common/rebuffer.tcl flow/common/long_wires.tcl $$(wildcard flow/$$*/regions.tcl) \
+  tools/place_settings.tcl
 	$(call orfs,$*) do-place do-3_6_place_repair_timing
 	cp build/$*/results/3_6_place_repair_timing.odb build/$*/results/3_place.odb
 
@@ -112,7 +113,8 @@ build/%/results/3_place.def: build/%/results/3_place.odb
 	grep -A8 "^timing" build/$*/reports/3_place_summary.txt
 
 # clock tree: the level's own preparation and finish around the tree builder
-build/%/results/4_cts.odb: build/%/results/3_place.odb flow/common/clock_prepare.tcl flow/common/clock_finish.tcl
+build/%/results/4_cts.odb: build/%/results/3_place.odb flow/common/clock_prepare.tcl flow/common/clock_finish.tcl \
+  flow/common/scan_reorder.tcl $$(wildcard flow/$$*/clock_spine.tcl flow/$$*/clock_gate_balance.tcl)
 	$(call orfs,$*) do-cts
 	$(call report,$*,4_cts)
 	grep -A9 "^timing" build/$*/reports/4_cts_summary.txt
