@@ -1,6 +1,6 @@
 # Nets that run along the strip get their repeaters by plan, before repair_design sees them. A
 # net whose pins spread over more than LONG_WIRE_SPAN um in x gets a trunk on each side of its
-# driver, at the middle height of that side's loads, with a repeater every LONG_WIRE_STEP um.
+# driver, at a height of its own in its band, with a repeater every LONG_WIRE_STEP um.
 # Each load hangs on the last repeater before it. Left to the repair, the lane payload, which
 # feeds one bank arbiter every 165 um along the strip, zigzagged over twice its span (Run 8).
 
@@ -66,7 +66,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 952 "long wires: $moved inverters and buffers moved beside their drivers"
 
-# nets to plan: one cell drives them, only cells load them, and they run far in x
+# nets to plan: one cell drives them, only cells load them, and they run far in x. Scan inputs stay
+# where they are, since the chains are stitched again once the clock tree stands.
 set planned {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
@@ -77,7 +78,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
       lappend loads $iterm
     }
   }
@@ -90,9 +91,53 @@ foreach net [$block getNets] {
   }
 }
 
+# Trunks spread evenly over the height of their band, in the order of their drivers' heights.
+# With each trunk at the middle height of its loads, the lane trunks all ran in the few microns
+# above the bank arbiters, and the router left 300,000 violations there ("more nets than tracks").
+# Blocks split the core into a band above them and one below.
+set core [$block getCoreArea]
+set blocks_low ""
+set blocks_high ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set blocks_low [expr {$blocks_low eq "" ? [$box yMin] : min($blocks_low, [$box yMin])}]
+    set blocks_high [expr {$blocks_high eq "" ? [$box yMax] : max($blocks_high, [$box yMax])}]
+  }
+}
+set margin [ord::microns_to_dbu 4.0]
+if {$blocks_low eq ""} {
+  set bands [list [list [expr {[$core yMin] + $margin}] [expr {[$core yMax] - $margin}]]]
+} else {
+  set bands [list [list [expr {[$core yMin] + $margin}] [expr {$blocks_low - $margin}]] \
+    [list [expr {$blocks_high + $margin}] [expr {[$core yMax] - $margin}]]]
+}
+set band_nets [dict create]
+foreach entry $planned {
+  lassign $entry net driver loads
+  lassign [pin_xy $driver] driver_x driver_y
+  set index [expr {[llength $bands] - 1}]
+  if {$blocks_low ne "" && $driver_y < ($blocks_low + $blocks_high) / 2} {
+    set index 0
+  }
+  dict lappend band_nets $index [list $driver_y $entry]
+}
+set trunks {}
+dict for {index members} $band_nets {
+  lassign [lindex $bands $index] low high
+  set members [lsort -integer -index 0 $members]
+  set count [llength $members]
+  set rank 0
+  foreach member $members {
+    lappend trunks [list [expr {int($low + ($rank + 0.5) * ($high - $low) / $count)}] [lindex $member 1]]
+    incr rank
+  }
+}
+
 # a trunk each way from the driver
 set total_repeaters 0
-foreach entry $planned {
+foreach trunk $trunks {
+  lassign $trunk trunk_y entry
   lassign $entry net driver loads
   lassign [pin_xy $driver] driver_x driver_y
   foreach direction {-1 1} {
@@ -109,8 +154,6 @@ foreach entry $planned {
     }
     set side [lsort -integer -index 0 $side]
     set far [lindex $side end 0]
-    set heights [lsort -integer [lmap load $side {lindex $load 1}]]
-    set trunk_y [lindex $heights [expr {[llength $heights] / 2}]]
     set feed $net
     set next $step
     foreach load $side {
@@ -128,15 +171,17 @@ foreach entry $planned {
     }
   }
 }
+
 # The trunks keep to M4 and above, whose resistance is under half that of M2 and M3.
-set routed_nets {}
-foreach entry $planned {
-  lappend routed_nets [[lindex $entry 0] getName]
-}
+set trunk_nets {}
 foreach net [$block getNets] {
   if {[string match long_wire_*_net [$net getName]]} {
-    lappend routed_nets [$net getName]
+    lappend trunk_nets [$net getName]
   }
 }
-set_net_routing -layers $::env(LONG_WIRE_LAYERS) [get_nets $routed_nets]
+set_net_routing -layers $::env(LONG_WIRE_LAYERS) [get_nets $trunk_nets]
+
+# The repeaters keep their size. The placement repair took them down to BUFx4f where paths met on
+# ideal clocks, and they then took 115 to 160 ps a stage behind the tree.
+set_dont_touch [get_cells long_wire_*]
 utl::info FLW 951 "long wires: [llength $planned] nets over [ord::dbu_to_microns $span_limit] um, $total_repeaters repeaters every [ord::dbu_to_microns $step] um"
