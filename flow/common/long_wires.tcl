@@ -172,14 +172,17 @@ foreach trunk $trunks {
   }
 }
 
-# The trunks keep to M4 and above, whose resistance is under half that of M2 and M3.
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[string match long_wire_*_net [$net getName]]} {
-    lappend trunk_nets [$net getName]
+# Trunks may be kept to a range of layers. Kept to M4 to M7, the detailed router left 250 shorts on
+# M6 in the rows above the lanes (Run 10), so the top leaves the choice to the router.
+if {[info exists ::env(LONG_WIRE_LAYERS)]} {
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    if {[string match long_wire_*_net [$net getName]]} {
+      lappend trunk_nets [$net getName]
+    }
   }
+  set_net_routing -layers $::env(LONG_WIRE_LAYERS) [get_nets $trunk_nets]
 }
-set_net_routing -layers $::env(LONG_WIRE_LAYERS) [get_nets $trunk_nets]
 
 # The repeaters keep their size. The placement repair took them down to BUFx4f where paths met on
 # ideal clocks, and they then took 115 to 160 ps a stage behind the tree.

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 if {$slice_top eq ""} {
   utl::error FLW 941 "no cache_slice instances found for the clock spine"
 }
-set spine_y [expr {$slice_top + [ord::microns_to_dbu 50.0]}]
+set north_y [expr {$slice_top + [ord::microns_to_dbu 50.0]}]
 set width [$core dx]
 set middle [expr {[$core xMin] + $width / 2}]
 set segment [expr {$width / 16}]
@@ -41,7 +41,7 @@ set sinks [$source getITerms]
 # the flow sources this file inside a procedure, so the helpers read the spine's settings globally
 set ::spine_block $block
 set ::spine_repeater $repeater
-set ::spine_y $spine_y
+set ::spine_y $north_y
 
 proc spine_buffer {name input x} {
   set inst [odb::dbInst_create $::spine_block $::spine_repeater $name]
@@ -116,12 +116,12 @@ set gate_offset [ord::microns_to_dbu 4.0]
 foreach tap $taps {
   lassign $tap tap_x tap_net
   set name [regsub {_net$} [$tap_net getName] {}]
-  set north_net [delay_line ${name}_north_delay $tap_net $tap_x $spine_y $north_stages]
-  set north_gate_net [delay_line ${name}_north_gates $tap_net [expr {$tap_x + $gate_offset}] $spine_y $north_gate_stages]
+  set north_net [delay_line ${name}_north_delay $tap_net $tap_x $north_y $north_stages]
+  set north_gate_net [delay_line ${name}_north_gates $tap_net [expr {$tap_x + $gate_offset}] $north_y $north_gate_stages]
   set ::spine_y $south_y
   set drop_net [spine_buffer ${name}_drop $tap_net $tap_x]
   set gate_drop_net [spine_buffer ${name}_gate_drop $tap_net [expr {$tap_x + $gate_offset}]]
-  set ::spine_y $spine_y
+  set ::spine_y $north_y
   set south_net [delay_line ${name}_south_delay $drop_net $tap_x $south_y $south_stages]
   set south_gate_net [delay_line ${name}_south_gates $gate_drop_net [expr {$tap_x + $gate_offset}] $south_y $south_gate_stages]
   lappend register_taps [list $tap_x $tap_net $north_net $north_gate_net $south_net $south_gate_net]
@@ -164,7 +164,37 @@ foreach iterm $sinks {
   incr moved
 }
 
+# The ring clock reaches the configuration handshake at mid-strip, 1,100 um from its pin. The tree
+# builder left that as one wire with a slew nine times the limit (Run 10), so sinks beyond two
+# segments from the pin take a repeater line along the band, and the tree builder starts at its end.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_x [[[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox] xMin]
+set far_sinks {}
+set far_x 0
+foreach iterm [$ring_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  if {[$iterm isInputSignal] && $x - $ring_x > 2 * $segment} {
+    lappend far_sinks $iterm
+    set far_x [expr {max($far_x, $x)}]
+  }
+}
+set ring_line_net ""
+if {[llength $far_sinks]} {
+  set count [expr {int(($far_x - $ring_x) / $segment)}]
+  set ring_line_net [spine_branch clock_spine_ring $ring_net $ring_x $segment $count]
+  foreach iterm $far_sinks {
+    $iterm disconnect
+    $iterm connect $ring_line_net
+  }
+}
+
 set line_nets {}
+if {$ring_line_net ne ""} {
+  lappend line_nets [$ring_line_net getName]
+}
 foreach tap $register_taps {
   foreach net [lrange $tap 2 end] {
     if {[llength [$net getITerms]] > 1} {
