@@ -565,6 +565,15 @@ pair (core 0 and slice 5 bank 1, about 1,900 um apart), because all lane and res
 stand at mid-strip and no segment is longer than about 1,000 um. Such a segment takes about 400 ps
 with repeaters on M4 or M6 at the slow corner.
 
+The repeaters of these long nets are planned, not left to the repair. Every net whose pins spread
+over more than 250 um along the strip gets a trunk each way from its driver, at the middle height
+of that side's loads, with a BUFx12f every 130 um, and each load hangs on the last repeater before
+it. The spacing is near the best for M4 (about 115 um) and M6 (about 155 um) with a stage of about
+25 ps before its wire. The trunks are kept to M4 to M7. An inverter that a QN-only scan flop
+drives a long net through is moved beside its flop first. Left to the repair, the lane payload
+zigzagged over twice its span and placed setup missed by 655 ps; planned, it missed by 45 ps on
+the same netlist.
+
 The response arbitration needs two cycles. The response request, registered in B3, travels up to
 1,000 um to the arbiters at mid-strip, and the grant travels the same distance back to the bank. In
 one cycle this would be about 400 ps of wire each way plus the pick among 12 banks (about 150 ps),
@@ -784,8 +793,8 @@ at 54 um (200 rows) by its cells, mainly the two stash line buffers.
      - 48.9%
 
 Placement counts 3,100 to 3,700 nets across a cut of the north band at mid-strip, which includes
-the short nets of the lanes and response arbiters that stand on it. The band heights are to be
-checked against the first global route of the top, which has not been run yet.
+the short nets of the lanes and response arbiters that stand on it. The global routes of Run 7 and
+Run 8 found no edge short of tracks.
 
 Pins
 ----
@@ -836,9 +845,22 @@ band splits the strip into halves, quarters and eighths. Every branch is 1/16 of
 wire. A slice clock pin hangs on the nearest tap through a buffer of its own. The slice's registers
 sit about 390 ps (slow corner) behind that pin, and the slice's port budgets assume that the top's
 registers at its ports are clocked at the same mean time. The top's registers of each tap therefore
-hang on a delay line of equal length behind the tap, and the tree builder builds their leaves below
-it and below the clock gates. A routed stage of the spine or the line takes 17 to 20 ps at the slow
-corner, which sets the line at 13 stages.
+hang on delay lines behind the tap, and the tree builder builds their leaves below them and below
+the clock gates. A routed stage of a line takes 17 to 20 ps at the slow corner, which sets the north
+line at 13 stages.
+
+Each tap has one line for the registers of the north band and one for those of the south band, so
+that no tree below a tap spans the slice between the bands. The south line starts with a buffer in
+the south band, fed over the slice on M7, and has two stages fewer for that 250 um drop. With one
+line for both bands, the tree builder rooted most taps' trees in one band and reached the other
+150 ps later (Run 8).
+
+The tree builder balances the tree behind a clock gate apart from the rest, so gated registers came
+130 to 170 ps after the free ones in Run 8. Clock gates therefore take lines of their own, seven
+stages shorter in the north and eleven in the south, where one gate can hold 400 registers. Once
+the trees stand, each gate gets delay cells before its clock pin until its registers meet the mean
+arrival of the free registers of its band. The estimated arrival over all the top's registers then
+spreads over 126 ps at the slow corner, against 480 ps in Run 8.
 
 Scan chains are stitched by location before the tree exists (see Scan), and ordered again once it
 stands.
@@ -1074,6 +1096,35 @@ payload muxes. Its units at the first synthesis are listed below.
 
 Repeaters are counted apart. At the first placement, before the timing rework, the repair added
 about 113,000 buffers on the long wires of the top (Run 1: trial netlist placed at both levels).
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit 9c8316e, the last to change ``rtl/`` or the memory models. The
+outline of each level is fixed with it and does not grow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Die
+     - Core
+     - Die area
+   * - ``cache_slice``
+     - 330.912 x 170.91 um
+     - 328.752 x 168.75 um
+     - 56,556 um2
+   * - ``stash_cache``
+     - 2,036.232 x 359.1 um
+     - 2,034.072 x 356.94 um
+     - 731,211 um2
+
+No RTL change was called for by the routed runs. The top's remaining setup misses lie on the
+1,000 um lane and response segments and on the clock's variation over the long spine, which the
+read-hit latency (11 of 12 cycles, with the response side as long as the request side) leaves no
+stage to split. Later RTL changes need a reason from a report, a review or a failing test, and
+the two functional changes come as scripts on the routed database.
 
 Verification
 ============

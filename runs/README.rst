@@ -94,8 +94,28 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - 0
      - 7,180 um2
 
+   * - `r10 <r10_top_long_wires.rst>`_
+     - ``stash_cache``
+     - detailed routing; final report refused 282 shorts
+     - -513.6 ps (flow's extraction, SS)
+     - -511 ns (flow's extraction)
+     - -174.8 ps (flow's extraction, SS)
+     - none short of tracks
+     - 250
+     - not reported
+
+   * - `r11 <r11_top_routed.rst>`_
+     - ``stash_cache``
+     - GDS (flow), sign-off of timing
+     - -362.9 ps (flow's extraction, SS)
+     - -374.7 ns (flow's report)
+     - -180.9 ps (flow's extraction, SS)
+     - none short of tracks
+     - 0
+     - 33,685 um2 at global routing
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
 `r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures ``cache_slice_place.png`` and
 ``stash_cache_place.png`` are of run r04, ``cache_slice_final.png`` of run r05 and
-``stash_cache_final.png`` of run r08.
+``stash_cache_final.png`` of run r11.
