@@ -45,5 +45,37 @@ The repair rounds found no gain in setup:
    [INFO RCX-0911] Round 1 kept: setup slack -362.860, total -370097.488, hold slack -180.801, pins at or over limits 0.
    [INFO RCX-0911] Round 2 kept: setup slack -362.860, total -373037.348, hold slack -180.937, pins at or over limits 0.
 
-Checks on this layout: the final netlist is equivalent to the RTL (``make eqcheck-stash_cache``,
-21 s). Not run on this layout: sign-off, the scan shift and flat timing.
+Sign-off (``--only slack,electrical,clocks,crossings,sdc``, 6 cores) read the function mode as
+follows, Run 8's figures beside:
+
+.. code-block:: text
+
+   func FF  setup -0.0158 ns  gen_core[0].u_lane.out_payload[75] -> gen_bank[11].u_bank_arbiter.core_data[75]
+            hold  -0.1256 ns  stash1_data[51] -> gen_stash[1].u_stash_ingress.port_data[51]
+            88 setup and 1,410 hold ends            (Run 8: setup -0.510, hold -0.260 ns)
+   func TT  setup -0.1645 ns  gen_core[3].u_lane.out_request[11] -> gen_bank[11].u_bank_arbiter.core_data[29]
+            hold  -0.1378 ns  stash1_data[51] -> gen_stash[1].u_stash_ingress.port_data[51]
+            767 setup and 1,217 hold ends           (Run 8: setup -0.690 ns)
+   PASS  crossings    6 of 6 items passed
+
+The slow corner was still being timed when this record was written.
+
+The stash port registers sit behind clock gates in the south band, which the balance brought to
+within 30 ps of their band's free registers in the estimate, but the input delays count from the
+mean arrival of all the top's registers, and the routed tree clocks these registers 120 to 180 ps
+after it. The routed repair added 22,491 hold buffers and could not pad the port paths further
+without breaking their setup budget.
+
+Checks on this layout:
+
+* equivalence of the final netlist with the RTL (``make eqcheck-stash_cache``): equivalent, 21 s;
+* scan shift (``make scan-shift SCAN_STAGE=6_final``): 52 of 52 chains shift;
+* the flow's ``check_placement`` on the final database: no fault. Sign-off's legality check,
+  tried again, stopped inside the check once more (``vector::_M_range_check: __n (which is 935) >=
+  this->size() (which is 675)``), so its ``tool:`` row stays;
+* ``make check-floorplan-stash_cache``: 29 checks, none failed.
+
+Not run on this layout: flat timing, the shift mode's slack, and a whole sign-off run. A whole run
+started on Run 8's layout for the full report was killed by the machine's memory limit after 50
+minutes, at its DRC step (40 GB), after lock, size, design, structure, equivalence, bench,
+coverage and gatesim had passed.
