@@ -69,7 +69,7 @@ been run yet.
        later took a second cycle (A1).
      - testbench ``workload`` (latency), placed and routed timing of the top in Runs 1, 4, 8, 10
        and 11
-     - latency passes, top timing misses (placed -63.2 ps, routed -362.9 ps, Run 11)
+     - latency passes, top timing misses (placed -63.2 ps, routed -432.6 ps at SS, Run 11)
    * - R6
      - The SRAMs are never initialized. From an all-ones start each tag is valid and dirty, and the
        first miss writes back a line that was never written.
@@ -205,7 +205,7 @@ been run yet.
        from a tracker at mid-strip that uses only the mid-strip grants.
      - testbench ``workload`` (latency), placed and routed timing of the top in Runs 1, 4, 8, 10
        and 11
-     - latency passes, top timing misses (placed -63.2 ps, routed -362.9 ps, Run 11)
+     - latency passes, top timing misses (placed -63.2 ps, routed -432.6 ps at SS, Run 11)
    * - A2
      - Request-lane replay. A lane's request to bank 0 is refused and its next request, also to bank
        0 and already sent, is granted, so two requests of one core to one line are performed out of

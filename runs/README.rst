@@ -107,9 +107,9 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
    * - `r11 <r11_top_routed.rst>`_
      - ``stash_cache``
      - GDS (flow), sign-off of timing
-     - -362.9 ps (flow's extraction, SS)
+     - -432.6 ps (sign-off, SS)
      - -374.7 ns (flow's report)
-     - -180.9 ps (flow's extraction, SS)
+     - -153.1 ps (sign-off, SS), -125.6 ps (FF)
      - none short of tracks
      - 0
      - 33,685 um2 at global routing

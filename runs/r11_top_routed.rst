@@ -58,7 +58,20 @@ follows, Run 8's figures beside:
             767 setup and 1,217 hold ends           (Run 8: setup -0.690 ns)
    PASS  crossings    6 of 6 items passed
 
-The slow corner was still being timed when this record was written.
+At the slow corner, the corner that the specification's clock is set at:
+
+.. code-block:: text
+
+   func SS  setup -0.4326 ns  gen_core[3].u_lane.out_request[11] -> gen_bank[11].u_bank_arbiter.core_data[45]
+            hold  -0.1531 ns  stash1_data[51] -> gen_stash[1].u_stash_ingress.port_data[51]
+            4,594 setup and 1,221 hold ends         (Run 8: setup -1.0098, hold -0.3543 ns)
+
+   setup ends by unit:  bank arbiters 1,812 (worst -0.433), response return 591 (-0.268),
+                        core ingress 284 (-0.264), stash arbiters 806 (-0.179), slices 15 (-0.173),
+                        stash ingress 291 (-0.083), lanes 407 (-0.080), stash lanes 247 (-0.067)
+
+Sign-off reads 70 ps more setup miss than the routed repair's own extraction (-362.9 ps), where
+Run 8 had agreed with it; the worst paths are the same.
 
 The stash port registers sit behind clock gates in the south band, which the balance brought to
 within 30 ps of their band's free registers in the estimate, but the input delays count from the
