@@ -71,7 +71,15 @@ At the slow corner, the corner that the specification's clock is set at:
                         stash ingress 291 (-0.083), lanes 407 (-0.080), stash lanes 247 (-0.067)
 
 Sign-off reads 70 ps more setup miss than the routed repair's own extraction (-362.9 ps), where
-Run 8 had agreed with it; the worst paths are the same.
+Run 8 had agreed with it; the worst paths are the same. In shift mode only hold fails, on the same
+stash port paths and by the same amounts. The electrical check passes (13 of 13), where Run 8
+failed on the ring clock's 2.7 ns slew:
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        33 of 42 items passed
 
 The stash port registers sit behind clock gates in the south band, which the balance brought to
 within 30 ps of their band's free registers in the estimate, but the input delays count from the
@@ -88,7 +96,7 @@ Checks on this layout:
   this->size() (which is 675)``), so its ``tool:`` row stays;
 * ``make check-floorplan-stash_cache``: 29 checks, none failed.
 
-Not run on this layout: flat timing, the shift mode's slack, and a whole sign-off run. A whole run
+Not run on this layout: flat timing and a whole sign-off run. A whole run
 started on Run 8's layout for the full report was killed by the machine's memory limit after 50
 minutes, at its DRC step (40 GB), after lock, size, design, structure, equivalence, bench,
 coverage and gatesim had passed.
