@@ -857,10 +857,19 @@ line for both bands, the tree builder rooted most taps' trees in one band and re
 
 The tree builder balances the tree behind a clock gate apart from the rest, so gated registers came
 130 to 170 ps after the free ones in Run 8. Clock gates therefore take lines of their own, seven
-stages shorter in the north and eleven in the south, where one gate can hold 400 registers. Once
-the trees stand, each gate gets delay cells before its clock pin until its registers meet the mean
-arrival of the free registers of its band. The estimated arrival over all the top's registers then
-spreads over 126 ps at the slow corner, against 480 ps in Run 8.
+stages shorter in the north and eleven in the south, where one gate can hold 400 registers.
+
+Once the trees stand, ``flow/stash_cache/clock_gate_balance.tcl`` brings every register of the top
+toward one target arrival at the slow corner: the mean of the free registers as the tree builder
+left them, which the port budgets and the slices' latency count from. Each tap's register line gets
+stages added or taken out until the 80th percentile of its registers meets the target; each clock
+gate gets delay cells before its clock pin until its registers' mean meets it; and each leaf
+buffer still early by more than half a step gets delay cells in front of it. The tree's nets above
+the leaves then keep to M4 to M7. Balanced by band alone (Run 11), the taps' register means had
+spread from -48 to +67 ps about the mean in the estimate, and the router had put one tap's first
+net partly on M2, which made that tap 80 ps late once routed; the lane registers of that tap were
+read 165 ps after the bank arbiters that they feed. With the balance (Run 12), the estimated leaf
+arrivals spread over 47 ps (955.6 to 1,002.5 ps).
 
 Scan chains are stitched by location before the tree exists (see Scan), and ordered again once it
 stands.

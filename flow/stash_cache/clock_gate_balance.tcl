@@ -1,11 +1,23 @@
-# Each clock gate starts early on a line of its own and gets delay cells in front of its clock pin
-# until its registers meet the mean arrival of the free registers of its band. The tree builder
-# balances a tree behind a gate apart from the rest, so in Run 8 the gated registers came 130 to
-# 170 ps after the free ones, and the delay to add differs from gate to gate with its tree.
+# Balances the top's register clocks once the tree stands, at the slow corner on placement
+# parasitics, toward one target arrival: the mean of the free registers as the tree builder left
+# them, which the port budgets and the slices' own latency already count from.
+#
+# The tree builder balances each tap's tree and each clock gate's tree apart from the rest. In
+# Run 11 the taps' register means spread from -48 to +67 ps about the mean in the estimate, one
+# tree held 80 ps between its leaves, and sign-off read the lane registers of one tap 165 ps after
+# the bank arbiter registers that they feed. So, in order:
+#   1. each tap's register line gets stages added or taken out until its later leaves (the 80th
+#      percentile, by registers) meet the target;
+#   2. each clock gate gets delay cells in front of its clock pin until its registers' mean meets it;
+#   3. each leaf buffer that is still early gets delay cells in front of it, down to half a step;
+#   4. the tree's nets above the leaves keep to M4 to M7. In Run 11 the router had put 33 um of one
+#      tap's first net on M2, and that stage took 142 ps where the estimate had counted on M4 and M5.
 
 set block [ord::get_db_block]
-set delay_master $::env(CLOCK_GATE_DELAY_BUFFER)
-set sample 24
+set ::balance_block $block
+set ::balance_delay_master $::env(CLOCK_GATE_DELAY_BUFFER)
+set ::balance_line_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
+set gate_sample 24
 
 # clock arrival at a pin at the slow corner, midway between the early and the late edge
 set ::balance_scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
@@ -22,29 +34,6 @@ proc clock_arrival_at {pin_name} {
   return ""
 }
 
-# register clock pins below a clock net, through tree buffers, up to a count
-proc registers_below {net limit} {
-  set found {}
-  set frontier [list $net]
-  while {[llength $frontier] && [llength $found] < $limit} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend frontier [[$inst findITerm Y] getNet]
-      } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend found "[$inst getName]/CLK"
-      }
-    }
-  }
-  return [lrange $found 0 [expr {$limit - 1}]]
-}
-
 proc mean_arrival {pins} {
   set sum 0.0
   set count 0
@@ -58,79 +47,227 @@ proc mean_arrival {pins} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
-# the band of a net on the spine's lines, from the name of the line that drives it
-proc line_band {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]] \
+    && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[regexp {^clock_spine_.*_(north|south)_} [$driver getName] -> band]} {
-      return $band
-    }
-    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
 
-# targets: the free registers at the ends of the register lines
-set free_pins [dict create north {} south {}]
-foreach inst [$block getInsts] {
-  if {![regexp {^clock_spine_.*_(north|south)_delay_[0-9]+$} [$inst getName] -> band]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  set line_end 1
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [string match clock_spine_* [[$iterm getInst] getName]]} {
-      set line_end 0
+# register clock pins below a clock net, through tree buffers, up to a count
+proc registers_below {net limit} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier] && [llength $found] < $limit} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      } elseif {[is_register_clock $iterm]} {
+        lappend found "[$inst getName]/CLK"
+      }
     }
   }
-  if {!$line_end} {
-    continue
-  }
-  set registers [registers_below $output 200]
-  if {[llength $registers]} {
-    dict lappend free_pins $band {*}$registers
-  }
-}
-set targets [dict create]
-foreach band {north south} {
-  dict set targets $band [mean_arrival [dict get $free_pins $band]]
-  utl::info FLW 960 "clock gates: free registers of the $band band at [format %.1f [dict get $targets $band]] ps"
+  return [lrange $found 0 [expr {$limit - 1}]]
 }
 
-# gates, their band and a sample of their registers
+# leaf nets below a clock net, through tree buffers but not through clock gates: each entry is
+# the leaf net and up to three of its register pins
+proc leaves_below {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set registers {}
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      } elseif {[is_register_clock $iterm]} {
+        incr count
+        if {[llength $registers] < 3} {
+          lappend registers "[$inst getName]/CLK"
+        }
+      }
+    }
+    if {$count} {
+      lappend found [list $net $registers $count]
+    }
+  }
+  return $found
+}
+
+# the arrival of each leaf: a list of {net arrival count}
+proc leaf_arrivals {leaves} {
+  set result {}
+  foreach leaf $leaves {
+    lassign $leaf net registers count
+    set arrival [mean_arrival $registers]
+    if {$arrival ne ""} {
+      lappend result [list $net $arrival $count]
+    }
+  }
+  return $result
+}
+
+# the arrival below which a share of the registers lie
+proc arrival_percentile {arrivals share} {
+  set total 0
+  foreach entry $arrivals {
+    incr total [lindex $entry 2]
+  }
+  set seen 0
+  foreach entry [lsort -real -index 1 $arrivals] {
+    incr seen [lindex $entry 2]
+    if {$seen >= $share * $total} {
+      return [lindex $entry 1]
+    }
+  }
+  return [lindex [lsort -real -index 1 $arrivals] end 1]
+}
+
+proc weighted_mean {arrivals} {
+  set sum 0.0
+  set total 0
+  foreach entry $arrivals {
+    lassign $entry net arrival count
+    set sum [expr {$sum + $arrival * $count}]
+    incr total $count
+  }
+  return [expr {$total ? $sum / $total : ""}]
+}
+
+# register lines: name prefix, the stages in order and the net that each stage drives
+set lines [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(clock_spine_.*_(north|south)_delay)_([0-9]+)$} [$inst getName] -> prefix band stage]} {
+    dict lappend lines $prefix [list $stage $inst]
+  }
+}
+set line_leaves [dict create]
+set all_arrivals {}
+dict for {prefix stages} $lines {
+  set stages [lsort -integer -index 0 $stages]
+  dict set lines $prefix $stages
+  set end_net [[[lindex $stages end 1] findITerm Y] getNet]
+  set leaves [leaves_below $end_net]
+  dict set line_leaves $prefix $leaves
+  lappend all_arrivals {*}[leaf_arrivals $leaves]
+}
+if {![llength $all_arrivals]} {
+  utl::error FLW 962 "clock balance: no register leaf found below the register lines"
+}
+set target [weighted_mean $all_arrivals]
+utl::info FLW 960 "clock balance: target [format %.1f $target] ps, the mean of [llength $all_arrivals] free register leaves"
+
+# 1. register lines. A stage's delay is read off the line itself.
+set added_stages 0
+set removed_stages 0
+dict for {prefix stages} $lines {
+  set count [llength $stages]
+  if {$count < 2} {
+    continue
+  }
+  set first_pin "[[lindex $stages 0 1] getName]/Y"
+  set last_pin "[[lindex $stages end 1] getName]/Y"
+  set stage_delay [expr {([clock_arrival_at $last_pin] - [clock_arrival_at $first_pin]) / ($count - 1)}]
+  set arrivals [leaf_arrivals [dict get $line_leaves $prefix]]
+  if {![llength $arrivals] || $stage_delay <= 0} {
+    continue
+  }
+  set late [arrival_percentile $arrivals 0.8]
+  set shift [expr {int(round(($target - $late) / $stage_delay))}]
+  set last [lindex $stages end 1]
+  set last_input [$last findITerm A]
+  $last setDoNotTouch 0
+  if {$shift < 0} {
+    # the last stage takes its input from further up the line; the stages between go
+    set shift [expr {max($shift, 1 - $count)}]
+    set keep [expr {$count - 1 + $shift}]
+    if {$keep == 0} {
+      set source_net [[[lindex $stages 0 1] findITerm A] getNet]
+    } else {
+      set source_net [[[lindex $stages [expr {$keep - 1}] 1] findITerm Y] getNet]
+    }
+    set dropped [lrange $stages $keep end-1]
+    $last_input disconnect
+    $last_input connect $source_net
+    set outputs {}
+    foreach entry $dropped {
+      set inst [lindex $entry 1]
+      $inst setDoNotTouch 0
+      lappend outputs [[$inst findITerm Y] getNet]
+    }
+    foreach entry $dropped {
+      odb::dbInst_destroy [lindex $entry 1]
+      incr removed_stages
+    }
+    foreach output $outputs {
+      odb::dbNet_destroy $output
+    }
+  } elseif {$shift > 0} {
+    lassign [$last getLocation] x y
+    set net [$last_input getNet]
+    $last_input disconnect
+    for {set index 1} {$index <= $shift} {incr index} {
+      set name "[$last getName]_early_$index"
+      set inst [odb::dbInst_create $block $::balance_line_master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$inst findITerm Y] connect $net
+      set_dont_touch [get_cells $name]
+      incr added_stages
+    }
+    $last_input connect $net
+  }
+  set_dont_touch [get_cells [$last getName]]
+}
+estimate_parasitics -placement
+utl::info FLW 963 "clock balance: register lines $added_stages stages added, $removed_stages taken out"
+
+# 2. clock gates, each to the target by its registers' mean, in three rounds of 25 ps steps (a
+# cell takes about 20 ps at the slow corner), so that no gate goes past it
 set gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set band [line_band [[$inst findITerm CLK] getNet]]
-  set registers [registers_below [[$inst findITerm GCLK] getNet] $sample]
-  if {$band eq "" || ![llength $registers]} {
-    continue
+  set registers [registers_below [[$inst findITerm GCLK] getNet] $gate_sample]
+  if {[llength $registers]} {
+    lappend gates [list $inst $registers]
   }
-  lappend gates [list $inst $band $registers]
 }
-
-# Three rounds, each adding the cells that a 25 ps step allows, so that no gate goes past its
-# target; a cell takes about 20 ps at the slow corner.
-set added 0
-set late 0
+set gate_cells 0
+set late_gates 0
 for {set round 1} {$round <= 3} {incr round} {
   set round_added 0
-  set late 0
+  set late_gates 0
   foreach gate $gates {
-    lassign $gate inst band registers
-    set behind [expr {[dict get $targets $band] - [mean_arrival $registers]}]
+    lassign $gate inst registers
+    set behind [expr {$target - [mean_arrival $registers]}]
     if {$behind < 0} {
-      incr late
+      incr late_gates
       continue
     }
     set count [expr {int($behind / 25.0)}]
@@ -138,18 +275,94 @@ for {set round 1} {$round <= 3} {incr round} {
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set clock_pin [get_pins "[$inst getName]/CLK"]
     for {set index 0} {$index < $count} {incr index} {
-      set buffer [insert_buffer -buffer_cell $delay_master -load_pins $clock_pin -location $location \
+      set buffer [insert_buffer -buffer_cell $::balance_delay_master -load_pins $clock_pin -location $location \
         -buffer_name clock_gate_delay -net_name clock_gate_delay_net]
       set_dont_touch $buffer
       incr round_added
     }
   }
-  incr added $round_added
+  incr gate_cells $round_added
   if {$round_added == 0} {
     break
   }
   estimate_parasitics -placement
 }
-utl::info FLW 961 "clock gates: $added delay cells before [llength $gates] gates, $late gates still after their band's free registers"
+utl::info FLW 961 "clock balance: $gate_cells delay cells before [llength $gates] gates, $late_gates gates still after the target"
+
+# 3. leaves, gated or free, that are still early by more than half a step, in two rounds
+set leaf_roots {}
+dict for {prefix stages} $lines {
+  lappend leaf_roots [[[lindex $stages end 1] findITerm Y] getNet]
+}
+foreach gate $gates {
+  lappend leaf_roots [[[lindex $gate 0] findITerm GCLK] getNet]
+}
+set leaf_cells 0
+set padded_leaves 0
+for {set round 1} {$round <= 2} {incr round} {
+  set round_added 0
+  foreach root $leaf_roots {
+    foreach leaf [leaf_arrivals [leaves_below $root]] {
+      lassign $leaf net arrival count
+      set driver [net_driver $net]
+      if {$driver eq "" || [string match clock_spine_* [$driver getName]] \
+          || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set count [expr {int(round(($target - $arrival) / 22.0))}]
+      if {$count <= 0} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set input_pin [get_pins "[$driver getName]/A"]
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -buffer_cell $::balance_delay_master -load_pins $input_pin -location $location \
+          -buffer_name clock_leaf_delay -net_name clock_leaf_delay_net]
+        set_dont_touch $buffer
+        incr round_added
+      }
+      if {$round == 1} {
+        incr padded_leaves
+      }
+    }
+  }
+  incr leaf_cells $round_added
+  if {$round_added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 964 "clock balance: $leaf_cells delay cells before $padded_leaves leaf buffers"
+
+# 4. the tree's nets above its leaves keep to M4 to M7
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set feeds_buffer 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set feeds_buffer 1
+    }
+  }
+  if {$feeds_buffer} {
+    lappend trunk_nets [$net getName]
+  }
+}
+if {[llength $trunk_nets]} {
+  set_net_routing -layers M4-M7 [get_nets $trunk_nets]
+}
+utl::info FLW 965 "clock balance: [llength $trunk_nets] tree nets above the leaves on M4 to M7"
+
+# the result, in the same terms
+set final_arrivals {}
+foreach root $leaf_roots {
+  lappend final_arrivals {*}[leaf_arrivals [leaves_below $root]]
+}
+set low [lindex [lsort -real -index 1 $final_arrivals] 0 1]
+set high [lindex [lsort -real -index 1 $final_arrivals] end 1]
+utl::info FLW 966 "clock balance: [llength $final_arrivals] leaves from [format %.1f $low] to [format %.1f $high] ps, mean [format %.1f [weighted_mean $final_arrivals]] ps, target [format %.1f $target] ps"
 detailed_placement
 estimate_parasitics -placement
