@@ -120,7 +120,7 @@ build/%/results/4_cts.odb: build/%/results/3_place.odb flow/common/clock_prepare
 	grep -A9 "^timing" build/$*/reports/4_cts_summary.txt
 
 # global routing with repair on its wires, then detailed routing and fill cells
-build/%/results/5_1_grt.odb: build/%/results/4_cts.odb
+build/%/results/5_1_grt.odb: build/%/results/4_cts.odb $$(wildcard flow/$$*/route_limits.tcl)
 	$(call orfs,$*) do-grt
 	$(call report,$*,5_1_grt)
 	grep -A8 "^timing" build/$*/reports/5_1_grt_summary.txt
