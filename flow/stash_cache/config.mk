@@ -110,6 +110,13 @@ export SETUP_SLACK_MARGIN = 0
 # steps take only ends that miss hold by over a nanosecond.
 export HOLD_SLACK_MARGIN = -1000
 export ROUTED_HOLD_MARGIN = 10
+# Before global routing (route_limits.tcl): the clock nets above the leaves take twice the width and
+# spacing on M4 to M7. On Run 12's tree, global-route setup went from -475.3 to -459.9 ps and its
+# total from -793 to -708 ns. Holding every signal net over 60 um to 1.2 times its spread
+# (ROUTE_LIMIT_SPAN, ROUTE_LIMIT_SLACK) took it to -509.3 ps, and both together to -563.7 ps, so
+# that stays unset.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_limits.tcl
+export CLOCK_TRUNK_NDR = 1
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
 
 # finish
