@@ -3,5 +3,23 @@
 # nets are first routed again on the faster upper layers.
 # the detailed routing step reads no cell list of its own, and the hold cells of the kit are barred
 set_dont_use $::env(DONT_USE_CELLS)
+set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+  -extract_args $extract_args
+
+# Then hold alone, as an edit of the routed design: the repair pads the ends that still miss, and
+# only the cells and nets that it changed are placed and routed again, and extracted. Within the
+# rounds above, hold repair stopped at the input ports' paths into the core ingress registers
+# (-186.9 ps in Run 13); one such pass took them to -3.5 ps for 4 ps of setup.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  extract_parasitics -for_timing {*}$extract_args
+  set hold [sta::worst_slack_cmd min]
+  if {$hold >= 0} {
+    break
+  }
+  follow_edits
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  set result [follow_edits -detailed -extract_args $extract_args]
+  global_route -end_incremental
+  utl::info FLW 980 "hold pass $pass on the routed design: $result"
+}
