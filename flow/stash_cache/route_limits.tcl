@@ -8,6 +8,8 @@
 #      and lets them give way last. Tried on Run 12's tree, it made global-route setup worse.
 #   2. CLOCK_TRUNK_NDR: the clock nets above the leaves (the spine, the lines and the tree's upper
 #      levels) get a rule of twice the width and spacing on M4 to M7, which halves their resistance.
+#   3. WIDE_LATE_NETS: the repair on global routes may widen long late nets. Tried with 4 on top of
+#      item 2, it gained 3 ps at global routing, and stays unset.
 
 set block [ord::get_db_block]
 
@@ -84,4 +86,11 @@ foreach net $nets {
 }
 if {[llength $nets]} {
   utl::info FLW 971 "route limits: $trunks clock nets above the leaves on twice the width and spacing"
+}
+
+# 3. WIDE_LATE_NETS: the repair on global routes may give long late nets a rule that keeps the
+#    next tracks free and widens them up to that many times from the third layer up
+if {[info exists ::env(WIDE_LATE_NETS)] && $::env(WIDE_LATE_NETS) ne ""} {
+  set_opt_config -wide_late_nets $::env(WIDE_LATE_NETS)
+  utl::info FLW 972 "route limits: long late nets may be widened up to $::env(WIDE_LATE_NETS) times"
 }
