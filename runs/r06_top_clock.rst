@@ -6,14 +6,13 @@ with the slice's routed views (commit 4d199cb). It gave the strip a tree that no
 
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 2091.9 - 4548.1 ps, skew 2456.2 ps, largest slew at a register 60.4 ps
-   [INFO CTS-0017]     Max level of the clock tree: 29.
-   [WARNING CTS-0915] 29 clock net(s) may not reach the rails within a pulse ... slews of 3322 and
-                      3254 ps
-   [INFO RSZ-0032] Inserted 33429 hold buffers.
+   latency 2,091.9 to 4,548.1 ps, skew 2,456.2 ps, 29 levels of tree, 29 clock nets whose
+   slew (up to 3,322 ps) may not reach the rails within a pulse, 33,429 hold buffers
 
-Stronger buffers, a wider skew bound, ``-no_insertion_delay``, ``-no_timing`` and a zero useful
-skew each left the latency between 1.3 and 5.3 ns, and ``ring_clk`` (106 registers) kept 1.1 ns
+(the layout tool's own lines are in ``tools/logs/r06_top_clock.txt``)
+
+Stronger buffers, a wider skew bound, a tree without insertion delay, one without timing and a
+zero useful skew each left the latency between 1.3 and 5.3 ns, and ``ring_clk`` (106 registers) kept 1.1 ns
 of skew; the trunk wires along the strip stayed unbuffered. The cause is the tree builder's trunk
 over 2 mm of strip whose middle rows are covered by the slices.
 

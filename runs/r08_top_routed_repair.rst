@@ -38,9 +38,11 @@ and kept two rounds that left setup where it was and hold at -314 ps:
 
 .. code-block:: text
 
-   [INFO RCX-0910] Routed: setup slack -889.515, total -928517.714, hold slack -352.277
-   [INFO RCX-0911] Round 1 kept: setup slack -890.650, total -964682.120, hold slack -314.007
-   [INFO RCX-0911] Round 2 kept: setup slack -890.796, total -979513.882, hold slack -314.130
+   routed:           setup -889.5 ps, total -928.5 ns, hold -352.3 ps
+   round 1, kept:    setup -890.7 ps, total -964.7 ns, hold -314.0 ps
+   round 2, kept:    setup -890.8 ps, total -979.5 ns, hold -314.1 ps
+
+(the layout tool's own lines are in ``tools/logs/r08_route_repair.txt``)
 
 Sign-off's own extraction agrees with the repair's: in function at the slow corner setup misses by
 1,009.8 ps on the lane payload from cores 2 and 3 into bank 11's arbiter, whose global routes go

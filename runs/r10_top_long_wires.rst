@@ -110,7 +110,7 @@ rows 290 to 320 um up, beside and below the lane boxes:
    Violations left: 165 Short on M6, 30 Lef58EolKeepOut on M6, 10 Lef58SpacingEndOfLine on M6, ...
      11 at ( 1762.16 298.11 ) - ( 1762.26 298.34 ): more nets than tracks
       9 at ( 1427.32 291.07 ) - ( 1427.38 291.23 ): more nets than tracks
-   [WARNING DRT-9860] 9561 net(s) miss the layers or lengths of set_net_routing
+   9,561 nets missed the layers that the flow had asked of them
 
 The routed repair's own extraction, which agreed with sign-off in Run 8, read the routed top as
 follows:

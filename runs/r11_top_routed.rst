@@ -41,9 +41,11 @@ The repair rounds found no gain in setup:
 
 .. code-block:: text
 
-   [INFO RCX-0910] Routed: setup slack -362.787, total -370199.919, hold slack -216.575, pins at or over limits 0.
-   [INFO RCX-0911] Round 1 kept: setup slack -362.860, total -370097.488, hold slack -180.801, pins at or over limits 0.
-   [INFO RCX-0911] Round 2 kept: setup slack -362.860, total -373037.348, hold slack -180.937, pins at or over limits 0.
+   routed:           setup -362.8 ps, total -370.2 ns, hold -216.6 ps, no pin over a limit
+   round 1, kept:    setup -362.9 ps, total -370.1 ns, hold -180.8 ps
+   round 2, kept:    setup -362.9 ps, total -373.0 ns, hold -180.9 ps
+
+(the layout tool's own lines are in ``tools/logs/r11_route_repair.txt``)
 
 Sign-off (``--only slack,electrical,clocks,crossings,sdc``, 6 cores) read the function mode as
 follows, Run 8's figures beside:
