@@ -114,7 +114,7 @@ build/%/results/3_place.def: build/%/results/3_place.odb
 
 # clock tree: the level's own preparation and finish around the tree builder
 build/%/results/4_cts.odb: build/%/results/3_place.odb flow/common/clock_prepare.tcl flow/common/clock_finish.tcl \
-  flow/common/scan_reorder.tcl $$(wildcard flow/$$*/clock_spine.tcl flow/$$*/clock_gate_balance.tcl)
+  flow/common/scan_reorder.tcl $$(wildcard flow/$$*/clock_spine.tcl flow/$$*/clock_gate_balance.tcl flow/$$*/clock_procs.tcl)
 	$(call orfs,$*) do-cts
 	$(call report,$*,4_cts)
 	grep -A9 "^timing" build/$*/reports/4_cts_summary.txt
@@ -125,7 +125,8 @@ build/%/results/5_1_grt.odb: build/%/results/4_cts.odb $$(wildcard flow/$$*/rout
 	$(call report,$*,5_1_grt)
 	grep -A8 "^timing" build/$*/reports/5_1_grt_summary.txt
 
-build/%/results/5_route.odb: build/%/results/5_1_grt.odb $$(wildcard flow/$$*/route_repair.tcl)
+build/%/results/5_route.odb: build/%/results/5_1_grt.odb \
+  $$(wildcard flow/$$*/route_repair.tcl flow/$$*/clock_line_trim.tcl flow/$$*/clock_procs.tcl)
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, DEF, netlist, parasitics and the merged GDS
