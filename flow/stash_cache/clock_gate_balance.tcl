@@ -14,159 +14,14 @@
 #      tap's first net on M2, and that stage took 142 ps where the estimate had counted on M4 and M5.
 
 set block [ord::get_db_block]
-set ::balance_block $block
+source $::env(LEVEL_DIR)/clock_procs.tcl
 set ::balance_delay_master $::env(CLOCK_GATE_DELAY_BUFFER)
-set ::balance_line_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
 set gate_sample 24
 
-# clock arrival at a pin at the slow corner, midway between the early and the late edge
-set ::balance_scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
-foreach scene [sta::scenes] {
-  if {[$scene name] eq "slow"} {
-    set ::balance_scene slow
-  }
-}
-proc clock_arrival_at {pin_name} {
-  with_output_to_variable text {report_arrival -scene $::balance_scene [get_pins $pin_name]}
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [clock_arrival_at $pin]
-    if {$arrival ne ""} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : ""}]
-}
-
-proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$master isSequential] && ![string match ICG* [$master getName]] \
-    && [[$iterm getMTerm] getName] eq "CLK"}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# register clock pins below a clock net, through tree buffers, up to a count
-proc registers_below {net limit} {
-  set found {}
-  set frontier [list $net]
-  while {[llength $frontier] && [llength $found] < $limit} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend frontier [[$inst findITerm Y] getNet]
-      } elseif {[is_register_clock $iterm]} {
-        lappend found "[$inst getName]/CLK"
-      }
-    }
-  }
-  return [lrange $found 0 [expr {$limit - 1}]]
-}
-
-# leaf nets below a clock net, through tree buffers but not through clock gates: each entry is
-# the leaf net and up to three of its register pins
-proc leaves_below {net} {
-  set found {}
-  set frontier [list $net]
-  while {[llength $frontier]} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    set registers {}
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend frontier [[$inst findITerm Y] getNet]
-      } elseif {[is_register_clock $iterm]} {
-        incr count
-        if {[llength $registers] < 3} {
-          lappend registers "[$inst getName]/CLK"
-        }
-      }
-    }
-    if {$count} {
-      lappend found [list $net $registers $count]
-    }
-  }
-  return $found
-}
-
-# the arrival of each leaf: a list of {net arrival count}
-proc leaf_arrivals {leaves} {
-  set result {}
-  foreach leaf $leaves {
-    lassign $leaf net registers count
-    set arrival [mean_arrival $registers]
-    if {$arrival ne ""} {
-      lappend result [list $net $arrival $count]
-    }
-  }
-  return $result
-}
-
-# the arrival below which a share of the registers lie
-proc arrival_percentile {arrivals share} {
-  set total 0
-  foreach entry $arrivals {
-    incr total [lindex $entry 2]
-  }
-  set seen 0
-  foreach entry [lsort -real -index 1 $arrivals] {
-    incr seen [lindex $entry 2]
-    if {$seen >= $share * $total} {
-      return [lindex $entry 1]
-    }
-  }
-  return [lindex [lsort -real -index 1 $arrivals] end 1]
-}
-
-proc weighted_mean {arrivals} {
-  set sum 0.0
-  set total 0
-  foreach entry $arrivals {
-    lassign $entry net arrival count
-    set sum [expr {$sum + $arrival * $count}]
-    incr total $count
-  }
-  return [expr {$total ? $sum / $total : ""}]
-}
-
-# register lines: name prefix, the stages in order and the net that each stage drives
-set lines [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^(clock_spine_.*_(north|south)_delay)_([0-9]+)$} [$inst getName] -> prefix band stage]} {
-    dict lappend lines $prefix [list $stage $inst]
-  }
-}
+set lines [register_lines]
 set line_leaves [dict create]
 set all_arrivals {}
 dict for {prefix stages} $lines {
-  set stages [lsort -integer -index 0 $stages]
-  dict set lines $prefix $stages
   set end_net [[[lindex $stages end 1] findITerm Y] getNet]
   set leaves [leaves_below $end_net]
   dict set line_leaves $prefix $leaves
@@ -178,70 +33,20 @@ if {![llength $all_arrivals]} {
 set target [weighted_mean $all_arrivals]
 utl::info FLW 960 "clock balance: target [format %.1f $target] ps, the mean of [llength $all_arrivals] free register leaves"
 
-# 1. register lines. A stage's delay is read off the line itself.
+# 1. register lines, each by its 80th percentile
 set added_stages 0
 set removed_stages 0
 dict for {prefix stages} $lines {
-  set count [llength $stages]
-  if {$count < 2} {
-    continue
-  }
-  set first_pin "[[lindex $stages 0 1] getName]/Y"
-  set last_pin "[[lindex $stages end 1] getName]/Y"
-  set stage_delay [expr {([clock_arrival_at $last_pin] - [clock_arrival_at $first_pin]) / ($count - 1)}]
+  set stage_delay [line_stage_delay $stages]
   set arrivals [leaf_arrivals [dict get $line_leaves $prefix]]
   if {![llength $arrivals] || $stage_delay <= 0} {
     continue
   }
   set late [arrival_percentile $arrivals 0.8]
   set shift [expr {int(round(($target - $late) / $stage_delay))}]
-  set last [lindex $stages end 1]
-  set last_input [$last findITerm A]
-  $last setDoNotTouch 0
-  if {$shift < 0} {
-    # the last stage takes its input from further up the line; the stages between go
-    set shift [expr {max($shift, 1 - $count)}]
-    set keep [expr {$count - 1 + $shift}]
-    if {$keep == 0} {
-      set source_net [[[lindex $stages 0 1] findITerm A] getNet]
-    } else {
-      set source_net [[[lindex $stages [expr {$keep - 1}] 1] findITerm Y] getNet]
-    }
-    set dropped [lrange $stages $keep end-1]
-    $last_input disconnect
-    $last_input connect $source_net
-    set outputs {}
-    foreach entry $dropped {
-      set inst [lindex $entry 1]
-      $inst setDoNotTouch 0
-      lappend outputs [[$inst findITerm Y] getNet]
-    }
-    foreach entry $dropped {
-      odb::dbInst_destroy [lindex $entry 1]
-      incr removed_stages
-    }
-    foreach output $outputs {
-      odb::dbNet_destroy $output
-    }
-  } elseif {$shift > 0} {
-    lassign [$last getLocation] x y
-    set net [$last_input getNet]
-    $last_input disconnect
-    for {set index 1} {$index <= $shift} {incr index} {
-      set name "[$last getName]_early_$index"
-      set inst [odb::dbInst_create $block $::balance_line_master $name]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$inst findITerm Y] connect $net
-      set_dont_touch [get_cells $name]
-      incr added_stages
-    }
-    $last_input connect $net
-  }
-  set_dont_touch [get_cells [$last getName]]
+  lassign [shift_line $stages $shift early] added removed
+  incr added_stages $added
+  incr removed_stages $removed
 }
 estimate_parasitics -placement
 utl::info FLW 963 "clock balance: register lines $added_stages stages added, $removed_stages taken out"
