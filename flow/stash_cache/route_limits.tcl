@@ -94,3 +94,21 @@ if {[info exists ::env(WIDE_LATE_NETS)] && $::env(WIDE_LATE_NETS) ne ""} {
   set_opt_config -wide_late_nets $::env(WIDE_LATE_NETS)
   utl::info FLW 972 "route limits: long late nets may be widened up to $::env(WIDE_LATE_NETS) times"
 }
+
+# 4. LONG_WIRE_ROUTE_LAYERS: the nets that the long wires' repeaters drive keep to these layers. In
+#    Run 15 such a 130 um segment of a lane ran 65 um on M2 and took 94 ps of wire. Tried with
+#    M4-M7 on Run 13's tree: global-route overflow 11,600 -> 19,384 tracks and setup -459.9 ->
+#    -531.8 ps there, so it stays unset.
+if {[info exists ::env(LONG_WIRE_ROUTE_LAYERS)] && $::env(LONG_WIRE_ROUTE_LAYERS) ne ""} {
+  set trunk_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match long_wire_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend trunk_nets [$output getName]
+      }
+    }
+  }
+  set_net_routing -layers $::env(LONG_WIRE_ROUTE_LAYERS) [get_nets $trunk_nets]
+  utl::info FLW 973 "route limits: [llength $trunk_nets] nets of the long wires' repeaters on $::env(LONG_WIRE_ROUTE_LAYERS)"
+}
