@@ -871,6 +871,14 @@ net partly on M2, which made that tap 80 ps late once routed; the lane registers
 read 165 ps after the bank arbiters that they feed. With the balance (Run 12), the estimated leaf
 arrivals spread over 47 ps (955.6 to 1,002.5 ps).
 
+Routed wires do not keep to that estimate: in Run 12 the tap with the largest tree (2,430
+registers) came 83 ps late and the south lines 20 to 34 ps early. The tree's nets above the leaves
+therefore take a rule of twice the width and spacing (Run 13), and once the top is routed,
+``flow/stash_cache/clock_line_trim.tcl`` reads each register line's mean arrival on extracted
+wires and moves the line's end by whole stages until it meets the mean of all lines, as an edit
+of the routed design (Run 15: 15 stages added and 4 taken out on 13 lines, whose means had lain
+from -42.2 to +55.1 ps about the mean).
+
 Scan chains are stitched by location before the tree exists (see Scan), and ordered again once it
 stands.
 
