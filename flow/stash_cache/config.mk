@@ -110,6 +110,7 @@ export SETUP_SLACK_MARGIN = 0
 # steps take only ends that miss hold by over a nanosecond.
 export HOLD_SLACK_MARGIN = -1000
 export ROUTED_HOLD_MARGIN = 10
+export ROUTED_HOLD_PASS_MARGIN = 40
 # Before global routing (route_limits.tcl): the clock nets above the leaves take twice the width and
 # spacing on M4 to M7. On Run 12's tree, global-route setup went from -475.3 to -459.9 ps and its
 # total from -793 to -708 ns. Holding every signal net over 60 um to 1.2 times its spread

@@ -15,14 +15,17 @@ repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_M
 # only the cells and nets that it changed are placed and routed again, and extracted. Within the
 # rounds above, hold repair stopped at the input ports' paths into the core ingress registers
 # (-186.9 ps in Run 13); one such pass took them to -3.5 ps for 4 ps of setup.
+# The passes aim at ROUTED_HOLD_PASS_MARGIN: sign-off's fast corner, on its minimum-RC extraction,
+# read hold 30 ps short on five core ingress ends where the flow's own extraction found none (Run 15).
+set pass_margin $::env(ROUTED_HOLD_PASS_MARGIN)
 for {set pass 1} {$pass <= 2} {incr pass} {
   extract_parasitics -for_timing {*}$extract_args
   set hold [sta::worst_slack_cmd min]
-  if {$hold >= 0} {
+  if {$hold >= $pass_margin * 1e-12} {
     break
   }
   follow_edits
-  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $pass_margin
   set result [follow_edits -detailed -extract_args $extract_args]
   global_route -end_incremental
   utl::info FLW 980 "hold pass $pass on the routed design: $result"
