@@ -9,7 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps of 0.216 um, as in the slice, whose layout the kit's deck passes. At 0.12 um the M2 to
+# M5 via stacks left M4 and M5 shapes that the deck flags in every window of the bands (M4.W.3,
+# M4.AUX.3, M4.S.1, M5.AUX.3; sign-off's whole run on Run 12)
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 # VDD and VSS straps of 1.6 um stand 2.4 um apart on M8 and M9; at 0.8 um the router flagged every
