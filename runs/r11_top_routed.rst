@@ -14,7 +14,9 @@ Run 5, rebuilt by the same flow.
      - Run 11
    * - Placed setup WNS, slow corner
      - -654.8 ps
-     - -63.2 ps, TNS -12.2 ns, 442 ends
+     - -129.8 ps, TNS -62.8 ns, 1,736 ends (this run's placement report; the first version of
+       this record gave -63.2 ps, the figure of Run 10's last trial, whose trunks were held to M4
+       to M7)
    * - Cells after global routing
      - 200,093
      - 180,528; SLVT 7.4%
