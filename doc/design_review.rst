@@ -67,9 +67,9 @@ been run yet.
      - All lane and response registers stand near mid-strip, so no segment is longer than about
        1,000 um and all pairs have the same count. No fallback stage is planned. The response path
        later took a second cycle (A1).
-     - testbench ``workload`` (latency), placed and routed timing of the top in Runs 1, 4, 8, 10
-       and 11
-     - latency passes, top timing misses (placed -63.2 ps, routed -432.6 ps at SS, Run 11)
+     - testbench ``workload`` (latency), placed and routed timing of the top in Runs 1, 4, 8, 10,
+       11 and 17
+     - latency passes, top timing misses (placed -136.8 ps, routed -359.8 ps at SS, Run 17)
    * - R6
      - The SRAMs are never initialized. From an all-ones start each tag is valid and dirty, and the
        first miss writes back a line that was never written.
@@ -122,9 +122,10 @@ been run yet.
        south band and the fabric egress is chained toward the middle. The band heights are derived
        from the RTL's widths, about 2,750 wires in the north band and 850 in the south band, and the
        strip is 5.7 to one.
-     - global route of the top in Runs 7 and 11
+     - global route of the top in Runs 7, 11 and 17
      - run, no edge short of tracks; horizontal use of the whole die 38% on M2, 50% on M4, 61% on M6
-       (Run 7); trunks held to M4 to M7 left 250 shorts in the north band (Run 10)
+       (Run 7); trunks held to M4 to M7 left 250 shorts in the north band (Run 10); 9,133 tracks
+       over the adjusted capacity and no router violation in Run 17
    * - R12
      - An even split of the 3% IR drop leaves the top too little. The top carries 479 mW of macro
        power from the bumps to the slices' pins, which alone reads about 1.1 to 2.3%.
@@ -132,8 +133,9 @@ been run yet.
      - 1.0% in each slice and 2.0% in the top, with the bump sites given to sign-off as the power
        sources.
      - sign-off IR drop at both levels
-     - slice 0.62% (sign-off, Run 5); top 2.67% in the flow's own analysis (Run 7), sign-off not
-       run yet
+     - slice 0.62% (sign-off, Run 5; sign-off's ir check passes again in Run 14); top 2.67% in the
+       flow's own analysis (Run 7); sign-off's whole run of the top (Run 12) stopped before its ir
+       check
    * - R13
      - The top needs more than 33,000 cells once response storage and lane repeaters are counted.
      - moderate
@@ -203,9 +205,9 @@ been run yet.
        allowed, with one cycle to spare. The first placement found a path from each arbiter to the
        bank and back through the shared send signal, so the arbiters now learn which banks send
        from a tracker at mid-strip that uses only the mid-strip grants.
-     - testbench ``workload`` (latency), placed and routed timing of the top in Runs 1, 4, 8, 10
-       and 11
-     - latency passes, top timing misses (placed -63.2 ps, routed -432.6 ps at SS, Run 11)
+     - testbench ``workload`` (latency), placed and routed timing of the top in Runs 1, 4, 8, 10,
+       11 and 17
+     - latency passes, top timing misses (placed -136.8 ps, routed -359.8 ps at SS, Run 17)
    * - A2
      - Request-lane replay. A lane's request to bank 0 is refused and its next request, also to bank
        0 and already sent, is granted, so two requests of one core to one line are performed out of
