@@ -114,8 +114,68 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - 0
      - 33,685 um2 at global routing
 
+   * - `r12 <r12_top_clock_balance.rst>`_
+     - ``stash_cache``
+     - GDS (flow); whole sign-off run stopped by the memory limit after 18 checks
+     - -386.8 ps (sign-off, SS)
+     - -442.8 ns (flow's report)
+     - -132.8 ps (sign-off, SS), -97.8 ps (FF)
+     - none short of tracks
+     - 0 (router); the kit's deck fails 4 rules at the M5 straps
+     - 375,908 um2 design area (flow)
+
+   * - `r13 <r13_top_clock_trunks.rst>`_
+     - ``stash_cache``
+     - GDS (flow), flat timing
+     - -330.7 ps (flow's report and flat, SS)
+     - -372.1 ns (flow's report)
+     - 0 ends (flow); flat +14.4 ps (SS), -12.3 ps (FF)
+     - none short of tracks
+     - 0
+     - 378,302 um2 design area (flow)
+
+   * - `r14 <r14_slice_signoff.rst>`_
+     - ``cache_slice``
+     - whole sign-off run, SIGNOFF PASS
+     - +17.3 ps
+     - 0
+     - +9.9 ps
+     - none short of tracks
+     - 0
+     - 7,180 um2
+
+   * - `r15 <r15_top_line_trim.rst>`_
+     - ``stash_cache``
+     - GDS (flow), sign-off of timing
+     - -321.5 ps (sign-off, SS)
+     - -315.5 ns (flow's report)
+     - +11.4 ps (sign-off, SS), -30.6 ps (FF)
+     - none short of tracks
+     - 0
+     - not reported
+
+   * - `r16 <r16_top_hold_margin.rst>`_
+     - ``stash_cache``
+     - GDS (flow)
+     - -295.4 ps (flow's report)
+     - -315.6 ns (flow's report)
+     - 0 ends (flow)
+     - none short of tracks
+     - 0
+     - not reported
+
+   * - `r17 <r17_top_supply_straps.rst>`_
+     - ``stash_cache``
+     - GDS (flow), sign-off of timing and DRC
+     - -359.8 ps (sign-off, SS)
+     - -411.5 ns (flow's report)
+     - +11.1 ps (sign-off, SS), -24.1 ps (FF)
+     - none short of tracks
+     - 0 (router); not judged by the deck
+     - 383,373 um2 design area (flow)
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
 `r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures ``cache_slice_place.png`` and
 ``stash_cache_place.png`` are of run r04, ``cache_slice_final.png`` of run r05 and
-``stash_cache_final.png`` of run r11.
+``stash_cache_final.png`` of run r17.

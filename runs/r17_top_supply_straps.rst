@@ -66,3 +66,23 @@ Checks on this layout
   Flat timing reads the top's setup as the top alone does (-298.5 ps), and hold at the fast corner
   18.3 ps worse than the top alone, where the slices' views meet the top's ports.
 * ``make handoff`` wrote the hand-off views of both levels from this layout and the slice of Run 14.
+
+Sign-off on this layout
+-----------------------
+
+``signoff run signoff/stash_cache.toml --only slack,electrical,parasitics,corners`` (3 cores) read:
+
+.. code-block:: text
+
+   func SS  setup -359.8 ps  gen_core[6].u_lane.out_request[0] -> gen_bank[0].u_bank_arbiter.core_data[64]
+            hold  +11.1 ps
+   func TT  setup  -96.2 ps   hold +7.1 ps
+   shift SS setup +7,381.6 ps hold +11.1 ps
+   func FF  setup  +14.9 ps   hold -24.1 ps  stash1_addr[26] -> gen_stash[1].u_stash_ingress.port_addr[26]
+   shift FF not yet read when this record was written
+
+Against Run 15 (0.12 um straps, sign-off -321.5 ps at SS) the wider straps cost 38 ps of setup at
+the slow corner; sign-off now reads 61 ps more setup miss than the flow's own final report. An
+earlier try that also took the routing, clocks and DRC checks was stopped when its own process
+reached 45 GB in the routing check, on a machine of 47 GB; the deck has not judged this layout.
+Sign-off's legality check, tried again, stopped inside the check as before (936 >= 675).
