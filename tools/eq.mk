@@ -61,7 +61,7 @@ $(call eq_job,$(1),$(2))
 endef
 
 # Only exit 0 passes; 2 (no answer) fails like 1.
-define run_eqcheck
+define run_equivalence
 $(call eq_inputs,$(1),$(call eq_dir,$(1)))
 cd $$(cd $(call eq_dir,$(1)) && pwd -P) && start=$$(date +%s) && \
   $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
@@ -71,7 +71,7 @@ endef
 
 # The check is seen to fail on a copy of the netlist with the first AND2x2 turned into an OR2x2. It
 # must end with exit 1, a difference found.
-define run_eqcheck_fails
+define run_equivalence_fails
 $(call eq_inputs,$(1),$(call eq_dir,$(1))/fails)
 mv $(call eq_dir,$(1))/fails/in/netlist.v $(call eq_dir,$(1))/fails/unchanged.v
 sed '0,/^\( *\)AND2x2_\(ASAP7_75t_[LRS]*\) /s//\1OR2x2_\2 /' $(call eq_dir,$(1))/fails/unchanged.v > $(call eq_dir,$(1))/fails/in/netlist.v

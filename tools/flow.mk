@@ -59,6 +59,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
   OPENROAD_EXE=$(LAYPNR) \
   PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/place_settings.tcl \
+  LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE) $(dont_use_$(1))"
 
@@ -103,7 +104,7 @@ build/%/results/2_floorplan.odb: build/%/results/1_2_yosys.v flow/%/config.mk fl
 # placement: global placement, scan stitch, pins, timing-driven placement, repair, legalization
 build/%/results/3_place.odb: build/%/results/2_floorplan.odb flow/%/pins.tcl flow/common/scan_stitch.tcl \
   flow/common/repair_cells.tcl flow/common/rebuffer.tcl flow/common/long_wires.tcl $$(wildcard flow/$$*/regions.tcl) \
-  tools/place_settings.tcl
+  tools/place_settings.tcl tools/layout_hooks.tcl
 	$(call orfs,$*) do-place do-3_6_place_repair_timing
 	cp build/$*/results/3_6_place_repair_timing.odb build/$*/results/3_place.odb
 
@@ -114,18 +115,19 @@ build/%/results/3_place.def: build/%/results/3_place.odb
 
 # clock tree: the level's own preparation and finish around the tree builder
 build/%/results/4_cts.odb: build/%/results/3_place.odb flow/common/clock_prepare.tcl flow/common/clock_finish.tcl \
-  flow/common/scan_reorder.tcl $$(wildcard flow/$$*/clock_spine.tcl flow/$$*/clock_gate_balance.tcl flow/$$*/clock_procs.tcl)
+  flow/common/scan_reorder.tcl tools/layout_hooks.tcl \
+  $$(wildcard flow/$$*/clock_spine.tcl flow/$$*/clock_gate_balance.tcl flow/$$*/clock_procs.tcl)
 	$(call orfs,$*) do-cts
 	$(call report,$*,4_cts)
 	grep -A9 "^timing" build/$*/reports/4_cts_summary.txt
 
 # global routing with repair on its wires, then detailed routing and fill cells
-build/%/results/5_1_grt.odb: build/%/results/4_cts.odb $$(wildcard flow/$$*/route_limits.tcl)
+build/%/results/5_1_grt.odb: build/%/results/4_cts.odb tools/layout_hooks.tcl $$(wildcard flow/$$*/route_limits.tcl)
 	$(call orfs,$*) do-grt
 	$(call report,$*,5_1_grt)
 	grep -A8 "^timing" build/$*/reports/5_1_grt_summary.txt
 
-build/%/results/5_route.odb: build/%/results/5_1_grt.odb \
+build/%/results/5_route.odb: build/%/results/5_1_grt.odb tools/layout_hooks.tcl \
   $$(wildcard flow/$$*/route_repair.tcl flow/$$*/clock_line_trim.tcl flow/$$*/clock_procs.tcl)
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -1,0 +1,34 @@
+# laypnr's own commands behind the procedures that the scripts in flow/ call
+
+# layer range for nets, kept by the routers and by repairs; nets behind new buffers take it over
+proc keep_nets_on_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# greatest routed length of each net, in microns
+proc keep_net_within {net microns} {
+  set_net_routing -max_length $microns $net
+}
+
+# the repair on global routes may widen long late nets up to this many times
+proc allow_wide_late_nets {times} {
+  set_opt_config -wide_late_nets $times
+}
+
+# Small edits of a routed design: open_edits before them, route_edits after them. route_edits
+# places and routes what changed, extracts again and returns a dict of overflow, edges, violations,
+# setup, hold and tns; global_route -end_incremental closes the session.
+proc open_edits {} {
+  follow_edits
+}
+
+proc route_edits {extract_args} {
+  return [follow_edits -detailed -extract_args $extract_args]
+}
+
+# setup, hold and limit repair on extracted wires, in rounds that route and extract again and are
+# taken back when they lose
+proc repair_extracted {rounds hold_margin extract_args} {
+  repair_routed_timing -rounds $rounds -setup_margin 0 -hold_margin $hold_margin \
+    -extract_args $extract_args
+}
