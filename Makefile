@@ -87,7 +87,7 @@ signoff: handoff
 	signoff run signoff/stash_cache.toml --out build/signoff/stash_cache
 	$(MAKE) scan-shift SCAN_STAGE=6_final
 	$(MAKE) reset-x
-	$(MAKE) eqcheck-cache_slice eqcheck-stash_cache
+	$(MAKE) equiv-cache_slice equiv-stash_cache
 	$(MAKE) clock-report-cache_slice clock-report-stash_cache
 	$(MAKE) flat-timing
 
@@ -97,12 +97,12 @@ include scripts/project.mk
 include tools/eq.mk
 
 # equivalence of each level's last netlist with its RTL, and the check seen to fail on a bad copy
-.PHONY: $(foreach level,$(LEVELS),eqcheck-$(level) eqcheck-fails-$(level)) flat-timing
-$(foreach level,$(LEVELS),eqcheck-$(level)): eqcheck-%: | build/%/results/6_final.gds
-	$(call run_eqcheck,$*)
+.PHONY: $(foreach level,$(LEVELS),equiv-$(level) equiv-fails-$(level)) flat-timing
+$(foreach level,$(LEVELS),equiv-$(level)): equiv-%: | build/%/results/6_final.gds
+	$(call run_equivalence,$*)
 
-$(foreach level,$(LEVELS),eqcheck-fails-$(level)): eqcheck-fails-%: | build/%/results/6_final.gds
-	$(call run_eqcheck_fails,$*)
+$(foreach level,$(LEVELS),equiv-fails-$(level)): equiv-fails-%: | build/%/results/6_final.gds
+	$(call run_equivalence_fails,$*)
 
 # timing of the finished top with the slices' netlists and parasitics, each mode at each corner
 flat-timing: | build/stash_cache/results/6_final.gds build/cache_slice/results/cache_slice_slow.lib

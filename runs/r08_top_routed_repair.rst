@@ -66,7 +66,7 @@ extraction.
 
 Checks on this layout:
 
-* equivalence of the final netlist with the RTL (``make eqcheck-stash_cache``): equivalent, 21 s;
+* equivalence of the final netlist with the RTL (``make equiv-stash_cache``): equivalent, 21 s;
 * scan shift (``make scan-shift SCAN_STAGE=6_final``): 52 of 52 chains shift, the top's chains of
   10,043 to 10,045 flops and the ring chain of 102;
 * flat timing (``make flat-timing``): func slow -891.5 ps setup, 5,546 ends, hold -354.3 ps; func

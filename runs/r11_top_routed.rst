@@ -93,7 +93,7 @@ without breaking their setup budget.
 
 Checks on this layout:
 
-* equivalence of the final netlist with the RTL (``make eqcheck-stash_cache``): equivalent, 21 s;
+* equivalence of the final netlist with the RTL (``make equiv-stash_cache``): equivalent, 21 s;
 * scan shift (``make scan-shift SCAN_STAGE=6_final``): 52 of 52 chains shift;
 * the flow's ``check_placement`` on the final database: no fault. Sign-off's legality check,
   tried again, stopped inside the check once more (``vector::_M_range_check: __n (which is 935) >=

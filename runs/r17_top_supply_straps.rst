@@ -47,7 +47,7 @@ would cost far less; that is open.
 Checks on this layout
 ---------------------
 
-* equivalence of the final netlist with the RTL (``make eqcheck-stash_cache``): equivalent, 23 s;
+* equivalence of the final netlist with the RTL (``make equiv-stash_cache``): equivalent, 23 s;
 * scan shift (``make scan-shift SCAN_STAGE=6_final``): 52 of 52 chains shift;
 * flat timing (``make flat-timing``; both netlists, the flow's SPEF of each level, 587 drivers of
   the top without parasitics):

@@ -115,7 +115,7 @@ for level in cache_slice stash_cache; do
       step "layout_$level" signoff run "signoff/$level.toml" --only placement,sdc,constrained,exceptions \
         --out "build/ci/layout_$level"
     fi
-    step "eqcheck_$level" make "eqcheck-$level"
+    step "equivalence_$level" make "equiv-$level"
   fi
 done
 

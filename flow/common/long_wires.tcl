@@ -181,7 +181,8 @@ if {[info exists ::env(LONG_WIRE_LAYERS)]} {
       lappend trunk_nets [$net getName]
     }
   }
-  set_net_routing -layers $::env(LONG_WIRE_LAYERS) [get_nets $trunk_nets]
+  source $::env(LAYOUT_HOOKS)
+  keep_nets_on_layers [get_nets $trunk_nets] $::env(LONG_WIRE_LAYERS)
 }
 
 # The repeaters keep their size. The placement repair took them down to BUFx4f where paths met on

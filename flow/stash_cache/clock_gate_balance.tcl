@@ -157,7 +157,8 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $trunk_nets]} {
-  set_net_routing -layers M4-M7 [get_nets $trunk_nets]
+  source $::env(LAYOUT_HOOKS)
+  keep_nets_on_layers [get_nets $trunk_nets] M4-M7
 }
 utl::info FLW 965 "clock balance: [llength $trunk_nets] tree nets above the leaves on M4 to M7"
 

@@ -38,7 +38,7 @@ dict for {prefix stages} $lines {
 }
 
 if {[dict size $shifts]} {
-  follow_edits
+  open_edits
   set added_stages 0
   set removed_stages 0
   dict for {prefix shift} $shifts {
@@ -46,7 +46,7 @@ if {[dict size $shifts]} {
     incr added_stages $added
     incr removed_stages $removed
   }
-  set result [follow_edits -detailed -extract_args $extract_args]
+  set result [route_edits $extract_args]
   global_route -end_incremental
   utl::info FLW 987 "clock line trim: target [format %.1f $target] ps, $added_stages stages added and $removed_stages taken out on [dict size $shifts] lines: $result"
 } else {

@@ -230,7 +230,8 @@ foreach inst [$block getInsts] {
     lappend spine_nets [[$inst findITerm Y] getNet]
   }
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net $spine_nets {$net getName}]]
+source $::env(LAYOUT_HOOKS)
+keep_nets_on_layers [get_nets [lmap net $spine_nets {$net getName}]] M6-M7
 
 # The tree builder takes the taps, the nets behind the clock gates, which it would otherwise leave
 # unbuffered, and the ring clock from its pin.

@@ -11,6 +11,7 @@
 #   3. WIDE_LATE_NETS: the repair on global routes may widen long late nets. Tried with 4 on top of
 #      item 2, it gained 3 ps at global routing, and stays unset.
 
+source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
 
 # the spread of a net's pins, in database units
@@ -56,7 +57,7 @@ foreach net $nets {
     continue
   }
   set limit [expr {$slack * [ord::dbu_to_microns $spread] + 10.0}]
-  set_net_routing -max_length [format %.1f $limit] [get_nets [$net getName]]
+  keep_net_within [get_nets [$net getName]] [format %.1f $limit]
   incr limited
 }
 if {[llength $nets]} {
@@ -91,7 +92,7 @@ if {[llength $nets]} {
 # 3. WIDE_LATE_NETS: the repair on global routes may give long late nets a rule that keeps the
 #    next tracks free and widens them up to that many times from the third layer up
 if {[info exists ::env(WIDE_LATE_NETS)] && $::env(WIDE_LATE_NETS) ne ""} {
-  set_opt_config -wide_late_nets $::env(WIDE_LATE_NETS)
+  allow_wide_late_nets $::env(WIDE_LATE_NETS)
   utl::info FLW 972 "route limits: long late nets may be widened up to $::env(WIDE_LATE_NETS) times"
 }
 
@@ -109,6 +110,6 @@ if {[info exists ::env(LONG_WIRE_ROUTE_LAYERS)] && $::env(LONG_WIRE_ROUTE_LAYERS
       }
     }
   }
-  set_net_routing -layers $::env(LONG_WIRE_ROUTE_LAYERS) [get_nets $trunk_nets]
+  keep_nets_on_layers [get_nets $trunk_nets] $::env(LONG_WIRE_ROUTE_LAYERS)
   utl::info FLW 973 "route limits: [llength $trunk_nets] nets of the long wires' repeaters on $::env(LONG_WIRE_ROUTE_LAYERS)"
 }

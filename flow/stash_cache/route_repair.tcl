@@ -4,12 +4,12 @@
 # nets are first routed again on the faster upper layers.
 # the detailed routing step reads no cell list of its own, and the hold cells of the kit are barred
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LAYOUT_HOOKS)
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 if {[info exists ::env(CLOCK_LINE_TRIM)] && $::env(CLOCK_LINE_TRIM)} {
   source $::env(LEVEL_DIR)/clock_line_trim.tcl
 }
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args $extract_args
+repair_extracted 2 $::env(ROUTED_HOLD_MARGIN) $extract_args
 
 # Then hold alone, as an edit of the routed design: the repair pads the ends that still miss, and
 # only the cells and nets that it changed are placed and routed again, and extracted. Within the
@@ -24,9 +24,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   if {$hold >= $pass_margin * 1e-12} {
     break
   }
-  follow_edits
+  open_edits
   repair_timing -hold -hold_margin $pass_margin
-  set result [follow_edits -detailed -extract_args $extract_args]
+  set result [route_edits $extract_args]
   global_route -end_incremental
   utl::info FLW 980 "hold pass $pass on the routed design: $result"
 }
