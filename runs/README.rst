@@ -3,7 +3,9 @@ Runs
 
 Each row is one placement or sign-off run that decided something; its record holds the report
 lines, the diagnosis and the fix that followed. Setup figures are at the slow corner with placement
-parasitics until a level is routed, and from sign-off's extraction once it is.
+parasitics until a level is routed, and from sign-off's extraction once it is. Overflow is global
+routing's count of tracks over its adjusted capacity, the capacity less the share that it keeps for
+detailed routing. The specification asks for none, and no run has reached that yet.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +72,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - -227.2 ps (extracted)
      - -1,032 ns (flow's report)
      - -132.0 ps (extracted, slow)
-     - none short of tracks
+     - over the adjusted capacity, figure not recorded; none short of tracks
      - 120
      - 38,538 um2
 
@@ -80,7 +82,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - -1,009.8 ps (sign-off, SS)
      - -952.7 ns (flow's SPEF)
      - -354.3 ps (sign-off, SS), -260.1 ps (FF)
-     - none short of tracks
+     - over the adjusted capacity, figure not recorded; none short of tracks
      - 0
      - 33,048 um2 at global routing
 
@@ -90,7 +92,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - +17.3 ps
      - 0
      - +9.9 ps
-     - none short of tracks
+     - over the adjusted capacity, figure not recorded; none short of tracks
      - 0
      - 7,180 um2
 
@@ -100,7 +102,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - -513.6 ps (flow's extraction, SS)
      - -511 ns (flow's extraction)
      - -174.8 ps (flow's extraction, SS)
-     - none short of tracks
+     - over the adjusted capacity, figure not recorded; none short of tracks
      - 250
      - not reported
 
@@ -110,7 +112,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - -432.6 ps (sign-off, SS)
      - -374.7 ns (flow's report)
      - -153.1 ps (sign-off, SS), -125.6 ps (FF)
-     - none short of tracks
+     - 13,569 tracks over the adjusted capacity, none short of tracks
      - 0
      - 33,685 um2 at global routing
 
@@ -120,7 +122,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - -386.8 ps (sign-off, SS)
      - -442.8 ns (flow's report)
      - -132.8 ps (sign-off, SS), -97.8 ps (FF)
-     - none short of tracks
+     - 11,617 tracks over the adjusted capacity, none short of tracks
      - 0 (router); the kit's deck fails 4 rules at the M5 straps
      - 375,908 um2 design area (flow)
 
@@ -130,7 +132,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - -330.7 ps (flow's report and flat, SS)
      - -372.1 ns (flow's report)
      - 0 ends (flow); flat +14.4 ps (SS), -12.3 ps (FF)
-     - none short of tracks
+     - 11,600 tracks over the adjusted capacity, none short of tracks
      - 0
      - 378,302 um2 design area (flow)
 
@@ -140,7 +142,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - +17.3 ps
      - 0
      - +9.9 ps
-     - none short of tracks
+     - 1,307 tracks over the adjusted capacity, 1,473 after its repairs (Run 11's slice); none short of tracks
      - 0
      - 7,180 um2
 
@@ -150,7 +152,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - -321.5 ps (sign-off, SS)
      - -315.5 ns (flow's report)
      - +11.4 ps (sign-off, SS), -30.6 ps (FF)
-     - none short of tracks
+     - 11,600 tracks over the adjusted capacity (Run 13's global route), none short of tracks
      - 0
      - not reported
 
@@ -160,7 +162,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - -295.4 ps (flow's report)
      - -315.6 ns (flow's report)
      - 0 ends (flow)
-     - none short of tracks
+     - 11,600 tracks over the adjusted capacity (Run 13's global route), none short of tracks
      - 0
      - not reported
 
@@ -170,7 +172,7 @@ parasitics until a level is routed, and from sign-off's extraction once it is.
      - -359.8 ps (sign-off, SS)
      - -411.5 ns (flow's report)
      - +11.1 ps (sign-off, SS), -24.1 ps (FF)
-     - none short of tracks
+     - 9,133 tracks over the adjusted capacity, 6,873 after its repairs; none short of tracks
      - 0 (router); not judged by the deck
      - 383,373 um2 design area (flow)
 
