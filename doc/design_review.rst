@@ -6,6 +6,7 @@ The plan was reviewed before design work by working concrete cases through it an
 budgets. Each finding below comes with the case that fails. Findings R1 to R13 were raised against
 the first plan and S1 to S5 in a second review of the revised plan. Rows A1 to A5 record the changes
 made to the architecture since the plan was first written, each with the case that fails without it.
+Row T1 records a budget of the plan that the routed top has shown to be wrong.
 The fixes are described in Masan-SC plan and the resulting rules in Masan-SC interface.
 
 The last two columns name the runs that cover each row and whether they have been run. Testbench
@@ -250,3 +251,24 @@ been run yet.
        ``fabric_out`` accepts would need an acknowledge from mid-strip for each bank.
      - testbench ``protocol``, ``collisions``, ``random``
      - run, passes
+   * - T1
+     - Wire reach of one cycle. Core 7's request to bank 0 crosses about 1,800 um in two register
+       segments, with the lane at mid-strip, so each segment is 900 to 1,000 um. The plan priced
+       1,000 um of repeated wire at 400 ps at the slow corner. Routed, sign-off reads 970 ps from
+       the lane register of core 7 to the core data register of bank 0, 1,011 um apart: about
+       650 ps a mm for the planned repeaters on M6 and M7 and 300 ps for the buffers and
+       inverters that the repairs put between them. The launch clock also arrives 135 ps after the
+       capture clock, mostly the 5% variation over about 1 ns of tree that the two registers do
+       not share. The grant that returns over the same distance and the response paths between
+       the banks, the mid-strip arbiters and the core ports fail the same way.
+     - serious
+     - Open. Kept within the present stages, the lanes stand within 100 um of the middle and the
+       repeaters 200 um apart (Run 18). At the wire speed seen, a pair more than about 1,400 um
+       apart needs three register segments each way. With the present count that gives 13 cycles
+       for the farthest pairs. Twelve can be kept by moving the hash into the port register's
+       cycle, so that the second register becomes a repeater stage between the core and a lane for
+       its half of the strip (two half-lanes a core, each near the middle of its six banks), and by
+       capturing responses in each half before the mid-strip arbiters. Not done, since it changes
+       the lanes, the arbiters and the response return after the RTL freeze.
+     - routed timing of the top, Runs 17 and 18
+     - open, setup -359.8 ps at SS (Run 17)

@@ -562,15 +562,17 @@ edge k ends cycle k - 1, so the response is valid in cycle 11.
 
 The read hit therefore answers in 11 cycles, against 12 allowed. The count holds for the farthest
 pair (core 0 and slice 5 bank 1, about 1,900 um apart), because all lane and response registers
-stand at mid-strip and no segment is longer than about 1,000 um. Such a segment takes about 400 ps
-with repeaters on M4 or M6 at the slow corner.
+stand at mid-strip and no segment is longer than about 1,000 um. The plan priced such a segment at
+about 400 ps with repeaters on M4 or M6 at the slow corner. Routed, it takes about 970 ps, which
+is more than a cycle leaves (Masan-SC design review, row T1).
 
 The repeaters of these long nets are planned, not left to the repair. Every net whose pins spread
-over more than 250 um along the strip gets a trunk each way from its driver, at the middle height
-of that side's loads, with a BUFx12f every 130 um, and each load hangs on the last repeater before
-it. The spacing is near the best for M4 (about 115 um) and M6 (about 155 um) with a stage of about
-25 ps before its wire. The trunks are kept to M4 to M7. An inverter that a QN-only scan flop
-drives a long net through is moved beside its flop first. Left to the repair, the lane payload
+over more than 250 um along the strip gets a trunk each way from its driver, at a height of its
+own in its band, with a BUFx12f every 200 um, and each load hangs on the last repeater before it.
+A BUFx12f stage takes about 55 ps at the slow corner before its wire, which puts the best spacing
+near 200 um on M4 and 250 um on M6, where the router puts most of them. An inverter that a
+QN-only scan flop drives a long net through is moved beside its flop first. The request lanes stand
+within 100 um of the middle of the strip, where the farthest bank of either end is nearest. Left to the repair, the lane payload
 zigzagged over twice its span and placed setup missed by 655 ps; planned, it missed by 45 ps on
 the same netlist.
 
