@@ -262,8 +262,10 @@ been run yet.
        not share. The grant that returns over the same distance and the response paths between
        the banks, the mid-strip arbiters and the core ports fail the same way.
      - serious
-     - Open. Kept within the present stages, the lanes stand within 100 um of the middle and the
-       repeaters 200 um apart (Run 18). At the wire speed seen, a pair more than about 1,400 um
+     - Open. Within the present stages, lanes within 100 um of the middle and repeaters 200 um
+       apart took the routed setup from -295 to -215 ps in the flow, but the hold passes then found
+       no room near the core ingress and left 96 router violations (Run 18), so the top keeps the
+       layout of Run 17. At the wire speed seen, a pair more than about 1,400 um
        apart needs three register segments each way. With the present count that gives 13 cycles
        for the farthest pairs. Twelve can be kept by moving the hash into the port register's
        cycle, so that the second register becomes a repeater stage between the core and a lane for

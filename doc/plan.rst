@@ -568,11 +568,10 @@ is more than a cycle leaves (Masan-SC design review, row T1).
 
 The repeaters of these long nets are planned, not left to the repair. Every net whose pins spread
 over more than 250 um along the strip gets a trunk each way from its driver, at a height of its
-own in its band, with a BUFx12f every 200 um, and each load hangs on the last repeater before it.
-A BUFx12f stage takes about 55 ps at the slow corner before its wire, which puts the best spacing
-near 200 um on M4 and 250 um on M6, where the router puts most of them. An inverter that a
-QN-only scan flop drives a long net through is moved beside its flop first. The request lanes stand
-within 100 um of the middle of the strip, where the farthest bank of either end is nearest. Left to the repair, the lane payload
+own in its band, with a BUFx12f every 130 um, and each load hangs on the last repeater before it.
+The router chooses the trunks' layers, and most of their length runs on M4 and M6. Routed, a stage
+of 130 um takes 56 to 87 ps at the slow corner (Run 17). An inverter that a QN-only scan flop
+drives a long net through is moved beside its flop first. Left to the repair, the lane payload
 zigzagged over twice its span and placed setup missed by 655 ps; planned, it missed by 45 ps on
 the same netlist.
 

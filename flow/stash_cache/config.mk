@@ -63,11 +63,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(COMMON_DIR)/rebuffer.tcl
-# Repeaters along the strip: a BUFx12f stage takes about 55 ps at the slow corner before its wire
-# (80 to 87 ps a stage of 130 um routed, Run 17), and M4's 20 ohm and 0.19 fF per um put the best
-# spacing near 200 um, M6's near 250 um.
+# Repeaters along the strip: a BUFx12f stage takes about 25 ps at the slow corner before its wire,
+# and M4's 20 ohm and 0.19 fF per um put the best spacing near 115 um, M6's near 155 um.
 export LONG_WIRE_SPAN = 250
-export LONG_WIRE_STEP = 200
+export LONG_WIRE_STEP = 130
 export LONG_WIRE_MAX_LOADS = 32
 export LONG_WIRE_BUFFER = BUFx12f_ASAP7_75t_L
 export TNS_END_PERCENT = 100

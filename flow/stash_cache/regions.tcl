@@ -64,14 +64,12 @@ dict set boxes response_middle [list [expr {$middle - [um 80]}] [expr {$slice_to
 dict set boxes north_middle [list [expr {$middle + [um 90]}] [expr {$slice_top + [um 36]}] \
   [expr {$middle + [um 200]}] [expr {$slice_top + [um 76]}]]
 
-# A box for each request lane above the response arbiters, in two columns beside the middle, west
-# cores in the west column. Each lane reaches the banks at both ends, so its far segment is the
-# shortest at the middle: spread over 400 um in core order, the far lanes missed by 180 ps more at
-# global routing (Run 18).
+# a box for each request lane above the response arbiters, in core order from the west, so that no
+# lane spreads its logic over the middle of the strip
 for {set index 0} {$index < 8} {incr index} {
-  set x1 [expr {$middle - [um 100] + ($index / 4) * [um 100]}]
-  set y1 [expr {$slice_top + [um 82] + ($index % 4) * [um 8]}]
-  dict set boxes core_lane_$index [list $x1 $y1 [expr {$x1 + [um 98]}] [expr {$y1 + [um 6.5]}]]
+  set x1 [expr {$middle - [um 200] + ($index / 2) * [um 100]}]
+  set y1 [expr {$slice_top + [um 82] + ($index % 2) * [um 15]}]
+  dict set boxes core_lane_$index [list $x1 $y1 [expr {$x1 + [um 98]}] [expr {$y1 + [um 13]}]]
 }
 
 set south_low [expr {[$core yMin] + [um 16]}]
