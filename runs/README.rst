@@ -176,6 +176,16 @@ detailed routing. The specification asks for none, and no run has reached that y
      - 0 (router); not judged by the deck
      - 383,373 um2 design area (flow)
 
+   * - `r18 <r18_top_lanes_middle.rst>`_
+     - ``stash_cache``
+     - detailed routing, left with router violations
+     - -218.5 ps (flow's extraction)
+     - -224.8 ns (flow's extraction)
+     - -77.1 ps (flow)
+     - 15,429 tracks over the adjusted capacity, 13,664 after its repairs; none short of tracks
+     - 96 (router)
+     - not reported
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
 `r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures ``cache_slice_place.png`` and
