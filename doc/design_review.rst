@@ -124,9 +124,11 @@ been run yet.
        from the RTL's widths, about 2,750 wires in the north band and 850 in the south band, and the
        strip is 5.7 to one.
      - global route of the top in Runs 7, 11 and 17
-     - run, no edge short of tracks; horizontal use of the whole die 38% on M2, 50% on M4, 61% on M6
-       (Run 7); trunks held to M4 to M7 left 250 shorts in the north band (Run 10); 9,133 tracks
-       over the adjusted capacity and no router violation in Run 17
+     - run, overflow not yet zero: no edge short of tracks, horizontal use of the whole die 38% on
+       M2, 50% on M4, 61% on M6 (Run 7); trunks held to M4 to M7 left 250 shorts in the north band
+       (Run 10); 6,873 tracks over the adjusted capacity after the repairs, almost all in the middle
+       of the north band, and no router violation in Run 17; 13,664 with the lanes at the middle
+       (Run 18)
    * - R12
      - An even split of the 3% IR drop leaves the top too little. The top carries 479 mW of macro
        power from the bumps to the slices' pins, which alone reads about 1.1 to 2.3%.
