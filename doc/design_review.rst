@@ -225,8 +225,8 @@ been run yet.
        beats that six credits cover, a stash port can no longer move one beat a cycle and the
        throughput workload falls below its goal.
      - moderate
-     - The round trip is kept under 24 cycles (Masan-SC plan, Throughput), and is 18 cycles without
-       contention. A line that waits for a miss or eviction of the same line holds only its own
+     - The round trip is kept under 24 cycles (Masan-SC plan, Throughput), and is 19 cycles from a
+       line's first beat without contention (Masan-SC interface, Stash ports). A line that waits for a miss or eviction of the same line holds only its own
        credit.
      - testbench ``workload``
      - run, passes
