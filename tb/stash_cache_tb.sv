@@ -10,6 +10,8 @@ module stash_cache_tb;
 
   // from the release of rst_n to the first ready edge, as the specification states it
   localparam longint INIT_CYCLES = 260;
+  localparam longint HIT_CYCLES = 11;
+  localparam longint REFUSAL_CYCLES = 2;
   localparam longint RING_ACCESS_LIMIT = 16;
 
   // run settings
@@ -2178,19 +2180,28 @@ module stash_cache_tb;
     wait_quiet(2000);
   endtask
 
+  localparam int STREAM_READS = 16;
+
   // the cases that the design reviews found
   task automatic test_review();
     line_t lines[$];
     line_t set_lines[$];
     line_t packet[$];
+    line_t stream_lines[$];
     stash_item items[$];
+    core_op stream[$];
     core_op op;
     stash_item item;
     int result;
+    int unit;
+    int neighbour;
+    int trials;
     ring_op ring;
     longint reads_before;
     longint begun;
     longint start;
+    longint span;
+    longint last;
     begin_test();
     set_fabric(100, 6, 20, 1);
 
@@ -2354,6 +2365,45 @@ module stash_cache_tb;
     wait_quiet(5000);
     foreach (packet[i])
       lines.push_back(packet[i]);
+
+    // S1 and A2: a stream of hits into an idle bank meets one read of a neighbouring core, so the
+    // streaming lane is refused once, at once or after the neighbour's replay, and loses two cycles
+    for (unit = 0; unit < UNITS; unit++)
+      for (int index = 0; index < WAYS; index++) begin
+        stream_lines.push_back(make_line(unit, 56 + index, 0, 'h1e00));
+        op = core_request(unit % CORES, stream_lines[stream_lines.size() - 1], 0, 1'b0);
+      end
+    wait_quiet(5000);
+    trials = 0;
+    for (int core = 0; core < CORES; core++)
+      for (int side = 0; side < 2; side++) begin
+        neighbour = (core + (side == 0 ? CORES - 1 : 1)) % CORES;
+        unit = (2 * core + side) % UNITS;
+        stream.delete();
+        for (int index = 0; index < STREAM_READS; index++)
+          stream.push_back(core_request(core, stream_lines[WAYS * unit + index % WAYS], index % BEATS, 1'b0));
+        op = core_request(neighbour, stream_lines[WAYS * unit], 1, 1'b0);
+        wait_quiet(3000);
+        span = stream[STREAM_READS - 1].accept - stream[0].accept;
+        last = stream[STREAM_READS - 1].answered - stream[0].accept;
+        if (stream[STREAM_READS - 1].answered < 0 || op.answered < 0)
+          fail($sformatf("core %0d: stream into bank %0d beside a read of core %0d not answered", core, unit, neighbour));
+        else if (span > STREAM_READS - 1 + REFUSAL_CYCLES)
+          fail($sformatf("core %0d: %0d reads into bank %0d beside a read of core %0d accepted over %0d cycles", core, STREAM_READS,
+                         unit, neighbour, span + 1));
+        else if (last > STREAM_READS - 1 + REFUSAL_CYCLES + HIT_CYCLES)
+          fail($sformatf("core %0d: last of %0d reads into bank %0d beside a read of core %0d answered %0d cycles after the first accept",
+                         core, STREAM_READS, unit, neighbour, last));
+        else if (op.answered - op.accept > REFUSAL_CYCLES + HIT_CYCLES)
+          fail($sformatf("core %0d: read into bank %0d beside a stream of core %0d answers in %0d cycles", neighbour, unit, core,
+                         op.answered - op.accept));
+        else
+          trials++;
+      end
+    if (trials == 0)
+      fail("no stream beside a neighbour's read was timed");
+    $display("review: %0d streams of %0d reads, each beside one read of a neighbouring core, lose at most %0d cycles", trials,
+             STREAM_READS, REFUSAL_CYCLES);
 
     read_back(lines);
     check_registers(1'b1);
@@ -2696,6 +2746,8 @@ module stash_cache_tb;
     longint start;
     longint span;
     longint slowest;
+    int bursts;
+    int position;
     begin_test();
     set_fabric(100, 6, 20, 2);
 
@@ -2731,6 +2783,48 @@ module stash_cache_tb;
           op = random_request(core, resident, WAYS * unit, WAYS, 10);
         end
       wait_quiet(10000);
+    end
+
+    // read bursts from one core into idle banks: the bank looks up one read a cycle and the response
+    // return picks each head two cycles ahead, so every read of a burst answers in the hit latency
+    bursts = 0;
+    for (int round = 0; round < UNITS; round++) begin
+      reads.delete();
+      for (int core = 0; core < CORES; core++) begin
+        unit = (round + core) % UNITS;
+        for (int index = 0; index < 2 + (round + core) % 3; index++)
+          reads.push_back(core_request(core, bank_line(unit, 42, (index + core) % WAYS), index % BEATS, 1'b0));
+      end
+      wait_quiet(2000);
+      position = 0;
+      foreach (reads[i]) begin
+        position = i > 0 && reads[i].core == reads[i - 1].core ? position + 1 : 0;
+        if (position > 0 && reads[i].accept != reads[i - 1].accept + 1)
+          fail($sformatf("core %0d: read %0d of a burst accepted %0d cycles after the one before", reads[i].core, position,
+                         reads[i].accept - reads[i - 1].accept));
+        else if (reads[i].answered < 0)
+          fail($sformatf("core %0d: read %0d of a burst into bank %0d not answered", reads[i].core, position, unit_of(reads[i].line)));
+        else if (reads[i].answered - reads[i].accept != HIT_CYCLES)
+          fail($sformatf("core %0d: read %0d of a burst into bank %0d answers in %0d cycles", reads[i].core, position,
+                         unit_of(reads[i].line), reads[i].answered - reads[i].accept));
+        else
+          bursts++;
+      end
+    end
+    if (bursts == 0)
+      fail("no burst read was timed");
+    $display("banks: %0d burst reads answered in %0d cycles", bursts, HIT_CYCLES);
+
+    // hit streams beside replays for the same port: each replay that takes the port delays the rest of
+    // the stream by a cycle, so after two of them every response waits in its bank behind an unsent head
+    for (int round = 0; round < UNITS; round++) begin
+      for (int core = 0; core < CORES; core++) begin
+        for (int index = 0; index < 4; index++)
+          op = core_request(core, bank_line((round + core + 1 + 3 * index) % UNITS, 52 + index, round), index, 1'b0);
+        for (int index = 0; index < 128; index++)
+          op = core_request(core, bank_line((round + core) % UNITS, 42, (index + core) % WAYS), index % BEATS, 1'b0);
+      end
+      wait_quiet(5000);
     end
 
     // all cores stream hits to one bank: the round robin among the lanes answers every core about once in
