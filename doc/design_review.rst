@@ -137,8 +137,8 @@ been run yet.
        sources.
      - sign-off IR drop at both levels
      - slice 0.62% (sign-off, Run 5; sign-off's ir check passes again in Run 14); top 2.67% in the
-       flow's own analysis (Run 7); sign-off's whole run of the top (Run 12) stopped before its ir
-       check
+       flow's own analysis (Run 7); sign-off's analysis of the top's ``VDD`` reads 7.57% at the
+       slices' supply connections, not yet diagnosed (Run 19)
    * - R13
      - The top needs more than 33,000 cells once response storage and lane repeaters are counted.
      - moderate

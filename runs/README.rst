@@ -186,6 +186,16 @@ detailed routing. The specification asks for none, and no run has reached that y
      - 96 (router)
      - not reported
 
+   * - `r19 <r19_top_signoff.rst>`_
+     - ``stash_cache``
+     - sign-off of Run 17 in three runs; ten checks not reported
+     - -359.8 ps (sign-off, SS), -96.2 ps (TT)
+     - -529.7 ns (sign-off, SS)
+     - +11.1 ps (SS), -24.1 ps (FF, 160 ends, both modes)
+     - as Run 17
+     - deck: M4.W.3 13,643 and M4.S.2 84 markers, inside the slices' rows
+     - as Run 17
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
 `r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures ``cache_slice_place.png`` and
