@@ -4,8 +4,9 @@ Run 19: sign-off of Run 17's top in every check
 Run 19 is sign-off's reading of the layout of record, Run 17, in every check and both modes, from
 commit a9f8ac5 onward (the RTL of the freeze, the slice of Run 14). No whole run fits this machine
 in one go: Run 12's was stopped by the memory limit, and with a 40 GB swap file the whole run of
-this session judged 13 checks in 1 h 55 min and then spent its DRC step at 4 cores on 245 of 1,469
-windows in 90 minutes, about nine hours for the rest. It was stopped there, and the remaining checks
+this session judged 15 checks in 1 h 53 min (14 pass, placement open, three more not applicable)
+and then spent its DRC step at 4 cores on 245 of 1,469 windows in 90 minutes, about nine hours
+for the rest. It was stopped there, and the remaining checks
 ran in two runs of their own on the same layout: DRC alone at 12 cores, and all others at 3 cores.
 
 Whole run, stopped in DRC
@@ -21,8 +22,8 @@ Whole run, stopped in DRC
    OPEN  placement   3 of 4 items passed
          error legal: check_placement gave no verdict [open: tool: ...]
 
-The mutants check passed its bars, 27 of 30 caught, and 19 of the 20 in control logic, one of them
-equivalent. The survivors are a slice response queue's stored port bit (``rtl/slice/response_queue.sv``:123),
+The mutants check passed its bars: 27 of 30 caught, and 19 of 20 in control logic, with one more
+control mutant found equivalent. The survivors are a slice response queue's stored port bit (``rtl/slice/response_queue.sv``:123),
 a lane's ``ready_taken`` count (``rtl/top/request_lane.sv``:77), the first stage of the reset
 synchronizer beside slice 3 (``rtl/common/reset_sync.sv``:11) and bit 3 of a stash queue's head
 pointer (``rtl/slice/request_queue.sv``:41). LVS, for which the kit has no deck, traced the GDS's
