@@ -32,3 +32,8 @@ proc repair_extracted {rounds hold_margin extract_args} {
   repair_routed_timing -rounds $rounds -setup_margin 0 -hold_margin $hold_margin \
     -extract_args $extract_args
 }
+
+# extraction that the timer reads at once, with no SPEF file between
+proc extract_for_timing {extract_args} {
+  extract_parasitics -for_timing {*}$extract_args
+}
