@@ -8,7 +8,7 @@
 
 source $::env(LEVEL_DIR)/clock_procs.tcl
 
-extract_parasitics -for_timing {*}$extract_args
+extract_for_timing $extract_args
 set lines [register_lines]
 set line_arrivals [dict create]
 set all_arrivals {}

@@ -19,7 +19,7 @@ repair_extracted 2 $::env(ROUTED_HOLD_MARGIN) $extract_args
 # read hold 30 ps short on five core ingress ends where the flow's own extraction found none (Run 15).
 set pass_margin $::env(ROUTED_HOLD_PASS_MARGIN)
 for {set pass 1} {$pass <= 2} {incr pass} {
-  extract_parasitics -for_timing {*}$extract_args
+  extract_for_timing $extract_args
   set hold [sta::worst_slack_cmd min]
   if {$hold >= $pass_margin * 1e-12} {
     break
