@@ -38,3 +38,43 @@ check-floorplan-fails: | build/cache_slice/results/3_place.def
 	  CONFIG=flow/cache_slice/config.mk $(LAYOUT_SHELL) scripts/check_floorplan.tcl \
 	  > build/check_floorplan_fails/check.log 2>&1
 	grep "macro_orientation *FAIL" build/check_floorplan_fails/check.log
+
+# The top's DRC markers of the rules below must all lie on pins of the kit's memories inside the
+# slices. Sign-off's top-level deck reads the memories in the slice's GDS, where they have no
+# layout, while the slice's own run draws them as their pins (signoff/pending, drc row).
+DRC_RUN ?= build/signoff/stash_cache
+DRC_MEMORY_RULES := M4.W.3 M4.S.2
+drc_macro_markers = python3 scripts/drc_macro_markers.py --violations $(1) \
+  --top-def build/stash_cache/results/6_final.def --block-def build/cache_slice/results/6_final.def \
+  --block-lef build/cache_slice/results/cache_slice.lef \
+  $(foreach lef,fakeram_256x128 fakeram7_64x28 fakeregfile_64x64,--memory-lef $(PLATFORM_LEF)/$(lef).lef) \
+  $(foreach rule,$(DRC_MEMORY_RULES),--rule $(rule))
+
+.PHONY: drc-macro-markers drc-macro-markers-fails
+drc-macro-markers:
+	$(call drc_macro_markers,$(DRC_RUN)/drc/violations.txt)
+
+# seen to fail on a marker moved off the memory pins
+drc-macro-markers-fails:
+	mkdir -p build/drc_macro_markers_fails
+	sed -f tests/cases/drc_marker_off_pin.sed $(DRC_RUN)/drc/violations.txt > build/drc_macro_markers_fails/violations.txt
+	! $(call drc_macro_markers,build/drc_macro_markers_fails/violations.txt) > build/drc_macro_markers_fails/check.log
+	grep "M4.W.3 .* 1 elsewhere FAIL" build/drc_macro_markers_fails/check.log
+
+# The top's own cells against the top's share of the drop, from sign-off's voltage files. Sign-off
+# draws each slice's current at a line down the slice's middle (signoff/pending, ir row).
+IR_RUN ?= build/signoff/stash_cache
+ir_cells = python3 scripts/ir_cells.py --run $(1) --top-def build/stash_cache/results/6_final.def \
+  --limits signoff/stash_cache.limits.toml --net VDD:power --net VSS:ground
+
+.PHONY: ir-cells ir-cells-fails
+ir-cells:
+	$(call ir_cells,$(IR_RUN))
+
+# seen to fail on a top cell's pin moved 20 mV down
+ir-cells-fails:
+	mkdir -p build/ir_cells_fails/ir
+	sed -f tests/cases/ir_cell_drop.sed $(IR_RUN)/ir/VDD.voltage.csv > build/ir_cells_fails/ir/VDD.voltage.csv
+	cp $(IR_RUN)/ir/VDD.log $(IR_RUN)/ir/VSS.voltage.csv build/ir_cells_fails/ir/
+	! $(call ir_cells,build/ir_cells_fails) > build/ir_cells_fails/check.log
+	grep "VDD top cells .* FAIL" build/ir_cells_fails/check.log
