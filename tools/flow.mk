@@ -160,3 +160,29 @@ build/cache_slice/results/cache_slice_slow.lib: build/cache_slice/results/6_fina
 	$(call view,cache_slice,slow,$(slow_libs))
 	$(call view,cache_slice,typ,$(typical_libs))
 	$(call view,cache_slice,fast,$(fast_libs))
+
+# Hold edit of the finished top on sign-off's extraction (flow/stash_cache/eco_hold.tcl), which
+# sign-off's parasitics check writes. The edit writes 7_eco_hold.odb, .def and .v; it is not yet
+# part of the layout that sign-off reads (runs/r21_top_hold_edit.rst).
+fill_cells = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  PROJECT_DIR=$(CURDIR) WORK_HOME=$(CURDIR)/build/$(1) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
+eco_hold = PROJECT_DIR=$(CURDIR) LEVEL=$(1) ECO_NAME=$(2) RESULTS_DIR=$(CURDIR)/build/$(1)/results \
+  PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(call parasitics,$(1)) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
+  SLOW_LIBS="$(slow_libs) $(MACRO_LIBS) $(abspath $(view_libs_$(1)))" \
+  FAST_LIBS="$(fast_libs) $(MACRO_LIBS) $(abspath $(subst _slow.lib,_fast.lib,$(view_libs_$(1))))" \
+  DONT_USE_CELLS="$(DONT_USE) $(dont_use_$(1))" FILL_CELLS="$(call fill_cells,$(1))" \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(abspath $(3)) \
+  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/$(1)/eco_hold.tcl \
+  > build/$(1)/logs/$(2).log 2>&1 || (tail -30 build/$(1)/logs/$(2).log; false)
+ECO_HOLD_MARGIN ?= 25
+ECO_EXTRACTION := build/signoff/stash_cache_parasitics
+
+.PHONY: eco-hold
+eco-hold: build/stash_cache/results/7_eco_hold.odb
+
+$(ECO_EXTRACTION)/parasitics/FF.spef: build/stash_cache/results/6_final.gds
+	signoff run signoff/stash_cache.toml --only parasitics --out $(ECO_EXTRACTION)
+
+build/stash_cache/results/7_eco_hold.odb: $(ECO_EXTRACTION)/parasitics/FF.spef flow/stash_cache/eco_hold.tcl
+	$(call eco_hold,stash_cache,7_eco_hold,$<)
+	grep "^eco \|RSZ-0032\|FLW-0981" build/stash_cache/logs/7_eco_hold.log
