@@ -6,7 +6,7 @@ The plan was reviewed before design work by working concrete cases through it an
 budgets. Each finding below comes with the case that fails. Findings R1 to R13 were raised against
 the first plan and S1 to S5 in a second review of the revised plan. Rows A1 to A5 record the changes
 made to the architecture since the plan was first written, each with the case that fails without it.
-Row T1 records a budget of the plan that the routed top has shown to be wrong.
+Rows T1 and T2 record budgets of the plan that the routed top has shown to be wrong.
 The fixes are described in Masan-SC plan and the resulting rules in Masan-SC interface.
 
 The last two columns name the runs that cover each row and whether they have been run. Testbench
@@ -276,3 +276,19 @@ been run yet.
        the lanes, the arbiters and the response return after the RTL freeze.
      - routed timing of the top, Runs 17 and 18
      - open, setup -359.8 ps at SS (Run 17)
+   * - T2
+     - Hold window of the port inputs. The port budgets count from the register whose clock
+       arrives nearest the mean. The south band's registers, the stash port registers among them,
+       hang below the delay line that matches them to the slices' insertion delay, so their clock
+       arrives about 120 ps after that register at the fast corner. A stash input then needs
+       about 120 ps of delay at the fast corner for hold, and the same buffers, slower at the slow
+       corner, overrun its 475 ps budget there. On Run 17, ``stash0_data[19]`` reads -7.1 ps of
+       setup at SS and -2.0 ps of hold at FF on sign-off's extraction; core inputs into the core
+       ingress come out the same way.
+     - moderate
+     - Open. A hold edit on sign-off's extraction took hold at the fast corner from -24.1 ps on
+       160 ends to -7.2 ps on 103 (Run 21) and stops at the ends that already miss setup. The
+       port registers are to be clocked ahead of the south delay line, and the core ingress ones
+       nearer the reference register, in the clock script.
+     - sign-off slack of Run 17 and of the hold edit, Runs 19 and 21
+     - open, hold -24.1 ps at FF (Run 17)

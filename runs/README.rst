@@ -196,6 +196,26 @@ detailed routing. The specification asks for none, and no run has reached that y
      - deck: M4.W.3 13,643 and M4.S.2 84 markers, inside the slices' rows
      - as Run 17
 
+   * - `r20 <r20_top_drc_ir.rst>`_
+     - ``stash_cache``
+     - sign-off of Run 17, the checks that Run 19 left; DRC and IR misses read
+     - as Run 19
+     - as Run 19
+     - as Run 19
+     - as Run 17
+     - every M4.W.3 and M4.S.2 marker on the kit memories' pins inside the slices
+     - as Run 17
+
+   * - `r21 <r21_top_hold_edit.rst>`_
+     - ``stash_cache``
+     - hold edit of Run 17's routed database, four trials; not adopted
+     - -359.6 ps (sign-off, SS, trial 4)
+     - -532.2 ns (sign-off, SS, trial 4)
+     - -7.2 ps (FF, 103 ends, trial 4)
+     - not read
+     - 0 (router); not judged by the deck
+     - Run 17 and 3,300 hold buffers (trial 4)
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
 `r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures ``cache_slice_place.png`` and

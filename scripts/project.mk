@@ -71,7 +71,7 @@ ir_cells = python3 scripts/ir_cells.py --run $(1) --top-def build/stash_cache/re
 ir-cells:
 	$(call ir_cells,$(IR_RUN))
 
-# seen to fail on a top cell's pin moved 20 mV down
+# seen to fail on a copy in which one top cell's VDD pin reads 0.680 V
 ir-cells-fails:
 	mkdir -p build/ir_cells_fails/ir
 	sed -f tests/cases/ir_cell_drop.sed $(IR_RUN)/ir/VDD.voltage.csv > build/ir_cells_fails/ir/VDD.voltage.csv

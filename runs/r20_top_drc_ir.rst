@@ -1,0 +1,68 @@
+Run 20: the top's DRC and IR misses read, and the checks that Run 19 left unreported
+====================================================================================
+
+Run 20 reads two of Run 19's misses on the layout of record (Run 17) back to their cause. Both
+come from the way sign-off reads a hardened block inside the top, not from the layout, so they now
+stand as ``tool:`` rows, each with a small check of the project's own in its place.
+
+DRC inside the slices
+---------------------
+
+Run 19's deck flagged M4.W.3 (13,643 markers) and M4.S.2 (84) inside the slices' rows, and the
+slice's own run had found neither. Every marker lies inside the outline of one of the kit's
+memories, and on one of the memory's M4 pins:
+
+.. code-block:: text
+
+   $ make drc-macro-markers DRC_RUN=build/signoff/top17_drc
+   drc_macro_markers: M4.W.3       13643 on memory pins       0 elsewhere PASS
+   drc_macro_markers: M4.S.2          84 on memory pins       0 elsewhere PASS
+
+At (1535.4, 58.9) um, the first M4.W.3 place, the GDS holds one via from the slice's M5 strap down
+to M4, ``VIA_via4_5_216_96_2_1_250_58``, whose M4 enclosure is 216 by 96 nm and touches no other M4
+shape. It lands on a data memory's ``VDD`` bar, which the memory's LEF draws on M4 across its
+width, but the kit's memories have no layout, so the bar is not in any GDS. At the slice's level,
+sign-off draws each macro that has no layout as its LEF pins and leaves out markers among those
+pins, and the deck passes. At the top, the slice is a macro with a GDS, and the memories inside it
+are drawn as nothing, so each via's enclosure stands alone with vertical edges of 96 nm, an even
+multiple of the minimum width. The M4.S.2 markers lie between a signal wire's end on a memory's
+24 nm pin and the supply via's enclosure on the bar 24 nm beside it, which is the spacing of the
+memory's own abstract.
+
+The layout is therefore as the slice's passing run judged it, and both rules stand as ``tool:``
+rows. ``make drc-macro-markers`` stands in for them: it fails if any marker of the two rules lies
+off the memories' pins, and it was seen to fail on a copy of the markers with one moved 241 um up
+(``make drc-macro-markers-fails``). It covers only the windows that the deck drew (1,469 of 7,344).
+
+IR drop at the slices
+---------------------
+
+Run 19's analysis of ``VDD`` read 53.0 mV (7.57%) against the top's share of 2.0%, lowest at
+``u_slice1``. Sign-off gives each slice the 201.2 mW of its own run as the power of one instance,
+and the analysis reports that instance as a single node at the slice's centre (507.168, 140.757 um
+for ``u_slice1``). Its current, about 0.29 A, enters the slice's M6 supply straps at the nodes on
+the slice's vertical centre line. The current file shows this in the M6 to M7 vias over
+``u_slice1``, counted in strips of 33 um from the slice's west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip from the west edge
+     - 0 to 132 um
+     - 132 to 165 um
+     - 165 to 198 um
+     - 198 to 330 um
+   * - Current through the M6 to M7 vias
+     - 0.029 A
+     - 0.122 A
+     - 0.173 A
+     - 0.029 A
+
+The slice's cells draw that current over the whole outline, through its own grid (0.62% drop in its
+own run, Run 14), so the 7.57% is the drop of a point load that the layout does not have. The same
+analysis reads the top's own cells at most 6.3 mV below the supply (0.89%, at
+``load_slew953729``, 917.1 322.7 um). The ``drop/VDD`` item stands as a ``tool:`` row, and
+``make ir-cells`` stands in for it: it reads sign-off's voltage files and fails where one of the
+top's cells drops more than the top's share. It was seen to fail on a copy in which one cell's
+``VDD`` pin reads 0.680 V (``make ir-cells-fails``). The drop that the slices' pins see with the
+current spread over the slice is not measured by any check.
