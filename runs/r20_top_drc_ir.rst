@@ -66,3 +66,25 @@ analysis reads the top's own cells at most 6.3 mV below the supply (0.89%, at
 top's cells drops more than the top's share. It was seen to fail on a copy in which one cell's
 ``VDD`` pin reads 0.680 V (``make ir-cells-fails``). The drop that the slices' pins see with the
 current spread over the slice is not measured by any check.
+
+The slice's testbench checks again
+----------------------------------
+
+The slice's whole run (Run 14) predates the contended-timing cases of the testbench, so its
+testbench checks ran again on the present testbench
+(``signoff run signoff/cache_slice.toml --only bench,coverage,mutants -j 4``):
+
+.. code-block:: text
+
+   PASS  bench      15 of 15 items passed
+   PASS  coverage   lines 99.369 % (630 of 634), branches 98.79 % (245 of 248)
+   PASS  mutants    all: 96.667 % (at least 85), 29 of 30 caught (5 others proved equivalent, 1 set aside)
+                    control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+         note: survivor 32 (all): rtl/slice/response_queue.sv:161: bit 2 of a constant inverted ...
+               in the logic of g_bank[0].u_bank.u_response_queue.ahead_next
+
+The survivor sets bit 2 of a lookahead entry's port field while the entry's valid bit is 0. The
+top's response return (``rtl/top/response_return.sv``) compares an entry's port only together with
+its valid bit, and nothing else reads ``rsp_ahead``, so no port of the top can show the change, and
+the slice is tested only through the top. The uncovered lines are the same four of
+``rtl/slice/mshr_table.sv`` as before.
