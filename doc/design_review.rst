@@ -278,17 +278,19 @@ been run yet.
      - open, setup -359.8 ps at SS (Run 17)
    * - T2
      - Hold window of the port inputs. The port budgets count from the register whose clock
-       arrives nearest the mean. The south band's registers, the stash port registers among them,
-       hang below the delay line that matches them to the slices' insertion delay, so their clock
-       arrives about 120 ps after that register at the fast corner. A stash input then needs
-       about 120 ps of delay at the fast corner for hold, and the same buffers, slower at the slow
-       corner, overrun its 475 ps budget there. On Run 17, ``stash0_data[19]`` reads -7.1 ps of
-       setup at SS and -2.0 ps of hold at FF on sign-off's extraction; core inputs into the core
-       ingress come out the same way.
+       arrives nearest the mean of the top's registers (657.4 ps at the fast corner on Run 17,
+       30,183 registers from 611 to 705 ps). Stash port 1's address registers come at 703.9 ps,
+       at the late end, and the 5% variation on the clock paths that they do not share with the
+       reference register adds about 85 ps more, so a stash input needs about 130 ps of delay at
+       the fast corner for hold. The same buffers, slower at the slow corner, overrun its 475 ps
+       budget there. On Run 17, ``stash0_data[19]`` reads -7.1 ps of setup at SS and -2.0 ps of
+       hold at FF on sign-off's extraction, and the core ingress's ``held_any`` of core 2, clocked
+       at 693.4 ps, reads -75 ps and +1.3 ps.
      - moderate
      - Open. A hold edit on sign-off's extraction took hold at the fast corner from -24.1 ps on
        160 ends to -7.2 ps on 103 (Run 21) and stops at the ends that already miss setup. The
-       port registers are to be clocked ahead of the south delay line, and the core ingress ones
-       nearer the reference register, in the clock script.
+       input port registers are to be clocked at or before the mean, from earlier stages of
+       their delay lines in the clock script, which gives their paths the hold that the late
+       clock takes now.
      - sign-off slack of Run 17 and of the hold edit, Runs 19 and 21
      - open, hold -24.1 ps at FF (Run 17)

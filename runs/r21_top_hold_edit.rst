@@ -73,14 +73,15 @@ functional budget at SS they broke by 93.3 ps.
 
 Trial 4 loaded both corners again with a 25 ps margin. It padded 686 ends and took hold from
 -24.1 ps on 160 ends to -7.2 ps on 103, at a cost of 332 more setup ends at SS (2.5 ns of TNS). The
-ends that are left could not be padded, because their paths already miss setup at SS: in the
-edit's session ``stash0_data[19]`` reads -7.1 ps of setup at SS and -2.0 ps of hold at FF, and
+ends that are left could not be padded, because their paths already miss setup at SS: in a
+session set up as the edit's, on Run 17, ``stash0_data[19]`` reads -7.1 ps of setup at SS and -2.0 ps of hold at FF, and
 ``core2_req_valid`` into ``gen_core[2].u_core_ingress.held_any`` reads -75 ps of setup and +1.3 ps
-of hold. The input budgets (475 ps for the stash ports, 430 ps for the core ports) leave such a path
-a window between the two corners that the capture register's clock narrows, since it arrives
-about 120 ps after the reference register at the fast corner (Run 19's worst hold path: 749.4
-against 619.7 ps). The south band's registers hang below the delay line that matches them to the
-slices' insertion delay, and the port registers are among them.
+of hold. The input budgets (475 ps for the stash ports, 430 ps for the core ports) leave such a
+path a window between the two corners that the capture register's clock narrows. At the fast corner, on
+sign-off's extraction of Run 17, the top's 30,183 registers are clocked from 611 to 705 ps, with a
+mean of 657.4 ps. Stash port 1's address registers come at 703.9 ps and core 2's ``held_any`` at
+693.4 ps, and the 5% variation on the clock paths that they do not share with the reference
+register adds about 85 ps to that in the hold check.
 
 Every trial routed with no violation, and the netlist of trial 3 was proved equal to the RTL
 (23 s).
@@ -90,7 +91,7 @@ Outcome
 
 The edit is kept as ``make eco-hold`` with trial 4's settings. It is not applied to the layout of
 record, because it leaves hold open and adds setup misses, and a layout that sign-off reads after
-it needs every check again. Hold at the port inputs needs the port registers clocked nearer the
-reference register, ahead of the south band's delay line, in the clock script; the edit can then
-mend what is left. Trial figures are sign-off's slack check on each trial's DEF; no other check
-was run on them.
+it needs every check again. Hold at the port inputs needs the input port registers clocked at or
+before the mean, from earlier stages of their delay lines in the clock script (Masan-SC design
+review, row T2); the edit can then mend what is left. Trial figures are sign-off's slack check on
+each trial's DEF; no other check was run on them.
