@@ -34,7 +34,10 @@ Hand-off views
      - the slice's timing views, each written in a session of its own corner
 
 The SRAMs are the kit's ``fakeram`` macros, which have no layout. The GDS holds them as empty cells
-of the right size, and the chip must replace them with the real memories' layouts. Their Liberty is
+of the right size, and the chip must replace them with the real memories' layouts. Until then a
+DRC run on the top's GDS flags the vias from the slices' M5 straps onto the memories' M4 supply
+bars (M4.W.3) and the signal wires' ends beside them (M4.S.2), since the bars exist only in the
+memories' LEF (Run 20). Their Liberty is
 typical-only and is derated by 10% in every timing figure of the project, so the block's timing rests
 on estimates until the real memories' views are used.
 
@@ -68,7 +71,9 @@ bumps land on them. The grid runs down through M8 and M7 straps to the slices' M
 M5 and M6 straps and M1 and M2 rails of the bands.
 
 The static IR drop is limited to 3% per rail for the block, split as 2.0% in the top and 1.0% in each
-slice. The chip's own drop down to the M9 straps comes on top of the block's.
+slice. The chip's own drop down to the M9 straps comes on top of the block's. The top's figure was
+read with each slice's current drawn at its centre line, which overstates it at the slices (7.57%
+on ``VDD``); the top's own cells read 0.89% in the same analysis (Run 20).
 
 Clocks and port timing
 ======================
