@@ -67,6 +67,24 @@ top's cells drops more than the top's share. It was seen to fail on a copy in wh
 ``VDD`` pin reads 0.680 V (``make ir-cells-fails``). The drop that the slices' pins see with the
 current spread over the slice is not measured by any check.
 
+Run 20's own analysis of both nets read the same way:
+
+.. code-block:: text
+
+   FAIL  ir  0 of 2 items passed
+         fail drop/VDD: 7.5669 % (at most 2), 53 mV at u_slice1 (507.168, 140.757)
+         fail drop/VSS: 7.6919 % (at most 2), 53.8 mV at u_slice1 (507.168, 140.373)
+         note: static, with ideal supplies: VDD over its 102 pin shapes on M9; VSS over its 102 pin shapes on M9
+
+   $ make ir-cells IR_RUN=build/signoff/top17_rest2
+   ir_cells: VDD top cells 6.3 mV 0.89% (limit 2.0%) worst load_slew953729 at 917.1360 322.6500 PASS
+   ir_cells: VDD slice nodes 53.0 mV 7.57% worst u_slice1 (not judged)
+   ir_cells: VSS top cells 7.8 mV 1.12% (limit 2.0%) worst FILLER_182_34601 at 1870.1280 50.2200 PASS
+   ir_cells: VSS slice nodes 53.8 mV 7.69% worst u_slice1 (not judged)
+
+The check failed rather than stood open because the run read ``signoff/pending`` before the two
+rows were written.
+
 The slice's testbench checks again
 ----------------------------------
 
@@ -88,3 +106,42 @@ top's response return (``rtl/top/response_return.sv``) compares an entry's port 
 its valid bit, and nothing else reads ``rsp_ahead``, so no port of the top can show the change, and
 the slice is tested only through the top. The uncovered lines are the same four of
 ``rtl/slice/mshr_table.sv`` as before.
+
+The checks that Run 19 left
+---------------------------
+
+``signoff run signoff/stash_cache.toml --only routing,ir,clocks,sdc,constrained,exceptions,levels,
+goals,faults,record,placement -j 8 --record`` ran on Run 17's layout and commit 4833782's
+configuration, from 18:48 on. The constraint checks took 3 h 43 min, mostly the audit of each
+mode's constraints:
+
+.. code-block:: text
+
+   PASS  exceptions    3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+         note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   OPEN  placement     3 of 4 items passed
+         error legal: check_placement gave no verdict [open: tool: ...]
+
+The legality check, tried again with sign-off 1.6d, stops at the same index fault (936 >= 675).
+The IR check is given above.
+
+The routing check had not reported when the run was stopped, after 5 h 30 min. Its router checker
+runs in strips about 100 um wide across the die, one at a time and about 80 minutes each, so the
+top's 21 strips would take about 28 h. Of the first four, the first held no marker and the next
+three 5, 39 and 30 before the check's own sifting (end-of-line keep-out, minimum width, corner and
+metal spacing). These markers depend on the gcell grid that the check lays for its checker, 2.428 um.
+In an 18 by 17 um box at (359, 314) um, the same checker on Run 17's DEF finds the check's 5
+markers (net ``net961536`` on M3) with that grid, and none with the routing's own grid of 0.57 um,
+which the DEF carries. The router reported no violation on this layout (Run 17). The check stands
+as a ``tool:`` row until it can finish.
+
+The project checks ran on their own:
+
+.. code-block:: text
+
+   PASS  levels   1 of 1 items passed
+   N/A   faults   no [[fault]] is listed for this run
+
