@@ -128,20 +128,28 @@ mode's constraints:
 The legality check, tried again with sign-off 1.6d, stops at the same index fault (936 >= 675).
 The IR check is given above.
 
-The routing check had not reported when the run was stopped, after 5 h 30 min. Its router checker
-runs in strips about 100 um wide across the die, one at a time and about 80 minutes each, so the
-top's 21 strips would take about 28 h. Of the first four, the first held no marker and the next
-three 5, 39 and 30 before the check's own sifting (end-of-line keep-out, minimum width, corner and
-metal spacing). These markers depend on the gcell grid that the check lays for its checker, 2.428 um.
-In an 18 by 17 um box at (359, 314) um, the same checker on Run 17's DEF finds the check's 5
-markers (net ``net961536`` on M3) with that grid, and none with the routing's own grid of 0.57 um,
-which the DEF carries. The router reported no violation on this layout (Run 17). The check stands
-as a ``tool:`` row until it can finish.
+The routing check had not given its verdict when this record was written. It runs the router's
+checker in strips about 100 um wide across the die, one at a time, first with tiles of 17 um and
+then again with tiles of 21 um. The first pass over 24 strips ran from 18:56 to 00:10: the first
+four strips took 60 to 85 minutes each while the other checks ran beside them, the others about 4
+minutes. It reported 976 raw markers (492 end-of-line keep-out, 235 minimum width, 90 end-of-line
+spacing, 86 metal spacing, 73 corner spacing); in strips two to four the second pass finds 14
+where the first found 74. In an 18 by 17 um box at (359, 314) um, the same checker on Run 17's DEF
+finds the first pass's 5 markers there (net ``net961536`` on M3) with the first pass's gcells of
+2.428 um, and none with the routing's own grid of 0.57 um, which the DEF carries. The router
+reported no violation on this layout (Run 17).
 
-The project checks ran on their own:
+The project checks ran on their own. The goals need the testbench's figures in the same run, and
+the record check needs rows of the top in ``runs/signoff.csv``, which no top run had written yet,
+since Run 19's whole run was stopped. A run of the testbench with ``--record`` wrote its six
+figures, and a run without it then compared them:
 
 .. code-block:: text
 
    PASS  levels   1 of 1 items passed
    N/A   faults   no [[fault]] is listed for this run
+   PASS  bench   16 of 16 items passed
+   PASS  goals    2 of 2 items passed
+   N/A   record   6 figures were written to runs/signoff.csv, not compared
+   PASS  record   7 of 7 items passed                  (the run after it)
 

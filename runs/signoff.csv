@@ -18,3 +18,9 @@ cache_slice,setup_slack_ns,0.017336
 cache_slice,synth_cells,26574
 cache_slice,timed_endpoints,54156
 cache_slice,wire_length_um,798013
+stash_cache,bench_beats_per_kcycle,10000
+stash_cache,bench_cycles,5668
+stash_cache,bench_hit_latency_cycles,11
+stash_cache,bench_init_cycles,260
+stash_cache,bench_window_end_ns,5072
+stash_cache,bench_window_start_ns,2216
