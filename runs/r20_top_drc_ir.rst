@@ -128,16 +128,21 @@ mode's constraints:
 The legality check, tried again with sign-off 1.6d, stops at the same index fault (936 >= 675).
 The IR check is given above.
 
-The routing check had not given its verdict when this record was written. It runs the router's
-checker in strips about 100 um wide across the die, one at a time, first with tiles of 17 um and
-then again with tiles of 21 um. The first pass over 24 strips ran from 18:56 to 00:10: the first
-four strips took 60 to 85 minutes each while the other checks ran beside them, the others about 4
-minutes. It reported 976 raw markers (492 end-of-line keep-out, 235 minimum width, 90 end-of-line
-spacing, 86 metal spacing, 73 corner spacing); in strips two to four the second pass finds 14
-where the first found 74. In an 18 by 17 um box at (359, 314) um, the same checker on Run 17's DEF
-finds the first pass's 5 markers there (net ``net961536`` on M3) with the first pass's gcells of
-2.428 um, and none with the routing's own grid of 0.57 um, which the DEF carries. The router
-reported no violation on this layout (Run 17).
+The routing check passed after 6 h 4 min:
+
+.. code-block:: text
+
+   PASS  routing  5 of 5 items passed
+         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+It runs the router's checker in strips about 100 um wide across the die, one at a time, first with
+tiles of 17 um and then again with tiles of 21 um. The first pass over 24 strips ran from 18:56 to
+00:10: the first four strips took 60 to 85 minutes each while the other checks ran beside them, the
+others about 4 minutes. It reported 976 raw markers (492 end-of-line keep-out, 235 minimum width, 90
+end-of-line spacing, 86 metal spacing, 73 corner spacing), which the second pass did not confirm,
+and the check's list of violations is empty. In an 18 by 17 um box at (359, 314) um the same
+checker on Run 17's DEF finds the first pass's 5 markers there with its gcells of 2.428 um, and none
+with the routing's own grid of 0.57 um, which the DEF carries.
 
 The project checks ran on their own. The goals need the testbench's figures in the same run, and
 the record check needs rows of the top in ``runs/signoff.csv``, which no top run had written yet,

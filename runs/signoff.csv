@@ -24,3 +24,11 @@ stash_cache,bench_hit_latency_cycles,11
 stash_cache,bench_init_cycles,260
 stash_cache,bench_window_end_ns,5072
 stash_cache,bench_window_start_ns,2216
+stash_cache,cell_area_um2,43197.1
+stash_cache,core_area_um2,726042
+stash_cache,die_area_um2,731211
+stash_cache,excepted_endpoints,364
+stash_cache,exceptions,14
+stash_cache,max_delays_ns,2.856
+stash_cache,timed_endpoints,133884
+stash_cache,wire_length_um,9.46301e+06
