@@ -158,3 +158,9 @@ figures, and a run without it then compared them:
    N/A   record   6 figures were written to runs/signoff.csv, not compared
    PASS  record   7 of 7 items passed                  (the run after it)
 
+
+The run of the remaining checks, itself with ``--record``, then added its eight figures (areas,
+wire length, timed and excepted endpoints, exceptions and the largest maximum delay) to
+``runs/signoff.csv``. With Run 19, every check of the top has now given its verdict on Run 17:
+26 pass, 4 are not applicable, slack is open, and DRC, IR and placement legality stand as
+``tool:`` rows.
