@@ -1,7 +1,7 @@
 # cache slice: hardened partition, six copies under stash_cache
 kind = "block"
 kit = "asap7"
-cells = 100000                  # twice the slice estimate of 50,000 cells
+cells = 53000                   # twice the first synthesis (26,580 cells), which corrected the estimate of 50,000
 
 [limits]
 ir_drop_pct = 1.0               # the slice's share of the 3% per rail; the top holds the other 2.0%
@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.030]
 fakeram_256x128 = 4.0
 fakeram7_64x28 = 0.8
 fakeregfile_64x64 = 1.5
+
+# outline fixed at RTL freeze: 330.912 x 170.91 um
+[[goal]]
+figure = "die_area_um2"
+max = 56557

@@ -1,7 +1,8 @@
 # stash cache top: steering, set-dueling selector and ring interface, with six cache_slice partitions
 kind = "block"
 kit = "asap7"
-cells = 66000                   # twice the top-level estimate of 33,000 cells, slices excluded
+cells = 73000                   # first synthesis 77,491 (estimate 33,000), slices excluded; the size bar,
+                                # 1.5 times this, stays under the 110,000 cells that one level's sign-off run holds
 
 [limits]
 ir_drop_pct = 2.0               # the top's share of the 3% per rail; each slice holds the other 1.0%
@@ -64,3 +65,8 @@ min = 9500
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 2,036.232 x 359.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 731212
