@@ -6,7 +6,13 @@ The plan was reviewed before design work by working concrete cases through it an
 budgets. Each finding below comes with the case that fails. Findings R1 to R13 were raised against
 the first plan and S1 to S5 in a second review of the revised plan. Rows A1 to A5 record the changes
 made to the architecture since the plan was first written, each with the case that fails without it.
-Rows T1 and T2 record budgets of the plan that the routed top has shown to be wrong.
+Rows T1 and T2 record budgets of the plan that the routed top has shown to be wrong. Rows V1 to V14
+come from a third review, of the plan as changed for row T1 (the top's steering rebuilt around the
+two halves of the strip), held the same way by three reviewers who had only the requirements and
+the changed plan: one worked ordinary operation through it, one its limits, resets and mode changes,
+and one its budgets. The plan they reviewed put the lanes and response units at each half's centre
+and the relays and merges between the core and the middle, and gave the top two clock spines. The
+fixes below are those of the plan as it now stands.
 The fixes are described in Masan-SC plan and the resulting rules in Masan-SC interface.
 
 The last two columns name the runs that cover each row and whether they have been run. Testbench
@@ -253,6 +259,137 @@ been run yet.
        ``fabric_out`` accepts would need an acknowledge from mid-strip for each bank.
      - testbench ``protocol``, ``collisions``, ``random``
      - run, passes
+   * - V1
+     - Two lanes contend for one bank and one is refused. The plan said both that a waiting lane wins
+       whenever it presents a request and that the refused lane's next request is refused, so a
+       read of line Z behind a refused write of Z could win first and read the old data.
+     - serious
+     - The core lanes have no refusals any more: their arbiters stand beside them at the hub and a
+       lane drops its head only when granted. For the stash lanes, which keep the refusal, the plan
+       states that the forced refusal of the next cycle's request overrides the priority, as the
+       arbiter already does.
+     - testbench ``collisions``, ``review``, ``protocol``
+     - to be run on the rebuilt RTL
+   * - V2
+     - The north band was sized at mid-strip only. With each half-lane's 165-bit payload running to
+       all six arbiters of its half, about 4,200 to 5,100 wires cross x = 600 to 800 um, against
+       2,884 at the plan's rule and 4,806 on all of M4 and M6.
+     - serious
+     - The arbitration and payload select stand at the hub beside the lanes, and each bank gets one
+       bus from its hub, so the lane buses stay inside the hub. The relays and merges of a half's own
+       cores stand at its hub. The plan now counts every cut: at most 3,525 wires, just inside each
+       hub, against about 3,700 at x = 800 um in Run 17.
+     - global route of the first placement of the rebuilt top
+     - to be run
+   * - V3
+     - The plan's freeze section still said that no RTL change was called for, that the read hit
+       takes 11 of 12 cycles, and that the size bar is 99,000 cells.
+     - minor
+     - Rewritten: the freeze is reopened for the top's steering with its reason, the read hit takes
+       12 cycles, and the bar is 109,500 cells from the locked 73,000.
+     - the plan
+     - done
+   * - V4
+     - The merge's rule said it knows every arrival of the next three edges except those of the
+       coming edge's grants. Those arrive at the fourth edge, and a merge built on a three-edge
+       window overflows (two held, both halves sending at two edges in a row gives four).
+     - serious
+     - The rule is restated edge by edge: a grant at edge g arrives at g + 3, the merge knows the
+       grants up to the last edge, and projects the most it can hold after edge e + 3 before it
+       decides the stop that forbids the grants of edge e + 1.
+     - testbench assertion that a merge never holds more than three, and a case of both halves
+       streaming to one port
+     - to be written
+   * - V5
+     - The plan did not say whether ``rsp_send`` is driven from the second grant register directly
+       or registered again in the slice, which would make the read hit take 13 cycles.
+     - moderate
+     - The latency table states that the grant registered above the bank at edge 9 drives
+       ``rsp_send`` in cycle 9, and the plan forbids any register between the grant and
+       ``rsp_send``, since the six-entry response queue has no margin for one.
+     - testbench ``hit_latency_cycles``, ``workload``
+     - to be run on the rebuilt RTL
+   * - V6
+     - The lookahead's path to a response arbiter at the half's centre needs 275 ps of wire and
+       220 ps of logic after the slice's output, more than the 600 ps that the slice leaves outside
+       once the clock's variation is counted.
+     - serious
+     - The path is the tightest of the hub and is stated with the slice's own output time from its
+       timing view (130 to 210 ps after its registers' clock): about 860 ps of the 952. The two-spine
+       clock, which would have added about 50 ps of variation on it, is dropped (row V7).
+     - placed and routed timing of the rebuilt top
+     - to be run
+   * - V7
+     - The two clock spines, with a delay shared by the top's registers alone, leave a top register
+       and the slice beside it sharing only the clock pin: about 80 to 96 ps of variation at every
+       slice boundary instead of about 40, and about twice the hold variation at the fast corner.
+     - serious
+     - Dropped. The spine stays shared by slices and top down to each tap. The clock work is the
+       routed trim of the clock gates' delay cells and the early clock of the input port registers
+       (Masan-SC plan, Clocking).
+     - the clock report before and after (launch against capture on the 20 worst paths)
+     - to be run
+   * - V8
+     - A delay shared by all top registers can be no longer than the shortest line below a tap, 0 to
+       2 stages for the gates of the south band, and a shared line of 390 ps would clock the top's
+       registers about 150 ps after the slices' registers.
+     - serious
+     - Dropped with row V7.
+     - the plan
+     - done
+   * - V9
+     - A half's captured head reached a merge at x = 700 um from the other half's centre over
+       829 um with 150 ps of select, 21 ps inside the rule before any height in the band.
+     - serious
+     - The merges stand at the hub of their core's half, and the hubs are 736 um apart: 628 ps of
+       the rule's 710.
+     - placed timing of the rebuilt top
+     - to be run
+   * - V10
+     - The response queue's six entries exactly cover the loop from a core lookup's issue to its
+       send, so any register added on ``rsp_send`` or on the free cuts a bank to 6 of 7 cycles.
+     - minor
+     - No such register is added (row V5). The core queue's credit loop grows by the register of
+       ``core_free`` at the hub, and the request stage above the bank is the fifth credit that
+       covers it.
+     - testbench ``workload`` (``beats_per_kcycle``)
+     - to be run on the rebuilt RTL
+   * - V11
+     - The first changed plan added about 7,600 registers and about 20,000 cells, which brings the top
+       to 106,000 to 111,000 cells against the bar of 109,500.
+     - serious
+     - The core lanes lose their replay registers with the arbitration beside them, and the lane
+       payloads no longer need a select for every arbiter in the half. The plan's estimate is now
+       about 6,000 registers and a top near 100,000 cells, and the first synthesis of the rebuilt
+       top records the count.
+     - synthesis of the rebuilt top
+     - to be run
+   * - V12
+     - ``rst_n`` reaches the region synchronizers over up to 1,270 um, so in the cycle in which it
+       falls one region can be in reset while another still accepts a transfer.
+     - minor
+     - Not changed. The synchronizers assert without a clock, so the regions enter reset within the
+       raw net's delay, and a transfer accepted in that cycle is lost with the reset, as a request
+       accepted before a reset is. The release may be a cycle apart, as the specification states.
+     - testbench ``resets``
+     - run on Run 17's RTL, passes
+   * - V13
+     - A stash line whose DMA pauses after its second beat holds its bank's stash arbiter, and the
+       other port's lines for that bank wait. Behind them in the relay, that port's lines for the
+       other half wait too.
+     - moderate
+     - Not changed. The lock is the rule of Run 17 and the pause is bounded by the DMA, which the
+       specification lets send a line's beats in non-consecutive cycles. The relay adds the wait of
+       the other half's lines.
+     - not covered by a test yet
+     - open
+   * - V14
+     - The top's synthesized flops (about 38,000) stand on its four scan chains, about 9,500 to a
+       chain against about 1,470 in a slice chain.
+     - minor
+     - Not changed. The shift takes about 95 us at 100 MHz, and the chain count is the plan's.
+     - ``make scan-shift``
+     - to be run on the rebuilt top
    * - T1
      - Wire reach of one cycle. Core 7's request to bank 0 crosses about 1,800 um in two register
        segments, with the lane at mid-strip, so each segment is 900 to 1,000 um. The plan priced

@@ -104,14 +104,14 @@ port carries at most one response a cycle.
 Responses may return out of order across lines. Two requests of one core to one line are performed
 in the order in which they were accepted, and their responses return in that order.
 
-A read that hits, without contention, is answered in 11 cycles. If the request is presented in
-cycle 0 and transferred at edge 1, ``rsp_valid`` is high in cycle 11. Without contention means that
-no other request is queued or in flight for the same bank and no other response is waiting for the
-same port. The requirement is at most 12 cycles.
+A read that hits, without contention, is answered in 12 cycles. If the request is presented in
+cycle 0 and transferred at edge 1, ``rsp_valid`` is high in cycle 12. Without contention means that
+no other request is queued or in flight for the same bank, and no other response is waiting for the
+same port or reaches the port's merge in the same cycle. The requirement is at most 12 cycles.
 
 ``req_ready`` is low from reset until initialization ends (see Resets). After that it is low only
-while the port's two-entry input buffer is full, because the request lane is taking requests more
-slowly than the core sends them.
+while the port's two-entry input buffer is full, because the core's relay or half-lanes are taking
+requests more slowly than the core sends them.
 
 Stash ports
 ===========
@@ -515,13 +515,15 @@ were accepted.
    * - Misses to one set find no allowed unreserved way
      - The request waits until a reservation of the set is released.
    * - Several cores send requests to one bank
-     - Round robin among the core lanes. A refused lane has priority next time, and the order of one
-       core's requests to one bank is kept.
+     - Round robin among the core half-lanes of the bank's half. A refused lane has priority next
+       time, and the order of one core's requests to one bank is kept.
    * - A core lookup and a stash lookup are ready in one bank
      - Round robin between the core queue and the stash queue.
    * - Several banks hold responses for one core port
-     - One response a cycle goes to the port and the others wait in their banks. None is lost, and
-       the order between banks is free.
+     - One response a cycle goes to the port and the others wait in their banks or in the port's
+       merge. None is lost, and the order between banks is free. Responses from banks in both
+       halves share the port, and neither half waits more than a few cycles while the other
+       streams.
    * - ``fabric_out_ready`` stays low
      - Reads and write-backs wait in each bank's order, and fills are still accepted in each cycle.
        A bank whose queue head needs an eviction entry or a miss-status entry stops at that head,

@@ -127,10 +127,14 @@ The tag macro word is 28 bits and the recency macro word 64 bits.
 Top units
 =========
 
-The top holds the port logic, the long buses along the strip and the arbiters that sit next to each
-bank. Its units are listed below in the order a request meets them. Each unit is placed where its
-registers meet their neighbours, so that no register-to-register wire is much longer than half the
-strip (about 1,000 um).
+The top holds the port logic, the long buses along the strip and the arbiters of each bank. Its
+units are listed below in the order a request meets them. The strip is split into a west half
+(slices 0 to 2, banks 0 to 5) and an east half (slices 3 to 5, banks 6 to 11). Each half has a hub
+in each band, at x = 650 um (west) and 1,386 um (east), where the units that serve all six banks of
+the half stand together with the relays and merges of the half's own four cores (cores 0 to 3 in
+the west, 4 to 7 in the east) and its own stash port. Every unit is placed where its registers meet
+their neighbours, so that each register-to-register path along the strip stays within the reach of
+one cycle (see Wire reach).
 
 .. list-table::
    :header-rows: 1
@@ -143,42 +147,64 @@ strip (about 1,000 um).
      - 8
      - At each core's pins on the north edge. The port register is the first entry of a two-entry
        buffer, and ``req_ready`` is a register that is high after initialization while the buffer is
-       not full. The slice and bank hash of the buffer's head feeds the lane driver register, which
-       carries a one-hot target of 12 banks. The clock gates of the buffer entries are enabled from
-       the port side only.
+       not full. The slice and bank hash of the buffer's head is formed in the same cycle and goes
+       with the head to the core's relay. The clock gates of the buffer entries are enabled from the
+       port side only.
    * - ``stash_ingress``
      - 2
      - South edge, at each stash port. Port register, a line buffer of 24 beats and 6 line entries
        (six credits of four beats) with one-hot pointers, the hash of each line from its first beat,
-       the lane driver, and the credit counter.
-   * - ``request_lane``
+       and the credit counter. The head beat and its hash go to the port's relay.
+   * - ``request_relay``
      - 10
-     - One per requester. The core lanes stand at mid-strip north and the stash lanes at mid-strip
-       south. A two-entry input buffer with a registered ready, and a replay register (see Request
-       lanes and arbitration).
+     - One per requester, at the hub of the requester's own half (north for cores, south for stash
+       ports). A two-entry buffer with a registered ready towards the requester. Each entry holds
+       the half of the strip, the one-hot bank within that half and the payload. The head goes to
+       the requester's half-lane in that half when the half-lane's registered ready is high.
+   * - ``core_lane``
+     - 16
+     - One per core and half, at the half's north hub. A two-entry buffer with a registered ready
+       towards the relay. Its head is offered to the bank arbiter of its target bank and leaves in
+       the cycle it is granted.
    * - ``bank_arbiter``
      - 12
-     - North band above each bank. Round robin among the eight core lanes, granting only against a
-       core queue credit of the bank. The order of the lanes, the allowed lanes and the credits are
-       formed from registers before the requests arrive, so a request passes only the winner's AND
-       and the payload select. The winner is built three times, each copy driving a third of the
-       8:1 payload select of 165 bits.
+     - Round robin among the heads of the eight core lanes of the bank's half that target the bank,
+       granted only against a credit of the bank's request path. Its arbitration and payload
+       select stand at the half's north hub, beside the lanes, and send the winner on one bus to
+       the bank's request stage.
+   * - ``bank_request_stage``
+     - 12
+     - North band above each bank. The register that drives the slice's core request pins. It
+       holds a request while the slice's core queue is full and presents it when an entry frees.
+   * - ``request_lane``
+     - 4
+     - One per stash port and half, at the half's south hub. A one-entry input buffer with a
+       registered ready, the lane register and a replay register (see Requests along the strip).
    * - ``stash_arbiter``
      - 12
-     - South band below each bank. The same between the two stash lanes, held on one lane from the
-       first beat of a line to its last.
-   * - ``response_return``
-     - 8
-     - One per core port, side by side at mid-strip north. Each picks one bank a cycle whose head
-       will be for its port. The grant is registered at mid-strip and again above the granted bank.
-       A cycle after the send, the port selects the granted bank's head from the captures in
-       ``send_track`` and registers it at the core.
+     - South band below each bank. Between the two stash half-lanes of the bank's half, held on
+       one lane from the first beat of a line to its last.
+   * - ``response_arbiter``
+     - 16
+     - One per core port and half, at the half's north hub. Each picks one of the half's six banks
+       a cycle whose head will be for its port, unless the port's merge has stopped it. The grant
+       is registered at the hub.
+   * - ``response_send``
+     - 12
+     - North band above each bank. The eight ports' grants for the bank registered again; their OR
+       drives ``rsp_send``.
    * - ``send_track``
-     - 1
-     - Mid-strip north, beside the response arbiters. It ORs their mid-strip grants into the set of
-       banks that send in the next cycle, and registers it as the set that sends in this cycle. It
-       also captures, in one register per bank, the head that each bank sends, as it arrives at
-       mid-strip.
+     - 2
+     - One per half, at its north hub. It ORs the half's grants into the set of the half's banks
+       that send in the next cycle, registers it as the set that sends in this cycle, and captures,
+       in one register per bank, the head that each bank sends. For each port it selects the
+       captured head of the bank granted to the port.
+   * - ``response_merge``
+     - 8
+     - One per core port, at the north hub of the core's own half. It takes the head selected for
+       its port in each half, keeps up to three in arrival order, and passes one a cycle to the
+       port register, which stands at the core. It stops a half's response arbiter before its queue
+       can overflow (see Responses along the strip).
    * - ``fabric_egress``
      - 1
      - A chain stage below each slice merges its two banks with the chain from the west or east end.
@@ -222,30 +248,205 @@ would otherwise rebuild them for area and put the late signal 8 to 11 gates deep
 ``masked_any`` (a two-level OR of masked requests). Keeping them whole cost about 10,000 cells at
 synthesis (87,127 against 76,966).
 
-Request lanes and arbitration
------------------------------
+Wire reach
+----------
 
-A request that loses bank arbitration cannot be held by its lane in the same cycle, because the
-refusal would have to travel about 1,000 um back to the lane register and stop it within one period.
-Holding refused requests at the arbiters instead would cost about 16,400 flops (12 arbiters by 8
-lanes by 171 bits). The lane therefore keeps the request that it presented in the last cycle and the
-one from the cycle before. It learns the outcome of each request one cycle later, as the OR of its
-12 registered grant bits. A refused request is presented again at once, and newer requests wait in
-the input buffer. The arbiter that refused a lane also refuses that lane's next request, which is
-already on its way behind the first, so the requests of one lane to one bank keep their order. A
-refusal forced in this way does not cause another one. Each refusal costs the lane two cycles, and
-a lane without contention moves one request a cycle.
+The routed top of Run 17 gives the speed of a long wire at the slow corner. A planned repeater stage
+of 130 um (a BUFx12f driving M4 or M6) takes 56 to 87 ps, so a repeated wire is taken at 650 ps a
+mm. Of the 952 ps period, a path between two top registers also pays the clock's uncertainty (30 ps),
+a clock-to-output of up to 100 ps where a flop drives a wide fan-out, the setup time (30 ps) and the
+5% variation on the part of the clock tree that launch and capture do not share, about 60 to 80 ps.
+About 710 ps are left for wire and logic, and each segment must meet
 
-A refused lane becomes a waiting lane. One waiting lane at a time holds the priority of the arbiter
-and wins whenever it presents a request for that bank. While it has no request there, other lanes
-are granted only if the bank has two or more core queue credits, so one credit is kept for it. No
-lane starves. With eight cores streaming to one bank, the forced refusals hold the bank to about
-0.75 requests a cycle. The last winner, the round-robin mask, the priority lane, the waiting lanes
-and the credits are brought up to date from registers at the start of each cycle, so that the order
-of the lanes is settled before the requests arrive.
+   0.65 ps/um x L + G <= 710 ps,
 
-The stash arbiter locks onto a lane from the first beat of a line to its last. When it is free, a
-lane that waited has the first claim on the next line.
+for a wire of L um along the strip and logic G on the path. A bare wire between registers therefore
+reaches about 1,000 um, a wire behind a 6:1 select (G about 150 ps) about 860 um, and a segment that
+carries an arbitration and its payload select (G about 300 ps) about 630 um. Run 17's failing paths
+broke this: the lane at mid-strip reached the arbiter of bank 0 over 1,011 um with the arbitration
+at the end, and the launch clock came 135 ps after the capture clock (design review, row T1).
+
+The positions below are along the core, which starts at 1.08 um. Slice s starts at
+1.08 + 340.632 s um, so bank b stands at about 83.8, 249.3, 424.4, 589.9, 765.0, 930.5, 1,105.7,
+1,271.2, 1,446.3, 1,611.8, 1,786.9 and 1,952.4 um for b = 0 to 11. Core n's pins are centred at
+about 127 + 254.5 n um, and the stash ports at about 509 and 1,527 um. The hubs stand at 650 and
+1,386 um. The reach of the arbitration to bank 0 and 11 sets the hub at most 630 um from them
+(x <= 714 um in the west), and the reach of a half's response bus to the other hub's merges sets
+the hubs at most 860 um apart (x >= 588 um), so 650 um leaves room on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 26 20
+
+   * - Segment
+     - Longest L
+     - Logic G
+     - 0.65 L + G
+   * - core port buffer to its relay at the hub (core 0 or 7)
+     - 523 um
+     - head select, hash, one-hot target: 250 ps
+     - 590 ps
+   * - relay ready to the core's buffer state
+     - 523 um
+     - send and pointer logic: 150 ps
+     - 490 ps
+   * - relay head to the other hub's core lane
+     - 736 um
+     - head select, lane input select: 120 ps
+     - 598 ps
+   * - core lane ready to the other hub's relay
+     - 736 um
+     - send logic: 120 ps
+     - 598 ps
+   * - core lane head through the arbitration to the request stage (bank 0 or 11)
+     - 566 um
+     - round robin, credit, 8:1 payload select: 300 ps
+     - 668 ps
+   * - slice ``core_free`` to the credit register at the hub
+     - 566 um
+     - none
+     - 368 ps
+   * - stash half-lane to stash arbiter (south band)
+     - 566 um
+     - winner, 2:1 payload select: 200 ps
+     - 568 ps
+   * - stash arbiter grant to stash half-lane
+     - 566 um
+     - late select: 100 ps
+     - 468 ps
+   * - bank lookahead (slice pin) to response arbiter
+     - 566 um
+     - entry match, 3:1 select, 6-way round robin, stop: 220 ps
+     - 588 ps
+   * - response grant to ``response_send`` above the bank
+     - 566 um
+     - none
+     - 368 ps
+   * - bank head (slice pin) to the hub's capture
+     - 566 um
+     - none
+     - 368 ps
+   * - captured head to the other hub's merge
+     - 736 um
+     - 6:1 select, merge input select: 150 ps
+     - 628 ps
+   * - merge head to the core's port register
+     - 523 um
+     - 3:1 head select: 60 ps
+     - 400 ps
+   * - response grant to the other hub's merge
+     - 736 um
+     - projection and stop: 100 ps
+     - 578 ps
+   * - merge stop to the other hub's response arbiter
+     - 736 um
+     - last AND of the grant: 40 ps
+     - 518 ps
+
+The bank request stages, ``response_send`` and the stash arbiters stay within about 100 um of the
+slice edge, as the bank arbiters and response grants did, so the slice's own pin budgets (Masan-SC
+interface, Slice interface) are unchanged. The lookahead and the bank head run up to 566 um to the
+hub, against 935 um to mid-strip in Run 17. The slice's timing view of Run 14 drives ``rsp_ahead``
+about 130 to 210 ps after the mean clock of its registers, so the lookahead's path to the response
+arbiter takes about 210 + 588 + 60 ps of the 952, before the clock's variation. This is the tightest
+path at the hub, and the slice's 600 ps budget for its far outputs covers the wire alone.
+
+Requests along the strip
+------------------------
+
+A core request crosses the strip in three hops. The core's buffer hands its head, with the hash
+already formed, to the core's relay at the hub of the core's own half. The relay passes it on to
+one of the core's two lanes, the one at the hub of the half that holds the target bank. There the
+lane offers it to the bank's arbiter, which stands beside the lanes, and the granted request runs on
+the bank's bus to the bank's request stage above the bank.
+
+The buffer, the relay and the lane hand requests on with valid and a registered ready, and each
+holder keeps a request until the next one has taken it. Each of them has two entries, and its ready
+is high while it holds at most one request after the edge, so a stream moves one request a cycle.
+The sender sees the ready at the start of the cycle and sends only to a ready receiver, so no
+request is on a wire when a ready falls. A head that waits for its lane holds back the relay's later
+requests, also those for the other half, because one requester's requests leave the relay in the
+order they arrived.
+
+A bank arbiter grants one request a cycle, in round robin among the lanes of its hub whose head
+targets the bank, and only while it holds a credit. The granted lane drops its head at the edge, so
+the refusal of the other lanes costs them nothing but the wait, and all requests of one lane to one
+bank leave in order. With eight cores streaming to one bank, the bank takes one request a cycle and
+each core one in eight.
+
+The arbiter holds five credits for the bank: the four entries of the slice's core queue and the
+request stage. A grant takes one, and a ``core_free`` pulse of the slice returns one, one cycle after
+the pulse leaves the slice, because it is registered at the hub 566 um away. The request stage keeps
+its own count of the core queue's free entries from ``core_free`` directly, presents a request with
+``core_valid`` when an entry is free, and holds it otherwise. A request takes five cycles from its
+grant to the return of its credit (grant at edge 4, ``core_free`` registered in the slice at edge
+7 and at the hub at edge 8), so five credits let a bank take one request every cycle.
+
+All requests of one requester to one line go to one bank, and therefore through one relay, one lane
+and one arbiter, in the order the port accepted them. Requests of one requester to the two halves
+may reach their banks in either order.
+
+A stash line takes the same path from the stash port's line buffer through the port's relay at its
+south hub, but the stash lanes and arbiters are those of Run 17, moved. The two stash half-lanes of a
+half stand at its south hub and the stash arbiters stay below their banks, up to 566 um away. A
+refusal cannot stop a stash lane within the cycle, so the lane keeps the request that it presented
+in the last cycle and the one from the cycle before, and learns the outcome of each one cycle later,
+as the OR of its six registered grant bits. A refused request is presented again at once, and the
+arbiter that refused a lane also refuses the request that the lane presents in the next cycle, so
+the requests of one lane to one bank keep their order. This forced refusal overrides the arbiter's
+priority, and it causes no refusal of its own. The stash arbiter locks onto a lane from the first
+beat of a line to its last. When it is free, a lane that waited has the first claim on the next
+line.
+
+Responses along the strip
+-------------------------
+
+Each bank's response queue offers its head on the slice's response pins and lists the ports of its
+next three heads in the registered lookahead ``rsp_ahead`` (Masan-SC interface, Slice interface). A
+core port takes at most one response a cycle and has no ready, so for each port at most one bank in
+the strip may be granted for each cycle. A single arbiter per port cannot see all twelve lookaheads
+within a cycle, because the banks lie up to 935 um from mid-strip and the pick needs about 220 ps
+after they arrive. Each half therefore has its own response arbiter for each port, at its hub, and
+the two halves' heads for one port meet in the port's merge, which absorbs the cycles in which both
+halves send to one port.
+
+A response arbiter works as the single arbiter of Run 17 did, over the six banks of its half. It
+picks the head that the bank will hold two cycles later, from ``rsp_ahead`` and the sends of this
+cycle and the next that its half's ``send_track`` derives from the grant registers at the hub. After
+the lookahead arrives it needs an AND of four terms for each entry, a 3:1 select, a 6-way round robin
+and a last AND with the merge's stop. The grant is registered at the hub (edge 8), and again above
+the bank in ``response_send`` (edge 9), where the OR of the eight ports' copies drives ``rsp_send``.
+The bank sends its head in that cycle, and the half's ``send_track`` captures it at edge 10. In the
+same cycle each port's 6:1 select picks, in each half, the captured head of the bank granted to the
+port two cycles before, and drives it to the port's merge.
+
+The merge keeps at most three responses, M entries after each edge. At each edge it passes its
+oldest response to the port register and appends what arrives from the two halves, the west one
+first when both arrive together. A response arrives at the merge three edges after its grant is
+registered at the hub: a grant at edge g arrives at edge g + 3. Each half's grant bit for the port
+also runs straight to the merge, and the merge registers it twice, so in the cycle before edge e it
+knows the grants of edges e - 1, e - 2 and e - 3, that is every arrival up to edge e + 2. The grants
+of edge e are not known yet: a half can make one unless the merge stopped it at edge e - 1.
+
+The merge's stop for each half is a register. Stop at edge e forbids the half's grant at edge
+e + 1, whose response would arrive at edge e + 4. In the cycle before edge e the merge takes its
+count M after edge e - 1, adds the known arrivals of edges e, e + 1 and e + 2 while taking one
+response out at each of those edges when any is held, and adds one arrival at edge e + 3 for each
+half that it did not stop at edge e - 1. This gives the most it can hold after edge e + 3, P. It then
+leaves both halves running if P - 1 + 2 <= 3, stops one half if only P - 1 + 1 <= 3 holds, and
+stops both otherwise, where each count below zero counts as zero. When it stops one half, it stops
+the one that was granted more recently, and the west one if both were granted at the same edge.
+With this rule the merge never holds more than three. A port fed from one half is never stopped, so
+a stream of responses from one bank keeps one a cycle. When both halves send to one port every
+cycle, the port still takes one a cycle and the halves take turns.
+
+The order of one port's responses is that of the merge's arrivals. Two requests of one core to one
+line go to one bank and are answered in order by that bank's queue, so they stay in order. Responses
+from different banks may come in either order.
+
+The response queue of a bank has six entries. The scheduler takes an entry when it issues a core
+request (in B1) and the entry is freed when the bank sends, so a bank that answers one request a
+cycle keeps all six in use. No register may be added between a response grant and ``rsp_send``.
 
 Bank pipeline
 =============
@@ -517,11 +718,11 @@ Latency
 =======
 
 A core read hit passes the registers below. Cycle 0 is the cycle of the transfer at the port, and
-edge k ends cycle k - 1, so the response is valid in cycle 11.
+edge k ends cycle k - 1, so the response is valid in cycle 12.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 30
+   :widths: 10 55 35
 
    * - Edge
      - Register
@@ -530,13 +731,13 @@ edge k ends cycle k - 1, so the response is valid in cycle 11.
      - core ingress port register
      - north edge, at the core
    * - 2
-     - hash and lane driver
-     - north band, at the core
+     - relay, with the hash formed before it
+     - hub of the core's half
    * - 3
-     - request lane
-     - mid-strip
+     - core lane
+     - hub of the bank's half
    * - 4
-     - bank arbiter
+     - bank request stage, after the arbitration at the hub
      - above the bank
    * - 5
      - B1, tag and recency macros capture the address
@@ -548,23 +749,27 @@ edge k ends cycle k - 1, so the response is valid in cycle 11.
      - B3, data macro captures the address, response request, ``rsp_ahead``
      - slice
    * - 8
-     - B4, way mux into the response queue, response grant at mid-strip
-     - slice, mid-strip
+     - B4, way mux into the response queue; response grant at the hub
+     - slice, hub of the bank's half
    * - 9
-     - response grant again, ``rsp_send``
+     - response grant again (``response_send``), ``rsp_send``
      - above the bank
    * - 10
      - sent head captured (``send_track``)
-     - mid-strip
+     - hub of the bank's half
    * - 11
+     - port's merge
+     - hub of the core's half
+   * - 12
      - core response port register
      - north edge, at the core
 
-The read hit therefore answers in 11 cycles, against 12 allowed. The count holds for the farthest
-pair (core 0 and slice 5 bank 1, about 1,900 um apart), because all lane and response registers
-stand at mid-strip and no segment is longer than about 1,000 um. The plan priced such a segment at
-about 400 ps with repeaters on M4 or M6 at the slow corner. Routed, it takes about 970 ps, which
-is more than a cycle leaves (Masan-SC design review, row T1).
+The read hit therefore answers in 12 cycles, the most the requirements allow, for every pair of core
+and bank. Run 17 answered in 11 with one register fewer on the response side, but its segments of
+900 to 1,000 um with logic on them took about 970 ps (Masan-SC design review, row T1). The request
+side keeps its four registers. The relay takes the place of the lane driver register, which stood at
+the core, and stands at the hub, so the hash and the first stretch of wire share the cycle after the
+port register.
 
 The repeaters of these long nets are planned, not left to the repair. Every net whose pins spread
 over more than 250 um along the strip gets a trunk each way from its driver, at a height of its
@@ -576,21 +781,16 @@ zigzagged over twice its span and placed setup missed by 655 ps; planned, it mis
 the same netlist.
 
 The response arbitration needs two cycles. The response request, registered in B3, travels up to
-1,000 um to the arbiters at mid-strip, and the grant travels the same distance back to the bank. In
-one cycle this would be about 400 ps of wire each way plus the pick among 12 banks (about 150 ps),
-clock-to-output, setup and uncertainty, which is more than 952 ps. The grant is therefore registered
-at mid-strip (edge 8) and again above the bank (edge 9), where it drives ``rsp_send``. A one-hot copy
-of the grant, registered at mid-strip in cycles 9 and 10, selects the captured head of the granted
-bank into the port register. To hide the extra cycle,
-each bank sends the arbiters a registered list of its next three heads (``rsp_ahead``), and each
-arbiter picks the head that the bank will hold two cycles later. It learns which banks send in this
-cycle and the next from ``send_track``, which uses only the grant registers at mid-strip, so that no
-arbiter path runs to a bank and back. After ``rsp_ahead`` arrives, each arbiter needs an AND of four
-terms for each entry, a 3:1 select and a 12-way round robin into its grant register. The one spare
-cycle of the 12 is not planned for any stage.
+566 um to the response arbiters at the hub, and the grant travels the same distance back to the
+bank. The grant is therefore registered at the hub (edge 8) and again above the bank (edge 9), where
+it drives ``rsp_send``. To hide the extra cycle, each bank sends the arbiters a
+registered list of its next three heads (``rsp_ahead``), and each arbiter picks the head that the
+bank will hold two cycles later (see Responses along the strip).
 
-The other paths through the top add the registers below when they are free. The slice's own cycle
-counts are given in Masan-SC interface, Slice interface.
+The other paths through the top add the registers below when they are free. A stash line's beats
+keep their counts, because the stash relay takes the place of the stash lane driver and the stash
+half-lane that of the stash lane. The slice's own
+cycle counts are given in Masan-SC interface, Slice interface.
 
 .. list-table::
    :header-rows: 1
@@ -722,61 +922,75 @@ Strip
 
 The six slices stand in one row through the middle of the strip, west to east, flush with the west
 and east edges of the core and 9.72 um apart. The core is 6 x 330.912 + 5 x 9.72 = 2,034.07 um
-long. A north band above the slices holds the core ingress, request lanes, bank arbiters and
-response return. A south band below holds the stash ingress, the fabric units and the fill bus. The
+long. A north band above the slices holds the core ingress, the two north hubs (relays, core lanes, bank
+arbitration, response arbiters, captures and merges), the bank request stages and the response
+grants above each bank. A south band below holds the stash ingress, the two south hubs (stash relays
+and half-lanes), the stash arbiters, the fabric units and the fill bus. The
 slices route only on M1 to M6 and M7 is vertical, so all wires along the strip run in the bands, on
 the horizontal layers.
 
-Both bands are sized by the wires that cross them at mid-strip, where the lanes and the response
-and fabric arbiters stand. The widths are those of the RTL.
+The bands carry every wire along the strip, and they are checked at cuts across them. The counts
+below are those of the RTL's widths and the units' places (Top units), for the north band of the
+west half; the east half mirrors it. Each core sends a bus of 172 wires from its port to its relay
+and receives one of 133 from its merge, each hub sends 169 wires to each of its banks and receives
+136 from each, and the crossing traffic between the hubs is one relay bus and one response bus for
+each core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 62 18 20
+   :widths: 20 16 16 16 16 16
 
-   * - North band, at mid-strip
-     - Bits
-     - Wires
-   * - request lanes, 8
-     - 181
-     - 1,448
-   * - response buses, 8
-     - 133
-     - 1,064
-   * - response lookahead, grants, credits, events and masks
+   * - Cut (x)
+     - Core buses
+     - Bank buses and heads
+     - Between hubs
+     - Control
+     - Total
+   * - 300 um
+     - 305
+     - 610
      -
-     - about 240
-   * - total
+     - 90
+     - 1,005
+   * - 600 um
+     - 610
+     - 1,220
      -
-     - about 2,750
+     - 180
+     - 2,010
+   * - 700 um
+     - 305
+     - 610
+     - 2,472
+     - 138
+     - 3,525
+   * - 800 um
+     - 305
+     - 305
+     - 2,472
+     - 141
+     - 3,223
+   * - 1,018 um
+     -
+     -
+     - 2,472
+     - about 100
+     - about 2,570
 
-.. list-table::
-   :header-rows: 1
-   :widths: 62 18 20
+The heaviest cuts lie just inside each hub (x = 650 to 765 um and 1,271 to 1,386 um), where the
+crossing traffic meets the buses of the two banks on the inner side of the hub. Counted on M4 and
+M6, with 20.8 and 15.6 horizontal tracks per um, 36.4 together, and 60% of them taken as free for
+long wires, the 132.03 um north band (489 rows) holds 2,884 wires. The heaviest cuts need 3,525,
+which is 73% of all M4 and M6 tracks there, so the short nets of the hubs must also use M2, which
+adds 27.8 tracks per um. Run 17 carried about 3,700 wires across x = 800 um with the lanes and
+response arbiters at mid-strip and ended global routing 6,873 tracks over the router's adjusted
+capacity there, so the hubs are judged at global routing before the layout goes on, and the
+congestion picture of that run decides whether a bus must be narrowed.
 
-   * - South band, at mid-strip
-     - Bits
-     - Wires
-   * - stash lanes, 2
-     - 171
-     - 342
-   * - fabric egress chains from the west and east ends, 2
-     - 170
-     - 340
-   * - fill bus
-     - 135
-     - 135
-   * - stash arbiter grants and credit returns
-     -
-     - about 30
-   * - total
-     -
-     - about 850
-
-The long wires are counted on M4 and M6, with 20.8 and 15.6 horizontal tracks per um, 36.4 together,
-of which 60% are taken as free for them. The north band then needs 2,750 / (0.6 x 36.4) = 126 um and
-is set at 132.03 um (489 rows). The south band needs 850 / (0.6 x 36.4) = 39 um for wires and is set
-at 54 um (200 rows) by its cells, mainly the two stash line buffers.
+The south band carries the two stash lanes' traffic (the relays to the other hub, 166 wires each),
+the fabric egress chain (170 wires at any cut) and the fill bus (135), about 850 wires in all, and
+its 54 um hold 1,179 at the same rule. It is set at 54 um (200 rows) by its cells, mainly the two
+stash line buffers.
 
 .. list-table::
    :header-rows: 1
@@ -792,10 +1006,6 @@ at 54 um (200 rows) by its cells, mainly the two stash line buffers.
      - 5.7 to one
    * - utilization at floorplan
      - 48.9%
-
-Placement counts 3,100 to 3,700 nets across a cut of the north band at mid-strip, which includes
-the short nets of the lanes and response arbiters that stand on it. The global routes of Run 7 and
-Run 8 found no edge short of tracks.
 
 Pins
 ----
@@ -880,6 +1090,27 @@ wires and moves the line's end by whole stages until it meets the mean of all li
 of the routed design (Run 15: 15 stages added and 4 taken out on 13 lines, whose means had lain
 from -42.2 to +55.1 ps about the mean).
 
+In Run 17 the launch clock of the worst lane path came 135 ps after its capture clock, and that of
+the worst response path 148 ps after. The captures of ``send_track`` sat behind clock gates to which
+the balance had given four delay cells each on the tree stage's estimate, which the routed wires did
+not keep. The spine itself stays. A slice's clock pin and the top registers beside it share the
+spine down to their tap, which keeps the variation at the slice boundaries to about 40 ps. A delay
+shared behind the pin by the top's registers alone would cut the variation between the hubs by about
+25 ps but double it at every slice boundary, and the clock gates' short lines leave almost no delay
+common to all of the top's registers. The clock work is therefore the following.
+
+* Each hub stands within one tap of the spine (tap 2 in the west, tap 5 in the east), so the
+  registers of a hub share their tap's line.
+* The routed line trim moves each clock gate's delay cells as well as the register lines, on
+  extracted wires, so that gated registers meet the mean like the free ones.
+* The input port registers of each core and stash port hang on an earlier stage of their tap's
+  line, so that they are clocked no later than the reference register of the port budgets.
+
+The project's clock report (``make clock-report-stash_cache``, and ``make
+clock-report-cts-stash_cache`` on the tree stage) gives, at each corner, the mean insertion delay,
+the spread of the register arrivals and the launch-to-capture difference on the top's 20 worst setup
+paths.
+
 Scan chains are stitched by location before the tree exists (see Scan), and ordered again once it
 stands.
 
@@ -914,16 +1145,19 @@ placement. The raw ``rst_n`` therefore reaches one synchronizer for each region.
      - a stash port's ingress
    * - ``u_reset_sync_north``
      - 6
-     - the registers beside a slice in the north band (bank arbiters, grant copies, masks, gathers)
+     - the registers beside a slice in the north band (bank request stages, response grants, masks,
+       gathers), and those of the north hub above slice 1 or 4 (relays, core lanes, bank
+       arbitration, response arbiters, captures, merges)
    * - ``u_reset_sync_south``
      - 6
-     - the registers beside a slice in the south band (stash arbiters, chain stage, gathers)
+     - the registers beside a slice in the south band (stash arbiters, chain stage, gathers), and
+       those of the south hub below slice 1 or 4 (stash relays and half-lanes)
    * - ``u_reset_sync_north_middle``
      - 1
-     - core lanes, response arbiters, ``send_track``, configuration, selector, initialization
+     - configuration, selector, initialization
    * - ``u_reset_sync_south_middle``
      - 1
-     - stash lanes, fabric ingress, fill stages, the mid-strip egress stage, the credit gather
+     - fabric ingress, fill stages, the mid-strip egress stage, the credit gather
    * - ``u_reset_sync_ring``
      - 1
      - the ring node and the ring side of the handshake, in ``ring_clk``
@@ -1011,7 +1245,7 @@ Budgets and sizes
    * - placed timing at the trial netlist
      - within 5% of the period at the slow corner, with scan, clock gates, OCV and uncertainty
    * - hit latency
-     - 11 cycles, 12 allowed
+     - 12 cycles, 12 allowed
    * - throughput
      - at least 9,500 beats per 1,000 cycles in the ten-requester hit workload
    * - IR drop
@@ -1022,8 +1256,12 @@ Budgets and sizes
 
 The planned cell counts were estimates made before the RTL. The first synthesis gave the counts
 below. The design is neither padded nor cut to meet the plan, and ``BANKS`` is already at the top of
-its range, so the planned sizes are corrected here instead. Both levels meet the sign-off size bar,
-which allows 1.5 times the locked cell counts (150,000 for the slice and 99,000 for the top).
+its range, so the planned sizes are corrected here instead. The locked cell counts now follow the first
+synthesis (53,000 for the slice, 73,000 for the top), and the sign-off size bar allows 1.5 times
+them: 79,500 cells for the slice and 109,500 for the top. The rebuilt steering of the top (see Top
+units) adds about 6,000 registers (relays 1,340 net of the lane drivers they replace, stash
+half-lanes 1,180, merges 3,190, and core lanes about the size of the old core lanes without their
+replay registers), so the top is expected near 100,000 cells, under its bar.
 
 .. list-table::
    :header-rows: 1
@@ -1142,11 +1380,14 @@ outline of each level is fixed with it and does not grow.
      - 2,034.072 x 356.94 um
      - 731,211 um2
 
-No RTL change was called for by the routed runs. The top's remaining setup misses lie on the
-1,000 um lane and response segments and on the clock's variation over the long spine, which the
-read-hit latency (11 of 12 cycles, with the response side as long as the request side) leaves no
-stage to split. Later RTL changes need a reason from a report, a review or a failing test, and
-the two functional changes come as scripts on the routed database.
+The freeze was reopened once, for the top's steering alone. Sign-off's slack check of Run 17
+(Run 19) found 5,271 setup ends missing by up to 359.8 ps at the slow corner, all on paths of 900 to
+1,200 um between the lanes, the response arbiters at mid-strip and the banks and cores at the ends of
+the strip, which one cycle cannot cross at the wire speed seen (Masan-SC design review, row T1). The
+top's request, grant and response paths were therefore rebuilt around the two halves of the strip
+(see Top units), which spends the spare cycle of the read-hit latency. The slice, the ports, the
+outline and the hash are unchanged. Later RTL changes need a reason from a report, a review or a
+failing test, and the two functional changes come as scripts on the routed database.
 
 Verification
 ============
