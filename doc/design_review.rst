@@ -6,13 +6,14 @@ The plan was reviewed before design work by working concrete cases through it an
 budgets. Each finding below comes with the case that fails. Findings R1 to R13 were raised against
 the first plan and S1 to S5 in a second review of the revised plan. Rows A1 to A5 record the changes
 made to the architecture since the plan was first written, each with the case that fails without it.
-Rows T1 and T2 record budgets of the plan that the routed top has shown to be wrong. Rows V1 to V14
+Rows T1 and T2 record budgets of the plan that the routed top has shown to be wrong. Rows V1 to V19
 come from a third review, of the plan as changed for row T1 (the top's steering rebuilt around the
 two halves of the strip), held the same way by three reviewers who had only the requirements and
 the changed plan: one worked ordinary operation through it, one its limits, resets and mode changes,
 and one its budgets. The plan they reviewed put the lanes and response units at each half's centre
 and the relays and merges between the core and the middle, and gave the top two clock spines. The
-fixes below are those of the plan as it now stands.
+plan was then changed to the two hubs, and a fourth reviewer, with the same two documents, reviewed
+that version (rows V15 to V19). The fixes below are those of the plan as it now stands.
 The fixes are described in Masan-SC plan and the resulting rules in Masan-SC interface.
 
 The last two columns name the runs that cover each row and whether they have been run. Testbench
@@ -390,6 +391,52 @@ been run yet.
      - Not changed. The shift takes about 95 us at 100 MHz, and the chain count is the plan's.
      - ``make scan-shift``
      - to be run on the rebuilt top
+   * - V15
+     - The merge's stop rule as written took no response out at edge e + 3, so it overstated the
+       count by one and stopped a single stream every third cycle: a core fed by one bank got two
+       responses in three, and the workload would fall to about 7,300 beats per 1,000 cycles.
+     - serious
+     - The rule takes one out at each of edges e to e + 4. A stream from one half is then never
+       stopped, and the merge holds at most three.
+     - testbench ``workload`` (``beats_per_kcycle``) and the merge assertion (row V4)
+     - to be run on the rebuilt RTL
+   * - V16
+     - The heaviest cut of the north band, just inside each hub, carries 3,525 wires against 2,884 at
+       the plan's rule, 95% of Run 17's count at x = 800 um where global routing overflowed.
+     - moderate
+     - Judged at global routing of the first placement, with the congestion picture. The plan names
+       the fallback: one shared write-data bus each way between the halves (about 2,760 wires at
+       that cut).
+     - global route of the rebuilt top
+     - to be run
+   * - V17
+     - The south band's count left out the stash half-lanes' buses to the stash arbiters and counted
+       the fill bus once where it runs both ways beside a stash port: about 1,100 wires at x = 690 um.
+     - moderate
+     - The fill stages move to the south hubs, so the fill bus no longer doubles back, and the band
+       is recounted (about 970 wires at its heaviest cut, against 1,179).
+     - global route of the rebuilt top
+     - to be run
+   * - V18
+     - The lookahead path to a response arbiter closes only on the slice's present output time:
+       the slice's 600 ps far-output budget lets it launch ``rsp_ahead`` about 320 ps after its
+       clock, and the path then needs about 1,040 ps.
+     - moderate
+     - The slice's constraints give ``rsp_ahead`` an output delay of 720 ps, which its register meets.
+     - the slice's sign-off and flat timing of the rebuilt top
+     - to be run
+   * - V19
+     - Five timing details of the hub were open to two readings: whether the registered
+       ``core_free`` counts in the same cycle's grant (if not, a bank takes five requests in six
+       cycles), whether the request stage sees ``core_free`` before the hub, how the merge knows
+       which half was granted last, the merge's reset and bypass, and how the round robin moves.
+     - moderate
+     - The plan states each: the registered pulse counts in that cycle's grant, the stage takes the
+       pulse one cycle before the hub and loads a new grant as its held one leaves, a state bit
+       records the half granted last, the stops reset low and no arrival bypasses the merge, and
+       the round robin moves past each winner.
+     - testbench ``workload``, ``collisions``, ``resets``
+     - to be run on the rebuilt RTL
    * - T1
      - Wire reach of one cycle. Core 7's request to bank 0 crosses about 1,800 um in two register
        segments, with the lane at mid-strip, so each segment is 900 to 1,000 um. The plan priced

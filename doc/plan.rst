@@ -216,7 +216,7 @@ one cycle (see Wire reach).
      - Mid-strip south. The ``fabric_in`` register, with the drain window after reset.
    * - ``fill_stage``
      - 2
-     - At each stash port. The fill bus registered again, one stage for slices 0 to 2 and one for
+     - At each south hub. The fill bus registered again, one stage for slices 0 to 2 and one for
        slices 3 to 5.
    * - ``stash_done_gather``
      - 1
@@ -349,7 +349,9 @@ interface, Slice interface) are unchanged. The lookahead and the bank head run u
 hub, against 935 um to mid-strip in Run 17. The slice's timing view of Run 14 drives ``rsp_ahead``
 about 130 to 210 ps after the mean clock of its registers, so the lookahead's path to the response
 arbiter takes about 210 + 588 + 60 ps of the 952, before the clock's variation. This is the tightest
-path at the hub, and the slice's 600 ps budget for its far outputs covers the wire alone.
+path at the hub. The slice's 600 ps budget for its far outputs would let it launch ``rsp_ahead`` up
+to about 320 ps after its clock, which the path cannot take, so the slice's constraints give
+``rsp_ahead`` an output delay of 720 ps, which its register meets as it stands.
 
 Requests along the strip
 ------------------------
@@ -376,9 +378,12 @@ each core one in eight.
 
 The arbiter holds five credits for the bank: the four entries of the slice's core queue and the
 request stage. A grant takes one, and a ``core_free`` pulse of the slice returns one, one cycle after
-the pulse leaves the slice, because it is registered at the hub 566 um away. The request stage keeps
-its own count of the core queue's free entries from ``core_free`` directly, presents a request with
-``core_valid`` when an entry is free, and holds it otherwise. A request takes five cycles from its
+the pulse leaves the slice, because it is registered at the hub 566 um away. The registered pulse
+counts in the grant of the cycle in which it is seen. The request stage keeps its own count of the
+core queue's free entries, takes each ``core_free`` pulse in the cycle it arrives, one cycle before
+the hub does, presents a request with ``core_valid`` when an entry is free, and holds it otherwise.
+At the edge at which a held request leaves, the stage may load the next grant. The round robin moves
+past each winner. A request takes five cycles from its
 grant to the return of its credit (grant at edge 4, ``core_free`` registered in the slice at edge
 7 and at the hub at edge 8), so five credits let a bank take one request every cycle.
 
@@ -428,14 +433,16 @@ also runs straight to the merge, and the merge registers it twice, so in the cyc
 knows the grants of edges e - 1, e - 2 and e - 3, that is every arrival up to edge e + 2. The grants
 of edge e are not known yet: a half can make one unless the merge stopped it at edge e - 1.
 
-The merge's stop for each half is a register. Stop at edge e forbids the half's grant at edge
-e + 1, whose response would arrive at edge e + 4. In the cycle before edge e the merge takes its
-count M after edge e - 1, adds the known arrivals of edges e, e + 1 and e + 2 while taking one
-response out at each of those edges when any is held, and adds one arrival at edge e + 3 for each
-half that it did not stop at edge e - 1. This gives the most it can hold after edge e + 3, P. It then
-leaves both halves running if P - 1 + 2 <= 3, stops one half if only P - 1 + 1 <= 3 holds, and
-stops both otherwise, where each count below zero counts as zero. When it stops one half, it stops
-the one that was granted more recently, and the west one if both were granted at the same edge.
+The merge's stop for each half is a register, low after reset. Stop at edge e forbids the half's
+grant at edge e + 1, whose response would arrive at edge e + 4. In the cycle before edge e the merge
+takes its count M after edge e - 1 and steps it through edges e, e + 1, e + 2 and e + 3: at each edge
+it takes one response out when any is held and then adds that edge's arrivals, the known ones for
+edges e to e + 2 and, for edge e + 3, one for each half that it did not stop at edge e - 1. This gives
+the most it can hold after edge e + 3, P. At edge e + 4 it takes one out again, so it leaves both
+halves running if max(P - 1, 0) + 2 <= 3, stops one half if only max(P - 1, 0) + 1 <= 3 holds, and
+stops both otherwise. When it stops one half, it stops the one granted last, by a state bit that the
+grant copies keep, and the west one if both were granted at the same edge. An arrival always passes
+through a merge entry, so the merge adds no path from a half's bus straight to the port register.
 With this rule the merge never holds more than three. A port fed from one half is never stopped, so
 a stream of responses from one bank keeps one a cycle. When both halves send to one port every
 cycle, the port still takes one a cycle and the halves take turns.
@@ -827,8 +834,8 @@ The rate falls in the following cases.
 * Write-backs share ``fabric_out``, which carries one beat a cycle for the whole block. When all
   stash lines replace dirty lines, the two stash ports together move at most one beat a cycle, about
   half a beat a port, and less when core misses also use ``fabric_out``.
-* A refused core request costs its lane two cycles. With all eight cores streaming to one bank, the
-  forced refusals hold that bank to about 0.75 requests a cycle.
+* Eight cores streaming to one bank share it in round robin, one request a cycle in all. A refused
+  stash request costs its half-lane two cycles.
 * A stash port sustains one beat a cycle only while the time from a line's first beat at the port to
   its credit pulse stays under 24 cycles (6 credits of 4 beats). Without contention it stays well
   under that (Masan-SC interface, Stash ports).
@@ -985,11 +992,15 @@ which is 73% of all M4 and M6 tracks there, so the short nets of the hubs must a
 adds 27.8 tracks per um. Run 17 carried about 3,700 wires across x = 800 um with the lanes and
 response arbiters at mid-strip and ended global routing 6,873 tracks over the router's adjusted
 capacity there, so the hubs are judged at global routing before the layout goes on, and the
-congestion picture of that run decides whether a bus must be narrowed.
+congestion picture of that run decides whether a bus must be narrowed. The first bus to narrow is
+the write data between the halves: one shared 128-bit write-data bus each way instead of four would
+take the cut to about 2,760 wires, for one write beat a cycle from each half to the other.
 
-The south band carries the two stash lanes' traffic (the relays to the other hub, 166 wires each),
-the fabric egress chain (170 wires at any cut) and the fill bus (135), about 850 wires in all, and
-its 54 um hold 1,179 at the same rule. It is set at 54 um (200 rows) by its cells, mainly the two
+The south band carries the stash relays' buses to the other hub (166 wires each), the two stash
+half-lanes' buses from each hub to its six stash arbiters (332 on each side of the hub), the fabric
+egress chain (170 wires at any cut) and the fill bus (135, from mid-strip to each hub's fill stage
+and from there to the half's slices). Its heaviest cut, just inside a hub, carries about 970 wires
+with control, and its 54 um hold 1,179 at the same rule. It is set at 54 um (200 rows) by its cells, mainly the two
 stash line buffers.
 
 .. list-table::
