@@ -1101,17 +1101,24 @@ wires and moves the line's end by whole stages until it meets the mean of all li
 of the routed design (Run 15: 15 stages added and 4 taken out on 13 lines, whose means had lain
 from -42.2 to +55.1 ps about the mean).
 
-In Run 17 the launch clock of the worst lane path came 135 ps after its capture clock, and that of
-the worst response path 148 ps after. The captures of ``send_track`` sat behind clock gates to which
-the balance had given four delay cells each on the tree stage's estimate, which the routed wires did
-not keep. The spine itself stays. A slice's clock pin and the top registers beside it share the
-spine down to their tap, which keeps the variation at the slice boundaries to about 40 ps. A delay
-shared behind the pin by the top's registers alone would cut the variation between the hubs by about
-25 ps but double it at every slice boundary, and the clock gates' short lines leave almost no delay
-common to all of the top's registers. The clock work is therefore the following.
+In Run 17 sign-off's timing clocked the launch of the worst lane path 135 ps after its capture, and
+that of the worst response path 148 ps after. Most of that is the 5% variation, applied late to the
+launch and early to the capture, over the roughly 1,000 ps of tree that two registers far apart on
+the strip do not share: about 100 ps. The mean arrivals themselves differ little: the project's
+clock report on Run 17 reads launch minus capture of 20.1 ps on average and 29.0 ps at most over the
+20 worst setup paths at the slow corner (register arrivals from 916.0 to 1,010.9 ps, 5% to 95% from
+928.8 to 989.5 ps). The variation falls with the tree that two registers do not share, so the hubs
+are placed to share it, and the spine itself stays. A slice's clock pin and the top registers
+beside it share the spine down to their tap, which keeps the variation at the slice boundaries to
+about 40 ps. A delay shared behind the pin by the top's registers alone would cut the variation
+between the hubs by about 25 ps but double it at every slice boundary, and the clock gates' short
+lines leave almost no delay common to all of the top's registers. The clock work is therefore the
+following.
 
 * Each hub stands within one tap of the spine (tap 2 in the west, tap 5 in the east), so the
-  registers of a hub share their tap's line.
+  registers of a hub share their tap's line and differ only by their leaf trees. The paths between
+  the two hubs still split at the pin, about 90 ps of variation, which the reach of 736 um leaves
+  room for, and those between a hub and its far banks split at the half's branch, about 65 ps.
 * The routed line trim moves each clock gate's delay cells as well as the register lines, on
   extracted wires, so that gated registers meet the mean like the free ones.
 * The input port registers of each core and stash port hang on an earlier stage of their tap's
