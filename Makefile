@@ -90,7 +90,7 @@ signoff: handoff
 	$(MAKE) equiv-cache_slice equiv-stash_cache
 	$(MAKE) clock-report-cache_slice clock-report-stash_cache
 	$(MAKE) flat-timing
-	$(MAKE) drc-macro-markers ir-cells
+	$(MAKE) drc-macro-markers ir-cells ir-slices
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

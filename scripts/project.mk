@@ -78,3 +78,33 @@ ir-cells-fails:
 	cp $(IR_RUN)/ir/VDD.log $(IR_RUN)/ir/VSS.voltage.csv build/ir_cells_fails/ir/
 	! $(call ir_cells,build/ir_cells_fails) > build/ir_cells_fails/check.log
 	grep "VDD top cells .* FAIL" build/ir_cells_fails/check.log
+
+# The top's drop with each slice's current spread as the slice's cells and memories draw it, on the
+# top's grid down to the slices' M6 pins, with the slice's own drop beside it. Sign-off hangs each
+# slice's whole current on the middle of its M6 straps (signoff/pending, ir rows); IR_CURRENT=centre
+# places it so, to compare the two.
+SLICE_RUN ?= build/signoff/cache_slice
+IR_CURRENT ?= spread
+IR_SLICES_OUT ?= build/ir_slices
+ir_slices = python3 scripts/ir_slices.py --config signoff/stash_cache.toml \
+  --top-def build/stash_cache/results/6_final.def --top-power $(IR_RUN)/power/instances.tsv \
+  --block-def build/cache_slice/results/6_final.def --block-lef build/cache_slice/results/cache_slice.lef \
+  --block-config signoff/cache_slice.toml --block-power $(SLICE_RUN)/power/instances.tsv --block-ir $(SLICE_RUN)/ir \
+  --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  $(addprefix --cell-lef ,$(KIT_LEFS)) --net VDD:power --net VSS:ground --current $(IR_CURRENT)
+
+.PHONY: ir-slices ir-slices-fails
+ir-slices:
+	mkdir -p $(IR_SLICES_OUT)
+	$(ir_slices) --report $(IR_SLICES_OUT)/$(IR_CURRENT).txt
+
+# seen to fail on a copy of the top's grid without the M7 to M6 vias from x = 1,400 to 1,600 um,
+# which lies over u_slice4
+ir-slices-fails:
+	mkdir -p build/ir_slices_fails
+	sed -n -e '/^UNITS/p' -e '/^VIAS/,/^END VIAS/p' -e '/^PINS/,/^END PINS/p' -e '/^SPECIALNETS/,/^END SPECIALNETS/p' \
+	  build/stash_cache/results/6_final.def | sed -f tests/cases/ir_slice_vias_removed.sed > build/ir_slices_fails/grid.def
+	! $(ir_slices) --grid-def build/ir_slices_fails/grid.def --report build/ir_slices_fails/report.txt \
+	  > build/ir_slices_fails/check.log
+	grep "VDD slice pins .* worst u_slice4 .* FAIL" build/ir_slices_fails/check.log
+	rm build/ir_slices_fails/grid.def
