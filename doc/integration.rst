@@ -71,9 +71,20 @@ bumps land on them. The grid runs down through M8 and M7 straps to the slices' M
 M5 and M6 straps and M1 and M2 rails of the bands.
 
 The static IR drop is limited to 3% per rail for the block, split as 2.0% in the top and 1.0% in each
-slice. The chip's own drop down to the M9 straps comes on top of the block's. The top's figure was
-read with each slice's current drawn at its centre line, which overstates it at the slices (7.57%
-on ``VDD``); the top's own cells read 0.89% in the same analysis (Run 20).
+slice. The chip's own drop down to the M9 straps comes on top of the block's.
+
+The top's share is read by ``make ir-slices``, which solves the top's grid with the M9 straps held at
+the supply, the top's cells drawing their own current and each slice drawing its current at its M6
+pins, spread as the slice's cells and memories draw it. It gives the worst drop at the slices' pins
+and at the top's cells, each against 2.0%, and the slice's own worst drop from the slice's sign-off
+run beside them. A cell inside a slice sees the top's drop at the M6 pins nearest it plus the
+slice's own drop, so the sum of the two worst figures bounds the drop at any slice cell. On Run 17's
+grid the slices' pins read 3.20% (``VDD``) and 3.12% (``VSS``), over the share, at the tag and
+recency memories. The grid of commit 2bebed3, with M8 pairs every 10 um and M7 straps every 5.4 um
+over the slices, reads 1.10% and 1.12%, and 1.72% and 1.74% with the slice's 0.62% added (Run 23,
+on the rebuilt floorplan, not yet routed). Sign-off's own IR figure of the top (7.57% on ``VDD``)
+draws each slice's whole current at the middle of the slice's M6 straps, and is not the drop that the
+layout has.
 
 Clocks and port timing
 ======================

@@ -973,10 +973,12 @@ straps. The M5 straps also feed the memories' M4 supply bars, so they are 0.216 
 2.7 um. With straps of 0.12 um every 5.4 um, a tag macro's 1.1 mA ran along one strap to the
 nearest M6 strap and dropped 1.67%, over the slice's share. The top's bands have the same M1 and M2
 rails under M5 straps of 0.216 um every 5.4 um and M6 straps, and the top adds M7, M8 and M9 straps
-over the whole strip that meet the slices' M6 pins. The top's M5 straps were 0.12 um wide until
-Run 12, whose layout failed the kit's deck at every meeting of those straps with the rails' stacked
-vias (M4.W.3, M4.AUX.3, M4.S.1, M5.AUX.3); the slice's 0.216 um straps pass it. The top is fed from
-the chip's bump sites on M9, which are given to sign-off as the power sources.
+over the whole strip that meet the slices' M6 pins. Its M8 pairs stand every 10 um, and over the
+slices its M7 straps stand every 5.4 um, twice the bands' density, because a cluster of tag and
+recency memories draws up to 14 mA in 20 by 20 um of a slice (Run 23). The top's M5 straps were
+0.12 um wide until Run 12, whose layout failed the kit's deck at every meeting of those straps with
+the rails' stacked vias (M4.W.3, M4.AUX.3, M4.S.1, M5.AUX.3); the slice's 0.216 um straps pass it.
+The top is fed from the chip's bump sites on M9, which are given to sign-off as the power sources.
 
 Static IR drop is limited to 3% of the supply per rail and split as 1.0% in each slice and 2.0% in
 the top, because the drops of the two levels add. The top carries the current of all six slices and
