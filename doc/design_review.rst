@@ -138,7 +138,10 @@ been run yet.
      - sign-off IR drop at both levels
      - slice 0.62% (sign-off, Run 5; sign-off's ir check passes again in Run 14); top 2.67% in the
        flow's own analysis (Run 7); sign-off's analysis of the top's ``VDD`` reads 7.57% at the
-       slices' supply connections, not yet diagnosed (Run 19)
+       slices, where it draws each slice's current at the middle of its straps (Runs 19 and 20);
+       with the current spread as the slices draw it the top reads 3.20% at the slices' pins on
+       Run 17's grid and 1.10% with M8 pairs every 10 um and M7 straps every 5.4 um over the slices
+       (``make ir-slices``, Run 23, grid not yet routed)
    * - R13
      - The top needs more than 33,000 cells once response storage and lane repeaters are counted.
      - moderate
