@@ -2,6 +2,7 @@ module core_ingress
   import masan_pkg::*;
 #(
   localparam int TARGETS = SLICES * BANKS,
+  localparam int HALF_TARGETS = TARGETS / 2,
   localparam int PAYLOAD_W = BANK_ADDR_W + BEAT_W + 1 + REQ_ID_W + DATA_W
 ) (
   input  logic                     clk,
@@ -14,10 +15,11 @@ module core_ingress
   input  logic                     req_write,
   input  logic [DATA_W-1:0]        req_data,
   input  logic [REQ_ID_W-1:0]      req_id,
-  input  logic                     lane_ready,
-  output logic                     lane_valid,
-  output logic [TARGETS-1:0]       lane_target,
-  output logic [PAYLOAD_W-1:0]     lane_payload
+  input  logic                     relay_ready,
+  output logic                     relay_valid,
+  output logic                     relay_half,
+  output logic [HALF_TARGETS-1:0]  relay_target,
+  output logic [PAYLOAD_W-1:0]     relay_payload
 );
 
   localparam int REST_W = BEAT_W + 1 + REQ_ID_W + DATA_W;
@@ -50,8 +52,8 @@ module core_ingress
   assign port_line = req_addr[ADDR_W-1:ADDR_W-LINE_W];
   assign port_rest = {req_addr[5:4], req_write, req_id, req_data};
 
-  // two-entry buffer; the lane's ready comes from mid-strip, so it feeds register inputs only
-  assign send = held_any & lane_ready;
+  // two-entry buffer; the relay's ready comes from the hub, so it feeds register inputs only
+  assign send = held_any & relay_ready;
   assign held_next = held + {1'b0, accept} - {1'b0, send};
 
   always_ff @(posedge clk) begin
@@ -111,19 +113,10 @@ module core_ingress
     end
   end
 
-  // lane driver, with no target bit set when nothing is sent
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_valid <= 1'b0;
-      lane_target <= '0;
-    end else begin
-      lane_valid <= send;
-      lane_target <= hash_target & {TARGETS{send}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lane_payload <= {head_line, head_rest};
-  end
+  // the head goes straight to the relay at the hub, with its half and its bank within the half
+  assign relay_valid = held_any;
+  assign relay_half = hash_target[TARGETS-1:HALF_TARGETS] != '0;
+  assign relay_target = hash_target[TARGETS-1:HALF_TARGETS] | hash_target[HALF_TARGETS-1:0];
+  assign relay_payload = {head_line, head_rest};
 
 endmodule

@@ -115,6 +115,10 @@ module stash_cache
   localparam int STASH_PAYLOAD_W = BANK_ADDR_W + 1 + DATA_W;
   localparam int FABRIC_BEAT_W = FABRIC_KIND_W + LINE_W + FABRIC_ID_W + 1 + DATA_W;
   localparam int WEST_SLICES = SLICES / 2;
+  localparam int HALVES = 2;
+  localparam int HALF_BANKS = BANK_COUNT / HALVES;
+  localparam int HALF_CORES = CORES / HALVES;
+  localparam int HALF_STASH_PORTS = STASH_PORTS / HALVES;
 
   logic [CORES-1:0]          core_rst_n;
   logic [STASH_PORTS-1:0]    stash_rst_n;
@@ -123,6 +127,8 @@ module stash_cache
   logic                      middle_north_rst_n;
   logic                      middle_south_rst_n;
   logic                      ring_domain_rst_n;
+  logic [HALVES-1:0]         hub_rst_n;
+  logic [HALVES-1:0]         south_hub_rst_n;
 
   logic [CORES-1:0]          core_req_valid;
   logic [CORES-1:0]          core_req_ready;
@@ -134,14 +140,26 @@ module stash_cache
   logic [DATA_W-1:0]         core_rsp_data [CORES];
   logic [REQ_ID_W-1:0]       core_rsp_id [CORES];
 
-  logic [CORES-1:0]          core_drive_valid;
-  logic [BANK_COUNT-1:0]     core_drive_target [CORES];
-  logic [CORE_PAYLOAD_W-1:0] core_drive_payload [CORES];
-  logic [CORES-1:0]          core_lane_ready;
-  logic [BANK_COUNT-1:0]     core_lane_request [CORES];
-  logic [CORE_PAYLOAD_W-1:0] core_lane_payload [CORES];
-  logic [BANK_COUNT-1:0]     core_lane_grant [CORES];
+  logic [CORES-1:0]          core_relay_valid;
+  logic [CORES-1:0]          core_relay_ready;
+  logic [CORES-1:0]          core_relay_half;
+  logic [HALF_BANKS-1:0]     core_relay_target [CORES];
+  logic [CORE_PAYLOAD_W-1:0] core_relay_payload [CORES];
+  logic [HALVES-1:0]         core_offer_valid [CORES];
+  logic [HALVES-1:0]         core_offer_ready [CORES];
+  logic [HALF_BANKS-1:0]     core_offer_target [CORES];
+  logic [CORE_PAYLOAD_W-1:0] core_offer_payload [CORES];
+  logic [HALF_BANKS-1:0]     core_lane_request [HALVES][CORES];
+  logic [CORE_PAYLOAD_W-1:0] core_lane_payload [HALVES][CORES];
+  logic [HALF_BANKS-1:0]     core_lane_grant [HALVES][CORES];
   logic [CORES-1:0]          core_grant [BANK_COUNT];
+  logic [BANK_COUNT-1:0]     bus_valid;
+  logic [BANK_ADDR_W-1:0]    bus_addr [BANK_COUNT];
+  logic [BEAT_W-1:0]         bus_beat [BANK_COUNT];
+  logic [BANK_COUNT-1:0]     bus_write;
+  logic [DATA_W-1:0]         bus_data [BANK_COUNT];
+  logic [REQ_ID_W-1:0]       bus_id [BANK_COUNT];
+  logic [CORE_W-1:0]         bus_port [BANK_COUNT];
 
   logic [STASH_PORTS-1:0]     stash_port_valid;
   logic [LINE_W-1:0]          stash_port_addr [STASH_PORTS];
@@ -149,13 +167,18 @@ module stash_cache
   logic [STASH_PORTS-1:0]     stash_port_last;
   logic [STASH_PORTS-1:0]     stash_port_credit;
   logic [3:0]                 stash_lines_done [STASH_PORTS];
-  logic [STASH_PORTS-1:0]     stash_drive_valid;
-  logic [BANK_COUNT-1:0]      stash_drive_target [STASH_PORTS];
-  logic [STASH_PAYLOAD_W-1:0] stash_drive_payload [STASH_PORTS];
-  logic [STASH_PORTS-1:0]     stash_lane_ready;
-  logic [BANK_COUNT-1:0]      stash_lane_request [STASH_PORTS];
-  logic [STASH_PAYLOAD_W-1:0] stash_lane_payload [STASH_PORTS];
-  logic [BANK_COUNT-1:0]      stash_lane_grant [STASH_PORTS];
+  logic [STASH_PORTS-1:0]     stash_relay_valid;
+  logic [STASH_PORTS-1:0]     stash_relay_ready;
+  logic [STASH_PORTS-1:0]     stash_relay_half;
+  logic [HALF_BANKS-1:0]      stash_relay_target [STASH_PORTS];
+  logic [STASH_PAYLOAD_W-1:0] stash_relay_payload [STASH_PORTS];
+  logic [HALVES-1:0]          stash_offer_valid [STASH_PORTS];
+  logic [HALVES-1:0]          stash_offer_ready [STASH_PORTS];
+  logic [HALF_BANKS-1:0]      stash_offer_target [STASH_PORTS];
+  logic [STASH_PAYLOAD_W-1:0] stash_offer_payload [STASH_PORTS];
+  logic [HALF_BANKS-1:0]      stash_lane_request [HALVES][STASH_PORTS];
+  logic [STASH_PAYLOAD_W-1:0] stash_lane_payload [HALVES][STASH_PORTS];
+  logic [HALF_BANKS-1:0]      stash_lane_grant [HALVES][STASH_PORTS];
   logic [STASH_PORTS-1:0]     stash_grant [BANK_COUNT];
 
   logic [BANK_COUNT-1:0]                bank_core_valid;
@@ -193,12 +216,13 @@ module stash_cache
   logic [BANK_COUNT-1:0]                bank_duel_alt_miss;
   logic [BANK_COUNT-1:0]                bank_parity_error;
 
-  logic [BANK_COUNT-1:0]     grant_far [CORES];
-  logic [BANK_COUNT-1:0]     grant_near [CORES];
-  logic [BANK_COUNT-1:0]     sent_next;
-  logic [BANK_COUNT-1:0]     sent_now;
-  logic [REQ_ID_W-1:0]       sent_id [BANK_COUNT];
-  logic [DATA_W-1:0]         sent_data [BANK_COUNT];
+  logic [HALF_BANKS-1:0]     response_grant [HALVES][CORES];
+  logic [HALVES-1:0]         response_grant_any [CORES];
+  logic [HALVES-1:0]         response_stop [CORES];
+  logic [HALF_BANKS-1:0]     sent_next [HALVES];
+  logic [HALF_BANKS-1:0]     sent_now [HALVES];
+  logic [REQ_ID_W-1:0]       track_id [HALVES][CORES];
+  logic [DATA_W-1:0]         track_data [HALVES][CORES];
 
   logic [SLICES-1:0]         slice_init_done;
   logic                      drain_done;
@@ -265,6 +289,12 @@ module stash_cache
     .rst_n(ring_rst_n),
     .rst_n_sync(ring_domain_rst_n)
   );
+
+  // each hub stands above or below the middle slice of its half
+  for (genvar h = 0; h < HALVES; h++) begin : gen_hub_reset
+    assign hub_rst_n[h] = north_rst_n[WEST_SLICES * h + WEST_SLICES / 2];
+    assign south_hub_rst_n[h] = south_rst_n[WEST_SLICES * h + WEST_SLICES / 2];
+  end
 
   // core ports
   assign core_req_valid[0] = core0_req_valid;
@@ -348,6 +378,11 @@ module stash_cache
   assign core7_rsp_id = core_rsp_id[7];
 
   for (genvar n = 0; n < CORES; n++) begin : gen_core
+    localparam int HALF = n / HALF_CORES;
+
+    logic [REQ_ID_W-1:0] merge_id [HALVES];
+    logic [DATA_W-1:0]   merge_data [HALVES];
+
     reset_sync u_reset_sync_core (
       .clk(clk),
       .rst_n(rst_n),
@@ -365,30 +400,48 @@ module stash_cache
       .req_write(core_req_write[n]),
       .req_data(core_req_data[n]),
       .req_id(core_req_id[n]),
-      .lane_ready(core_lane_ready[n]),
-      .lane_valid(core_drive_valid[n]),
-      .lane_target(core_drive_target[n]),
-      .lane_payload(core_drive_payload[n])
+      .relay_ready(core_relay_ready[n]),
+      .relay_valid(core_relay_valid[n]),
+      .relay_half(core_relay_half[n]),
+      .relay_target(core_relay_target[n]),
+      .relay_payload(core_relay_payload[n])
     );
 
-    request_lane #(
+    request_relay #(
       .PAYLOAD_W(CORE_PAYLOAD_W)
-    ) u_lane (
+    ) u_relay (
       .clk(clk),
-      .rst_n(middle_north_rst_n),
+      .rst_n(hub_rst_n[HALF]),
       .scan_en(scan_en),
-      .in_valid(core_drive_valid[n]),
-      .in_target(core_drive_target[n]),
-      .in_payload(core_drive_payload[n]),
-      .in_ready(core_lane_ready[n]),
-      .out_request(core_lane_request[n]),
-      .out_payload(core_lane_payload[n]),
-      .grant(core_lane_grant[n])
+      .in_valid(core_relay_valid[n]),
+      .in_ready(core_relay_ready[n]),
+      .in_half(core_relay_half[n]),
+      .in_target(core_relay_target[n]),
+      .in_payload(core_relay_payload[n]),
+      .out_valid(core_offer_valid[n]),
+      .out_ready(core_offer_ready[n]),
+      .out_target(core_offer_target[n]),
+      .out_payload(core_offer_payload[n])
     );
 
-    for (genvar g = 0; g < BANK_COUNT; g++) begin : gen_grant
-      assign core_lane_grant[n][g] = core_grant[g][n];
+    for (genvar h = 0; h < HALVES; h++) begin : gen_merge_input
+      assign merge_id[h] = track_id[h][n];
+      assign merge_data[h] = track_data[h][n];
     end
+
+    response_merge u_response_merge (
+      .clk(clk),
+      .rst_n(hub_rst_n[HALF]),
+      .port_rst_n(core_rst_n[n]),
+      .scan_en(scan_en),
+      .grant(response_grant_any[n]),
+      .head_id(merge_id),
+      .head_data(merge_data),
+      .stop(response_stop[n]),
+      .rsp_valid(core_rsp_valid[n]),
+      .rsp_id(core_rsp_id[n]),
+      .rsp_data(core_rsp_data[n])
+    );
   end
 
   // stash ports
@@ -402,6 +455,8 @@ module stash_cache
   assign stash1_credit = stash_port_credit[1];
 
   for (genvar p = 0; p < STASH_PORTS; p++) begin : gen_stash
+    localparam int HALF = p / HALF_STASH_PORTS;
+
     reset_sync u_reset_sync_stash (
       .clk(clk),
       .rst_n(rst_n),
@@ -419,30 +474,29 @@ module stash_cache
       .stash_last(stash_port_last[p]),
       .stash_credit(stash_port_credit[p]),
       .lines_done(stash_lines_done[p]),
-      .lane_ready(stash_lane_ready[p]),
-      .lane_valid(stash_drive_valid[p]),
-      .lane_target(stash_drive_target[p]),
-      .lane_payload(stash_drive_payload[p])
+      .relay_ready(stash_relay_ready[p]),
+      .relay_valid(stash_relay_valid[p]),
+      .relay_half(stash_relay_half[p]),
+      .relay_target(stash_relay_target[p]),
+      .relay_payload(stash_relay_payload[p])
     );
 
-    request_lane #(
+    request_relay #(
       .PAYLOAD_W(STASH_PAYLOAD_W)
-    ) u_lane (
+    ) u_relay (
       .clk(clk),
-      .rst_n(middle_south_rst_n),
+      .rst_n(south_hub_rst_n[HALF]),
       .scan_en(scan_en),
-      .in_valid(stash_drive_valid[p]),
-      .in_target(stash_drive_target[p]),
-      .in_payload(stash_drive_payload[p]),
-      .in_ready(stash_lane_ready[p]),
-      .out_request(stash_lane_request[p]),
-      .out_payload(stash_lane_payload[p]),
-      .grant(stash_lane_grant[p])
+      .in_valid(stash_relay_valid[p]),
+      .in_ready(stash_relay_ready[p]),
+      .in_half(stash_relay_half[p]),
+      .in_target(stash_relay_target[p]),
+      .in_payload(stash_relay_payload[p]),
+      .out_valid(stash_offer_valid[p]),
+      .out_ready(stash_offer_ready[p]),
+      .out_target(stash_offer_target[p]),
+      .out_payload(stash_offer_payload[p])
     );
-
-    for (genvar g = 0; g < BANK_COUNT; g++) begin : gen_grant
-      assign stash_lane_grant[p][g] = stash_grant[g][p];
-    end
   end
 
   // stash credits: lines written, gathered beside each slice and then at mid-strip
@@ -454,25 +508,136 @@ module stash_cache
     .lines_done(stash_lines_done)
   );
 
-  // arbiters above and below each bank
+  // hubs of each half: a lane for each core and stash port, and the response arbiters and captures
+  for (genvar h = 0; h < HALVES; h++) begin : gen_half
+    logic [REQ_ID_W-1:0] half_rsp_id [HALF_BANKS];
+    logic [DATA_W-1:0]   half_rsp_data [HALF_BANKS];
+    logic [REQ_ID_W-1:0] half_track_id [CORES];
+    logic [DATA_W-1:0]   half_track_data [CORES];
+
+    for (genvar n = 0; n < CORES; n++) begin : gen_core_lane
+      core_lane u_lane (
+        .clk(clk),
+        .rst_n(hub_rst_n[h]),
+        .scan_en(scan_en),
+        .in_valid(core_offer_valid[n][h]),
+        .in_ready(core_offer_ready[n][h]),
+        .in_target(core_offer_target[n]),
+        .in_payload(core_offer_payload[n]),
+        .request(core_lane_request[h][n]),
+        .payload(core_lane_payload[h][n]),
+        .grant(core_lane_grant[h][n])
+      );
+
+      for (genvar b = 0; b < HALF_BANKS; b++) begin : gen_grant
+        assign core_lane_grant[h][n][b] = core_grant[HALF_BANKS * h + b][n];
+      end
+    end
+
+    for (genvar p = 0; p < STASH_PORTS; p++) begin : gen_stash_lane
+      request_lane #(
+        .PAYLOAD_W(STASH_PAYLOAD_W),
+        .TARGETS(HALF_BANKS)
+      ) u_lane (
+        .clk(clk),
+        .rst_n(south_hub_rst_n[h]),
+        .scan_en(scan_en),
+        .in_valid(stash_offer_valid[p][h]),
+        .in_target(stash_offer_target[p]),
+        .in_payload(stash_offer_payload[p]),
+        .in_ready(stash_offer_ready[p][h]),
+        .out_request(stash_lane_request[h][p]),
+        .out_payload(stash_lane_payload[h][p]),
+        .grant(stash_lane_grant[h][p])
+      );
+
+      for (genvar b = 0; b < HALF_BANKS; b++) begin : gen_grant
+        assign stash_lane_grant[h][p][b] = stash_grant[HALF_BANKS * h + b][p];
+      end
+    end
+
+    for (genvar b = 0; b < HALF_BANKS; b++) begin : gen_head
+      assign half_rsp_id[b] = bank_rsp_id_array[HALF_BANKS * h + b];
+      assign half_rsp_data[b] = bank_rsp_data_array[HALF_BANKS * h + b];
+    end
+
+    send_track u_send_track (
+      .clk(clk),
+      .rst_n(hub_rst_n[h]),
+      .scan_en(scan_en),
+      .grant(response_grant[h]),
+      .rsp_id(half_rsp_id),
+      .rsp_data(half_rsp_data),
+      .sent_next(sent_next[h]),
+      .sent_now(sent_now[h]),
+      .port_id(half_track_id),
+      .port_data(half_track_data)
+    );
+
+    for (genvar n = 0; n < CORES; n++) begin : gen_port
+      response_arbiter #(
+        .PORT(n)
+      ) u_response_arbiter (
+        .clk(clk),
+        .rst_n(hub_rst_n[h]),
+        .rsp_ahead(bank_rsp_ahead[12*HALF_BANKS*h +: 12*HALF_BANKS]),
+        .sent_now(sent_now[h]),
+        .sent_next(sent_next[h]),
+        .stop(response_stop[n][h]),
+        .grant(response_grant[h][n]),
+        .grant_any(response_grant_any[n][h])
+      );
+
+      assign track_id[h][n] = half_track_id[n];
+      assign track_data[h][n] = half_track_data[n];
+    end
+  end
+
+  // arbiters of each bank, the core's at the hub of its half and the stash's below the bank
   for (genvar g = 0; g < BANK_COUNT; g++) begin : gen_bank
+    localparam int HALF = g / HALF_BANKS;
+    localparam int INDEX = g % HALF_BANKS;
+
     logic [CORES-1:0]       core_request;
     logic [STASH_PORTS-1:0] stash_request;
+    logic [CORES-1:0]       send_grant;
 
     for (genvar n = 0; n < CORES; n++) begin : gen_core_request
-      assign core_request[n] = core_lane_request[n][g];
+      assign core_request[n] = core_lane_request[HALF][n][INDEX];
+      assign send_grant[n] = response_grant[HALF][n][INDEX];
     end
 
     for (genvar p = 0; p < STASH_PORTS; p++) begin : gen_stash_request
-      assign stash_request[p] = stash_lane_request[p][g];
+      assign stash_request[p] = stash_lane_request[HALF][p][INDEX];
     end
 
     bank_arbiter u_bank_arbiter (
       .clk(clk),
-      .rst_n(north_rst_n[g / BANKS]),
+      .rst_n(hub_rst_n[HALF]),
       .lane_request(core_request),
-      .lane_payload(core_lane_payload),
+      .lane_payload(core_lane_payload[HALF]),
       .grant(core_grant[g]),
+      .core_free(bank_core_free[g]),
+      .bus_valid(bus_valid[g]),
+      .bus_addr(bus_addr[g]),
+      .bus_beat(bus_beat[g]),
+      .bus_write(bus_write[g]),
+      .bus_data(bus_data[g]),
+      .bus_id(bus_id[g]),
+      .bus_port(bus_port[g])
+    );
+
+    bank_request_stage u_request_stage (
+      .clk(clk),
+      .rst_n(north_rst_n[g / BANKS]),
+      .scan_en(scan_en),
+      .bus_valid(bus_valid[g]),
+      .bus_addr(bus_addr[g]),
+      .bus_beat(bus_beat[g]),
+      .bus_write(bus_write[g]),
+      .bus_data(bus_data[g]),
+      .bus_id(bus_id[g]),
+      .bus_port(bus_port[g]),
       .core_free(bank_core_free[g]),
       .core_valid(bank_core_valid[g]),
       .core_addr(bank_core_addr[BANK_ADDR_W*g +: BANK_ADDR_W]),
@@ -487,7 +652,7 @@ module stash_cache
       .clk(clk),
       .rst_n(south_rst_n[g / BANKS]),
       .lane_request(stash_request),
-      .lane_payload(stash_lane_payload),
+      .lane_payload(stash_lane_payload[HALF]),
       .grant(stash_grant[g]),
       .stash_free(bank_stash_free[g]),
       .stash_valid(bank_stash_valid[g]),
@@ -497,15 +662,22 @@ module stash_cache
       .stash_last(bank_stash_last[g])
     );
 
+    response_send u_response_send (
+      .clk(clk),
+      .rst_n(north_rst_n[g / BANKS]),
+      .grant(send_grant),
+      .rsp_send(bank_rsp_send[g])
+    );
+
     assign bank_fabric_beat[g] = {bank_fabric_kind[FABRIC_KIND_W*g +: FABRIC_KIND_W], bank_fabric_addr[LINE_W*g +: LINE_W], bank_fabric_id[FABRIC_ID_W*g +: FABRIC_ID_W], bank_fabric_last[g], bank_fabric_data[DATA_W*g +: DATA_W]};
     assign bank_rsp_id_array[g] = bank_rsp_id[REQ_ID_W*g +: REQ_ID_W];
     assign bank_rsp_data_array[g] = bank_rsp_data[DATA_W*g +: DATA_W];
   end
 
-  // fills: the broadcast from mid-strip is registered again in each half of the strip
+  // fills: the broadcast from mid-strip is registered again at the south hub of each half
   fill_stage u_fill_west (
     .clk(clk),
-    .rst_n(middle_south_rst_n),
+    .rst_n(south_hub_rst_n[0]),
     .in_valid(fill_valid),
     .in_id(fill_id),
     .in_data(fill_data),
@@ -516,7 +688,7 @@ module stash_cache
 
   fill_stage u_fill_east (
     .clk(clk),
-    .rst_n(middle_south_rst_n),
+    .rst_n(south_hub_rst_n[1]),
     .in_valid(fill_valid),
     .in_id(fill_id),
     .in_data(fill_data),
@@ -819,48 +991,6 @@ module stash_cache
     .parity_error(bank_parity_error[BANKS*5 +: BANKS]),
     .init_done(slice_init_done[5])
   );
-
-  // responses: one arbiter per core port at mid-strip, and the sends and captured heads they share
-  send_track u_send_track (
-    .clk(clk),
-    .rst_n(middle_north_rst_n),
-    .scan_en(scan_en),
-    .grant_far(grant_far),
-    .rsp_id(bank_rsp_id_array),
-    .rsp_data(bank_rsp_data_array),
-    .sent_next(sent_next),
-    .sent_now(sent_now),
-    .sent_id(sent_id),
-    .sent_data(sent_data)
-  );
-
-  for (genvar n = 0; n < CORES; n++) begin : gen_response
-    response_return #(
-      .PORT(n)
-    ) u_response_return (
-      .clk(clk),
-      .rst_n(middle_north_rst_n),
-      .port_rst_n(core_rst_n[n]),
-      .rsp_ahead(bank_rsp_ahead),
-      .sent_now(sent_now),
-      .sent_next(sent_next),
-      .sent_id(sent_id),
-      .sent_data(sent_data),
-      .grant_far(grant_far[n]),
-      .grant_near(grant_near[n]),
-      .port_valid(core_rsp_valid[n]),
-      .port_id(core_rsp_id[n]),
-      .port_data(core_rsp_data[n])
-    );
-  end
-
-  // each bank's send, from its near grant copies only
-  always_comb begin
-    bank_rsp_send = '0;
-    for (int n = 0; n < CORES; n++) begin
-      bank_rsp_send = bank_rsp_send | grant_near[n];
-    end
-  end
 
   // fabric
   fabric_egress u_fabric_egress (

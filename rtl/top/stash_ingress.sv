@@ -2,26 +2,28 @@ module stash_ingress
   import masan_pkg::*;
 #(
   localparam int TARGETS = SLICES * BANKS,
+  localparam int HALF_TARGETS = TARGETS / 2,
   localparam int PAYLOAD_W = BANK_ADDR_W + 1 + DATA_W
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
-  input  logic                  init_done,
-  input  logic                  stash_valid,
-  input  logic [LINE_W-1:0]     stash_addr,
-  input  logic [DATA_W-1:0]     stash_data,
-  input  logic                  stash_last,
-  output logic                  stash_credit,
-  input  logic [3:0]            lines_done,
-  input  logic                  lane_ready,
-  output logic                  lane_valid,
-  output logic [TARGETS-1:0]    lane_target,
-  output logic [PAYLOAD_W-1:0]  lane_payload
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    init_done,
+  input  logic                    stash_valid,
+  input  logic [LINE_W-1:0]       stash_addr,
+  input  logic [DATA_W-1:0]       stash_data,
+  input  logic                    stash_last,
+  output logic                    stash_credit,
+  input  logic [3:0]              lines_done,
+  input  logic                    relay_ready,
+  output logic                    relay_valid,
+  output logic                    relay_half,
+  output logic [HALF_TARGETS-1:0] relay_target,
+  output logic [PAYLOAD_W-1:0]    relay_payload
 );
 
   localparam int BEAT_ENTRIES = STASH_CREDITS * BEATS;
-  localparam int LINE_ENTRY_W = BANK_ADDR_W + TARGETS;
+  localparam int LINE_ENTRY_W = BANK_ADDR_W + 1 + HALF_TARGETS;
 
   logic                     port_valid;
   logic [LINE_W-1:0]        port_addr;
@@ -32,6 +34,8 @@ module stash_ingress
   logic [SLICE_W-1:0]       hash_slice;
   logic                     hash_bank;
   logic [TARGETS-1:0]       hash_target;
+  logic                     hash_half;
+  logic [HALF_TARGETS-1:0]  hash_half_target;
   logic [DATA_W:0]          beat_entry [BEAT_ENTRIES];
   logic [BEAT_ENTRIES-1:0]  beat_clock;
   logic [LINE_ENTRY_W-1:0]  line_entry [STASH_CREDITS];
@@ -87,6 +91,9 @@ module stash_ingress
     end
   end
 
+  assign hash_half = hash_target[TARGETS-1:HALF_TARGETS] != '0;
+  assign hash_half_target = hash_target[TARGETS-1:HALF_TARGETS] | hash_target[HALF_TARGETS-1:0];
+
   // beat and line buffers, deep enough for every credit's line, with one-hot pointers
   for (genvar e = 0; e < BEAT_ENTRIES; e++) begin : gen_beat
     clock_gate u_gate (
@@ -116,7 +123,7 @@ module stash_ingress
     logic [LINE_ENTRY_W-1:0] stored;
 
     always_ff @(posedge line_clock[e]) begin
-      stored <= {port_addr[LINE_W-1:1], hash_target};
+      stored <= {port_addr[LINE_W-1:1], hash_half, hash_half_target};
     end
 
     assign line_entry[e] = stored;
@@ -135,8 +142,8 @@ module stash_ingress
 
   assign head_last = head_beat[DATA_W];
 
-  // the lane's ready comes from mid-strip and reaches only register inputs here
-  assign send = lane_ready & beat_held;
+  // the relay's ready comes from the hub and reaches only register inputs here
+  assign send = relay_ready & beat_held;
   assign beat_count_next = beat_count + {5'd0, port_valid} - {5'd0, send};
 
   always_ff @(posedge clk) begin
@@ -165,20 +172,10 @@ module stash_ingress
     end
   end
 
-  // lane driver, with no target bit set when nothing is sent
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_valid <= 1'b0;
-      lane_target <= '0;
-    end else begin
-      lane_valid <= send;
-      lane_target <= head_line[TARGETS-1:0] & {TARGETS{send}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lane_payload <= {head_line[LINE_ENTRY_W-1:TARGETS], head_beat};
-  end
+  // the head beat goes straight to the relay at the hub
+  assign relay_valid = beat_held;
+  assign {relay_half, relay_target} = head_line[HALF_TARGETS:0];
+  assign relay_payload = {head_line[LINE_ENTRY_W-1:HALF_TARGETS+1], head_beat};
 
   // credits, six after initialization and then one per line written in any bank
   always_comb begin
