@@ -38,9 +38,11 @@
     "top": "stash_cache_tb",
     "files": [
       "rtl/top/bank_arbiter.sv",
+      "rtl/top/bank_request_stage.sv",
       "rtl/top/config_registers.sv",
       "rtl/top/config_sync.sv",
       "rtl/top/core_ingress.sv",
+      "rtl/top/core_lane.sv",
       "rtl/top/duel_selector.sv",
       "rtl/top/fabric_chain_stage.sv",
       "rtl/top/fabric_egress.sv",
@@ -52,7 +54,10 @@
       "rtl/top/one_hot_select.sv",
       "rtl/top/ordered_winner.sv",
       "rtl/top/request_lane.sv",
-      "rtl/top/response_return.sv",
+      "rtl/top/request_relay.sv",
+      "rtl/top/response_arbiter.sv",
+      "rtl/top/response_merge.sv",
+      "rtl/top/response_send.sv",
       "rtl/top/ring_node.sv",
       "rtl/top/send_track.sv",
       "rtl/top/slice_hash.sv",
