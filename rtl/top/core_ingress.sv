@@ -39,6 +39,7 @@ module core_ingress
   logic [1:0]           held;
   logic [1:0]           held_next;
   logic                 held_any;
+  logic [LINE_W+REST_W-2:0] entry_head [2];
   logic [LINE_W-2:0]    head_line;
   logic [REST_W-1:0]    head_rest;
   logic [LINE_W-1:0]    hash_line;
@@ -96,10 +97,30 @@ module core_ingress
     assign entry_rest[e] = stored_rest;
   end
 
-  // oldest entry, with a copy of the read index for the hash that the wide mux does not load
-  assign head_line = read_index ? entry_line[1][LINE_W-1:1] : entry_line[0][LINE_W-1:1];
-  assign head_rest = read_index ? entry_rest[1] : entry_rest[0];
-  assign hash_line = hash_index ? entry_line[1] : entry_line[0];
+  // Oldest entry, with a copy of the read index for the hash that the wide mux does not load. The
+  // selects and the hash are kept units, so that synthesis leaves them here at the core and only
+  // the head crosses to the hub.
+  for (genvar e = 0; e < 2; e++) begin : gen_head
+    assign entry_head[e] = {entry_line[e][LINE_W-1:1], entry_rest[e]};
+  end
+
+  one_hot_select #(
+    .WIDTH(LINE_W - 1 + REST_W),
+    .COUNT(2)
+  ) u_head_select (
+    .select({read_index, ~read_index}),
+    .choice(entry_head),
+    .chosen({head_line, head_rest})
+  );
+
+  one_hot_select #(
+    .WIDTH(LINE_W),
+    .COUNT(2)
+  ) u_hash_select (
+    .select({hash_index, ~hash_index}),
+    .choice(entry_line),
+    .chosen(hash_line)
+  );
 
   slice_hash u_hash (
     .line(hash_line),

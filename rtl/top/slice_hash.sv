@@ -1,3 +1,6 @@
+// Synthesis keeps this unit whole, so that the hash stays beside the buffer that feeds it and only
+// its result crosses the strip.
+(* keep_hierarchy *)
 module slice_hash
   import masan_pkg::*;
 (

@@ -103,13 +103,15 @@ module stash_ingress
       .gated_clk(beat_clock[e])
     );
 
-    logic [DATA_W:0] stored;
+    // The entry holds the beat inverted, so that the flops' inverted output feeds the kept head
+    // select directly. Stored true, every one of the 24 x 129 bits took an inverter there.
+    logic [DATA_W:0] stored_inverted;
 
     always_ff @(posedge beat_clock[e]) begin
-      stored <= {port_last, port_data};
+      stored_inverted <= ~{port_last, port_data};
     end
 
-    assign beat_entry[e] = stored;
+    assign beat_entry[e] = ~stored_inverted;
   end
 
   for (genvar e = 0; e < STASH_CREDITS; e++) begin : gen_line
@@ -129,16 +131,25 @@ module stash_ingress
     assign line_entry[e] = stored;
   end
 
-  always_comb begin
-    head_beat = '0;
-    for (int e = 0; e < BEAT_ENTRIES; e++) begin
-      head_beat = head_beat | (beat_entry[e] & {(DATA_W + 1){beat_read[e]}});
-    end
-    head_line = '0;
-    for (int e = 0; e < STASH_CREDITS; e++) begin
-      head_line = head_line | (line_entry[e] & {LINE_ENTRY_W{line_read[e]}});
-    end
-  end
+  // head selects kept whole, so that synthesis leaves them at the port and only the head beat
+  // crosses to the hub
+  one_hot_select #(
+    .WIDTH(DATA_W + 1),
+    .COUNT(BEAT_ENTRIES)
+  ) u_beat_select (
+    .select(beat_read),
+    .choice(beat_entry),
+    .chosen(head_beat)
+  );
+
+  one_hot_select #(
+    .WIDTH(LINE_ENTRY_W),
+    .COUNT(STASH_CREDITS)
+  ) u_line_select (
+    .select(line_read),
+    .choice(line_entry),
+    .chosen(head_line)
+  );
 
   assign head_last = head_beat[DATA_W];
 
