@@ -2,6 +2,7 @@ module core_ingress
   import masan_pkg::*;
 #(
   localparam int TARGETS = SLICES * BANKS,
+  localparam int HALF_TARGETS = TARGETS / 2,
   localparam int PAYLOAD_W = BANK_ADDR_W + BEAT_W + 1 + REQ_ID_W + DATA_W
 ) (
   input  logic                     clk,
@@ -14,10 +15,11 @@ module core_ingress
   input  logic                     req_write,
   input  logic [DATA_W-1:0]        req_data,
   input  logic [REQ_ID_W-1:0]      req_id,
-  input  logic                     lane_ready,
-  output logic                     lane_valid,
-  output logic [TARGETS-1:0]       lane_target,
-  output logic [PAYLOAD_W-1:0]     lane_payload
+  input  logic                     relay_ready,
+  output logic                     relay_valid,
+  output logic                     relay_half,
+  output logic [HALF_TARGETS-1:0]  relay_target,
+  output logic [PAYLOAD_W-1:0]     relay_payload
 );
 
   localparam int REST_W = BEAT_W + 1 + REQ_ID_W + DATA_W;
@@ -37,6 +39,7 @@ module core_ingress
   logic [1:0]           held;
   logic [1:0]           held_next;
   logic                 held_any;
+  logic [LINE_W+REST_W-2:0] entry_head [2];
   logic [LINE_W-2:0]    head_line;
   logic [REST_W-1:0]    head_rest;
   logic [LINE_W-1:0]    hash_line;
@@ -50,8 +53,8 @@ module core_ingress
   assign port_line = req_addr[ADDR_W-1:ADDR_W-LINE_W];
   assign port_rest = {req_addr[5:4], req_write, req_id, req_data};
 
-  // two-entry buffer; the lane's ready comes from mid-strip, so it feeds register inputs only
-  assign send = held_any & lane_ready;
+  // two-entry buffer; the relay's ready comes from the hub, so it feeds register inputs only
+  assign send = held_any & relay_ready;
   assign held_next = held + {1'b0, accept} - {1'b0, send};
 
   always_ff @(posedge clk) begin
@@ -94,10 +97,30 @@ module core_ingress
     assign entry_rest[e] = stored_rest;
   end
 
-  // oldest entry, with a copy of the read index for the hash that the wide mux does not load
-  assign head_line = read_index ? entry_line[1][LINE_W-1:1] : entry_line[0][LINE_W-1:1];
-  assign head_rest = read_index ? entry_rest[1] : entry_rest[0];
-  assign hash_line = hash_index ? entry_line[1] : entry_line[0];
+  // Oldest entry, with a copy of the read index for the hash that the wide mux does not load. The
+  // selects and the hash are kept units, so that synthesis leaves them here at the core and only
+  // the head crosses to the hub.
+  for (genvar e = 0; e < 2; e++) begin : gen_head
+    assign entry_head[e] = {entry_line[e][LINE_W-1:1], entry_rest[e]};
+  end
+
+  one_hot_select #(
+    .WIDTH(LINE_W - 1 + REST_W),
+    .COUNT(2)
+  ) u_head_select (
+    .select({read_index, ~read_index}),
+    .choice(entry_head),
+    .chosen({head_line, head_rest})
+  );
+
+  one_hot_select #(
+    .WIDTH(LINE_W),
+    .COUNT(2)
+  ) u_hash_select (
+    .select({hash_index, ~hash_index}),
+    .choice(entry_line),
+    .chosen(hash_line)
+  );
 
   slice_hash u_hash (
     .line(hash_line),
@@ -111,19 +134,10 @@ module core_ingress
     end
   end
 
-  // lane driver, with no target bit set when nothing is sent
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_valid <= 1'b0;
-      lane_target <= '0;
-    end else begin
-      lane_valid <= send;
-      lane_target <= hash_target & {TARGETS{send}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lane_payload <= {head_line, head_rest};
-  end
+  // the head goes straight to the relay at the hub, with its half and its bank within the half
+  assign relay_valid = held_any;
+  assign relay_half = hash_target[TARGETS-1:HALF_TARGETS] != '0;
+  assign relay_target = hash_target[TARGETS-1:HALF_TARGETS] | hash_target[HALF_TARGETS-1:0];
+  assign relay_payload = {head_line, head_rest};
 
 endmodule
