@@ -23,14 +23,9 @@ export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
 
 # floorplan
 # The six slices (330.912 x 170.91 um each) stand in one row, flush with the core's west and east
-# edges and 9.72 um apart: 2,034.07 um. By the RTL's widths about 2,750 wires cross mid-strip in
-# the north band (eight request lanes of 181 bits, eight response buses of 133, the response
-# lookahead, grants and credits) and about 850 in the south band (two stash lanes, the two fabric
-# chains and the fill bus). M4 and M6 give 36.4 tracks per um, of which 60% are taken as free for
-# long wires, so the north band needs 126 um and is 132.03 um (489 rows). The south band needs 39
-# um and is 54 um (200 rows), for the stash ingress FIFOs. The strip is 2,036 x 359 um, 5.7 to 1.
-# Placement counts 3,100 to 3,700 nets across the cut in the north band, short ones of the lanes
-# and response arbiters that stand on it included.
+# edges and 9.72 um apart: 2,034.07 um. The north band is 132.03 um (489 rows) and the south band
+# 54 um (200 rows), fixed at the RTL freeze; the wires that cross each cut of them are counted in
+# Masan-SC plan, Strip. The strip is 2,036 x 359 um, 5.7 to 1.
 export DIE_AREA = 0 0 2036.232 359.1
 export CORE_AREA = 1.08 1.08 2035.152 358.02
 export SLICE_CHANNEL = 9.72
@@ -52,6 +47,11 @@ export SCAN_FIRST_CHAIN = 48
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/regions.tcl
+# The hubs stand where the arbitration reaches the far banks of its half (at most 630 um away, x <=
+# 714 um in the west) and the responses of one half reach the other hub's merges (at most 860 um
+# apart, x >= 588 um), each inside one tap of the clock spine.
+export HUB_WEST_X = 650
+export HUB_EAST_X = 1386
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = M4

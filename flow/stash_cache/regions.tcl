@@ -1,15 +1,16 @@
-# Units are held to the place that the pipeline gives them. Each bank's arbiter and the response
-# grant registered near it stand in the north band above the bank, its stash arbiter in the south
-# band below it, each slice's fabric chain stage below the slice, each core's ingress and response
-# port register at the core's pins and each stash ingress, with the fill stage of its half, at its
-# port. The eight response arbiters and the send tracker that they share stand together at
-# mid-strip north, with configuration, set dueling and initialization beside them and the request
-# lanes, each in a box of its own, above them; the stash lanes, the fill register, the credit
-# gather and the fabric arbiter stand at mid-strip south; the ring node stands at the ring pins. Registers that collect from or serve one
-# slice (reset synchronizers, way masks, parity, duel and stash events, the initialization flag)
-# stand beside that slice with the gates in front of them, on the edge whose pin they meet. No
-# register-to-register wire then runs much over 1,000 um. The placer keeps every other cell out of
-# the regions, repeaters too, so the regions leave corridors free beside them.
+# Units are held to the place that the pipeline gives them. Each half of the strip has a hub in
+# each band: the north hub holds the relays and port merges of the half's own cores, the core lanes
+# of all eight cores for the half's banks, the bank arbitration with its payload selects, the
+# response arbiters and the captures; the south hub holds the half's stash relay, its two stash
+# lanes and its fill stage. Above each bank stand its request stage and response grant, below it
+# its stash arbiter, and each slice's fabric chain stage below the slice. Each core's ingress and
+# response port register stand at the core's pins and each stash ingress at its port. Setup,
+# dueling and initialization stand at mid-strip north; the fabric arbiter, fabric ingress and the
+# credit gather at mid-strip south; the ring node at the ring pins. Registers that collect from or
+# serve one slice (reset synchronizers, way masks, parity, duel and stash events, the
+# initialization flag) stand beside that slice with the gates in front of them, on the edge whose
+# pin they meet. The placer keeps every other cell out of the regions, repeaters too, so the
+# regions leave corridors free beside them.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -59,29 +60,24 @@ for {set index 0} {$index < 8} {incr index} {
   set x1 [expr {[$core xMin] + $index * $share + $share / 5}]
   dict set boxes core_$index [list $x1 [expr {[$core yMax] - [um 14]}] [expr {$x1 + 3 * $share / 5}] [expr {[$core yMax] - [um 2]}]]
 }
-dict set boxes response_middle [list [expr {$middle - [um 80]}] [expr {$slice_top + [um 36]}] \
-  [expr {$middle + [um 80]}] [expr {$slice_top + [um 76]}]]
-dict set boxes north_middle [list [expr {$middle + [um 90]}] [expr {$slice_top + [um 36]}] \
-  [expr {$middle + [um 200]}] [expr {$slice_top + [um 76]}]]
-
-# a box for each request lane above the response arbiters, in core order from the west, so that no
-# lane spreads its logic over the middle of the strip
-for {set index 0} {$index < 8} {incr index} {
-  set x1 [expr {$middle - [um 200] + ($index / 2) * [um 100]}]
-  set y1 [expr {$slice_top + [um 82] + ($index % 2) * [um 15]}]
-  dict set boxes core_lane_$index [list $x1 $y1 [expr {$x1 + [um 98]}] [expr {$y1 + [um 13]}]]
+# the hubs, each within one tap of the clock spine, the north one above the bank request stages
+set hub_half_width [um 110]
+foreach half {0 1} centre [list [um $::env(HUB_WEST_X)] [um $::env(HUB_EAST_X)]] {
+  set x1 [expr {$centre - $hub_half_width}]
+  set x2 [expr {$centre + $hub_half_width}]
+  dict set boxes hub_north_$half [list $x1 [expr {$slice_top + [um 34]}] $x2 [expr {$slice_top + [um 96]}]]
+  dict set boxes hub_south_$half [list $x1 [expr {[$core yMin] + [um 16]}] $x2 [expr {$slice_bottom - [um 28]}]]
 }
+dict set boxes north_middle [list [expr {$middle - [um 60]}] [expr {$slice_top + [um 36]}] \
+  [expr {$middle + [um 60]}] [expr {$slice_top + [um 76]}]]
 
 set south_low [expr {[$core yMin] + [um 16]}]
 set south_high [expr {$slice_bottom - [um 28]}]
 dict set boxes south_middle [list [expr {$middle - [um 98]}] $south_low [expr {$middle + [um 98]}] $south_high]
-foreach index {0 1} {
-  set x1 [expr {$middle + ($index ? [um 100] : -[um 200])}]
-  dict set boxes stash_lane_$index [list $x1 $south_low [expr {$x1 + [um 100]}] $south_high]
-}
-foreach port {0 1} place {0.25 0.75} {
+# each stash ingress at its port, on the side away from its hub
+foreach port {0 1} place {0.25 0.75} outer {160 20} inner {20 160} {
   set centre [expr {[$core xMin] + int($place * [$core dx])}]
-  dict set boxes stash_$port [list [expr {$centre - [um 200]}] $south_low [expr {$centre + [um 200]}] $south_high]
+  dict set boxes stash_$port [list [expr {$centre - [um $outer]}] $south_low [expr {$centre + [um $inner]}] $south_high]
 }
 
 # the ring node beside its pins, which stand 20 to 100 um below the top edge on the west edge
@@ -191,22 +187,24 @@ utl::info FLW 941 "[dict size $beside] cells fit $beside_pattern and the gates i
 
 # other unit cells by their instance names in the RTL; the first pattern that fits takes the cell
 set patterns {
-  {^gen_bank\[([0-9]+)\]\.u_bank_arbiter\.} above_bank_%s
-  {^gen_response\[[0-9]+\]\.u_response_return\.grant_near\[([0-9]+)\]} above_bank_%s
+  {^gen_bank\[([0-9]+)\]\.(u_request_stage|u_response_send)\.} above_bank_%s
   {^gen_bank\[([0-9]+)\]\.u_stash_arbiter\.} below_bank_%s
   {^gen_slice_reset\[([0-9]+)\]\.u_reset_sync_north\.} north_of_slice_%s
   {^gen_slice_reset\[([0-9]+)\]\.u_reset_sync_south\.} south_of_slice_%s
   {^u_fabric_egress\.gen_stage\[([0-9]+)\]\.u_stage\.} below_slice_%s
   {^gen_core\[([0-9]+)\]\.(u_core_ingress|u_reset_sync_core)\.} core_%s
-  {^gen_response\[([0-9]+)\]\.u_response_return\.port_} core_%s
-  {^gen_response\[[0-9]+\]\.u_response_return\.} response_middle
-  {^u_send_track\.} response_middle
-  {^gen_core\[([0-9]+)\]\.u_lane\.} core_lane_%s
+  {^gen_core\[([0-9]+)\]\.u_response_merge\.port_} core_%s
+  {^gen_core\[([0-3])\]\.(u_relay|u_response_merge)\.} hub_north_0
+  {^gen_core\[([4-7])\]\.(u_relay|u_response_merge)\.} hub_north_1
+  {^gen_bank\[([0-5])\]\.u_bank_arbiter\.} hub_north_0
+  {^gen_bank\[([0-9]+)\]\.u_bank_arbiter\.} hub_north_1
+  {^gen_half\[([0-1])\]\.(gen_core_lane|u_send_track|gen_port)} hub_north_%s
+  {^gen_half\[([0-1])\]\.gen_stash_lane} hub_south_%s
+  {^gen_stash\[([0-1])\]\.u_relay\.} hub_south_%s
+  {^u_fill_west\.} hub_south_0
+  {^u_fill_east\.} hub_south_1
   {^(u_config_registers|u_config_sync|u_duel_selector|u_init_control|u_reset_sync_north_middle)\.} north_middle
   {^gen_stash\[([0-9]+)\]\.(u_stash_ingress|u_reset_sync_stash)\.} stash_%s
-  {^u_fill_west\.} stash_0
-  {^u_fill_east\.} stash_1
-  {^gen_stash\[([0-9]+)\]\.u_lane\.} stash_lane_%s
   {^(u_fabric_ingress|u_fabric_egress\.u_middle|u_stash_done_gather|u_reset_sync_south_middle)\.} south_middle
   {^(u_ring_node|u_reset_sync_ring)\.} ring
 }
