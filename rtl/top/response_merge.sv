@@ -22,11 +22,10 @@ module response_merge
   logic [2:0]          held;
   logic [2:0]          held_next;
   logic [2:0]          count_second;
-  logic [2:0]          count_third;
-  logic [2:0]          count_fourth;
-  logic [2:0]          count_fifth;
-  logic                stop_one;
-  logic                stop_both;
+  logic [2:0]          count_fifth [3];
+  logic [2:0]          stop_both;
+  logic [2:0]          stop_one;
+  logic [1:0]          stop_next [4];
   logic                east_last;
   logic                east_granted_last;
   logic [ENTRIES-1:0]  write_select;
@@ -68,16 +67,26 @@ module response_merge
 
   // Stop rule: step the count through the next four edges, taking every half that is not stopped
   // now as granted at the coming edge, and stop the halves whose grant at the edge after would
-  // overflow the three entries.
+  // overflow the three entries. The grants of this cycle come from the hubs late in the cycle, so
+  // the count is stepped for each number of them from registers alone, and they only pick the
+  // result.
   assign held_next = after_edge(held, ones(arrival));
   assign count_second = after_edge(held_next, ones(arrival_next));
-  assign count_third = after_edge(count_second, ones(grant));
-  assign count_fourth = after_edge(count_third, ones(~stop));
-  assign count_fifth = count_fourth - {2'b00, count_fourth != '0};
-  assign stop_both = count_fifth > 3'd2;
-  assign stop_one = count_fifth == 3'd2;
+
+  for (genvar g = 0; g < 3; g++) begin : gen_grants
+    logic [2:0] count_fourth;
+
+    assign count_fourth = after_edge(after_edge(count_second, 2'(g)), ones(~stop));
+    assign count_fifth[g] = count_fourth - {2'b00, count_fourth != '0};
+    assign stop_both[g] = count_fifth[g] > 3'd2;
+    assign stop_one[g] = count_fifth[g] == 3'd2;
+  end
 
   // the half granted last is stopped first, the west one when both were granted together
+  assign stop_next[0] = {stop_both[0] | (stop_one[0] & east_last), stop_both[0] | (stop_one[0] & ~east_last)};
+  assign stop_next[1] = {stop_both[1], stop_both[1] | stop_one[1]};
+  assign stop_next[2] = {stop_both[1] | stop_one[1], stop_both[1]};
+  assign stop_next[3] = {stop_both[2], stop_both[2] | stop_one[2]};
   assign east_granted_last = (grant != '0) ? (grant == 2'b10) : east_last;
 
   always_ff @(posedge clk) begin
@@ -88,7 +97,7 @@ module response_merge
       write_select <= ENTRIES'(1);
       read_select <= ENTRIES'(1);
     end else begin
-      stop <= {stop_both | (stop_one & east_granted_last), stop_both | (stop_one & ~east_granted_last)};
+      stop <= stop_next[grant];
       east_last <= east_granted_last;
       held <= held_next;
       if (arrival != '0) begin
