@@ -188,12 +188,4 @@ if {[info exists ::env(LONG_WIRE_LAYERS)]} {
 # The repeaters keep their size. The placement repair took them down to BUFx4f where paths met on
 # ideal clocks, and they then took 115 to 160 ps a stage behind the tree.
 set_dont_touch [get_cells long_wire_*]
-
-# The trunks' own segments stay as planned through the placement repair, which otherwise hung
-# chains of weaker buffers between the repeaters and took 1,012 ps over 738 um (Run 28). The
-# clock tree step frees them again for the hold repair.
-set trunk_segments [get_nets -quiet long_wire_*_net]
-if {[llength $trunk_segments]} {
-  set_dont_touch $trunk_segments
-}
 utl::info FLW 951 "long wires: [llength $planned] nets over [ord::dbu_to_microns $span_limit] um, $total_repeaters repeaters every [ord::dbu_to_microns $step] um"

@@ -11,12 +11,6 @@
 
 source $::env(COMMON_DIR)/clock_prepare.tcl
 
-# the long wires' segments were held through the placement repair only
-set trunk_segments [get_nets -quiet long_wire_*_net]
-if {[llength $trunk_segments]} {
-  unset_dont_touch $trunk_segments
-}
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]

@@ -3,14 +3,14 @@
 # of all eight cores for the half's banks, the bank arbitration with its payload selects, the
 # response arbiters and the captures; the south hub holds the half's stash relay and its two stash
 # lanes. Above each bank stand its request stage and response grant, below it its stash arbiter,
-# and below each slice its fabric chain stage and its fill stage. Each core's ingress and response
-# port register stand at the core's pins and each stash ingress at its port. Setup, dueling and
-# initialization stand at mid-strip north; the fabric arbiter, fabric ingress and the credit
-# gather at mid-strip south; the ring node at the ring pins. Registers that collect from or serve
-# one slice (reset synchronizers, way masks, parity, duel and stash events, the initialization
-# flag) stand beside that slice with the gates in front of them, on the edge whose pin they meet.
-# The placer keeps every other cell out of the regions, repeaters too, so the regions leave
-# corridors free beside them.
+# and below each slice its fabric chain stage. Each core's ingress and response port register stand
+# at the core's pins, and each stash ingress and its half's fill stage at the stash port. Setup,
+# dueling and initialization stand at mid-strip north; the fabric arbiter, fabric ingress and the
+# credit gather at mid-strip south; the ring node at the ring pins. Registers that collect from or
+# serve one slice (reset synchronizers, way masks, parity, duel and stash events, the
+# initialization flag) stand beside that slice with the gates in front of them, on the edge whose
+# pin they meet. The placer keeps every other cell out of the regions, repeaters too, so the
+# regions leave corridors free beside them.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -74,8 +74,8 @@ dict set boxes north_middle [list [expr {$middle - [um 60]}] [expr {$slice_top +
 set south_low [expr {[$core yMin] + [um 16]}]
 set south_high [expr {$slice_bottom - [um 28]}]
 dict set boxes south_middle [list [expr {$middle - [um 98]}] $south_low [expr {$middle + [um 98]}] $south_high]
-# each stash ingress at its port, on the side away from its hub
-foreach port {0 1} place {0.25 0.75} outer {160 20} inner {20 160} {
+# each stash ingress and its half's fill stage at the stash port, on the side away from its hub
+foreach port {0 1} place {0.25 0.75} outer {400 20} inner {20 400} {
   set centre [expr {[$core xMin] + int($place * [$core dx])}]
   dict set boxes stash_$port [list [expr {$centre - [um $outer]}] $south_low [expr {$centre + [um $inner]}] $south_high]
 }
@@ -201,7 +201,8 @@ set patterns {
   {^gen_half\[([0-1])\]\.(gen_core_lane|u_send_track|gen_port)} hub_north_%s
   {^gen_half\[([0-1])\]\.gen_stash_lane} hub_south_%s
   {^gen_stash\[([0-1])\]\.u_relay\.} hub_south_%s
-  {^gen_fill\[([0-9]+)\]\.u_fill_stage\.} south_of_slice_%s
+  {^u_fill_west\.} stash_0
+  {^u_fill_east\.} stash_1
   {^(u_config_registers|u_config_sync|u_duel_selector|u_init_control|u_reset_sync_north_middle)\.} north_middle
   {^gen_stash\[([0-9]+)\]\.(u_stash_ingress|u_reset_sync_stash)\.} stash_%s
   {^(u_fabric_ingress|u_fabric_egress\.u_middle|u_stash_done_gather|u_reset_sync_south_middle)\.} south_middle

@@ -230,6 +230,12 @@ module stash_cache
   logic                      fill_valid;
   logic [FABRIC_ID_W-1:0]    fill_id;
   logic [DATA_W-1:0]         fill_data;
+  logic                      west_fill_valid;
+  logic [FABRIC_ID_W-1:0]    west_fill_id;
+  logic [DATA_W-1:0]         west_fill_data;
+  logic                      east_fill_valid;
+  logic [FABRIC_ID_W-1:0]    east_fill_id;
+  logic [DATA_W-1:0]         east_fill_data;
   logic [SLICES-1:0]         slice_fill_valid;
   logic [FABRIC_ID_W-1:0]    slice_fill_id [SLICES];
   logic [DATA_W-1:0]         slice_fill_data [SLICES];
@@ -668,18 +674,39 @@ module stash_cache
     assign bank_rsp_data_array[g] = bank_rsp_data[DATA_W*g +: DATA_W];
   end
 
-  // fills: the broadcast from mid-strip is registered again below each slice
+  // fills: the broadcast from mid-strip is registered again at each stash port, one stage a half
+  fill_stage u_fill_west (
+    .clk(clk),
+    .rst_n(south_hub_rst_n[0]),
+    .in_valid(fill_valid),
+    .in_id(fill_id),
+    .in_data(fill_data),
+    .out_valid(west_fill_valid),
+    .out_id(west_fill_id),
+    .out_data(west_fill_data)
+  );
+
+  fill_stage u_fill_east (
+    .clk(clk),
+    .rst_n(south_hub_rst_n[1]),
+    .in_valid(fill_valid),
+    .in_id(fill_id),
+    .in_data(fill_data),
+    .out_valid(east_fill_valid),
+    .out_id(east_fill_id),
+    .out_data(east_fill_data)
+  );
+
   for (genvar s = 0; s < SLICES; s++) begin : gen_fill
-    fill_stage u_fill_stage (
-      .clk(clk),
-      .rst_n(south_rst_n[s]),
-      .in_valid(fill_valid),
-      .in_id(fill_id),
-      .in_data(fill_data),
-      .out_valid(slice_fill_valid[s]),
-      .out_id(slice_fill_id[s]),
-      .out_data(slice_fill_data[s])
-    );
+    if (s < WEST_SLICES) begin : gen_west
+      assign slice_fill_valid[s] = west_fill_valid;
+      assign slice_fill_id[s] = west_fill_id;
+      assign slice_fill_data[s] = west_fill_data;
+    end else begin : gen_east
+      assign slice_fill_valid[s] = east_fill_valid;
+      assign slice_fill_id[s] = east_fill_id;
+      assign slice_fill_data[s] = east_fill_data;
+    end
   end
 
   // slices
