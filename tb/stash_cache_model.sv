@@ -44,6 +44,15 @@ package stash_cache_model;
     return {line, beat[1:0]};
   endfunction
 
+  // halves of the strip: slices 0 to 2 and cores 0 to 3 in the west, the rest in the east
+  function automatic int half_of_unit(int unit);
+    return unit / (UNITS / 2);
+  endfunction
+
+  function automatic int half_of_core(int core);
+    return core / (CORES / 2);
+  endfunction
+
   function automatic line_t line_from(int unit, int set, bit [TAG_W-1:0] tag);
     return {tag, set[5:0], unit[0]};
   endfunction
@@ -119,8 +128,9 @@ package stash_cache_model;
 
   // writes of one beat
   // only the order of writes that the ports constrain is known: a write that has answered precedes every
-  // request accepted later, and the requests of one core to one line keep their order. Any other order
-  // is free, so a read may return any write that it may follow and that no known-earlier write hides.
+  // request accepted later, and the accesses of one requester to one line keep their order, the stash
+  // lines of one port included. Any other order is free, so a read may return any write that it may
+  // follow and that no known-earlier write hides.
 
   class write_record;
     data_t value;
@@ -138,8 +148,10 @@ package stash_cache_model;
     endfunction
   endclass
 
+  // initiators 0 to CORES - 1 are the cores and CORES + s stash port s
   function automatic bit program_order(int first_initiator, longint first_order, int second_initiator, longint second_order);
-    return first_initiator >= 0 && first_initiator < CORES && first_initiator == second_initiator && first_order < second_order;
+    return first_initiator >= 0 && first_initiator < CORES + STASH_PORTS && first_initiator == second_initiator
+           && first_order < second_order;
   endfunction
 
   function automatic bit precedes(write_record first, longint accept, int initiator, longint order);
