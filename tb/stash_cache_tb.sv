@@ -10,8 +10,8 @@ module stash_cache_tb;
 
   // from the release of rst_n to the first ready edge, as the specification states it
   localparam longint INIT_CYCLES = 260;
-  localparam longint HIT_CYCLES = 11;
-  localparam longint REFUSAL_CYCLES = 2;
+  localparam longint HIT_CYCLES = 12;
+  localparam longint HIT_LIMIT = 12;
   localparam longint RING_ACCESS_LIMIT = 16;
 
   // run settings
@@ -1433,7 +1433,7 @@ module stash_cache_tb;
       $display("  set before the access:%s", set_state);
     expect_fabric(wanted, $sformatf("core %0d %s of %h", core, access_name(write), line));
     if (exact.last_hit && !write && op.answered >= 0) begin
-      if (op.answered - op.accept > 12)
+      if (op.answered - op.accept > HIT_LIMIT)
         fail($sformatf("read hit of %h answers in %0d cycles", line, op.answered - op.accept));
       if (op.answered - op.accept > max_exact_latency)
         max_exact_latency = op.answered - op.accept;
@@ -1756,7 +1756,7 @@ module stash_cache_tb;
     $display("FIGURE hit_latency_cycles %0d", max_timed_latency);
     if (beats * 1000 / window_cycles < 9500)
       fail($sformatf("throughput %0d beats per 1000 cycles, below 9500", beats * 1000 / window_cycles));
-    if (max_timed_latency > 12 || timed_reads == 0)
+    if (max_timed_latency > HIT_LIMIT || timed_reads == 0)
       fail($sformatf("longest read hit %0d cycles over %0d reads", max_timed_latency, timed_reads));
     check_registers(1'b1);
   endtask
@@ -2181,6 +2181,7 @@ module stash_cache_tb;
   endtask
 
   localparam int STREAM_READS = 16;
+  localparam longint PAIR_WAIT_CYCLES = 1;
 
   // the cases that the design reviews found
   task automatic test_review();
@@ -2220,7 +2221,7 @@ module stash_cache_tb;
     end
     wait_quiet(5000);
 
-    // a bank arbiter refuses requests: two cores stream to one bank
+    // two cores stream to one bank
     for (int step = 0; step < 160; step++) begin
       op = random_request(4, lines, 8, 4, 50);
       op = random_request(5, lines, 8, 4, 50);
@@ -2366,8 +2367,9 @@ module stash_cache_tb;
     foreach (packet[i])
       lines.push_back(packet[i]);
 
-    // S1 and A2: a stream of hits into an idle bank meets one read of a neighbouring core, so the
-    // streaming lane is refused once, at once or after the neighbour's replay, and loses two cycles
+    // S1 and A2: a stream of hits into an idle bank meets one read of a neighbouring core. The arbiter
+    // moves past each winner and a lane drops its head only when granted, so the neighbour waits for at
+    // most one grant of the stream and the stream gives up exactly that one grant.
     for (unit = 0; unit < UNITS; unit++)
       for (int index = 0; index < WAYS; index++) begin
         stream_lines.push_back(make_line(unit, 56 + index, 0, 'h1e00));
@@ -2388,13 +2390,13 @@ module stash_cache_tb;
         last = stream[STREAM_READS - 1].answered - stream[0].accept;
         if (stream[STREAM_READS - 1].answered < 0 || op.answered < 0)
           fail($sformatf("core %0d: stream into bank %0d beside a read of core %0d not answered", core, unit, neighbour));
-        else if (span > STREAM_READS - 1 + REFUSAL_CYCLES)
+        else if (span > STREAM_READS - 1 + PAIR_WAIT_CYCLES)
           fail($sformatf("core %0d: %0d reads into bank %0d beside a read of core %0d accepted over %0d cycles", core, STREAM_READS,
                          unit, neighbour, span + 1));
-        else if (last > STREAM_READS - 1 + REFUSAL_CYCLES + HIT_CYCLES)
+        else if (last > STREAM_READS - 1 + PAIR_WAIT_CYCLES + HIT_CYCLES)
           fail($sformatf("core %0d: last of %0d reads into bank %0d beside a read of core %0d answered %0d cycles after the first accept",
                          core, STREAM_READS, unit, neighbour, last));
-        else if (op.answered - op.accept > REFUSAL_CYCLES + HIT_CYCLES)
+        else if (op.answered - op.accept > PAIR_WAIT_CYCLES + HIT_CYCLES)
           fail($sformatf("core %0d: read into bank %0d beside a stream of core %0d answers in %0d cycles", neighbour, unit, core,
                          op.answered - op.accept));
         else
@@ -2403,7 +2405,7 @@ module stash_cache_tb;
     if (trials == 0)
       fail("no stream beside a neighbour's read was timed");
     $display("review: %0d streams of %0d reads, each beside one read of a neighbouring core, lose at most %0d cycles", trials,
-             STREAM_READS, REFUSAL_CYCLES);
+             STREAM_READS, PAIR_WAIT_CYCLES);
 
     read_back(lines);
     check_registers(1'b1);
@@ -2733,6 +2735,116 @@ module stash_cache_tb;
     return make_line(unit, set, index, 'h2400);
   endfunction
 
+  // a bank of each half for each core, distinct within a side: side 0 in the core's own half, side 1 in
+  // the other
+  function automatic int stream_unit(int core, int side);
+    return (half_of_core(core) ^ side) * (UNITS / 2) + core % (CORES / 2) + 2 * side;
+  endfunction
+
+  localparam int SINGLE_STREAM = 32;
+
+  // every core streams reads into a bank of its own. The merge never stops a port that one half feeds, so
+  // every read answers in the hit latency and the answers come one a cycle.
+  task automatic single_streams();
+    core_op reads[CORES][$];
+    core_op op;
+    int unit;
+    int timed;
+    timed = 0;
+    for (int side = 0; side < 2; side++) begin
+      for (int core = 0; core < CORES; core++) begin
+        reads[core].delete();
+        unit = stream_unit(core, side);
+        for (int index = 0; index < SINGLE_STREAM; index++)
+          reads[core].push_back(core_request(core, bank_line(unit, 42, (index + core) % WAYS), index % BEATS, 1'b0));
+      end
+      wait_quiet(3000);
+      for (int core = 0; core < CORES; core++)
+        for (int index = 0; index < SINGLE_STREAM; index++) begin
+          op = reads[core][index];
+          unit = stream_unit(core, side);
+          if (op.answered < 0) begin
+            fail($sformatf("core %0d: read %0d of a stream into bank %0d not answered", core, index, unit));
+            break;
+          end
+          if (index > 0 && op.accept != reads[core][index - 1].accept + 1) begin
+            fail($sformatf("core %0d: read %0d of a stream into bank %0d accepted %0d cycles after the one before", core, index, unit,
+                           op.accept - reads[core][index - 1].accept));
+            break;
+          end
+          if (op.answered - op.accept != HIT_CYCLES) begin
+            fail($sformatf("core %0d: read %0d of a stream into bank %0d answers in %0d cycles", core, index, unit,
+                           op.answered - op.accept));
+            break;
+          end
+          timed++;
+        end
+    end
+    $display("banks: %0d reads of single streams answered one a cycle in %0d cycles", timed, HIT_CYCLES);
+  endtask
+
+  localparam int CONTENDED_REQUESTS = 16;
+
+  // All cores stream to one bank, each writing a beat of its own line and reading it back. The arbiter
+  // grants one lane a cycle and moves past each winner, so the bank takes one request a cycle and a lane
+  // waits for at most seven grants of the others. Request k of a core is then answered within
+  // HIT_CYCLES + 8k + 7 cycles of the first accept. The latency of a write is not specified, so only the
+  // reads are timed.
+  task automatic contended_bank(int unit, ref longint slowest);
+    core_op ops[CORES][$];
+    core_op op;
+    longint first;
+    longint wait_grants;
+    first = NEVER;
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < CONTENDED_REQUESTS; index++)
+        ops[core].push_back(core_request(core, bank_line(unit, 42, core), index / 2 % BEATS, index % 2 == 0));
+    wait_quiet(3000);
+    for (int core = 0; core < CORES; core++)
+      first = min_of(first, ops[core][0].accept);
+    for (int core = 0; core < CORES; core++)
+      for (int index = 1; index < CONTENDED_REQUESTS; index += 2) begin
+        op = ops[core][index];
+        wait_grants = op.answered - first - HIT_CYCLES - CORES * index;
+        if (op.answered < 0 || wait_grants > CORES - 1) begin
+          fail($sformatf("core %0d: request %0d of %0d into bank %0d beside seven other cores answers %0d cycles after the first accept",
+                         core, index, CONTENDED_REQUESTS, unit, op.answered - first));
+          break;
+        end
+        slowest = wait_grants > slowest ? wait_grants : slowest;
+      end
+  endtask
+
+  localparam int LATE_STREAM = 24;
+  localparam int LATE_READS = 4;
+
+  // seven cores stream to one bank and the eighth sends single reads among them; each single read waits
+  // for at most one grant of each other lane
+  task automatic late_reads(int unit, int late, ref longint slowest);
+    core_op reads[$];
+    core_op op;
+    longint wait_grants;
+    for (int core = 0; core < CORES; core++)
+      if (core != late)
+        for (int index = 0; index < LATE_STREAM; index++)
+          op = core_request(core, bank_line(unit, 42, core), index % BEATS, 1'b0);
+    for (int index = 0; index < LATE_READS; index++) begin
+      op = core_request(late, bank_line(unit, 42, late), index % BEATS, 1'b0);
+      op.delay = 8 + stimulus.below(8);
+      reads.push_back(op);
+    end
+    wait_quiet(3000);
+    foreach (reads[i]) begin
+      wait_grants = reads[i].answered - reads[i].accept - HIT_CYCLES;
+      if (reads[i].answered < 0 || wait_grants > CORES - 1) begin
+        fail($sformatf("core %0d: single read %0d into bank %0d beside seven streams answers in %0d cycles", late, i, unit,
+                       reads[i].answered - reads[i].accept));
+        break;
+      end
+      slowest = wait_grants > slowest ? wait_grants : slowest;
+    end
+  endtask
+
   // every bank alike: data through every way, responses queued for every port, a full eviction buffer and
   // queue heads that wait
   task automatic test_banks();
@@ -2814,6 +2926,7 @@ module stash_cache_tb;
     if (bursts == 0)
       fail("no burst read was timed");
     $display("banks: %0d burst reads answered in %0d cycles", bursts, HIT_CYCLES);
+    single_streams();
 
     // hit streams beside replays for the same port: each replay that takes the port delays the rest of
     // the stream by a cycle, so after two of them every response waits in its bank behind an unsent head
@@ -2827,24 +2940,15 @@ module stash_cache_tb;
       wait_quiet(5000);
     end
 
-    // all cores stream hits to one bank: the round robin among the lanes answers every core about once in
-    // eight cycles, and never three rounds apart
+    // all cores on one bank, then seven of them with single reads of the eighth
     slowest = 0;
-    for (unit = 0; unit < UNITS; unit++) begin
-      reads.delete();
-      for (int index = 0; index < 24; index++)
-        for (int core = 0; core < CORES; core++)
-          reads.push_back(core_request(core, bank_line(unit, 42, (index + core) % WAYS), index % BEATS, 1'b0));
-      wait_quiet(3000);
-      for (int core = 0; core < CORES; core++)
-        for (int index = 1; index < 24; index++) begin
-          span = reads[CORES * index + core].answered - reads[CORES * (index - 1) + core].answered;
-          if (span > 3 * CORES)
-            fail($sformatf("core %0d: %0d cycles between answers while all cores read from bank %0d", core, span, unit));
-          slowest = span > slowest ? span : slowest;
-        end
-    end
-    $display("banks: with all cores on one bank, at most %0d cycles between the answers to one core", slowest);
+    for (unit = 0; unit < UNITS; unit++)
+      contended_bank(unit, slowest);
+    $display("banks: with all cores on one bank, a lane waits for at most %0d grants of the others", slowest);
+    slowest = 0;
+    for (unit = 0; unit < UNITS; unit++)
+      late_reads(unit, (unit + 5) % CORES, slowest);
+    $display("banks: a single read beside seven streams waits for at most %0d grants", slowest);
 
     // two dirty victims fill each bank's eviction buffer while fabric_out is held: a hit behind them and a
     // miss with a clean victim still go on, and a third dirty victim waits
@@ -2911,7 +3015,7 @@ module stash_cache_tb;
         @(posedge clk);
       for (int side = 0; side < 2; side++) begin
         span = reads[78 + side].answered - reads[side].accept;
-        if (span > 40 + 16)
+        if (span > 39 + HIT_CYCLES + 6)
           fail($sformatf("bank %0d beside a waiting stash head answers 40 core hits in %0d cycles", round + side * UNITS / 2, span));
         slowest = span > slowest ? span : slowest;
       end
@@ -2938,7 +3042,7 @@ module stash_cache_tb;
         @(posedge clk);
       for (int side = 0; side < 2; side++) begin
         span = reads[40 * side + 39].answered - reads[40 * side].accept;
-        if (span > 40 + 8 * 9 + 11 + 17)
+        if (span > 40 + 8 * 9 + HIT_CYCLES + 17)
           fail($sformatf("bank %0d answers 40 core hits in %0d cycles beside eight stash lines with dirty victims", round + side * UNITS / 2, span));
         slowest = span > slowest ? span : slowest;
       end
@@ -3303,7 +3407,7 @@ module stash_cache_tb;
         foreach (reads[i])
           if (reads[i].answered - reads[i].accept > slowest)
             slowest = reads[i].answered - reads[i].accept;
-        if (slowest > 12)
+        if (slowest > HIT_LIMIT)
           fail($sformatf("case 13: read hits take up to %0d cycles during a paused stash line", slowest));
         $display("case 13: read hits during a paused stash line take at most %0d cycles", slowest);
         lines.push_back(CASE_B);
