@@ -194,6 +194,7 @@ module stash_cache_tb;
     longint accept = -1;
     longint order;
     longint answered = -1;
+    data_t returned;
     bit timed;
     bit reported;
     int delay;
@@ -435,6 +436,7 @@ module stash_cache_tb;
     core_outstanding[core][id] = null;
     free_ids[core].push_back(id);
     op.answered = cycle;
+    op.returned = core_rsp_data[core];
     core_answers++;
     trace(op.line, $sformatf("core %0d answers %s id %0d beat %0d {%s}", core, access_name(op.write), id, op.beat,
                              op.write ? "" : token_text(core_rsp_data[core])));
@@ -2182,6 +2184,49 @@ module stash_cache_tb;
 
   localparam int STREAM_READS = 16;
   localparam longint PAIR_WAIT_CYCLES = 1;
+  localparam int STASH_RUN = 16;
+
+  // V1: both stash ports stream lines to one bank, so each lane is refused while the other holds the
+  // bank, and each port writes two lines of its own over and over, often the same line twice in a row.
+  // Every beat of a line must end with the data of the port's last line to it.
+  task automatic stash_lane_order(int unit, int gap_percent);
+    stash_item latest[STASH_PORTS][2];
+    line_t own[STASH_PORTS][2];
+    core_op reads[$];
+    core_op op;
+    int pick;
+    int index;
+    longint starved;
+    for (int port = 0; port < STASH_PORTS; port++)
+      for (int line = 0; line < 2; line++)
+        own[port][line] = make_line(unit, 36 + 2 * port + line, 0, 'h2600);
+    stash_gap_percent = gap_percent;
+    starved = credit_starved;
+    for (int count = 0; count < STASH_RUN; count++)
+      for (int port = 0; port < STASH_PORTS; port++) begin
+        pick = count % 3 == 2 ? 1 : 0;
+        latest[port][pick] = stash_request(port, own[port][pick]);
+      end
+    wait_quiet(5000);
+    stash_gap_percent = 0;
+    if (credit_starved == starved)
+      fail($sformatf("bank %0d: the stash ports never waited for a credit, so their lanes did not contend", unit));
+    for (int port = 0; port < STASH_PORTS; port++)
+      for (int line = 0; line < 2; line++)
+        for (int beat = 0; beat < BEATS; beat++)
+          reads.push_back(core_request((2 * port + line + beat) % CORES, own[port][line], beat, 1'b0));
+    wait_quiet(2000);
+    index = 0;
+    for (int port = 0; port < STASH_PORTS; port++)
+      for (int line = 0; line < 2; line++)
+        for (int beat = 0; beat < BEATS; beat++) begin
+          op = reads[index];
+          index++;
+          if (op.answered >= 0 && op.returned != latest[port][line].data[beat])
+            fail($sformatf("stash %0d: line %h beat %0d holds {%s}, the port's last line wrote {%s}", port, own[port][line], beat,
+                           token_text(op.returned), token_text(latest[port][line].data[beat])));
+        end
+  endtask
 
   // the cases that the design reviews found
   task automatic test_review();
@@ -2406,6 +2451,10 @@ module stash_cache_tb;
       fail("no stream beside a neighbour's read was timed");
     $display("review: %0d streams of %0d reads, each beside one read of a neighbouring core, lose at most %0d cycles", trials,
              STREAM_READS, PAIR_WAIT_CYCLES);
+
+    // V1 on the stash lanes, in a bank of each half, with beats back to back and with gaps
+    stash_lane_order(1, 0);
+    stash_lane_order(UNITS - 2, 25);
 
     read_back(lines);
     check_registers(1'b1);
