@@ -1383,6 +1383,16 @@ module stash_cache_tb;
                          response_timeout));
         end
 
+`ifdef RESPONSE_MERGE_HELD
+  // Each port's merge holds at most three responses. This is the one place that reads a signal inside the
+  // top, so it is kept behind a define for the RTL that has the merge.
+  for (genvar core = 0; core < CORES; core++) begin : merge_held
+    always @(posedge clk)
+      if (rst_n === 1'b1 && (dut.gen_core[core].u_response_merge.held > 3 || $isunknown(dut.gen_core[core].u_response_merge.held)))
+        fail($sformatf("core %0d: the response merge holds %0d", core, dut.gen_core[core].u_response_merge.held));
+  end
+`endif
+
   // exact sequences
   // one request at a time, so the block's order is the issue order and the replacement model predicts
   // every fabric transfer.
@@ -2228,6 +2238,95 @@ module stash_cache_tb;
         end
   endtask
 
+  localparam int MERGE_HITS = 6;
+  localparam int MERGE_RUN_LIMIT = 4;
+
+  // V4 and V15: a bank in each half holds a burst of reads of one core behind a read of a line whose fill
+  // is held, and the two fills end a cycle apart, so both halves then send to the port in every cycle.
+  // Each response must arrive exactly once and the port must carry one in every cycle of the burst.
+  // The merge stops the half granted last, so the halves take turns in pairs once both have started.
+  // The first stop can leave one half three or four in a row, depending on whether the bit that records
+  // the last grant already holds the grant of the edge before, so four is the limit.
+  task automatic merge_burst(int core, int west, int east, int base);
+    line_t missed[2];
+    line_t hits[2][MERGE_HITS];
+    int units[2];
+    int remaining[2];
+    bit started[2];
+    core_op burst[$];
+    core_op sorted[$];
+    core_op op;
+    longint reads_before;
+    int half;
+    int run;
+    int previous;
+    int longest;
+    units[0] = west;
+    units[1] = east;
+    for (half = 0; half < 2; half++) begin
+      missed[half] = make_line(units[half], 30, 0, base);
+      for (int index = 0; index < MERGE_HITS; index++) begin
+        hits[half][index] = make_line(units[half], 24 + index, 0, 'h2800);
+        op = core_request(core, hits[half][index], 0, 1'b1);
+      end
+    end
+    wait_quiet(3000);
+
+    fabric_fill_hold = 1'b1;
+    fabric_interleave = 1'b1;
+    reads_before = fabric_read_count;
+    for (half = 0; half < 2; half++)
+      op = core_request((core + 3) % CORES, missed[half], 0, 1'b0);
+    wait_fabric_reads(reads_before + 2);
+    for (half = 0; half < 2; half++)
+      burst.push_back(core_request(core, missed[half], 1, 1'b0));
+    for (int index = 0; index < MERGE_HITS; index++)
+      for (half = 0; half < 2; half++)
+        burst.push_back(core_request(core, hits[half][index], (index + 1) % BEATS, 1'b0));
+    repeat (40) @(posedge clk);
+    foreach (burst[i])
+      if (burst[i].answered >= 0) begin
+        fail($sformatf("core %0d: read of %h answered while the fill of its bank's queue head is held", core, burst[i].line));
+        break;
+      end
+    fabric_fill_hold = 1'b0;
+    wait_quiet(3000);
+    fabric_interleave = 1'b0;
+
+    sorted = burst;
+    sorted.sort() with (item.answered);
+    foreach (sorted[i])
+      if (sorted[i].answered < 0) begin
+        fail($sformatf("core %0d: read of %h in the burst of both halves not answered", core, sorted[i].line));
+        return;
+      end
+    for (int i = 1; i < sorted.size(); i++)
+      if (sorted[i].answered != sorted[i - 1].answered + 1) begin
+        fail($sformatf("core %0d: no response in cycle %0d of a burst from both halves", core, sorted[i - 1].answered + 1));
+        break;
+      end
+    for (half = 0; half < 2; half++) begin
+      remaining[half] = 1 + MERGE_HITS;
+      started[half] = 1'b0;
+    end
+    run = 0;
+    previous = -1;
+    longest = 0;
+    foreach (sorted[i]) begin
+      half = half_of_unit(unit_of(sorted[i].line));
+      remaining[half]--;
+      started[half] = 1'b1;
+      run = half == previous ? run + 1 : 1;
+      previous = half;
+      if (started[0] && started[1] && remaining[1 - half] > 0)
+        longest = run > longest ? run : longest;
+    end
+    if (longest > MERGE_RUN_LIMIT)
+      fail($sformatf("core %0d: one half sends %0d responses in a row while the other waits", core, longest));
+    $display("review: core %0d takes %0d responses of both halves in %0d cycles, at most %0d of one half in a row", core,
+             sorted.size(), sorted[sorted.size() - 1].answered - sorted[0].answered + 1, longest);
+  endtask
+
   // the cases that the design reviews found
   task automatic test_review();
     line_t lines[$];
@@ -2455,6 +2554,11 @@ module stash_cache_tb;
     // V1 on the stash lanes, in a bank of each half, with beats back to back and with gaps
     stash_lane_order(1, 0);
     stash_lane_order(UNITS - 2, 25);
+
+    // V4 and V15: responses of both halves for one port, a west and an east core
+    set_fabric(100, 6, 20, 1);
+    merge_burst(1, 2, 9, 'h2900);
+    merge_burst(6, 4, 7, 'h2a00);
 
     read_back(lines);
     check_registers(1'b1);
