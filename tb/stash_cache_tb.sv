@@ -1890,6 +1890,57 @@ module stash_cache_tb;
     read_back(lines);
   endtask
 
+  localparam int SPREAD_BANKS = 3;
+  localparam int SPREAD_LINES = 2;
+  localparam int SPREAD_REQUESTS = 64;
+
+  core_op spread_ops[CORES][$];
+
+  // A core sends one request a cycle over two lines in each of three banks, two of its own half and one
+  // of the other, and no other requester touches them. Responses of the two halves then come in
+  // consecutive cycles. Each line keeps the core's order, so every read returns the core's last write to
+  // its beat, while the order between lines and banks is free.
+  task automatic spread_requests(int core, int units[SPREAD_BANKS]);
+    line_t lines[$];
+    core_op op;
+    int index;
+    int beat;
+    bit write;
+    spread_ops[core].delete();
+    foreach (units[i])
+      for (int line = 0; line < SPREAD_LINES; line++) begin
+        lines.push_back(make_line(units[i], 50 + line, 0, 'h2a00));
+        op = core_request(core, lines[lines.size() - 1], 0, 1'b1);
+      end
+    for (int count = 0; count < SPREAD_REQUESTS; count++) begin
+      index = stimulus.below(lines.size());
+      beat = stimulus.below(BEATS);
+      write = stimulus.chance(50);
+      spread_ops[core].push_back(core_request(core, lines[index], beat, write));
+    end
+  endtask
+
+  // the cases are not vacuous: every core that took part saw answers of both halves in consecutive cycles
+  function automatic void check_spread();
+    core_op sorted[$];
+    int switches;
+    for (int core = 0; core < CORES; core++) begin
+      if (spread_ops[core].size() == 0)
+        continue;
+      sorted = spread_ops[core];
+      sorted.sort() with (item.answered);
+      switches = 0;
+      for (int i = 1; i < sorted.size(); i++)
+        if (sorted[i].answered == sorted[i - 1].answered + 1
+            && half_of_unit(unit_of(sorted[i].line)) != half_of_unit(unit_of(sorted[i - 1].line)))
+          switches++;
+      if (switches == 0)
+        fail($sformatf("core %0d: no answers of the two halves in consecutive cycles", core));
+      $display("collisions: core %0d got %0d answers from one half in the cycle after the other half", core, switches);
+      spread_ops[core].delete();
+    end
+  endfunction
+
   // requests that meet on one line or one resource
   task automatic test_collisions();
     longint starved;
@@ -1924,6 +1975,12 @@ module stash_cache_tb;
         item = stash_request(step % 8 == 0 ? 0 : 1, shared_line);
     end
     wait_quiet(5000);
+
+    // one core to two banks of its own half and one of the other half, two cores at once
+    spread_requests(2, '{0, 4, 7});
+    spread_requests(5, '{8, 10, 3});
+    wait_quiet(5000);
+    check_spread();
 
     // requests to a line with a miss outstanding
     set_fabric(100, 150, 185, 3);
