@@ -1384,7 +1384,7 @@ module stash_cache_tb;
         end
 
 `ifdef RESPONSE_MERGE_HELD
-  // Each port's merge holds at most three responses. This is the one place that reads a signal inside the
+  // each port's merge holds at most three responses. This is the one place that reads a signal inside the
   // top, so it is kept behind a define for the RTL that has the merge.
   for (genvar core = 0; core < CORES; core++) begin : merge_held
     always @(posedge clk)
@@ -1896,7 +1896,7 @@ module stash_cache_tb;
 
   core_op spread_ops[CORES][$];
 
-  // A core sends one request a cycle over two lines in each of three banks, two of its own half and one
+  // a core sends one request a cycle over two lines in each of three banks, two of its own half and one
   // of the other, and no other requester touches them. Responses of the two halves then come in
   // consecutive cycles. Each line keeps the core's order, so every read returns the core's last write to
   // its beat, while the order between lines and banks is free.
@@ -1920,7 +1920,8 @@ module stash_cache_tb;
     end
   endtask
 
-  // the cases are not vacuous: every core that took part saw answers of both halves in consecutive cycles
+  // every core that took part must have seen answers of both halves in consecutive cycles, or the case
+  // tested nothing
   function automatic void check_spread();
     core_op sorted[$];
     int switches;
@@ -2945,8 +2946,8 @@ module stash_cache_tb;
     return make_line(unit, set, index, 'h2400);
   endfunction
 
-  // a bank of each half for each core, distinct within a side: side 0 in the core's own half, side 1 in
-  // the other
+  // a bank for each core, distinct among the cores of one side, in the core's own half for side 0 and in
+  // the other half for side 1
   function automatic int stream_unit(int core, int side);
     return (half_of_core(core) ^ side) * (UNITS / 2) + core % (CORES / 2) + 2 * side;
   endfunction
@@ -2995,7 +2996,7 @@ module stash_cache_tb;
 
   localparam int CONTENDED_REQUESTS = 16;
 
-  // All cores stream to one bank, each writing a beat of its own line and reading it back. The arbiter
+  // all cores stream to one bank, each writing a beat of its own line and reading it back. The arbiter
   // grants one lane a cycle and moves past each winner, so the bank takes one request a cycle and a lane
   // waits for at most seven grants of the others. Request k of a core is then answered within
   // HIT_CYCLES + 8k + 7 cycles of the first accept. The latency of a write is not specified, so only the
@@ -3028,8 +3029,8 @@ module stash_cache_tb;
   localparam int LATE_STREAM = 24;
   localparam int LATE_READS = 4;
 
-  // seven cores stream to one bank and the eighth sends single reads among them; each single read waits
-  // for at most one grant of each other lane
+  // seven cores stream to one bank and the eighth sends single reads among them. Each single read waits
+  // for at most one grant of each other lane.
   task automatic late_reads(int unit, int late, ref longint slowest);
     core_op reads[$];
     core_op op;
