@@ -10,8 +10,8 @@ module stash_cache_tb;
 
   // from the release of rst_n to the first ready edge, as the specification states it
   localparam longint INIT_CYCLES = 260;
-  localparam longint HIT_CYCLES = 11;
-  localparam longint REFUSAL_CYCLES = 2;
+  localparam longint HIT_CYCLES = 12;
+  localparam longint HIT_LIMIT = 12;
   localparam longint RING_ACCESS_LIMIT = 16;
 
   // run settings
@@ -194,6 +194,7 @@ module stash_cache_tb;
     longint accept = -1;
     longint order;
     longint answered = -1;
+    data_t returned;
     bit timed;
     bit reported;
     int delay;
@@ -435,6 +436,7 @@ module stash_cache_tb;
     core_outstanding[core][id] = null;
     free_ids[core].push_back(id);
     op.answered = cycle;
+    op.returned = core_rsp_data[core];
     core_answers++;
     trace(op.line, $sformatf("core %0d answers %s id %0d beat %0d {%s}", core, access_name(op.write), id, op.beat,
                              op.write ? "" : token_text(core_rsp_data[core])));
@@ -1381,6 +1383,16 @@ module stash_cache_tb;
                          response_timeout));
         end
 
+`ifdef RESPONSE_MERGE_HELD
+  // each port's merge holds at most three responses. This is the one place that reads a signal inside the
+  // top, so it is kept behind a define for the RTL that has the merge.
+  for (genvar core = 0; core < CORES; core++) begin : merge_held
+    always @(posedge clk)
+      if (rst_n === 1'b1 && (dut.gen_core[core].u_response_merge.held > 3 || $isunknown(dut.gen_core[core].u_response_merge.held)))
+        fail($sformatf("core %0d: the response merge holds %0d", core, dut.gen_core[core].u_response_merge.held));
+  end
+`endif
+
   // exact sequences
   // one request at a time, so the block's order is the issue order and the replacement model predicts
   // every fabric transfer.
@@ -1433,7 +1445,7 @@ module stash_cache_tb;
       $display("  set before the access:%s", set_state);
     expect_fabric(wanted, $sformatf("core %0d %s of %h", core, access_name(write), line));
     if (exact.last_hit && !write && op.answered >= 0) begin
-      if (op.answered - op.accept > 12)
+      if (op.answered - op.accept > HIT_LIMIT)
         fail($sformatf("read hit of %h answers in %0d cycles", line, op.answered - op.accept));
       if (op.answered - op.accept > max_exact_latency)
         max_exact_latency = op.answered - op.accept;
@@ -1756,7 +1768,7 @@ module stash_cache_tb;
     $display("FIGURE hit_latency_cycles %0d", max_timed_latency);
     if (beats * 1000 / window_cycles < 9500)
       fail($sformatf("throughput %0d beats per 1000 cycles, below 9500", beats * 1000 / window_cycles));
-    if (max_timed_latency > 12 || timed_reads == 0)
+    if (max_timed_latency > HIT_LIMIT || timed_reads == 0)
       fail($sformatf("longest read hit %0d cycles over %0d reads", max_timed_latency, timed_reads));
     check_registers(1'b1);
   endtask
@@ -1878,6 +1890,58 @@ module stash_cache_tb;
     read_back(lines);
   endtask
 
+  localparam int SPREAD_BANKS = 3;
+  localparam int SPREAD_LINES = 2;
+  localparam int SPREAD_REQUESTS = 64;
+
+  core_op spread_ops[CORES][$];
+
+  // a core sends one request a cycle over two lines in each of three banks, two of its own half and one
+  // of the other, and no other requester touches them. Responses of the two halves then come in
+  // consecutive cycles. Each line keeps the core's order, so every read returns the core's last write to
+  // its beat, while the order between lines and banks is free.
+  task automatic spread_requests(int core, int units[SPREAD_BANKS]);
+    line_t lines[$];
+    core_op op;
+    int index;
+    int beat;
+    bit write;
+    spread_ops[core].delete();
+    foreach (units[i])
+      for (int line = 0; line < SPREAD_LINES; line++) begin
+        lines.push_back(make_line(units[i], 50 + line, 0, 'h2a00));
+        op = core_request(core, lines[lines.size() - 1], 0, 1'b1);
+      end
+    for (int count = 0; count < SPREAD_REQUESTS; count++) begin
+      index = stimulus.below(lines.size());
+      beat = stimulus.below(BEATS);
+      write = stimulus.chance(50);
+      spread_ops[core].push_back(core_request(core, lines[index], beat, write));
+    end
+  endtask
+
+  // every core that took part must have seen answers of both halves in consecutive cycles, or the case
+  // tested nothing
+  function automatic void check_spread();
+    core_op sorted[$];
+    int switches;
+    for (int core = 0; core < CORES; core++) begin
+      if (spread_ops[core].size() == 0)
+        continue;
+      sorted = spread_ops[core];
+      sorted.sort() with (item.answered);
+      switches = 0;
+      for (int i = 1; i < sorted.size(); i++)
+        if (sorted[i].answered == sorted[i - 1].answered + 1
+            && half_of_unit(unit_of(sorted[i].line)) != half_of_unit(unit_of(sorted[i - 1].line)))
+          switches++;
+      if (switches == 0)
+        fail($sformatf("core %0d: no answers of the two halves in consecutive cycles", core));
+      $display("collisions: core %0d got %0d answers from one half in the cycle after the other half", core, switches);
+      spread_ops[core].delete();
+    end
+  endfunction
+
   // requests that meet on one line or one resource
   task automatic test_collisions();
     longint starved;
@@ -1912,6 +1976,12 @@ module stash_cache_tb;
         item = stash_request(step % 8 == 0 ? 0 : 1, shared_line);
     end
     wait_quiet(5000);
+
+    // one core to two banks of its own half and one of the other half, two cores at once
+    spread_requests(2, '{0, 4, 7});
+    spread_requests(5, '{8, 10, 3});
+    wait_quiet(5000);
+    check_spread();
 
     // requests to a line with a miss outstanding
     set_fabric(100, 150, 185, 3);
@@ -2181,6 +2251,139 @@ module stash_cache_tb;
   endtask
 
   localparam int STREAM_READS = 16;
+  localparam longint PAIR_WAIT_CYCLES = 1;
+  localparam int STASH_RUN = 16;
+
+  // V1: both stash ports stream lines to one bank, so each lane is refused while the other holds the
+  // bank, and each port writes two lines of its own over and over, often the same line twice in a row.
+  // Every beat of a line must end with the data of the port's last line to it.
+  task automatic stash_lane_order(int unit, int gap_percent);
+    stash_item latest[STASH_PORTS][2];
+    line_t own[STASH_PORTS][2];
+    core_op reads[$];
+    core_op op;
+    int pick;
+    int index;
+    longint starved;
+    for (int port = 0; port < STASH_PORTS; port++)
+      for (int line = 0; line < 2; line++)
+        own[port][line] = make_line(unit, 36 + 2 * port + line, 0, 'h2600);
+    stash_gap_percent = gap_percent;
+    starved = credit_starved;
+    for (int count = 0; count < STASH_RUN; count++)
+      for (int port = 0; port < STASH_PORTS; port++) begin
+        pick = count % 3 == 2 ? 1 : 0;
+        latest[port][pick] = stash_request(port, own[port][pick]);
+      end
+    wait_quiet(5000);
+    stash_gap_percent = 0;
+    if (credit_starved == starved)
+      fail($sformatf("bank %0d: the stash ports never waited for a credit, so their lanes did not contend", unit));
+    for (int port = 0; port < STASH_PORTS; port++)
+      for (int line = 0; line < 2; line++)
+        for (int beat = 0; beat < BEATS; beat++)
+          reads.push_back(core_request((2 * port + line + beat) % CORES, own[port][line], beat, 1'b0));
+    wait_quiet(2000);
+    index = 0;
+    for (int port = 0; port < STASH_PORTS; port++)
+      for (int line = 0; line < 2; line++)
+        for (int beat = 0; beat < BEATS; beat++) begin
+          op = reads[index];
+          index++;
+          if (op.answered >= 0 && op.returned != latest[port][line].data[beat])
+            fail($sformatf("stash %0d: line %h beat %0d holds {%s}, the port's last line wrote {%s}", port, own[port][line], beat,
+                           token_text(op.returned), token_text(latest[port][line].data[beat])));
+        end
+  endtask
+
+  localparam int MERGE_HITS = 6;
+  localparam int MERGE_RUN_LIMIT = 4;
+
+  // V4 and V15: a bank in each half holds a burst of reads of one core behind a read of a line whose fill
+  // is held, and the two fills end a cycle apart, so both halves then send to the port in every cycle.
+  // Each response must arrive exactly once and the port must carry one in every cycle of the burst.
+  // The merge stops the half granted last, so the halves take turns in pairs once both have started.
+  // The first stop can leave one half three or four in a row, depending on whether the bit that records
+  // the last grant already holds the grant of the edge before, so four is the limit.
+  task automatic merge_burst(int core, int west, int east, int base);
+    line_t missed[2];
+    line_t hits[2][MERGE_HITS];
+    int units[2];
+    int remaining[2];
+    bit started[2];
+    core_op burst[$];
+    core_op sorted[$];
+    core_op op;
+    longint reads_before;
+    int half;
+    int run;
+    int previous;
+    int longest;
+    units[0] = west;
+    units[1] = east;
+    for (half = 0; half < 2; half++) begin
+      missed[half] = make_line(units[half], 30, 0, base);
+      for (int index = 0; index < MERGE_HITS; index++) begin
+        hits[half][index] = make_line(units[half], 24 + index, 0, 'h2800);
+        op = core_request(core, hits[half][index], 0, 1'b1);
+      end
+    end
+    wait_quiet(3000);
+
+    fabric_fill_hold = 1'b1;
+    fabric_interleave = 1'b1;
+    reads_before = fabric_read_count;
+    for (half = 0; half < 2; half++)
+      op = core_request((core + 3) % CORES, missed[half], 0, 1'b0);
+    wait_fabric_reads(reads_before + 2);
+    for (half = 0; half < 2; half++)
+      burst.push_back(core_request(core, missed[half], 1, 1'b0));
+    for (int index = 0; index < MERGE_HITS; index++)
+      for (half = 0; half < 2; half++)
+        burst.push_back(core_request(core, hits[half][index], (index + 1) % BEATS, 1'b0));
+    repeat (40) @(posedge clk);
+    foreach (burst[i])
+      if (burst[i].answered >= 0) begin
+        fail($sformatf("core %0d: read of %h answered while the fill of its bank's queue head is held", core, burst[i].line));
+        break;
+      end
+    fabric_fill_hold = 1'b0;
+    wait_quiet(3000);
+    fabric_interleave = 1'b0;
+
+    sorted = burst;
+    sorted.sort() with (item.answered);
+    foreach (sorted[i])
+      if (sorted[i].answered < 0) begin
+        fail($sformatf("core %0d: read of %h in the burst of both halves not answered", core, sorted[i].line));
+        return;
+      end
+    for (int i = 1; i < sorted.size(); i++)
+      if (sorted[i].answered != sorted[i - 1].answered + 1) begin
+        fail($sformatf("core %0d: no response in cycle %0d of a burst from both halves", core, sorted[i - 1].answered + 1));
+        break;
+      end
+    for (half = 0; half < 2; half++) begin
+      remaining[half] = 1 + MERGE_HITS;
+      started[half] = 1'b0;
+    end
+    run = 0;
+    previous = -1;
+    longest = 0;
+    foreach (sorted[i]) begin
+      half = half_of_unit(unit_of(sorted[i].line));
+      remaining[half]--;
+      started[half] = 1'b1;
+      run = half == previous ? run + 1 : 1;
+      previous = half;
+      if (started[0] && started[1] && remaining[1 - half] > 0)
+        longest = run > longest ? run : longest;
+    end
+    if (longest > MERGE_RUN_LIMIT)
+      fail($sformatf("core %0d: one half sends %0d responses in a row while the other waits", core, longest));
+    $display("review: core %0d takes %0d responses of both halves in %0d cycles, at most %0d of one half in a row", core,
+             sorted.size(), sorted[sorted.size() - 1].answered - sorted[0].answered + 1, longest);
+  endtask
 
   // the cases that the design reviews found
   task automatic test_review();
@@ -2220,7 +2423,7 @@ module stash_cache_tb;
     end
     wait_quiet(5000);
 
-    // a bank arbiter refuses requests: two cores stream to one bank
+    // two cores stream to one bank
     for (int step = 0; step < 160; step++) begin
       op = random_request(4, lines, 8, 4, 50);
       op = random_request(5, lines, 8, 4, 50);
@@ -2366,8 +2569,9 @@ module stash_cache_tb;
     foreach (packet[i])
       lines.push_back(packet[i]);
 
-    // S1 and A2: a stream of hits into an idle bank meets one read of a neighbouring core, so the
-    // streaming lane is refused once, at once or after the neighbour's replay, and loses two cycles
+    // S1 and A2: a stream of hits into an idle bank meets one read of a neighbouring core. The arbiter
+    // moves past each winner and a lane drops its head only when granted, so the neighbour waits for at
+    // most one grant of the stream and the stream gives up exactly that one grant.
     for (unit = 0; unit < UNITS; unit++)
       for (int index = 0; index < WAYS; index++) begin
         stream_lines.push_back(make_line(unit, 56 + index, 0, 'h1e00));
@@ -2388,13 +2592,13 @@ module stash_cache_tb;
         last = stream[STREAM_READS - 1].answered - stream[0].accept;
         if (stream[STREAM_READS - 1].answered < 0 || op.answered < 0)
           fail($sformatf("core %0d: stream into bank %0d beside a read of core %0d not answered", core, unit, neighbour));
-        else if (span > STREAM_READS - 1 + REFUSAL_CYCLES)
+        else if (span > STREAM_READS - 1 + PAIR_WAIT_CYCLES)
           fail($sformatf("core %0d: %0d reads into bank %0d beside a read of core %0d accepted over %0d cycles", core, STREAM_READS,
                          unit, neighbour, span + 1));
-        else if (last > STREAM_READS - 1 + REFUSAL_CYCLES + HIT_CYCLES)
+        else if (last > STREAM_READS - 1 + PAIR_WAIT_CYCLES + HIT_CYCLES)
           fail($sformatf("core %0d: last of %0d reads into bank %0d beside a read of core %0d answered %0d cycles after the first accept",
                          core, STREAM_READS, unit, neighbour, last));
-        else if (op.answered - op.accept > REFUSAL_CYCLES + HIT_CYCLES)
+        else if (op.answered - op.accept > PAIR_WAIT_CYCLES + HIT_CYCLES)
           fail($sformatf("core %0d: read into bank %0d beside a stream of core %0d answers in %0d cycles", neighbour, unit, core,
                          op.answered - op.accept));
         else
@@ -2403,7 +2607,16 @@ module stash_cache_tb;
     if (trials == 0)
       fail("no stream beside a neighbour's read was timed");
     $display("review: %0d streams of %0d reads, each beside one read of a neighbouring core, lose at most %0d cycles", trials,
-             STREAM_READS, REFUSAL_CYCLES);
+             STREAM_READS, PAIR_WAIT_CYCLES);
+
+    // V1 on the stash lanes, in a bank of each half, with beats back to back and with gaps
+    stash_lane_order(1, 0);
+    stash_lane_order(UNITS - 2, 25);
+
+    // V4 and V15: responses of both halves for one port, a west and an east core
+    set_fabric(100, 6, 20, 1);
+    merge_burst(1, 2, 9, 'h2900);
+    merge_burst(6, 4, 7, 'h2a00);
 
     read_back(lines);
     check_registers(1'b1);
@@ -2733,6 +2946,116 @@ module stash_cache_tb;
     return make_line(unit, set, index, 'h2400);
   endfunction
 
+  // a bank for each core, distinct among the cores of one side, in the core's own half for side 0 and in
+  // the other half for side 1
+  function automatic int stream_unit(int core, int side);
+    return (half_of_core(core) ^ side) * (UNITS / 2) + core % (CORES / 2) + 2 * side;
+  endfunction
+
+  localparam int SINGLE_STREAM = 32;
+
+  // every core streams reads into a bank of its own. The merge never stops a port that one half feeds, so
+  // every read answers in the hit latency and the answers come one a cycle.
+  task automatic single_streams();
+    core_op reads[CORES][$];
+    core_op op;
+    int unit;
+    int timed;
+    timed = 0;
+    for (int side = 0; side < 2; side++) begin
+      for (int core = 0; core < CORES; core++) begin
+        reads[core].delete();
+        unit = stream_unit(core, side);
+        for (int index = 0; index < SINGLE_STREAM; index++)
+          reads[core].push_back(core_request(core, bank_line(unit, 42, (index + core) % WAYS), index % BEATS, 1'b0));
+      end
+      wait_quiet(3000);
+      for (int core = 0; core < CORES; core++)
+        for (int index = 0; index < SINGLE_STREAM; index++) begin
+          op = reads[core][index];
+          unit = stream_unit(core, side);
+          if (op.answered < 0) begin
+            fail($sformatf("core %0d: read %0d of a stream into bank %0d not answered", core, index, unit));
+            break;
+          end
+          if (index > 0 && op.accept != reads[core][index - 1].accept + 1) begin
+            fail($sformatf("core %0d: read %0d of a stream into bank %0d accepted %0d cycles after the one before", core, index, unit,
+                           op.accept - reads[core][index - 1].accept));
+            break;
+          end
+          if (op.answered - op.accept != HIT_CYCLES) begin
+            fail($sformatf("core %0d: read %0d of a stream into bank %0d answers in %0d cycles", core, index, unit,
+                           op.answered - op.accept));
+            break;
+          end
+          timed++;
+        end
+    end
+    $display("banks: %0d reads of single streams answered one a cycle in %0d cycles", timed, HIT_CYCLES);
+  endtask
+
+  localparam int CONTENDED_REQUESTS = 16;
+
+  // all cores stream to one bank, each writing a beat of its own line and reading it back. The arbiter
+  // grants one lane a cycle and moves past each winner, so the bank takes one request a cycle and a lane
+  // waits for at most seven grants of the others. Request k of a core is then answered within
+  // HIT_CYCLES + 8k + 7 cycles of the first accept. The latency of a write is not specified, so only the
+  // reads are timed.
+  task automatic contended_bank(int unit, ref longint slowest);
+    core_op ops[CORES][$];
+    core_op op;
+    longint first;
+    longint wait_grants;
+    first = NEVER;
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < CONTENDED_REQUESTS; index++)
+        ops[core].push_back(core_request(core, bank_line(unit, 42, core), index / 2 % BEATS, index % 2 == 0));
+    wait_quiet(3000);
+    for (int core = 0; core < CORES; core++)
+      first = min_of(first, ops[core][0].accept);
+    for (int core = 0; core < CORES; core++)
+      for (int index = 1; index < CONTENDED_REQUESTS; index += 2) begin
+        op = ops[core][index];
+        wait_grants = op.answered - first - HIT_CYCLES - CORES * index;
+        if (op.answered < 0 || wait_grants > CORES - 1) begin
+          fail($sformatf("core %0d: request %0d of %0d into bank %0d beside seven other cores answers %0d cycles after the first accept",
+                         core, index, CONTENDED_REQUESTS, unit, op.answered - first));
+          break;
+        end
+        slowest = wait_grants > slowest ? wait_grants : slowest;
+      end
+  endtask
+
+  localparam int LATE_STREAM = 24;
+  localparam int LATE_READS = 4;
+
+  // seven cores stream to one bank and the eighth sends single reads among them. Each single read waits
+  // for at most one grant of each other lane.
+  task automatic late_reads(int unit, int late, ref longint slowest);
+    core_op reads[$];
+    core_op op;
+    longint wait_grants;
+    for (int core = 0; core < CORES; core++)
+      if (core != late)
+        for (int index = 0; index < LATE_STREAM; index++)
+          op = core_request(core, bank_line(unit, 42, core), index % BEATS, 1'b0);
+    for (int index = 0; index < LATE_READS; index++) begin
+      op = core_request(late, bank_line(unit, 42, late), index % BEATS, 1'b0);
+      op.delay = 8 + stimulus.below(8);
+      reads.push_back(op);
+    end
+    wait_quiet(3000);
+    foreach (reads[i]) begin
+      wait_grants = reads[i].answered - reads[i].accept - HIT_CYCLES;
+      if (reads[i].answered < 0 || wait_grants > CORES - 1) begin
+        fail($sformatf("core %0d: single read %0d into bank %0d beside seven streams answers in %0d cycles", late, i, unit,
+                       reads[i].answered - reads[i].accept));
+        break;
+      end
+      slowest = wait_grants > slowest ? wait_grants : slowest;
+    end
+  endtask
+
   // every bank alike: data through every way, responses queued for every port, a full eviction buffer and
   // queue heads that wait
   task automatic test_banks();
@@ -2814,6 +3137,7 @@ module stash_cache_tb;
     if (bursts == 0)
       fail("no burst read was timed");
     $display("banks: %0d burst reads answered in %0d cycles", bursts, HIT_CYCLES);
+    single_streams();
 
     // hit streams beside replays for the same port: each replay that takes the port delays the rest of
     // the stream by a cycle, so after two of them every response waits in its bank behind an unsent head
@@ -2827,24 +3151,15 @@ module stash_cache_tb;
       wait_quiet(5000);
     end
 
-    // all cores stream hits to one bank: the round robin among the lanes answers every core about once in
-    // eight cycles, and never three rounds apart
+    // all cores on one bank, then seven of them with single reads of the eighth
     slowest = 0;
-    for (unit = 0; unit < UNITS; unit++) begin
-      reads.delete();
-      for (int index = 0; index < 24; index++)
-        for (int core = 0; core < CORES; core++)
-          reads.push_back(core_request(core, bank_line(unit, 42, (index + core) % WAYS), index % BEATS, 1'b0));
-      wait_quiet(3000);
-      for (int core = 0; core < CORES; core++)
-        for (int index = 1; index < 24; index++) begin
-          span = reads[CORES * index + core].answered - reads[CORES * (index - 1) + core].answered;
-          if (span > 3 * CORES)
-            fail($sformatf("core %0d: %0d cycles between answers while all cores read from bank %0d", core, span, unit));
-          slowest = span > slowest ? span : slowest;
-        end
-    end
-    $display("banks: with all cores on one bank, at most %0d cycles between the answers to one core", slowest);
+    for (unit = 0; unit < UNITS; unit++)
+      contended_bank(unit, slowest);
+    $display("banks: with all cores on one bank, a lane waits for at most %0d grants of the others", slowest);
+    slowest = 0;
+    for (unit = 0; unit < UNITS; unit++)
+      late_reads(unit, (unit + 5) % CORES, slowest);
+    $display("banks: a single read beside seven streams waits for at most %0d grants", slowest);
 
     // two dirty victims fill each bank's eviction buffer while fabric_out is held: a hit behind them and a
     // miss with a clean victim still go on, and a third dirty victim waits
@@ -2911,7 +3226,7 @@ module stash_cache_tb;
         @(posedge clk);
       for (int side = 0; side < 2; side++) begin
         span = reads[78 + side].answered - reads[side].accept;
-        if (span > 40 + 16)
+        if (span > 39 + HIT_CYCLES + 6)
           fail($sformatf("bank %0d beside a waiting stash head answers 40 core hits in %0d cycles", round + side * UNITS / 2, span));
         slowest = span > slowest ? span : slowest;
       end
@@ -2938,7 +3253,7 @@ module stash_cache_tb;
         @(posedge clk);
       for (int side = 0; side < 2; side++) begin
         span = reads[40 * side + 39].answered - reads[40 * side].accept;
-        if (span > 40 + 8 * 9 + 11 + 17)
+        if (span > 40 + 8 * 9 + HIT_CYCLES + 17)
           fail($sformatf("bank %0d answers 40 core hits in %0d cycles beside eight stash lines with dirty victims", round + side * UNITS / 2, span));
         slowest = span > slowest ? span : slowest;
       end
@@ -3303,7 +3618,7 @@ module stash_cache_tb;
         foreach (reads[i])
           if (reads[i].answered - reads[i].accept > slowest)
             slowest = reads[i].answered - reads[i].accept;
-        if (slowest > 12)
+        if (slowest > HIT_LIMIT)
           fail($sformatf("case 13: read hits take up to %0d cycles during a paused stash line", slowest));
         $display("case 13: read hits during a paused stash line take at most %0d cycles", slowest);
         lines.push_back(CASE_B);
