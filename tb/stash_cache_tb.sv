@@ -1383,16 +1383,6 @@ module stash_cache_tb;
                          response_timeout));
         end
 
-`ifdef RESPONSE_MERGE_HELD
-  // each port's merge holds at most three responses. This is the one place that reads a signal inside the
-  // top, so it is kept behind a define for the RTL that has the merge.
-  for (genvar core = 0; core < CORES; core++) begin : merge_held
-    always @(posedge clk)
-      if (rst_n === 1'b1 && (dut.gen_core[core].u_response_merge.held > 3 || $isunknown(dut.gen_core[core].u_response_merge.held)))
-        fail($sformatf("core %0d: the response merge holds %0d", core, dut.gen_core[core].u_response_merge.held));
-  end
-`endif
-
   // exact sequences
   // one request at a time, so the block's order is the issue order and the replacement model predicts
   // every fabric transfer.

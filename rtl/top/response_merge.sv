@@ -109,6 +109,14 @@ module response_merge
     end
   end
 
+  // The stop rule keeps at most three responses here. Synthesis drops the check, and the RTL's
+  // testbench runs stop at the first cycle that breaks it.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (held <= 3'(ENTRIES)) else $error("response merge holds %0d responses", held);
+    end
+  end
+
   // entries, in arrival order with the west response first
   assign write_second = turned(write_select);
   assign take_west = write_select & {ENTRIES{arrival[0]}};
