@@ -74,8 +74,8 @@ dict set boxes north_middle [list [expr {$middle - [um 60]}] [expr {$slice_top +
 set south_low [expr {[$core yMin] + [um 16]}]
 set south_high [expr {$slice_bottom - [um 28]}]
 dict set boxes south_middle [list [expr {$middle - [um 98]}] $south_low [expr {$middle + [um 98]}] $south_high]
-# each stash ingress and its half's fill stage at the stash port, on the side away from its hub
-foreach port {0 1} place {0.25 0.75} outer {400 20} inner {20 400} {
+# each stash ingress and its half's fill stage at the stash port, reaching towards the hub
+foreach port {0 1} place {0.25 0.75} outer {120 60} inner {60 120} {
   set centre [expr {[$core xMin] + int($place * [$core dx])}]
   dict set boxes stash_$port [list [expr {$centre - [um $outer]}] $south_low [expr {$centre + [um $inner]}] $south_high]
 }
