@@ -35,17 +35,18 @@ module core_ingress
   logic [1:0]           entry_clock;
   logic                 write_index;
   logic                 read_index;
-  logic                 hash_index;
   logic [1:0]           held;
   logic [1:0]           held_next;
   logic                 held_any;
-  logic [LINE_W+REST_W-2:0] entry_head [2];
+  logic [SLICE_W-1:0]   port_slice;
+  logic                 port_bank;
+  logic [TARGETS-1:0]   port_target;
+  logic [HALF_TARGETS:0] port_route;
+  logic [HALF_TARGETS:0] entry_route [2];
+  logic [HALF_TARGETS+LINE_W+REST_W-1:0] entry_head [2];
+  logic [HALF_TARGETS:0] head_route;
   logic [LINE_W-2:0]    head_line;
   logic [REST_W-1:0]    head_rest;
-  logic [LINE_W-1:0]    hash_line;
-  logic [SLICE_W-1:0]   hash_slice;
-  logic                 hash_bank;
-  logic [TARGETS-1:0]   hash_target;
 
   // port handshake, forced low at once by the synchronized reset
   assign req_ready = ready_reg & rst_n;
@@ -61,7 +62,6 @@ module core_ingress
     if (!rst_n) begin
       write_index <= 1'b0;
       read_index <= 1'b0;
-      hash_index <= 1'b0;
       held <= '0;
       held_any <= 1'b0;
       ready_reg <= 1'b0;
@@ -69,13 +69,29 @@ module core_ingress
     end else begin
       write_index <= write_index ^ accept;
       read_index <= read_index ^ send;
-      hash_index <= read_index ^ send;
       held <= held_next;
       held_any <= held_next != '0;
       ready_reg <= init_seen & (held_next != 2'd2);
       init_seen <= init_done;
     end
   end
+
+  // The hash is taken at the port and kept with the request, so that only a select stands between
+  // the buffer and the wire to the hub.
+  slice_hash u_hash (
+    .line(port_line),
+    .slice(port_slice),
+    .bank(port_bank)
+  );
+
+  always_comb begin
+    for (int t = 0; t < TARGETS; t++) begin
+      port_target[t] = {port_slice, port_bank} == (SLICE_W + 1)'(t);
+    end
+  end
+
+  assign port_route = {port_target[TARGETS-1:HALF_TARGETS] != '0,
+                       port_target[TARGETS-1:HALF_TARGETS] | port_target[HALF_TARGETS-1:0]};
 
   for (genvar e = 0; e < 2; e++) begin : gen_entry
     clock_gate u_gate (
@@ -85,59 +101,40 @@ module core_ingress
       .gated_clk(entry_clock[e])
     );
 
-    logic [LINE_W-1:0] stored_line;
-    logic [REST_W-1:0] stored_rest;
+    logic [HALF_TARGETS:0] stored_route;
+    logic [LINE_W-1:0]     stored_line;
+    logic [REST_W-1:0]     stored_rest;
 
     always_ff @(posedge entry_clock[e]) begin
+      stored_route <= port_route;
       stored_line <= port_line;
       stored_rest <= port_rest;
     end
 
+    assign entry_route[e] = stored_route;
     assign entry_line[e] = stored_line;
     assign entry_rest[e] = stored_rest;
   end
 
-  // Oldest entry, with a copy of the read index for the hash that the wide mux does not load. The
-  // selects and the hash are kept units, so that synthesis leaves them here at the core and only
+  // Oldest entry. The select is a kept unit, so that synthesis leaves it here at the core and only
   // the head crosses to the hub.
   for (genvar e = 0; e < 2; e++) begin : gen_head
-    assign entry_head[e] = {entry_line[e][LINE_W-1:1], entry_rest[e]};
+    assign entry_head[e] = {entry_route[e], entry_line[e][LINE_W-1:1], entry_rest[e]};
   end
 
   one_hot_select #(
-    .WIDTH(LINE_W - 1 + REST_W),
+    .WIDTH(HALF_TARGETS + LINE_W + REST_W),
     .COUNT(2)
   ) u_head_select (
     .select({read_index, ~read_index}),
     .choice(entry_head),
-    .chosen({head_line, head_rest})
+    .chosen({head_route, head_line, head_rest})
   );
-
-  one_hot_select #(
-    .WIDTH(LINE_W),
-    .COUNT(2)
-  ) u_hash_select (
-    .select({hash_index, ~hash_index}),
-    .choice(entry_line),
-    .chosen(hash_line)
-  );
-
-  slice_hash u_hash (
-    .line(hash_line),
-    .slice(hash_slice),
-    .bank(hash_bank)
-  );
-
-  always_comb begin
-    for (int t = 0; t < TARGETS; t++) begin
-      hash_target[t] = {hash_slice, hash_bank} == (SLICE_W + 1)'(t);
-    end
-  end
 
   // the head goes straight to the relay at the hub, with its half and its bank within the half
   assign relay_valid = held_any;
-  assign relay_half = hash_target[TARGETS-1:HALF_TARGETS] != '0;
-  assign relay_target = hash_target[TARGETS-1:HALF_TARGETS] | hash_target[HALF_TARGETS-1:0];
+  assign relay_half = head_route[HALF_TARGETS];
+  assign relay_target = head_route[HALF_TARGETS-1:0];
   assign relay_payload = {head_line, head_rest};
 
 endmodule

@@ -21,7 +21,9 @@ module response_merge
   logic [1:0]          arrival;
   logic [2:0]          held;
   logic [2:0]          held_next;
+  logic [2:0]          count_base;
   logic [2:0]          count_second;
+  logic [2:0]          count_second_next;
   logic [2:0]          count_fifth [3];
   logic [2:0]          stop_both;
   logic [2:0]          stop_one;
@@ -69,9 +71,10 @@ module response_merge
   // now as granted at the coming edge, and stop the halves whose grant at the edge after would
   // overflow the three entries. The grants of this cycle come from the hubs late in the cycle, so
   // the count is stepped for each number of them from registers alone, and they only pick the
-  // result.
+  // result. The count after the next two edges is itself kept in a register, a cycle ahead.
   assign held_next = after_edge(held, ones(arrival));
-  assign count_second = after_edge(held_next, ones(arrival_next));
+  assign count_base = after_edge(held_next, ones(arrival_next));
+  assign count_second_next = after_edge(count_base, ones(grant));
 
   for (genvar g = 0; g < 3; g++) begin : gen_grants
     logic [2:0] count_fourth;
@@ -94,12 +97,14 @@ module response_merge
       stop <= '0;
       east_last <= 1'b0;
       held <= '0;
+      count_second <= '0;
       write_select <= ENTRIES'(1);
       read_select <= ENTRIES'(1);
     end else begin
       stop <= stop_next[grant];
       east_last <= east_granted_last;
       held <= held_next;
+      count_second <= count_second_next;
       if (arrival != '0) begin
         write_select <= (arrival == 2'b11) ? turned(turned(write_select)) : turned(write_select);
       end

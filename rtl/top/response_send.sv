@@ -7,18 +7,15 @@ module response_send
   output logic             rsp_send
 );
 
-  logic [CORES-1:0] granted;
-
-  // No register may stand between these copies and rsp_send: the bank's six response entries
-  // cover the loop from a lookup's issue to its send exactly.
+  // No register may stand between these grants and rsp_send: the bank's six response entries
+  // cover the loop from a lookup's issue to its send exactly. The OR goes in front of the register,
+  // so that rsp_send leaves a flop straight into the slice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      granted <= '0;
+      rsp_send <= 1'b0;
     end else begin
-      granted <= grant;
+      rsp_send <= grant != '0;
     end
   end
-
-  assign rsp_send = granted != '0;
 
 endmodule
