@@ -416,8 +416,10 @@ been run yet.
      - The south band's count left out the stash half-lanes' buses to the stash arbiters and counted
        the fill bus once where it runs both ways beside a stash port: about 1,100 wires at x = 690 um.
      - moderate
-     - The fill stages move to the south hubs, so the fill bus no longer doubles back, and the band
-       is recounted (about 970 wires at its heaviest cut, against 1,179).
+     - The band is recounted (about 970 wires at its heaviest cut with the fill stages at the hubs,
+       against 1,179). The fill stages were moved to the hubs, but the fill to slice 0 then missed
+       by 147.7 ps at placement, so they stand at the stash ports again and the fill bus's 135
+       wires run both ways there (about 1,100 at x = 690 um).
      - global route of the rebuilt top
      - to be run
    * - V18

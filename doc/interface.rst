@@ -515,8 +515,9 @@ were accepted.
    * - Misses to one set find no allowed unreserved way
      - The request waits until a reservation of the set is released.
    * - Several cores send requests to one bank
-     - Round robin among the core half-lanes of the bank's half. A refused lane has priority next
-       time, and the order of one core's requests to one bank is kept.
+     - Round robin among the core lanes of the bank's half, moving past each winner, one request a
+       cycle in all. A waiting lane is served within seven grants of the bank, and the order of one
+       core's requests to one bank is kept.
    * - A core lookup and a stash lookup are ready in one bank
      - Round robin between the core queue and the stash queue.
    * - Several banks hold responses for one core port

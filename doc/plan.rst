@@ -147,9 +147,10 @@ one cycle (see Wire reach).
      - 8
      - At each core's pins on the north edge. The port register is the first entry of a two-entry
        buffer, and ``req_ready`` is a register that is high after initialization while the buffer is
-       not full. The slice and bank hash of the buffer's head is formed in the same cycle and goes
-       with the head to the core's relay. The clock gates of the buffer entries are enabled from the
-       port side only.
+       not full. The slice and bank hash is formed at the port and kept with the request, as its
+       half and its one-hot bank within the half, so the head goes to the core's relay through a
+       2:1 select alone. The clock gates of the buffer entries are enabled from the port side
+       only.
    * - ``stash_ingress``
      - 2
      - South edge, at each stash port. Port register, a line buffer of 24 beats and 6 line entries
@@ -191,8 +192,8 @@ one cycle (see Wire reach).
        is registered at the hub.
    * - ``response_send``
      - 12
-     - North band above each bank. The eight ports' grants for the bank registered again; their OR
-       drives ``rsp_send``.
+     - North band above each bank. The OR of the eight ports' grants for the bank, registered
+       again, drives ``rsp_send`` from a flop.
    * - ``send_track``
      - 2
      - One per half, at its north hub. It ORs the half's grants into the set of the half's banks
@@ -216,8 +217,9 @@ one cycle (see Wire reach).
      - Mid-strip south. The ``fabric_in`` register, with the drain window after reset.
    * - ``fill_stage``
      - 2
-     - At each south hub. The fill bus registered again, one stage for slices 0 to 2 and one for
-       slices 3 to 5.
+     - At each stash port. The fill bus registered again, one stage for slices 0 to 2 and one for
+       slices 3 to 5. At the south hubs, 150 um further from the outer slices, the fill to slice 0
+       missed by 147.7 ps at placement (Run 28).
    * - ``stash_done_gather``
      - 1
      - The ``stash_done`` pulses registered beside each slice and again at mid-strip south, then
@@ -241,12 +243,14 @@ one cycle (see Wire reach).
      - West edge, at the ring pins. The ring protocol and the ring side of the handshake in
        ``ring_clk``.
 
-Four small units hold the selects behind the long wires and are kept whole by synthesis, which
-would otherwise rebuild them for area and put the late signal 8 to 11 gates deep:
-``ordered_winner`` (the winner of a set of requests from a registered order), ``one_hot_select``
-(a two-level AND-OR select), ``late_select`` (a 2:1 select whose select arrives late) and
-``masked_any`` (a two-level OR of masked requests). Keeping them whole cost about 10,000 cells at
-synthesis (87,127 against 76,966).
+Five small units hold the selects behind the long wires and are kept whole by synthesis, which
+would otherwise rebuild them for area and put the late signal 8 to 11 gates deep, or move them to
+the far end of a wire: ``ordered_winner`` (the winner of a set of requests from a registered
+order), ``one_hot_select`` (a two-level AND-OR select), ``late_select`` (a 2:1 select whose select
+arrives late), ``masked_any`` (a two-level OR of masked requests) and ``slice_hash``. Keeping the
+first four whole cost about 10,000 cells at synthesis (87,127 against 76,966). Left free, synthesis
+moved the ingress head selects and the hash into the relays, which would have run every buffer
+entry along the strip to the hub.
 
 Wire reach
 ----------
@@ -998,10 +1002,11 @@ take the cut to about 2,760 wires, for one write beat a cycle from each half to 
 
 The south band carries the stash relays' buses to the other hub (166 wires each), the two stash
 half-lanes' buses from each hub to its six stash arbiters (332 on each side of the hub), the fabric
-egress chain (170 wires at any cut) and the fill bus (135, from mid-strip to each hub's fill stage
-and from there to the half's slices). Its heaviest cut, just inside a hub, carries about 970 wires
-with control, and its 54 um hold 1,179 at the same rule. It is set at 54 um (200 rows) by its cells, mainly the two
-stash line buffers.
+egress chain (170 wires at any cut) and the fill bus (135, from mid-strip to each stash port's fill
+stage and from there to the half's slices, so it runs both ways between the port and the hub). Its
+heaviest cut, between a stash port and its hub, carries about 1,100 wires with control, and its
+54 um hold 1,179 at the same rule. It is set at 54 um (200 rows) by its cells, mainly the two stash
+line buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1169,13 +1174,14 @@ placement. The raw ``rst_n`` therefore reaches one synchronizer for each region.
    * - ``u_reset_sync_south``
      - 6
      - the registers beside a slice in the south band (stash arbiters, chain stage, gathers), and
-       those of the south hub below slice 1 or 4 (stash relays and half-lanes)
+       those of the south hub and the stash port below slice 1 or 4 (stash relays and half-lanes,
+       fill stages)
    * - ``u_reset_sync_north_middle``
      - 1
      - configuration, selector, initialization
    * - ``u_reset_sync_south_middle``
      - 1
-     - fabric ingress, fill stages, the mid-strip egress stage, the credit gather
+     - fabric ingress, the mid-strip egress stage, the credit gather
    * - ``u_reset_sync_ring``
      - 1
      - the ring node and the ring side of the handshake, in ``ring_clk``
