@@ -43,6 +43,8 @@
     "rtl/top/response_send.sv",
     "rtl/top/ring_node.sv",
     "rtl/top/send_track.sv",
+    "rtl/top/residue_slice.sv",
+    "rtl/top/line_residues.sv",
     "rtl/top/slice_hash.sv",
     "rtl/top/stash_arbiter.sv",
     "rtl/top/stash_cache.sv",

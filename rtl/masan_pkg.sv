@@ -85,4 +85,14 @@ package masan_pkg;
   localparam int TOP_CHAINS = 4;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
+  // sum of two residues modulo 3, for the slice hash
+  function automatic logic [1:0] add_mod_3(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    if (sum >= 3'd3) begin
+      sum = sum - 3'd3;
+    end
+    return sum[1:0];
+  endfunction
+
 endpackage

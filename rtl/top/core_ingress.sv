@@ -38,14 +38,14 @@ module core_ingress
   logic [1:0]           held;
   logic [1:0]           held_next;
   logic                 held_any;
-  logic [SLICE_W-1:0]   port_slice;
-  logic                 port_bank;
-  logic [TARGETS-1:0]   port_target;
-  logic [HALF_TARGETS:0] port_route;
-  logic [HALF_TARGETS:0] entry_route [2];
-  logic [HALF_TARGETS+LINE_W+REST_W-1:0] entry_head [2];
-  logic [HALF_TARGETS:0] head_route;
-  logic [LINE_W-2:0]    head_line;
+  logic [7:0]           port_residues;
+  logic [7:0]           entry_residues [2];
+  logic [8+LINE_W+REST_W-1:0] entry_head [2];
+  logic [7:0]           head_residues;
+  logic [SLICE_W-1:0]   head_slice;
+  logic                 head_bank;
+  logic [TARGETS-1:0]   head_target;
+  logic [LINE_W-1:0]    head_line;
   logic [REST_W-1:0]    head_rest;
 
   // port handshake, forced low at once by the synchronized reset
@@ -76,22 +76,13 @@ module core_ingress
     end
   end
 
-  // The hash is taken at the port and kept with the request, so that only a select stands between
-  // the buffer and the wire to the hub.
-  slice_hash u_hash (
+  // The hash is split across the two cycles: the residues of the line are taken at the port and
+  // kept with the request, and the head finishes them, so that neither cycle carries the whole
+  // tree.
+  line_residues u_residues (
     .line(port_line),
-    .slice(port_slice),
-    .bank(port_bank)
+    .residues(port_residues)
   );
-
-  always_comb begin
-    for (int t = 0; t < TARGETS; t++) begin
-      port_target[t] = {port_slice, port_bank} == (SLICE_W + 1)'(t);
-    end
-  end
-
-  assign port_route = {port_target[TARGETS-1:HALF_TARGETS] != '0,
-                       port_target[TARGETS-1:HALF_TARGETS] | port_target[HALF_TARGETS-1:0]};
 
   for (genvar e = 0; e < 2; e++) begin : gen_entry
     clock_gate u_gate (
@@ -101,40 +92,55 @@ module core_ingress
       .gated_clk(entry_clock[e])
     );
 
-    logic [HALF_TARGETS:0] stored_route;
-    logic [LINE_W-1:0]     stored_line;
-    logic [REST_W-1:0]     stored_rest;
+    logic [7:0]        stored_residues;
+    logic [LINE_W-1:0] stored_line;
+    logic [REST_W-1:0] stored_rest;
 
     always_ff @(posedge entry_clock[e]) begin
-      stored_route <= port_route;
+      stored_residues <= port_residues;
       stored_line <= port_line;
       stored_rest <= port_rest;
     end
 
-    assign entry_route[e] = stored_route;
+    assign entry_residues[e] = stored_residues;
     assign entry_line[e] = stored_line;
     assign entry_rest[e] = stored_rest;
   end
 
-  // Oldest entry. The select is a kept unit, so that synthesis leaves it here at the core and only
-  // the head crosses to the hub.
+  // Oldest entry. The select and the finish of the hash are kept units, so that synthesis leaves
+  // them here at the core and only the head crosses to the hub. The head carries the whole line,
+  // bit 0 included, which the hash needs.
   for (genvar e = 0; e < 2; e++) begin : gen_head
-    assign entry_head[e] = {entry_route[e], entry_line[e][LINE_W-1:1], entry_rest[e]};
+    assign entry_head[e] = {entry_residues[e], entry_line[e], entry_rest[e]};
   end
 
   one_hot_select #(
-    .WIDTH(HALF_TARGETS + LINE_W + REST_W),
+    .WIDTH(8 + LINE_W + REST_W),
     .COUNT(2)
   ) u_head_select (
     .select({read_index, ~read_index}),
     .choice(entry_head),
-    .chosen({head_route, head_line, head_rest})
+    .chosen({head_residues, head_line, head_rest})
   );
+
+  residue_slice u_hash (
+    .residues(head_residues),
+    .low_bit(head_line[0]),
+    .mixed_bit(head_line[7]),
+    .slice(head_slice),
+    .bank(head_bank)
+  );
+
+  always_comb begin
+    for (int t = 0; t < TARGETS; t++) begin
+      head_target[t] = {head_slice, head_bank} == (SLICE_W + 1)'(t);
+    end
+  end
 
   // the head goes straight to the relay at the hub, with its half and its bank within the half
   assign relay_valid = held_any;
-  assign relay_half = head_route[HALF_TARGETS];
-  assign relay_target = head_route[HALF_TARGETS-1:0];
-  assign relay_payload = {head_line, head_rest};
+  assign relay_half = head_target[TARGETS-1:HALF_TARGETS] != '0;
+  assign relay_target = head_target[TARGETS-1:HALF_TARGETS] | head_target[HALF_TARGETS-1:0];
+  assign relay_payload = {head_line[LINE_W-1:1], head_rest};
 
 endmodule
