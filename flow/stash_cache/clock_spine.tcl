@@ -11,6 +11,17 @@
 
 source $::env(COMMON_DIR)/clock_prepare.tcl
 
+# The regions held the units to their places through placement. The tree's buffers and delay cells
+# join none of them, and around the hubs, where the regions are dense, their legalization found no
+# room (3,491 sites short, Run 28), so the regions go before the tree and the placed cells stay
+# where they stand.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
