@@ -103,3 +103,7 @@ grants (-23.8 ps) and two request stages (-10.2 ps). The wires along the strip r
 stage of 130 um), because the placement repair hangs chains of weak buffers between the planned
 repeaters. North band wires across mid-strip: 2,615 (plan: about 2,570). The tree, global and
 detailed routing and sign-off of this layout were not run when this record was written.
+
+``runs/stash_cache_place.png`` shows try f: the two hubs in the north band above slices 1 and 4,
+the bank request stages above each bank, the stash ingress and hubs in the south band, and the
+middle of the north band holding only the wires between the hubs.
