@@ -61,13 +61,12 @@ for {set index 0} {$index < 8} {incr index} {
   dict set boxes core_$index [list $x1 [expr {[$core yMax] - [um 14]}] [expr {$x1 + 3 * $share / 5}] [expr {[$core yMax] - [um 2]}]]
 }
 # the hubs, each within one tap of the clock spine, the north one above the bank request stages
-# The north hub takes the band from above the request stages to below the core ports, 360 um
-# wide: at 220 x 62 um its crossbar's wires overflowed global routing by 33,133 tracks (Run 28).
+set hub_half_width [um 110]
 foreach half {0 1} centre [list [um $::env(HUB_WEST_X)] [um $::env(HUB_EAST_X)]] {
-  dict set boxes hub_north_$half [list [expr {$centre - [um 180]}] [expr {$slice_top + [um 30]}] \
-    [expr {$centre + [um 180]}] [expr {[$core yMax] - [um 16]}]]
-  dict set boxes hub_south_$half [list [expr {$centre - [um 110]}] [expr {[$core yMin] + [um 16]}] \
-    [expr {$centre + [um 110]}] [expr {$slice_bottom - [um 28]}]]
+  set x1 [expr {$centre - $hub_half_width}]
+  set x2 [expr {$centre + $hub_half_width}]
+  dict set boxes hub_north_$half [list $x1 [expr {$slice_top + [um 34]}] $x2 [expr {$slice_top + [um 96]}]]
+  dict set boxes hub_south_$half [list $x1 [expr {[$core yMin] + [um 16]}] $x2 [expr {$slice_bottom - [um 28]}]]
 }
 dict set boxes north_middle [list [expr {$middle - [um 60]}] [expr {$slice_top + [um 36]}] \
   [expr {$middle + [um 60]}] [expr {$slice_top + [um 76]}]]
