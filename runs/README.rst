@@ -216,8 +216,39 @@ detailed routing. The specification asks for none, and no run has reached that y
      - 0 (router); not judged by the deck
      - Run 17 and 3,300 hold buffers (trial 4)
 
+   * - `r23 <r23_top_ir_spread.rst>`_
+     - ``stash_cache``
+     - IR of Run 17's grid with each slice's current spread (3.20%, 3.12%), and of a denser grid on a
+       rebuilt floorplan (1.10%, 1.12%); not routed
+     - as Run 19
+     - as Run 19
+     - as Run 19
+     - as Run 17
+     - as Run 17; new grid not judged
+     - as Run 17
+
+   * - `r27 <r27_signoff_time.rst>`_
+     - ``stash_cache``
+     - where sign-off's time goes, read from Runs 14, 19 and 20 on Run 17's layout; no new run
+     - as Run 19
+     - as Run 19
+     - as Run 19
+     - as Run 17
+     - as Run 20
+     - as Run 17
+
+   * - `r28 <r28_top_hubs_placed.rst>`_
+     - ``stash_cache``
+     - the rebuilt steering (two hubs) placed in six tries, then the tree and global routing
+     - -33.1 ps (placed)
+     - -0.16 ns (placed, 16 ends)
+     - +17.4 ps (placed)
+     - 33,133 tracks over on 30,982 gcell edges, at the hubs' inner edges
+     - not run
+     - 31,321 um2 (placed)
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
-`r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures ``cache_slice_place.png`` and
-``stash_cache_place.png`` are of run r04, ``cache_slice_final.png`` of run r05 and
+`r06 <r06_top_clock.rst>`_ (the top's clock spine). Of the pictures, ``cache_slice_place.png`` is of
+run r04, ``stash_cache_place.png`` of run r28, ``cache_slice_final.png`` of run r05 and
 ``stash_cache_final.png`` of run r17.
