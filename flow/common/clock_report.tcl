@@ -6,11 +6,21 @@ set corner $::env(VIEW_CORNER)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# routed stages carry their extraction, the tree stage only the estimate from placement
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set wires "routed parasitics"
+} else {
+  source $::env(PARASITICS)
+  estimate_parasitics -placement
+  set wires "parasitics estimated from placement"
+}
 
 # every pin of the tree, traced from the clock ports through buffers, inverters and clock gates
 set block [ord::get_db_block]
@@ -61,7 +71,7 @@ foreach name [lsort -unique $pins] {
   }
 }
 
-puts "clock tree $level, $corner corner, routed parasitics"
+puts "clock tree $level, $corner corner, $stage, $wires"
 foreach clock [all_clocks] {
   puts [format "  %-9s mean insertion delay %.1f ps over the registers" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
 }
@@ -69,3 +79,47 @@ report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 puts [format "  largest slew on the tree %.1f ps at %s, over %d pins" $worst_slew $worst_pin [llength [lsort -unique $pins]]]
+
+# spread of the register arrivals of clk, and launch against capture on the worst setup paths
+set pin_arrival [lindex [::clock_arrival::sinks clk] 1]
+set sorted [lsort -real [dict values $pin_arrival]]
+proc share {sorted fraction} {
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+puts [format "  clk registers %d, arrival min %.1f, 5%% %.1f, median %.1f, 95%% %.1f, max %.1f ps" [llength $sorted] \
+  [lindex $sorted 0] [share $sorted 0.05] [share $sorted 0.5] [share $sorted 0.95] [lindex $sorted end]]
+
+# a register's clock pin, found from any of its pins
+proc clock_pin_of {pin arrivals} {
+  foreach other [get_pins -of_objects [$pin instance]] {
+    if {[dict exists $arrivals $other]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+set gaps {}
+puts "  worst setup paths: slack, launch minus capture clock arrival (ps), startpoint, endpoint"
+set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+foreach path [lrange $paths 0 19] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set launch ""
+  if {[$start instance] ne "NULL"} {
+    set launch [clock_pin_of $start $pin_arrival]
+  }
+  set capture [clock_pin_of $end $pin_arrival]
+  if {$launch eq "" || $capture eq ""} {
+    puts [format "    %8.1f  (a port or a slice pin at one end)  %s  %s" [get_property $path slack] \
+      [get_full_name $start] [get_full_name $end]]
+    continue
+  }
+  set gap [expr {[dict get $pin_arrival $launch] - [dict get $pin_arrival $capture]}]
+  lappend gaps $gap
+  puts [format "    %8.1f %8.1f  %s  %s" [get_property $path slack] $gap [get_full_name $start] [get_full_name $end]]
+}
+if {[llength $gaps]} {
+  puts [format "  launch minus capture over %d of the 20 worst paths: mean %.1f ps, largest %.1f ps" [llength $gaps] \
+    [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}] [tcl::mathfunc::max {*}$gaps]]
+}
