@@ -144,7 +144,7 @@ view = PROJECT_DIR=$(CURDIR) LEVEL=$(1) VIEW_CORNER=$(2) RESULTS_DIR=$(CURDIR)/b
   > build/$(1)/logs/abstract_$(2).log 2>&1 || (tail -30 build/$(1)/logs/abstract_$(2).log; false)
 
 # clock tree figures of a finished level, one corner a session
-clock_report = PROJECT_DIR=$(CURDIR) LEVEL=$(1) VIEW_CORNER=$(2) RESULTS_DIR=$(CURDIR)/build/$(1)/results \
+clock_report = PROJECT_DIR=$(CURDIR) LEVEL=$(1) VIEW_CORNER=$(2) RESULTS_DIR=$(CURDIR)/build/$(1)/results PLATFORM_DIR=$(PLATFORM_DIR) \
   VIEW_LIBS="$(3) $(MACRO_LIBS) $(abspath $(subst _slow.lib,_$(2).lib,$(view_libs_$(1))))" \
   $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/clock_report.tcl \
   > build/$(1)/reports/clock_$(2).txt 2>&1 || (tail -30 build/$(1)/reports/clock_$(2).txt; false)
@@ -155,6 +155,13 @@ $(foreach level,$(LEVELS),clock-report-$(level)): clock-report-%: build/%/result
 	$(call clock_report,$*,typ,$(typical_libs))
 	$(call clock_report,$*,fast,$(fast_libs))
 	grep -h -A3 "^clock tree" build/$*/reports/clock_slow.txt build/$*/reports/clock_typ.txt build/$*/reports/clock_fast.txt
+
+# the same figures on the tree stage, with wires estimated from placement, to judge a tree before routing
+.PHONY: $(foreach level,$(LEVELS),clock-report-cts-$(level))
+$(foreach level,$(LEVELS),clock-report-cts-$(level)): clock-report-cts-%: build/%/results/4_cts.odb flow/common/clock_report.tcl
+	CLOCK_STAGE=4_cts PARASITICS=$(call parasitics,$*) $(call clock_report,$*,slow,$(slow_libs))
+	CLOCK_STAGE=4_cts PARASITICS=$(call parasitics,$*) $(call clock_report,$*,fast,$(fast_libs))
+	grep -h -A3 "^clock tree\|launch minus\|clk registers" build/$*/reports/clock_slow.txt build/$*/reports/clock_fast.txt
 
 build/cache_slice/results/cache_slice_slow.lib: build/cache_slice/results/6_final.gds flow/common/abstract.tcl
 	$(call view,cache_slice,slow,$(slow_libs))
