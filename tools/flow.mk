@@ -115,7 +115,7 @@ build/%/results/3_place.def: build/%/results/3_place.odb
 
 # clock tree: the level's own preparation and finish around the tree builder
 build/%/results/4_cts.odb: build/%/results/3_place.odb flow/common/clock_prepare.tcl flow/common/clock_finish.tcl \
-  flow/common/scan_reorder.tcl tools/layout_hooks.tcl \
+  flow/common/scan_reorder.tcl flow/common/port_registers.tcl tools/layout_hooks.tcl \
   $$(wildcard flow/$$*/clock_spine.tcl flow/$$*/clock_gate_balance.tcl flow/$$*/clock_procs.tcl)
 	$(call orfs,$*) do-cts
 	$(call report,$*,4_cts)
@@ -127,7 +127,7 @@ build/%/results/5_1_grt.odb: build/%/results/4_cts.odb tools/layout_hooks.tcl $$
 	$(call report,$*,5_1_grt)
 	grep -A8 "^timing" build/$*/reports/5_1_grt_summary.txt
 
-build/%/results/5_route.odb: build/%/results/5_1_grt.odb tools/layout_hooks.tcl \
+build/%/results/5_route.odb: build/%/results/5_1_grt.odb flow/common/port_registers.tcl tools/layout_hooks.tcl \
   $$(wildcard flow/$$*/route_repair.tcl flow/$$*/clock_line_trim.tcl flow/$$*/clock_procs.tcl)
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -150,7 +150,8 @@ clock_report = PROJECT_DIR=$(CURDIR) LEVEL=$(1) VIEW_CORNER=$(2) RESULTS_DIR=$(C
   > build/$(1)/reports/clock_$(2).txt 2>&1 || (tail -30 build/$(1)/reports/clock_$(2).txt; false)
 
 .PHONY: $(foreach level,$(LEVELS),clock-report-$(level))
-$(foreach level,$(LEVELS),clock-report-$(level)): clock-report-%: build/%/results/6_final.gds flow/common/clock_report.tcl
+$(foreach level,$(LEVELS),clock-report-$(level)): clock-report-%: build/%/results/6_final.gds flow/common/clock_report.tcl \
+  flow/common/port_registers.tcl
 	$(call clock_report,$*,slow,$(slow_libs))
 	$(call clock_report,$*,typ,$(typical_libs))
 	$(call clock_report,$*,fast,$(fast_libs))
@@ -158,7 +159,8 @@ $(foreach level,$(LEVELS),clock-report-$(level)): clock-report-%: build/%/result
 
 # the same figures on the tree stage, with wires estimated from placement, to judge a tree before routing
 .PHONY: $(foreach level,$(LEVELS),clock-report-cts-$(level))
-$(foreach level,$(LEVELS),clock-report-cts-$(level)): clock-report-cts-%: build/%/results/4_cts.odb flow/common/clock_report.tcl
+$(foreach level,$(LEVELS),clock-report-cts-$(level)): clock-report-cts-%: build/%/results/4_cts.odb flow/common/clock_report.tcl \
+  flow/common/port_registers.tcl
 	CLOCK_STAGE=4_cts PARASITICS=$(call parasitics,$*) $(call clock_report,$*,slow,$(slow_libs))
 	CLOCK_STAGE=4_cts PARASITICS=$(call parasitics,$*) $(call clock_report,$*,fast,$(fast_libs))
 	grep -h -A3 "^clock tree\|launch minus\|clk registers" build/$*/reports/clock_slow.txt build/$*/reports/clock_fast.txt
