@@ -10,6 +10,7 @@
 # arrival, as the slices' port budgets assume.
 
 source $::env(COMMON_DIR)/clock_prepare.tcl
+source $::env(LEVEL_DIR)/clock_procs.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -100,15 +101,29 @@ set south_stages [expr {$north_stages - $::env(CLOCK_SOUTH_DROP_STAGES)}]
 set north_gate_stages [expr {max(1, $north_stages - $::env(CLOCK_GATE_ADVANCE_STAGES))}]
 set south_gate_stages [expr {max(1, $south_stages - $::env(CLOCK_SOUTH_GATE_ADVANCE_STAGES))}]
 
+# the output nets of a line's stages, first to last
 proc delay_line {name input x y count} {
   set saved $::spine_y
   set ::spine_y $y
+  set nets {}
   set net $input
   for {set stage 1} {$stage <= $count} {incr stage} {
     set net [spine_buffer ${name}_$stage $net $x]
+    lappend nets $net
   }
   set ::spine_y $saved
-  return $net
+  return $nets
+}
+
+# The registers that the core and stash inputs feed take a branch of their own that leaves the
+# register line CLOCK_PORT_BRANCH_STAGES stages before its end, so that they share most of the line
+# with the registers beside them. The balance then sets the branch's length so that they are
+# clocked ahead of the mean that the port budgets count from.
+set ports [port_registers $::env(CLOCK_PORT_INPUTS) $::env(CLOCK_PORT_GATES)]
+proc port_branch {name line_input line_nets x y} {
+  set from [expr {[llength $line_nets] - $::env(CLOCK_PORT_BRANCH_STAGES) - 1}]
+  set input [expr {$from < 0 ? $line_input : [lindex $line_nets $from]}]
+  return [lindex [delay_line $name $input $x $y $::env(CLOCK_PORT_BRANCH_STAGES)] end]
 }
 
 set register_taps {}
@@ -116,22 +131,26 @@ set gate_offset [ord::microns_to_dbu 4.0]
 foreach tap $taps {
   lassign $tap tap_x tap_net
   set name [regsub {_net$} [$tap_net getName] {}]
-  set north_net [delay_line ${name}_north_delay $tap_net $tap_x $north_y $north_stages]
-  set north_gate_net [delay_line ${name}_north_gates $tap_net [expr {$tap_x + $gate_offset}] $north_y $north_gate_stages]
+  set north_line [delay_line ${name}_north_delay $tap_net $tap_x $north_y $north_stages]
+  set north_gate_net [lindex [delay_line ${name}_north_gates $tap_net [expr {$tap_x + $gate_offset}] $north_y $north_gate_stages] end]
+  set north_port_net [port_branch ${name}_north_ports $tap_net $north_line [expr {$tap_x - $gate_offset}] $north_y]
   set ::spine_y $south_y
   set drop_net [spine_buffer ${name}_drop $tap_net $tap_x]
   set gate_drop_net [spine_buffer ${name}_gate_drop $tap_net [expr {$tap_x + $gate_offset}]]
   set ::spine_y $north_y
-  set south_net [delay_line ${name}_south_delay $drop_net $tap_x $south_y $south_stages]
-  set south_gate_net [delay_line ${name}_south_gates $gate_drop_net [expr {$tap_x + $gate_offset}] $south_y $south_gate_stages]
-  lappend register_taps [list $tap_x $tap_net $north_net $north_gate_net $south_net $south_gate_net]
+  set south_line [delay_line ${name}_south_delay $drop_net $tap_x $south_y $south_stages]
+  set south_gate_net [lindex [delay_line ${name}_south_gates $gate_drop_net [expr {$tap_x + $gate_offset}] $south_y $south_gate_stages] end]
+  set south_port_net [port_branch ${name}_south_ports $drop_net $south_line [expr {$tap_x - $gate_offset}] $south_y]
+  lappend register_taps [list $tap_x $tap_net [lindex $north_line end] $north_gate_net [lindex $south_line end] \
+    $south_gate_net $north_port_net $south_port_net]
 }
 set register_taps [lsort -integer -index 0 $register_taps]
 
 # every sink moves to the tap of its eighth of the strip: a slice pin through its own buffer
-# beside it, a register or clock gate onto the line of its band
+# beside it, a register or clock gate onto the line of its band, a port register onto the branch
 set moved 0
 set slice_pins 0
+set port_sinks 0
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[string match clock_spine_* [$inst getName]]} {
@@ -142,7 +161,8 @@ foreach iterm $sinks {
     lassign [$inst getLocation] x y
   }
   set index [expr {min(7, max(0, int(($x - [$core xMin]) / (2 * $segment))))}]
-  lassign [lindex $register_taps $index] tap_x tap_net north_net north_gate_net south_net south_gate_net
+  lassign [lindex $register_taps $index] tap_x tap_net north_net north_gate_net south_net south_gate_net \
+    north_port_net south_port_net
   $iterm disconnect
   if {[[$inst getMaster] isBlock]} {
     set buffer [odb::dbInst_create $block $repeater clock_spine_slice_[incr slice_pins]]
@@ -154,11 +174,14 @@ foreach iterm $sinks {
     [$buffer findITerm Y] connect $pin_net
     $iterm connect $pin_net
   } else {
-    set gate [string match ICG* [[$inst getMaster] getName]]
-    if {$y > $band_split} {
-      $iterm connect [expr {$gate ? $north_gate_net : $north_net}]
+    set band [expr {$y > $band_split ? "north" : "south"}]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $iterm connect [set ${band}_gate_net]
+    } elseif {[dict exists $ports [$inst getName]]} {
+      $iterm connect [set ${band}_port_net]
+      incr port_sinks
     } else {
-      $iterm connect [expr {$gate ? $south_gate_net : $south_net}]
+      $iterm connect [set ${band}_net]
     }
   }
   incr moved
@@ -245,4 +268,4 @@ foreach inst [$block getInsts] {
 }
 lappend tap_names [[[$block findBTerm ring_clk] getNet] getName]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_names}"
-utl::info FLW 942 "clock spine: [llength $taps] taps, $moved sinks moved, $slice_pins slice pins, segment [format %.1f [ord::dbu_to_microns $segment]] um, $gated clock gates"
+utl::info FLW 942 "clock spine: [llength $taps] taps, $moved sinks moved, $slice_pins slice pins, segment [format %.1f [ord::dbu_to_microns $segment]] um, $gated clock gates, $port_sinks port registers on branches"
