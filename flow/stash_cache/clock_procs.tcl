@@ -372,3 +372,49 @@ proc change_gate_delay {gate count} {
   $clock_pin connect $source_net
   return [expr {-$count}]
 }
+
+# A clock gate with no delay cells left, and still late, takes its clock from the net in front of
+# the buffer that drives it, one level up the tree; where that buffer is the gate line's last stage,
+# the gate moves onto the stage before. The buffer goes if nothing else hangs on it. Returns the
+# buffer's delay, or 0 where the gate cannot climb.
+proc climb_gate {gate} {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+    return 0
+  }
+  set before [clock_arrival_at "[$driver getName]/A"]
+  set after [clock_arrival_at "[$driver getName]/Y"]
+  set source_net [[$driver findITerm A] getNet]
+  if {$before eq "" || $after eq "" || [net_driver $source_net] eq ""} {
+    return 0
+  }
+  $clock_pin disconnect
+  $clock_pin connect $source_net
+  if {[llength [$net getITerms]] == 1} {
+    $driver setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  return [expr {$after - $before}]
+}
+
+# the delay of one delay cell, read off the chains in front of the gates
+proc gate_cell_delay {gates} {
+  set sum 0.0
+  set count 0
+  foreach gate $gates {
+    set chain [gate_delay_chain $gate]
+    if {![llength $chain]} {
+      continue
+    }
+    set input [clock_arrival_at "[[lindex $chain end] getName]/A"]
+    set output [clock_arrival_at "[[lindex $chain 0] getName]/Y"]
+    if {$input ne "" && $output ne ""} {
+      set sum [expr {$sum + $output - $input}]
+      incr count [llength $chain]
+    }
+  }
+  return [expr {$count ? $sum / $count : 0}]
+}

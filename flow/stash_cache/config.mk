@@ -133,8 +133,9 @@ export ROUTED_HOLD_PASS_MARGIN = 40
 # that stays unset.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_limits.tcl
 export CLOCK_TRUNK_NDR = 1
-# After detailed routing (route_repair.tcl): the register lines trimmed on extracted wires
-# (clock_line_trim.tcl), the repair rounds, then hold passes as edits of the routed design.
+# After detailed routing (route_repair.tcl): the register lines and the clock gates' delay cells
+# trimmed on extracted wires (clock_line_trim.tcl), the repair rounds, then hold passes as edits of
+# the routed design.
 export CLOCK_LINE_TRIM = 1
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
 
