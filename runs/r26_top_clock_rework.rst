@@ -180,13 +180,53 @@ against 9,133). Whether the extra clock cells in the north
 band's spine row add to that (the core write index branches, which have no tree below them, took
 10 to 13 stages of their own) was not tested, and neither was a second route of the same tree.
 
+Sign-off
+--------
+
+``signoff run signoff/stash_cache.toml --only parasitics,slack -j 4`` on this layout (1 h 21 min):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        37 of 42 items passed
+         fail setup/func/SS: -0.43846 ns ... 4574 of 65562 endpoints miss, by 518.9 ns in all
+         fail setup/func/TT: -0.21967 ns ... 741 of 65562 endpoints miss, by 57.53 ns in all
+         fail setup/func/FF: -0.091079 ns ... 95 of 65562 endpoints miss, by 1.962 ns in all
+         fail hold/func/FF: -0.011627 ns, core1_req_valid to gen_core[1].u_core_ingress.held[1]$_DFF_P_/D;
+              11 of 65554 endpoints miss, by 0.06511 ns in all
+         fail hold/shift/FF: the same 11 ends
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, function
+     - Run 17
+     - Run 26
+   * - Setup, SS
+     - -359.8 ps, 5,271 ends, 529.7 ns
+     - -438.5 ps, 4,574 ends, 518.9 ns
+   * - Setup, TT
+     - -96.2 ps, 530 ends
+     - -219.7 ps, 741 ends
+   * - Setup, FF
+     - +14.9 ps
+     - -91.1 ps, 95 ends
+   * - Hold, SS and TT
+     - +11.1 and +7.1 ps
+     - +28.7 and +2.8 ps
+   * - Hold, FF
+     - -24.1 ps, 160 ends, stash port 1's inputs
+     - -11.6 ps, 11 ends, 65 ps in all
+
+The five worst hold ends at FF are core 1's and core 3's handshake counters (``held``, ``held_any``,
+``ready_reg``, -11.6 to -6.5 ps), whose setup from the inputs at SS is short as well in the flow's
+reading. One more is a ring input (``ring_in_data[3]``, -3.7 ps), whose clock these scripts do not
+change. The report names the five worst ends of each clock only, so the other five ends, between
+-6.5 ps and 0, are not known by name. The setup misses are the lanes' data paths given above.
+
 Open and unchecked
 ------------------
 
-* Sign-off's slack check was not run on this layout. The shared disk had 3.6 GB free after the
-  route, and its parasitics step writes three SPEF files of about 1.1 GB each. Hold and setup above
-  are the flow's extraction, which read Run 17's fast-corner hold about 20 ps better than sign-off
-  (Run 21).
 * The trim balances gates at the slow corner only. At the fast corner the spread between 5% and 95%
   stays at 46.8 ps (48.0 ps on Run 17), and launch minus capture on the worst paths at 33.6 ps.
 * The trim runs once. A gate that climbs loads the net above it and delays the gates left below
