@@ -3,14 +3,13 @@ Run 26: clock gates trimmed on routed wires, port registers clocked early
 
 On Run 17's routed layout sign-off read the worst lane path launched 135 ps after its capture, with
 the clock's 5% variation (Masan-SC design review, row T1). The flow's own extraction shows the
-cause. The routed trim had moved only the register lines, and the gated
-registers' means lay from -43.4 to +39.1 ps about the mean at the slow corner: the lanes' gates and
-``send_track``'s capture gates late, the fabric egress gates early. Each of those gates had been
-given its delay cells on the tree stage's estimate (four or five cells, 17.6 ps each once routed),
-and the routed tree did not keep it. The input port registers were late as well. At the fast corner
-stash port 1's registers came 28.2 ps after the reference register of the port budgets, so each
-stash input needed about 130 ps of hold delay, which its setup budget at SS could not give
-(Masan-SC design review, row T2).
+cause. The routed trim had moved only the register lines, and the gated registers' means lay from
+-43.4 to +39.1 ps about the mean at the slow corner: the lanes' gates and ``send_track``'s capture
+gates late, the fabric egress gates early. Each of those gates had been given its delay cells on the
+tree stage's estimate (three to six cells, 17.6 ps each once routed), and the routed tree did not
+keep it. The input port registers were late as well. At the fast corner stash port 1's registers
+came 28.2 ps after the reference register of the port budgets, so each stash input needed about 130
+ps of hold delay, which its setup budget at SS could not give (Masan-SC design review, row T2).
 
 Run 26 is the top of the present RTL (the placement of Run 17) built again from its placement
 through the tree, routing and the finish with commit 6530328, at 4 threads. Three changes were made.
@@ -183,7 +182,7 @@ band's spine row add to that (the core write index branches, which have no tree 
 Sign-off
 --------
 
-``signoff run signoff/stash_cache.toml --only parasitics,slack -j 4`` on this layout (1 h 21 min):
+``signoff run signoff/stash_cache.toml --only parasitics,slack -j 4`` on this layout (81 min at 4 cores):
 
 .. code-block:: text
 
