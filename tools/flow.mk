@@ -96,14 +96,15 @@ report = PROJECT_DIR=$(CURDIR) LEVEL=$(1) STAGE=$(2) RESULTS_DIR=$(CURDIR)/build
 
 # floorplan: netlist into the database, outline, macros, taps, grid, scan swap
 build/%/results/2_floorplan.odb: build/%/results/1_2_yosys.v flow/%/config.mk flow/%/macro_place.tcl flow/%/pdn.tcl \
-  flow/common/scan_swap.tcl $$(wildcard flow/$$*/parasitics.tcl)
+  flow/common/scan_swap.tcl $$(wildcard flow/$$*/parasitics.tcl flow/$$*/fastroute.tcl)
 	$(call orfs,$*) do-1_synth do-floorplan
 	$(call report,$*,2_floorplan)
 	grep -A12 "^floorplan" build/$*/reports/2_floorplan_summary.txt
 
 # placement: global placement, scan stitch, pins, timing-driven placement, repair, legalization
 build/%/results/3_place.odb: build/%/results/2_floorplan.odb flow/%/pins.tcl flow/common/scan_stitch.tcl \
-  flow/common/repair_cells.tcl flow/common/rebuffer.tcl flow/common/long_wires.tcl $$(wildcard flow/$$*/regions.tcl) \
+  flow/common/repair_cells.tcl flow/common/rebuffer.tcl flow/common/long_wires.tcl \
+  $$(wildcard flow/$$*/regions.tcl flow/$$*/density_release.tcl) \
   tools/place_settings.tcl tools/layout_hooks.tcl
 	$(call orfs,$*) do-place do-3_6_place_repair_timing
 	cp build/$*/results/3_6_place_repair_timing.odb build/$*/results/3_place.odb
