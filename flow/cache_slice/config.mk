@@ -37,6 +37,7 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 
 # scan
 export SCAN_CHAINS = 8
