@@ -1,8 +1,9 @@
 # The macro placer's result is replaced here, macro by macro, and its channel blockages go too.
-# Each bank fills one half of the slice, west bank 0 and east bank 1. Its eight data macros stand
-# in four stacks of two, in two facing pairs with a logic channel between the stacks of a pair.
-# The data macros' pins are on their west edge, so the west stack of a pair is mirrored (MY) and
-# both face the channel. Tag macros and the recency macro sit in the middle of the channels.
+# Each bank fills one half of the slice, west bank 0 and east bank 1, and bank 1 mirrors bank 0.
+# Its eight data macros stand in four stacks of two, in two facing pairs with a logic channel
+# between the stacks of a pair. The data macros' pins are on their west edge, so the west stack of
+# a pair is mirrored (MY) and both face the channel. Tag macros and the recency macro stand in a
+# column in each channel.
 
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
@@ -71,13 +72,23 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-# data macros: way w of bank b is in stack 4b + w/2, the lower macro for even w
+# Data macros by way. A slot counts from the bank's outer stack inward, lower macro first. Synthesis
+# builds the way mux of each bit from three gates, over ways 0 to 2, 3 to 5 and 6 to 7, so ways 0
+# to 2 stand in the outer channel and 3 to 5 in the inner one, with 6 and 7 facing each other
+# across the bank's middle. Only one gate's output and one of ways 6 and 7 then cross between the
+# channels; with ways 0 to 3 outward, ways 4 and 5 crossed to the gate of ways 3 to 5 as well.
+set data_slots {0 1 2 4 6 7 3 5}
 dict for {key name} $found {
   lassign $key role bank way
   if {$role ne "data"} {
     continue
   }
-  set stack [expr {4 * $bank + $way / 2}]
+  set slot [lindex $data_slots $way]
+  if {$bank == 0} {
+    set stack [expr {$slot / 2}]
+  } else {
+    set stack [expr {7 - $slot / 2}]
+  }
   set pair [expr {$stack / 2}]
   set x [expr {$core_x + $pair * $pair_width + $back_gap / 2.0}]
   if {$stack % 2} {
@@ -86,13 +97,17 @@ dict for {key name} $found {
   } else {
     set orient MY
   }
-  set y [expr {$core_y + ($way % 2) * ($data_height + 2 * $row)}]
+  set y [expr {$core_y + ($slot % 2) * ($data_height + 2 * $row)}]
   place_macro -macro_name $name -location [list [snap $x $site] [snap $y $row]] -orientation $orient
 }
 
-# tag and recency macros: a column in the middle of each channel, ways 0 to 3 in the west channel
-# of the bank and ways 4 to 7 in the east one, pins toward the middle of the bank; the recency
-# macro sits under the west column
+# Tag and recency macros: ways 0 to 3 in the bank's outer channel and 4 to 7 in its inner one, pins
+# toward the middle of the bank, and the recency macro under the outer column, beside the read side
+# of the bank. In the outer channels the lookup, the recency unit and the eviction buffer's tag
+# inputs stand on the pin side of the column, beside the 478 pins of the tags and the recency
+# macro, so the column stands 8 um from the outer stack, which leaves that stack's pins M3 and M5
+# to pass it.
+set outer_gap 8.0
 set column_height [expr {4 * $tag_height + 3 * 2 * $row + 2 * $row + $recency_height}]
 set column_y [expr {$core_y + ($core_height - $column_height) / 2.0}]
 dict for {key name} $found {
@@ -101,13 +116,20 @@ dict for {key name} $found {
     continue
   }
   if {$role eq "recency"} {
-    set pair [expr {2 * $bank}]
+    set pair [expr {$bank == 0 ? 0 : 3}]
     set y $column_y
   } else {
-    set pair [expr {2 * $bank + $way / 4}]
+    set pair [expr {$bank == 0 ? $way / 4 : 3 - $way / 4}]
     set y [expr {$column_y + $recency_height + 2 * $row + ($way % 4) * ($tag_height + 2 * $row)}]
   }
-  set x [expr {$core_x + $pair * $pair_width + $back_gap / 2.0 + $data_width + ($channel - $tag_width) / 2.0}]
+  set x [expr {$core_x + $pair * $pair_width + $back_gap / 2.0 + $data_width}]
+  if {$pair == 0} {
+    set x [expr {$x + $outer_gap}]
+  } elseif {$pair == 3} {
+    set x [expr {$x + $channel - $outer_gap - $tag_width}]
+  } else {
+    set x [expr {$x + ($channel - $tag_width) / 2.0}]
+  }
   if {$pair % 2} {
     set orient R0
   } else {
@@ -118,4 +140,37 @@ dict for {key name} $found {
     set x [expr {$x + $tag_width - 8.36}]
   }
   place_macro -macro_name $name -location [list [snap $x $site] [snap $y $row]] -orientation $orient
+}
+
+# Every wire between the two data macros of a stack crosses the middle of the channels beside the
+# tag column, where M1 to M4 are blocked. Over the column's height the cells are held to a lower
+# density: to 25% in the inner channels (pairs 1 and 2), so that the queues and the lookup leave
+# room there and move outward, and to 30% in the outer ones, where the lookup, the recency unit and
+# the eviction buffer stand beside the pins of the tags and the recency macro. The caps shape
+# global placement only (density_release.tcl).
+set column_top [expr {$column_y + $column_height}]
+foreach pair {0 1 2 3} density {30 25 25 30} {
+  set x0 [expr {$core_x + $pair * $pair_width + $back_gap / 2.0 + $data_width}]
+  create_blockage -region [list $x0 [expr {$column_y - 10.0}] [expr {$x0 + $channel}] [expr {$column_top + 10.0}]] \
+    -max_density $density
+}
+
+# The 0.54 um slit between the two macros of a stack is closed on M2 to M4. Left open, it drew the
+# wires that cross the stacks at mid-height, more than its few tracks hold, while M6 over the
+# stacks had room. The closure stops 0.5 um inside the stacks' pin edges: flush with them, its
+# corner stood within M4 spacing of the wire into the upper macro's lowest pin.
+set slit_inset 0.5
+set block_layers {}
+foreach name {M2 M3 M4} {
+  lappend block_layers [[ord::get_db_tech] findLayer $name]
+}
+set gap_y0 [expr {$core_y + $data_height}]
+set gap_y1 [expr {$gap_y0 + 2 * $row}]
+foreach {from to} [list 0 0 1 2 3 4 5 6 7 7] {
+  set x0 [expr {$core_x + ($from / 2) * $pair_width + $back_gap / 2.0 + ($from % 2) * ($data_width + $channel)}]
+  set x1 [expr {$core_x + ($to / 2) * $pair_width + $back_gap / 2.0 + ($to % 2) * ($data_width + $channel) + $data_width}]
+  foreach layer $block_layers {
+    odb::dbObstruction_create $block $layer [ord::microns_to_dbu [expr {$x0 + $slit_inset}]] \
+      [ord::microns_to_dbu $gap_y0] [ord::microns_to_dbu [expr {$x1 - $slit_inset}]] [ord::microns_to_dbu $gap_y1]
+  }
 }

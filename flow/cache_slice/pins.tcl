@@ -62,3 +62,34 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     -region bottom:$from-[expr {$from + $strip}]
 }
 set_io_pin_constraint -pin_names scan_en -region bottom:[expr {$middle - 20}]-[expr {$middle + 20}]
+
+# No pin stands over a data stack. Its wire would have to run along the die's edge on M6 to reach
+# a channel, and those edge rows overflowed at the slice's middle (Run 22). place_pins, which the
+# flow calls after this script, takes the stretches in PLACE_PINS_ARGS.
+set stacks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend stacks [list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]]
+  }
+}
+set exclusions {}
+set span {}
+foreach stack [lsort -real -index 0 -unique $stacks] {
+  lassign $stack x0 x1
+  if {[llength $span] && $x0 - [lindex $span 1] < 1.0} {
+    lset span 1 $x1
+    continue
+  }
+  if {[llength $span]} {
+    lappend exclusions $span
+  }
+  set span [list $x0 $x1]
+}
+lappend exclusions $span
+set ::env(PLACE_PINS_ARGS) {}
+foreach span $exclusions {
+  lassign $span x0 x1
+  foreach edge {top bottom} {
+    lappend ::env(PLACE_PINS_ARGS) -exclude [format "%s:%.3f-%.3f" $edge $x0 $x1]
+  }
+}
