@@ -717,6 +717,18 @@ cells, the taps and the tag and recency macros against the area of the channels.
 eight tag buses into one way mux beside three input queues, so the slice runs out of wiring before
 it runs out of placement room. The outline is fixed from here on.
 
+Inside the outline the memories and the placement follow the wiring (Run 22). Synthesis builds each
+bit of a bank's way mux from gates over ways 0 to 2, 3 to 5 and 6 to 7, so ways 0 to 2 stand in the
+bank's outer channel, 3 to 5 in its inner one, and 6 and 7 in the upper macros on either side of
+the bank's middle. One gate output and one way then cross between the two channels of a bank,
+where only M6 passes over the stacks. Tags 0 to 3 and the recency macro stand in the outer channel
+and tags 4 to 7 in the inner one, and bank 1 mirrors bank 0. The outer columns stand 8 um from the
+outer stack, the inner ones in the middle of their channel, and the 0.54 um slit between the two
+macros of a stack is closed to routing on M2 to M4. Placement holds the channels to 25% (inner)
+and 30% (outer) of cells over the columns' height and to 40% elsewhere, and no pin stands over a
+data stack. Global routing then ends with no edge over its adjusted capacity, with a quarter of
+every layer's tracks left to detailed routing.
+
 Strip
 -----
 

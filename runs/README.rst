@@ -5,7 +5,7 @@ Each row is one placement or sign-off run that decided something; its record hol
 lines, the diagnosis and the fix that followed. Setup figures are at the slow corner with placement
 parasitics until a level is routed, and from sign-off's extraction once it is. Overflow is global
 routing's count of tracks over its adjusted capacity, the capacity less the share that it keeps for
-detailed routing. The specification asks for none, and no run has reached that yet.
+detailed routing. The specification asks for none, which the slice reaches in Run 22.
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +216,18 @@ detailed routing. The specification asks for none, and no run has reached that y
      - 0 (router); not judged by the deck
      - Run 17 and 3,300 hold buffers (trial 4)
 
+   * - `r22 <r22_slice_overflow.rst>`_
+     - ``cache_slice``
+     - whole sign-off run, SIGNOFF PASS
+     - +15.5 ps
+     - 0
+     - +12.5 ps
+     - none, after the first routing and after every update of the repairs
+     - 0
+     - 7,285 um2
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
 `r06 <r06_top_clock.rst>`_ (the top's clock spine). The pictures ``cache_slice_place.png`` and
-``stash_cache_place.png`` are of run r04, ``cache_slice_final.png`` of run r05 and
-``stash_cache_final.png`` of run r17.
+``stash_cache_place.png`` are of run r04, ``cache_slice_final.png`` of run r05,
+``stash_cache_final.png`` of run r17 and ``r22_slice_congestion.png`` of runs r11 and r22.

@@ -5,19 +5,19 @@ cache_slice,bench_hit_latency_cycles,11
 cache_slice,bench_init_cycles,260
 cache_slice,bench_window_end_ns,5072
 cache_slice,bench_window_start_ns,2216
-cache_slice,cell_area_um2,7180.26
+cache_slice,cell_area_um2,7284.96
 cache_slice,core_area_um2,49070.8
 cache_slice,die_area_um2,56556.2
 cache_slice,excepted_endpoints,136
 cache_slice,exceptions,7
-cache_slice,hold_slack_ns,0.009869
+cache_slice,hold_slack_ns,0.012487
 cache_slice,max_delays_ns,2.756
 cache_slice,period_ns,0.952
-cache_slice,power_mw,201.198
-cache_slice,setup_slack_ns,0.017336
+cache_slice,power_mw,201.179
+cache_slice,setup_slack_ns,0.015501
 cache_slice,synth_cells,26574
 cache_slice,timed_endpoints,54156
-cache_slice,wire_length_um,798013
+cache_slice,wire_length_um,874872
 stash_cache,bench_beats_per_kcycle,10000
 stash_cache,bench_cycles,5668
 stash_cache,bench_hit_latency_cycles,11
