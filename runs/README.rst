@@ -5,7 +5,7 @@ Each row is one placement or sign-off run that decided something; its record hol
 lines, the diagnosis and the fix that followed. Setup figures are at the slow corner with placement
 parasitics until a level is routed, and from sign-off's extraction once it is. Overflow is global
 routing's count of tracks over its adjusted capacity, the capacity less the share that it keeps for
-detailed routing. The specification asks for none, and no run has reached that yet.
+detailed routing. The specification asks for none, which the slice reaches in Run 22.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,16 @@ detailed routing. The specification asks for none, and no run has reached that y
      - not read
      - 0 (router); not judged by the deck
      - Run 17 and 3,300 hold buffers (trial 4)
+
+   * - `r22 <r22_slice_overflow.rst>`_
+     - ``cache_slice``
+     - whole sign-off run, SIGNOFF PASS
+     - +15.5 ps
+     - 0
+     - +12.5 ps
+     - none, after the first routing and after every update of the repairs
+     - 0
+     - 7,285 um2
 
    * - `r23 <r23_top_ir_spread.rst>`_
      - ``stash_cache``
