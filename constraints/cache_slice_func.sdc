@@ -54,14 +54,9 @@ set_input_delay {*}$outside -min 0 $far_inputs
 set near_outputs [get_ports {core_free* stash_free* fabric_valid* fabric_kind* fabric_addr* fabric_id* fabric_data* fabric_last*}]
 set_output_delay {*}$outside -max 400 $near_outputs
 set_output_delay {*}$outside -min 0 $near_outputs
-set far_outputs [get_ports {stash_done* rsp_valid* rsp_id* rsp_port* rsp_data* duel_mru_miss* duel_alt_miss* parity_error* init_done}]
+set far_outputs [get_ports {stash_done* rsp_valid* rsp_id* rsp_port* rsp_data* rsp_ahead* duel_mru_miss* duel_alt_miss* parity_error* init_done}]
 set_output_delay {*}$outside -max 600 $far_outputs
 set_output_delay {*}$outside -min 0 $far_outputs
-
-# The lookahead feeds the response arbitration at its hub, up to 566 um away, which needs about
-# 588 ps of wire and logic after the pin, so the register drives the pin early.
-set_output_delay {*}$outside -max 720 [get_ports rsp_ahead*]
-set_output_delay {*}$outside -min 0 [get_ports rsp_ahead*]
 
 # scan
 set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]

@@ -427,9 +427,13 @@ been run yet.
        the slice's 600 ps far-output budget lets it launch ``rsp_ahead`` about 320 ps after its
        clock, and the path then needs about 1,040 ps.
      - moderate
-     - The slice's constraints give ``rsp_ahead`` an output delay of 720 ps, which its register meets.
-     - the slice's sign-off and flat timing of the rebuilt top
-     - to be run
+     - An output delay of 720 ps on ``rsp_ahead`` was tried in the slice's constraints; the routed
+       slice then missed setup on 32 fill inputs by up to 14.4 ps in the flow's report, so it was
+       not kept. The path rests on the slice's present output time (130 to 210 ps) and is judged in
+       the rebuilt top's timing: after the tree of Run 28 it was the worst path, -105.5 ps from
+       slice 5's lookahead to an east response arbiter.
+     - flat timing of the rebuilt top
+     - open
    * - V19
      - Five timing details of the hub were open to two readings: whether the registered
        ``core_free`` counts in the same cycle's grant (if not, a bank takes five requests in six

@@ -354,8 +354,10 @@ hub, against 935 um to mid-strip in Run 17. The slice's timing view of Run 14 dr
 about 130 to 210 ps after the mean clock of its registers, so the lookahead's path to the response
 arbiter takes about 210 + 588 + 60 ps of the 952, before the clock's variation. This is the tightest
 path at the hub. The slice's 600 ps budget for its far outputs would let it launch ``rsp_ahead`` up
-to about 320 ps after its clock, which the path cannot take, so the slice's constraints give
-``rsp_ahead`` an output delay of 720 ps, which its register meets as it stands.
+to about 320 ps after its clock, which the path cannot take. An output delay of 720 ps on
+``rsp_ahead`` in the slice's constraints was tried: it moved the slice's layout so that the flow's
+report of the routed slice missed setup on 32 fill inputs by up to 14.4 ps, so the slice keeps its
+600 ps and the path rests on the slice's present output time.
 
 Requests along the strip
 ------------------------
