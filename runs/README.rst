@@ -249,12 +249,12 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
 
    * - `r28 <r28_top_hubs_placed.rst>`_
      - ``stash_cache``
-     - the rebuilt steering (two hubs) placed in six tries, then the tree and global routing
-     - -33.1 ps (placed)
-     - -0.16 ns (placed, 16 ends)
-     - +17.4 ps (placed)
+     - the rebuilt steering (two hubs): placed in six tries, then routed to GDS (flow)
+     - -33.1 ps placed; -202.4 ps routed (flow's report)
+     - -0.16 ns placed; -202.2 ns routed (4,031 ends)
+     - +17.4 ps placed; no hold end routed
      - 33,133 tracks over on 30,982 gcell edges, at the hubs' inner edges
-     - not run
+     - 0 (router)
      - 31,321 um2 (placed)
 
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),

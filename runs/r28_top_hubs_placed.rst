@@ -1,5 +1,5 @@
-Run 28: the top's steering rebuilt around two hubs, placed
-==========================================================
+Run 28: the top's steering rebuilt around two hubs, placed and routed
+=====================================================================
 
 Run 28 is the first layout of the top's rebuilt steering (Masan-SC plan, Top units; design review
 rows T1 and V1 to V19). Relays, core lanes, the bank arbitration, the response arbiters, the
@@ -94,15 +94,62 @@ merge's count after the next two edges in a register, and registered the OR of t
 levels) followed the port's 430 ps input budget. Try f splits it: the port takes the line's four
 partial residues modulo 3 and keeps them with the request, and the head finishes them.
 
+Tree and routing
+----------------
+
+Try f went on through the tree and routing with the clock scripts of Run 17 and the slice of Run 14.
+The tree first stopped: its legalization found no room for the tree's buffers and delay cells
+around the dense hubs (DPL-0036, 3,491 sites short), because they join none of the placement
+regions. The regions are now removed before the tree, and the placed cells stay where they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, slow corner, flow's extraction
+     - Run 17
+     - Run 28
+   * - Setup after the tree (repair's own)
+     - -224.9 ps
+     - -105.5 ps (slice 5's lookahead into an east response arbiter)
+   * - Global route
+     - 9,133 tracks over, no edge short
+     - 33,133 tracks over on 30,982 gcell edges, no edge short
+   * - Detailed routing
+     - 0 violations
+     - 0 violations after 20 iterations (182 at iteration 20 of the first pass)
+   * - After the line trim
+     - -295.1 ps
+     - -198.8 ps, hold -169.3 ps
+   * - After the hold passes
+     - -298.0 ps setup, -0.9 ps hold
+     - -200.3 ps setup, +0.4 ps hold
+   * - Flow's final report
+     - WNS -298.5 ps, TNS -411.5 ns, 5,139 ends, 1 hold end
+     - WNS -202.4 ps, TNS -202.2 ns, 4,031 ends, no hold end; no slew, load or fanout miss
+   * - Router violations
+     - 0
+     - 0
+   * - Time of the routing step at 8 threads
+     - about 13 minutes
+     - 50 minutes
+
+The global route's congestion sits at the inner edges of the two north hubs, x = 700 to 830 um and
+1,206 to 1,300 um, almost all horizontal (the router's congestion report, 10,051 entries, 3,032 of
+them between x = 700 and 800 um), where the relays' and response buses between the hubs meet the
+hubs' own buses. The tightest gcell was inside the east hub, 114% of what detailed routing can
+fill. Spread over 360 um and the band's height, the hubs gave 57,935 tracks over (a seventh try,
+undone), with the congestion at the same inner edges.
+
 What stays open
 ---------------
 
-Try f's 16 failing ends are the merge's count register (-33.1 ps), the east response arbiters'
-grants (-23.8 ps) and two request stages (-10.2 ps). The wires along the strip read about 1.1 to
-1.4 ps a um in the placement estimate, twice the routed speed of Run 17's repeaters (56 to 87 ps a
-stage of 130 um), because the placement repair hangs chains of weak buffers between the planned
-repeaters. North band wires across mid-strip: 2,615 (plan: about 2,570). The tree, global and
-detailed routing and sign-off of this layout were not run when this record was written.
+The routed top misses setup by 202.4 ps in the flow's report, on the paths between the hubs and on
+the lookahead into the response arbiters, and global routing overflows. The wires along the strip
+read about 1.1 to 1.4 ps a um in the placement estimate, twice the routed speed of Run 17's
+repeaters (56 to 87 ps a stage of 130 um), because the placement repair hangs chains of weak buffers
+between the planned repeaters. Sign-off, the clock rework of Run 26 and the slice of Run 22 were not
+run on this layout; the next build takes all three.
 
 ``runs/stash_cache_place.png`` shows try f: the two hubs in the north band above slices 1 and 4,
 the bank request stages above each bank, the stash ingress and hubs in the south band, and the
