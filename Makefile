@@ -3,6 +3,12 @@
 
 LEVELS := cache_slice stash_cache
 
+# first functional change, an edit of the routed slice
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_LEVEL := $(ECO1)/cache_slice
+ECO1_PATCHES := $(addprefix eco/eco1/,rtl.patch tb.patch constraints.patch)
+
 include tools/flow.mk
 include tools/sim.mk
 
@@ -70,8 +76,8 @@ reset-x-netlist: | build/cache_slice/results/1_2_yosys.v build/stash_cache/resul
 # hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC of each mode
 HANDOFF := build/handoff
 .PHONY: handoff signoff
-handoff: final abstract
-	mkdir -p $(HANDOFF)/cache_slice $(HANDOFF)/stash_cache
+handoff: final abstract eco1
+	mkdir -p $(HANDOFF)/cache_slice $(HANDOFF)/stash_cache $(HANDOFF)/cache_slice_eco1
 	for level in $(LEVELS); do \
 	  cp build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
 	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v && \
@@ -79,12 +85,19 @@ handoff: final abstract
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	cp build/cache_slice/results/cache_slice.lef build/cache_slice/results/cache_slice_*.lib $(HANDOFF)/cache_slice/
+	cp $(ECO1_LEVEL)/results/6_final.gds $(HANDOFF)/cache_slice_eco1/cache_slice.gds
+	cp $(ECO1_LEVEL)/results/6_final.v $(HANDOFF)/cache_slice_eco1/cache_slice.v
+	cp $(ECO1_LEVEL)/results/6_final.spef $(HANDOFF)/cache_slice_eco1/cache_slice.spef
+	cp $(ECO1_SRC)/constraints/cache_slice_func.sdc $(ECO1_SRC)/constraints/cache_slice_shift.sdc $(HANDOFF)/cache_slice_eco1/
+	cp $(ECO1_LEVEL)/results/cache_slice.lef $(ECO1_LEVEL)/results/cache_slice_*.lib $(HANDOFF)/cache_slice_eco1/
 	ls -l $(HANDOFF)/*
 
 # every level rebuilt to GDS, the sign-off command on each, then the project's own checks
 signoff: handoff
 	signoff run signoff/cache_slice.toml --out build/signoff/cache_slice
 	signoff run signoff/stash_cache.toml --out build/signoff/stash_cache
+	signoff run signoff/cache_slice_eco1.toml --out build/signoff/cache_slice_eco1
+	$(MAKE) eco1-count equiv-eco1 eco1-loop
 	$(MAKE) scan-shift SCAN_STAGE=6_final
 	$(MAKE) reset-x
 	$(MAKE) equiv-cache_slice equiv-stash_cache
@@ -108,3 +121,47 @@ $(foreach level,$(LEVELS),equiv-fails-$(level)): equiv-fails-%: | build/%/result
 # timing of the finished top with the slices' netlists and parasitics, each mode at each corner
 flat-timing: | build/stash_cache/results/6_final.gds build/cache_slice/results/cache_slice_slow.lib
 	$(run_flat_timing)
+
+# the patched copy of the tree; make applies the patches of eco/eco1 to it, and its design file names
+# the patched sources
+$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(shell git ls-files rtl tb models constraints designs)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb models constraints designs $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb|models|constraints)/#"$(ECO1_SRC)/\1/#' $(ECO1_SRC)/designs/cache_slice.json
+	touch $@
+
+# the patch: the new cones of the changed registers against the routed base
+$(ECO1_LEVEL)/eco/patch.tcl: $(ECO1_LEVEL)/results/1_2_yosys.v scripts/eco_cones.py | build/cache_slice/results/6_final.v
+	mkdir -p $(ECO1_LEVEL)/eco $(ECO1_LEVEL)/reports
+	python3 scripts/eco_cones.py --base build/cache_slice/results/6_final.v --new $< \
+	  --lib $(slow_libs) --macro-lib $(MACRO_LIBS) --constant scan_en=0 --skip-endpoint '^port/scan_out' \
+	  --prefix eco1 --swap-threshold _SL=_L --patch $@ --report $(ECO1_LEVEL)/reports/eco_cones.txt
+
+# instances added, removed, resized and moved against the base, at most 300 added or moved
+ECO_LIMIT := 300
+eco_count = python3 scripts/eco_count.py --base build/cache_slice/results/6_final.def --eco $(1) --limit $(ECO_LIMIT)
+
+.PHONY: eco1 eco1-count eco1-count-fails
+eco1: $(ECO1_LEVEL)/results/cache_slice_slow.lib
+
+eco1-count: | $(ECO1_LEVEL)/results/6_final.def
+	$(call eco_count,$(ECO1_LEVEL)/results/6_final.def)
+
+# seen to fail on two copies of the edited layout: one in which bank 0's stash queue has moved, and
+# one with a strap of the supply grid moved
+eco1-count-fails: | $(ECO1_LEVEL)/results/6_final.def
+	mkdir -p $(ECO1)/count_fails
+	sed -E -f tests/cases/eco_moved_cells.sed $(ECO1_LEVEL)/results/6_final.def > $(ECO1)/count_fails/moved.def
+	! $(call eco_count,$(ECO1)/count_fails/moved.def) > $(ECO1)/count_fails/moved.log
+	grep "^added or moved .* FAIL" $(ECO1)/count_fails/moved.log
+	sed -E -f tests/cases/eco_grid_moved_strap.sed $(ECO1_LEVEL)/results/6_final.def > $(ECO1)/count_fails/grid.def
+	! cmp -s $(ECO1_LEVEL)/results/6_final.def $(ECO1)/count_fails/grid.def
+	! $(call eco_count,$(ECO1)/count_fails/grid.def) > $(ECO1)/count_fails/grid.log
+	grep "^supply grid .* FAIL" $(ECO1)/count_fails/grid.log
+
+# equivalence of the edited slice's netlist with the patched RTL
+.PHONY: equiv-eco1
+equiv-eco1: | $(ECO1_LEVEL)/results/6_final.gds
+	$(run_equivalence_eco1)
