@@ -124,3 +124,26 @@ done
 grep -h "^flat timing" $(flat_reports)
 test "$$(grep -h "^flat timing .*: met$$" $(flat_reports) | wc -l)" -eq $(words $(flat_reports))
 endef
+
+# The first functional change: the edited slice's netlist against the patched RTL, with the stages of
+# the patched copy's synthesis as hints.
+eco1_eq_dir := $(ECO1_LEVEL)/eqcheck
+eco1_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(ECO1_SRC)/designs/cache_slice.json)
+
+define run_equivalence_eco1
+rm -rf $(eco1_eq_dir)/in $(eco1_eq_dir)/out
+mkdir -p $(eco1_eq_dir)/in $(eco1_eq_dir)/out
+$(GATESYN) ref --top cache_slice $(addprefix --lib ,$(eq_libs)) --remove-port scan_out \
+  --findings $(eco1_eq_dir)/in/ref.findings -o $(eco1_eq_dir)/in/ref.v $(abspath $(eco1_rtl)) \
+  > $(eco1_eq_dir)/reference.log 2>&1 || (tail -20 $(eco1_eq_dir)/reference.log; false)
+grep -v "^\(wire\|memory\|module\|file\) " $(eco1_eq_dir)/in/ref.findings || true
+$(eq_strip_scan_out) $(ECO1_LEVEL)/results/6_final.v > $(eco1_eq_dir)/in/netlist.v
+grep -q "^ *wire .*scan_out;" $(eco1_eq_dir)/in/netlist.v
+cp -r $(ECO1_LEVEL)/synth/stages $(eco1_eq_dir)/in/stages
+$(call eq_job,cache_slice,$(eco1_eq_dir))
+cd $$(cd $(eco1_eq_dir) && pwd -P) && start=$$(date +%s) && \
+  $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+  echo "eqcheck cache_slice, first functional change: exit $$status in $$(( $$(date +%s) - start )) s" | tee -a run.log; \
+  grep "Verdict" run.log; exit $$status
+endef

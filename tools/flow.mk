@@ -186,3 +186,81 @@ $(ECO_EXTRACTION)/parasitics/FF.spef: build/stash_cache/results/6_final.gds
 build/stash_cache/results/7_eco_hold.odb: $(ECO_EXTRACTION)/parasitics/FF.spef flow/stash_cache/eco_hold.tcl
 	$(call eco_hold,stash_cache,7_eco_hold,$<)
 	grep "^eco \|RSZ-0032\|FLW-0981" build/stash_cache/logs/7_eco_hold.log
+
+# First functional change: synthesis of the patched copy with the project's settings, the edit of the
+# routed slice (flow/cache_slice/eco1.tcl), its finish, GDS and views
+orfs_var = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  PROJECT_DIR=$(CURDIR) WORK_HOME=$(CURDIR)/build/$(1) print-$(2) | sed -n 's/^$(2): //p')
+
+$(ECO1_LEVEL)/results/1_2_yosys.v: $(ECO1_SRC)/patched tools/synth.tcl
+	mkdir -p $(ECO1_LEVEL)/results $(ECO1_LEVEL)/logs $(ECO1_LEVEL)/reports
+	DESIGN_NAME=cache_slice \
+	SYNTH_OUT=$(CURDIR)/$(ECO1_LEVEL)/synth \
+	SYNTH_SOURCES="$(abspath $(addprefix $(ECO1_SRC)/,$(sources_cache_slice)))" \
+	SYNTH_BLACKBOXES="" \
+	SYNTH_LIBS="$(slow_libs)" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_EFFORT=$(or $(SYNTH_EFFORT),medium) \
+	SDC_FILE=$(CURDIR)/$(ECO1_SRC)/constraints/cache_slice_func.sdc \
+	NUM_CORES=$(THREADS) \
+	$(GATESYN) tools/synth.tcl > $(ECO1_LEVEL)/logs/1_2_synth.log 2>&1 || (tail -20 $(ECO1_LEVEL)/logs/1_2_synth.log; false)
+	grep -h "FLOW-040\|FLOW-046\|PROOF-001" $(ECO1_LEVEL)/logs/1_2_synth.log
+	cp $(ECO1_LEVEL)/synth/netlist.v $@
+	cp $(ECO1_LEVEL)/synth/cell_counts.txt $(ECO1_LEVEL)/reports/synth_cell_counts.txt
+
+$(ECO1_LEVEL)/results/5_route.odb: $(ECO1_LEVEL)/eco/patch.tcl flow/cache_slice/eco1.tcl tools/layout_hooks.tcl \
+  | build/cache_slice/results/6_final.odb
+	PROJECT_DIR=$(CURDIR) BASE_RESULTS=$(CURDIR)/build/cache_slice/results \
+	  RESULTS_DIR=$(CURDIR)/$(ECO1_LEVEL)/results REPORTS_DIR=$(CURDIR)/$(ECO1_LEVEL)/reports \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(call parasitics,cache_slice) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
+	  SLOW_LIBS="$(slow_libs) $(MACRO_LIBS)" FAST_LIBS="$(fast_libs) $(MACRO_LIBS)" \
+	  DONT_USE_CELLS="$(DONT_USE) $(dont_use_cache_slice)" FILL_CELLS="$(call fill_cells,cache_slice)" \
+	  HOLD_SLACK_MARGIN=$(call orfs_var,cache_slice,HOLD_SLACK_MARGIN) \
+	  MIN_ROUTING_LAYER=$(call orfs_var,cache_slice,MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call orfs_var,cache_slice,MAX_ROUTING_LAYER) \
+	  ECO_PATCH=$(CURDIR)/$< \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/cache_slice/eco1.tcl \
+	  > $(ECO1_LEVEL)/logs/5_eco1.log 2>&1 || (tail -30 $(ECO1_LEVEL)/logs/5_eco1.log; false)
+	grep "^eco \|DRT-0199" $(ECO1_LEVEL)/logs/5_eco1.log | tail -6
+
+orfs_eco1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/cache_slice/config.mk \
+  PROJECT_DIR=$(CURDIR) \
+  WORK_HOME=$(CURDIR)/$(ECO1_LEVEL) \
+  RESULTS_DIR=$(CURDIR)/$(ECO1_LEVEL)/results \
+  LOG_DIR=$(CURDIR)/$(ECO1_LEVEL)/logs \
+  REPORTS_DIR=$(CURDIR)/$(ECO1_LEVEL)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(ECO1_LEVEL)/objects \
+  OPENROAD_EXE=$(LAYPNR) \
+  LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE) $(dont_use_cache_slice)"
+
+$(ECO1_LEVEL)/results/6_final.gds: $(ECO1_LEVEL)/results/5_route.odb
+	$(orfs_eco1) do-finish do-gds
+
+# views of the edited slice, read with the patched copy's constraints
+view_eco1 = PROJECT_DIR=$(CURDIR)/$(ECO1_SRC) LEVEL=cache_slice VIEW_CORNER=$(1) RESULTS_DIR=$(CURDIR)/$(ECO1_LEVEL)/results \
+  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$(2) $(MACRO_LIBS)" \
+  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/abstract.tcl \
+  > $(ECO1_LEVEL)/logs/abstract_$(1).log 2>&1 || (tail -30 $(ECO1_LEVEL)/logs/abstract_$(1).log; false)
+
+$(ECO1_LEVEL)/results/cache_slice_slow.lib: $(ECO1_LEVEL)/results/6_final.gds flow/common/abstract.tcl
+	$(call view_eco1,slow,$(slow_libs))
+	$(call view_eco1,typ,$(typical_libs))
+	$(call view_eco1,fast,$(fast_libs))
+
+# The recency loop's setup slack at the slow corner, on sign-off's extraction of each revision: the
+# base with its bound and against the clock, the edited slice against the clock.
+ECO1_SIGNOFF := build/signoff/cache_slice_eco1
+loop_report = SLOW_LIBS="$(slow_libs) $(MACRO_LIBS)" RESULTS_DIR=$(1) LOOP_SDC=$(2) LOOP_SPEF=$(3) \
+  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/cache_slice/loop_report.tcl > $(4) 2>&1 || (tail -20 $(4); false)
+
+.PHONY: eco1-loop
+eco1-loop: | $(ECO1_LEVEL)/results/6_final.gds
+	mkdir -p $(ECO1_LEVEL)/reports
+	$(call loop_report,build/cache_slice/results,constraints/cache_slice_func.sdc,build/signoff/cache_slice/parasitics/SS.spef,$(ECO1_LEVEL)/reports/loop_base.txt)
+	$(call loop_report,$(ECO1_LEVEL)/results,$(ECO1_SRC)/constraints/cache_slice_func.sdc,$(ECO1_SIGNOFF)/parasitics/SS.spef,$(ECO1_LEVEL)/reports/loop_eco1.txt)
+	grep -h "^loop" $(ECO1_LEVEL)/reports/loop_base.txt $(ECO1_LEVEL)/reports/loop_eco1.txt

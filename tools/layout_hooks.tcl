@@ -37,3 +37,10 @@ proc repair_extracted {rounds hold_margin extract_args} {
 proc extract_for_timing {extract_args} {
   extract_parasitics -for_timing {*}$extract_args
 }
+
+# Repair of an edit of a routed design: setup without the last steps, which may change the clock
+# tree, moving cells or placing a crowded die again; hold only at the ends that miss the margin.
+proc repair_edit {hold_margin} {
+  repair_timing -setup -skip_last_gasp -skip_placing_again -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+}
