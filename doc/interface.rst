@@ -474,6 +474,50 @@ no rank (a core miss, or a lookup that must wait) writes the initial word back. 
 writes its set back, a bad word is counted once in ``parity_errors``, whatever kind of lookup reads
 it. A word that the initialization walk rewrites before any lookup reads it is not counted.
 
+First functional change
+-----------------------
+
+The slice ships in two revisions. The base follows the rules above. The revision with the first
+functional change differs in one rule: a stash line that hits a line whose stash-unread bit is set
+keeps that way's rank, and the bit stays set. All other accesses, the initialization walk and the
+selector are as in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - Base
+     - First functional change
+   * - Stash line that hits a line with its unread bit set
+     - insertion rank, unread bit set
+     - rank kept, unread bit set
+   * - Stash line that hits a line with its unread bit clear
+     - insertion rank, unread bit set
+     - insertion rank, unread bit set
+   * - Stash line that allocates a way
+     - insertion rank, unread bit set
+     - insertion rank, unread bit set
+   * - Core read or write that hits, replay of a miss
+     - rank 0, unread bit cleared
+     - rank 0, unread bit cleared
+
+A line's unread bit is clear when no stash line has written it since a core last read or wrote it,
+so a stash line that follows a core access to its line takes the insertion rank. The rule holds in
+the leader sets as in the followers: a stash line that keeps its rank in a leader set moves no way
+there. The selector still counts only the core misses that allocate in the leader sets, and a kept
+rank can change which way such a miss evicts.
+
+A lookup that reads a word with bad parity starts from the initial word, in which every unread bit
+is clear, so a stash line that hits then takes the insertion rank, as in the base.
+
+A lookup of the same set in the next two cycles takes the word through the recency bypass and sees
+it as the stash line left it, with the kept rank and the unread bit still set. A core read of
+another line of the set that follows such a stash line back to back therefore moves its way from
+the rank it held before the stash line, and a stash line that keeps its rank and a core access to
+another line of the set give the same ranks in either order. Which of a stash line and a core
+access to one set a bank takes first is free, as in the base.
+
 Ordering and collisions
 =======================
 
