@@ -257,6 +257,16 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - 0 (router)
      - 31,321 um2 (placed)
 
+   * - `r29 <r29_top_rebuilt_routed.rst>`_
+     - ``stash_cache``
+     - the rebuilt steering on the slice of Run 22 with the reworked clock, to GDS (flow)
+     - -189.4 ps (flow's report)
+     - -181.7 ns (3,816 ends)
+     - no hold end
+     - 29,126 tracks over on 27,399 gcell edges
+     - 0 (router)
+     - as Run 28
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
 `r06 <r06_top_clock.rst>`_ (the top's clock spine). Of the pictures, ``cache_slice_place.png`` is of
