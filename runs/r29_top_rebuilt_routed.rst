@@ -1,5 +1,5 @@
 Run 29: the rebuilt top on the slice of Run 22 with the reworked clock
-=====================================================================
+======================================================================
 
 Run 29 builds the whole tree of the project as it lands: the slice from its committed files (the
 floorplan of Run 22, which reproduced Run 22's layout exactly: no global-route overflow, no router
