@@ -186,3 +186,72 @@ $(ECO_EXTRACTION)/parasitics/FF.spef: build/stash_cache/results/6_final.gds
 build/stash_cache/results/7_eco_hold.odb: $(ECO_EXTRACTION)/parasitics/FF.spef flow/stash_cache/eco_hold.tcl
 	$(call eco_hold,stash_cache,7_eco_hold,$<)
 	grep "^eco \|RSZ-0032\|FLW-0981" build/stash_cache/logs/7_eco_hold.log
+
+# ECO 2: synthesis of the patched tree with the top's own settings, against the ECO's slice view
+eco2_sources = $(addprefix $(ECO2_TREE)/,$(sources_stash_cache))
+
+# The base's results and the slice's views are read where they stand and never named as
+# prerequisites, so that make does not rebuild the base for an ECO.
+eco2_need = for file in $(1); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+
+$(ECO2_RESULTS)/1_2_yosys.v: $(ECO2_TREE)/patched constraints/stash_cache_func.sdc tools/synth.tcl
+	$(call eco2_need,$(ECO2_SLICE)/cache_slice_slow.lib)
+	mkdir -p $(ECO2_RESULTS) $(ECO2)/stash_cache/logs $(ECO2)/stash_cache/reports
+	DESIGN_NAME=stash_cache \
+	SYNTH_OUT=$(CURDIR)/$(ECO2)/stash_cache/synth \
+	SYNTH_SOURCES="$(abspath $(eco2_sources))" \
+	SYNTH_BLACKBOXES="$(blackboxes_stash_cache)" \
+	SYNTH_LIBS="$(slow_libs)" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(abspath $(ECO2_SLICE)/cache_slice_slow.lib)" \
+	SYNTH_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_EFFORT=$(or $(SYNTH_EFFORT),medium) \
+	SDC_FILE=$(CURDIR)/constraints/stash_cache_func.sdc \
+	NUM_CORES=$(THREADS) \
+	$(GATESYN) tools/synth.tcl > $(ECO2)/stash_cache/logs/1_2_synth.log 2>&1 \
+	  || (tail -20 $(ECO2)/stash_cache/logs/1_2_synth.log; false)
+	grep -h "FLOW-040\|FLOW-046\|PROOF-001" $(ECO2)/stash_cache/logs/1_2_synth.log
+	cp $(ECO2)/stash_cache/synth/netlist.v $@
+	cp constraints/stash_cache_func.sdc $(ECO2_RESULTS)/1_2_yosys.sdc
+	head -9 $(ECO2)/stash_cache/synth/cell_counts.txt
+
+# a variable of the flow's configuration of a level, as the flow sets it
+flow_variable = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  PROJECT_DIR=$(CURDIR) WORK_HOME=$(CURDIR)/build/$(1) print-$(2) | sed -n 's/^$(2): //p')
+
+# ECO 2 on the routed top: the cone edit, then the flow's finish and GDS on the edited database
+eco2_layout = PROJECT_DIR=$(CURDIR) ECO_START=$(abspath $(ECO2_START)) ECO_RESULTS=$(abspath $(ECO2_RESULTS)) \
+  ECO_REPORTS=$(abspath $(ECO2)/stash_cache/reports) ECO_CONES=$(abspath $(ECO2_RESULTS)/eco_cones.txt) \
+  PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(call parasitics,stash_cache) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
+  SLOW_LIBS="$(slow_libs) $(MACRO_LIBS) $(abspath $(ECO2_SLICE)/cache_slice_slow.lib)" \
+  DONT_USE_CELLS="$(DONT_USE) $(dont_use_stash_cache)" FILL_CELLS="$(call fill_cells,stash_cache)" \
+  MIN_ROUTING_LAYER=$(call flow_variable,stash_cache,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call flow_variable,stash_cache,MAX_ROUTING_LAYER) \
+  LONG_WIRE_SPAN=$(call flow_variable,stash_cache,LONG_WIRE_SPAN) \
+  LONG_WIRE_STEP=$(call flow_variable,stash_cache,LONG_WIRE_STEP) \
+  LONG_WIRE_BUFFER=$(call flow_variable,stash_cache,LONG_WIRE_BUFFER) \
+  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/stash_cache/eco2.tcl
+
+$(ECO2_RESULTS)/5_route.odb: $(ECO2_RESULTS)/eco_cones.txt flow/stash_cache/eco2.tcl tools/layout_hooks.tcl
+	$(call eco2_need,$(ECO2_START)/6_final.odb $(ECO2_START)/6_final.sdc $(ECO2_SLICE)/cache_slice_slow.lib)
+	$(eco2_layout) > $(ECO2)/stash_cache/logs/5_eco2.log 2>&1 || (tail -30 $(ECO2)/stash_cache/logs/5_eco2.log; false)
+	grep "FLW-09[56]\|DPL-0038\|violations" $(ECO2)/stash_cache/logs/5_eco2.log | tail -20
+	cp $(ECO2_START)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc
+
+orfs_eco2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/stash_cache/config.mk \
+  PROJECT_DIR=$(CURDIR) \
+  SLICE_DIR=$(abspath $(ECO2_SLICE)) \
+  WORK_HOME=$(CURDIR)/$(ECO2)/stash_cache \
+  RESULTS_DIR=$(CURDIR)/$(ECO2_RESULTS) \
+  LOG_DIR=$(CURDIR)/$(ECO2)/stash_cache/logs \
+  REPORTS_DIR=$(CURDIR)/$(ECO2)/stash_cache/reports \
+  OBJECTS_DIR=$(CURDIR)/$(ECO2)/stash_cache/objects \
+  OPENROAD_EXE=$(LAYPNR) \
+  LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE) $(dont_use_stash_cache)"
+
+# fill, final report with extraction, netlist and the merged GDS, as for the base
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb
+	$(orfs_eco2) do-finish do-gds

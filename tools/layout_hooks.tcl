@@ -37,3 +37,8 @@ proc repair_extracted {rounds hold_margin extract_args} {
 proc extract_for_timing {extract_args} {
   extract_parasitics -for_timing {*}$extract_args
 }
+
+# setup repair that moves no cell, for edits of a placed or routed design
+proc repair_setup_in_place {passes} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -max_passes $passes
+}
