@@ -3,6 +3,15 @@
 
 LEVELS := cache_slice stash_cache
 
+# ECO 2, the policy register (eco/eco2): the patched RTL and testbench in a copy of the tree, then an
+# edit of the routed top. ECO2_SLICE names the slice views that the ECO top places.
+ECO2 := build/eco2
+ECO2_TREE := $(ECO2)/tree
+ECO2_RESULTS := $(ECO2)/stash_cache/results
+ECO2_SLICE ?= build/cache_slice/results
+ECO2_START := build/stash_cache/results
+ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/tb.patch
+
 include tools/flow.mk
 include tools/sim.mk
 
@@ -108,3 +117,39 @@ $(foreach level,$(LEVELS),equiv-fails-$(level)): equiv-fails-%: | build/%/result
 # timing of the finished top with the slices' netlists and parasitics, each mode at each corner
 flat-timing: | build/stash_cache/results/6_final.gds build/cache_slice/results/cache_slice_slow.lib
 	$(run_flat_timing)
+
+# the patched copy of the tree
+$(ECO2_TREE)/patched: $(ECO2_PATCHES) $(sources_stash_cache) $(wildcard tb/*.sv)
+	rm -rf $(ECO2_TREE)
+	mkdir -p $(ECO2_TREE)
+	cp -r rtl tb $(ECO2_TREE)/
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_TREE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# ends and cones that the ECO's netlist changes
+$(ECO2_RESULTS)/eco_cones.txt: $(ECO2_RESULTS)/1_2_yosys.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --base $(ECO2_START)/1_2_yosys.v --eco $< \
+	  $(addprefix --lib ,$(slow_libs) $(ECO2_SLICE)/cache_slice_slow.lib) --out $@ \
+	  > $(ECO2)/stash_cache/reports/eco_cones.txt || (cat $(ECO2)/stash_cache/reports/eco_cones.txt; false)
+	tail -1 $(ECO2)/stash_cache/reports/eco_cones.txt
+
+.PHONY: eco2
+eco2: $(ECO2_RESULTS)/6_final.gds
+
+# instances that the ECO adds, moves or resizes against its start, at most ECO_LIMIT at each level
+ECO_LIMIT := 300
+eco_count = python3 scripts/eco_count.py --start $(1) --final $(2) --limit $(ECO_LIMIT)
+
+.PHONY: eco2-count eco2-count-fails
+eco2-count: eco2
+	$(call eco_count,$(ECO2_START)/6_final.def,$(ECO2_RESULTS)/6_final.def) \
+	  --list $(ECO2)/stash_cache/reports/eco_count_list.txt | tee $(ECO2)/stash_cache/reports/eco_count.txt
+
+# seen to fail on a copy of the ECO's DEF with 301 cells moved one site
+eco2-count-fails: eco2
+	mkdir -p $(ECO2)/count_fails
+	awk -f tests/cases/eco_count_moved.awk $(ECO2_RESULTS)/6_final.def > $(ECO2)/count_fails/6_final.def
+	! $(call eco_count,$(ECO2_START)/6_final.def,$(ECO2)/count_fails/6_final.def) > $(ECO2)/count_fails/count.txt
+	cat $(ECO2)/count_fails/count.txt
+	grep "moved *301 \|limit $(ECO_LIMIT) FAIL" $(ECO2)/count_fails/count.txt
+	rm $(ECO2)/count_fails/6_final.def
