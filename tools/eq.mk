@@ -124,3 +124,38 @@ done
 grep -h "^flat timing" $(flat_reports)
 test "$$(grep -h "^flat timing .*: met$$" $(flat_reports) | wc -l)" -eq $(words $(flat_reports))
 endef
+
+# ECO 2: the edited top's netlist against the patched RTL, the slices as black boxes as for the
+# base, and the check seen to fail on a copy with one gate of an ECO cone changed
+ECO2_EQ := $(ECO2)/eqcheck
+
+define eco2_eq_inputs
+rm -rf $(1)/in $(1)/out
+mkdir -p $(1)/in $(1)/out
+$(GATESYN) ref --top stash_cache $(addprefix --lib ,$(eq_libs)) $(addprefix --blackbox ,$(blackboxes_stash_cache)) \
+  --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(abspath $(call eq_rtl,stash_cache_eco2)) \
+  > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; false)
+grep -v "^\(wire\|memory\|module\|file\) " $(1)/in/ref.findings || true
+$(eq_strip_scan_out) $(2) > $(1)/in/netlist.v
+grep -q "^ *wire .*scan_out;" $(1)/in/netlist.v
+$(call eq_job,stash_cache,$(1))
+endef
+
+define eco2_eq_run
+cd $$(cd $(1) && pwd -P) && start=$$(date +%s) && \
+  $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+  echo "eqcheck $(2): exit $$status in $$(( $$(date +%s) - start )) s" | tee -a run.log; \
+  grep "Verdict\|Found difference" run.log; $(3)
+endef
+
+.PHONY: eco2-equiv eco2-equiv-fails
+eco2-equiv: $(ECO2_RESULTS)/6_final.gds
+	$(call eco2_eq_inputs,$(ECO2_EQ),$(ECO2_RESULTS)/6_final.v)
+	$(call eco2_eq_run,$(ECO2_EQ),ECO 2,exit $$status)
+
+eco2-equiv-fails: $(ECO2_RESULTS)/6_final.gds
+	mkdir -p $(ECO2_EQ)/fails
+	sed -f tests/cases/eco2_gate_changed.sed $(ECO2_RESULTS)/6_final.v > $(ECO2_EQ)/fails/changed.v
+	! cmp -s $(ECO2_RESULTS)/6_final.v $(ECO2_EQ)/fails/changed.v
+	$(call eco2_eq_inputs,$(ECO2_EQ)/fails,$(ECO2_EQ)/fails/changed.v)
+	$(call eco2_eq_run,$(ECO2_EQ)/fails,ECO 2 with one gate changed,test $$status -eq 1)
