@@ -134,19 +134,30 @@ $(ECO2_RESULTS)/eco_cones.txt: $(ECO2_RESULTS)/1_2_yosys.v scripts/eco_cones.py
 	tail -1 $(ECO2)/stash_cache/reports/eco_cones.txt
 
 .PHONY: eco2
-eco2: $(ECO2_RESULTS)/6_final.gds
+eco2: $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/frozen_except.toml
 
 # instances that the ECO adds, moves or resizes against its start, at most ECO_LIMIT at each level
 ECO_LIMIT := 300
 eco_count = python3 scripts/eco_count.py --start $(1) --final $(2) --limit $(ECO_LIMIT)
+ECO2_COUNT := $(ECO2)/stash_cache/reports/eco_count.txt
+
+$(ECO2_COUNT): $(ECO2_RESULTS)/6_final.gds scripts/eco_count.py
+	$(call eco_count,$(ECO2_START)/6_final.def,$(ECO2_RESULTS)/6_final.def) \
+	  --list $(ECO2)/stash_cache/reports/eco_count_list.txt > $@; status=$$?; cat $@; exit $$status
+
+# the cells that the sign-off's frozen check excepts: the new registers and the gates swept
+$(ECO2_RESULTS)/frozen_except.toml: $(ECO2_COUNT) $(ECO2_RESULTS)/eco_cones.txt
+	{ echo "[frozen]"; echo "except = ["; \
+	  { awk '$$1 == "register" {print $$2}' $(ECO2_RESULTS)/eco_cones.txt; \
+	    awk '$$1 == "removed" && $$3 !~ /^(FILLER|DECAP)/ {print $$2}' $(ECO2)/stash_cache/reports/eco_count_list.txt; } \
+	    | sed 's/.*/  "&",/'; \
+	  echo "]"; } > $@
 
 .PHONY: eco2-count eco2-count-fails
-eco2-count: eco2
-	$(call eco_count,$(ECO2_START)/6_final.def,$(ECO2_RESULTS)/6_final.def) \
-	  --list $(ECO2)/stash_cache/reports/eco_count_list.txt | tee $(ECO2)/stash_cache/reports/eco_count.txt
+eco2-count: $(ECO2_COUNT)
 
 # seen to fail on a copy of the ECO's DEF with 301 cells moved one site
-eco2-count-fails: eco2
+eco2-count-fails: $(ECO2_RESULTS)/6_final.gds
 	mkdir -p $(ECO2)/count_fails
 	awk -f tests/cases/eco_count_moved.awk $(ECO2_RESULTS)/6_final.def > $(ECO2)/count_fails/6_final.def
 	! $(call eco_count,$(ECO2_START)/6_final.def,$(ECO2)/count_fails/6_final.def) > $(ECO2)/count_fails/count.txt

@@ -37,8 +37,14 @@ foreach line [split [read $file] "\n"] {
     register {
       dict set registers [lindex $words 1] master [lindex $words 2]
     }
-    input - output - clock {
+    input - output {
       dict set registers [lindex $words 1] [lindex $words 0] [lindex $words 2] [lrange $words 3 end]
+    }
+    clock {
+      if {[lindex $words 3] ne "port"} {
+        utl::error FLW 969 "the clock of [lindex $words 1] does not come from a port: $line"
+      }
+      dict set registers [lindex $words 1] clock [lindex $words 4]
     }
     cell {
       dict set cells [lindex $words 1] master [lindex $words 2]
@@ -433,7 +439,7 @@ foreach inst [$block getInsts] {
 
 dict for {name fields} $registers {
   set inst [dict get $new_insts $name]
-  set port [lindex [dict get $fields clock] 2]
+  set port [dict get $fields clock]
   lassign [dict get $position $name] x y
   set ranked {}
   foreach flop $flops {
