@@ -97,3 +97,58 @@ $(reset_simulator) -nospecify $(PACKAGE) $(SIM_MODELS) -v $(RESET_DIR)/cells.v b
   status=$$?; grep "^reset_x:" $(RESET_DIR)/netlist.log | grep -v "history"; \
   grep -q "^reset_x: PASS" $(RESET_DIR)/netlist.log && exit $$status; echo "reset_x: no PASS line"; exit 1
 endef
+
+# Every run of a design file's testbench in the four-state simulator, each passing only on its
+# BENCH PASS line. The base's runs, and the ECO's on the patched tree.
+design_field = $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(2))' $(1))
+bench_sources = $(call design_field,$(1)," ".join(d["files"] + "$(SIM_MODELS)".split() + d["bench"]["files"]))
+
+define run_bench_four_state
+mkdir -p $(2)
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) > $(2)/runs.txt
+failed=0; \
+while read -r run; do \
+  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+  $(POPPY) sim --top $(call design_field,$(1),d["bench"]["top"]) --threads $(SIM_THREADS) $(call bench_sources,$(1)) \
+    $$run +period_ns=$(call design_field,$(1),d["clocks"][0]["period_ns"]) > $(2)/$$name.log 2>&1; \
+  if grep -q "^BENCH PASS$$" $(2)/$$name.log && ! grep -q "BENCH FAIL" $(2)/$$name.log; then \
+    echo "bench $$name: PASS"; else echo "bench $$name: FAIL"; failed=1; fi; \
+done < $(2)/runs.txt; \
+exit $$failed
+endef
+
+.PHONY: bench-four-state eco2-bench eco2-bench-fails eco2-scan-shift
+bench-four-state:
+	$(call run_bench_four_state,designs/stash_cache.json,$(SIM_DIR)/bench_four_state)
+
+eco2-bench: $(ECO2_TREE)/patched
+	$(call run_bench_four_state,designs/stash_cache_eco2.json,$(SIM_DIR)/eco2_bench_four_state)
+
+# Seen to fail on a copy of the patched tree whose follower registers ignore the policy register.
+# The policy cases stand in the replacement run.
+ECO2_BENCH_FAILS = $(SIM_DIR)/eco2_bench_fails
+eco2-bench-fails: $(ECO2_TREE)/patched
+	rm -rf $(ECO2_BENCH_FAILS)
+	mkdir -p $(ECO2_BENCH_FAILS)
+	cp -r $(ECO2_TREE)/rtl $(ECO2_TREE)/tb $(ECO2_BENCH_FAILS)/
+	sed -f tests/cases/eco2_policy_ignored.sed $(ECO2_TREE)/rtl/top/duel_selector.sv > $(ECO2_BENCH_FAILS)/rtl/top/duel_selector.sv
+	! cmp -s $(ECO2_TREE)/rtl/top/duel_selector.sv $(ECO2_BENCH_FAILS)/rtl/top/duel_selector.sv
+	sed 's#$(ECO2_TREE)/#$(ECO2_BENCH_FAILS)/#' designs/stash_cache_eco2.json > $(ECO2_BENCH_FAILS)/design.json
+	$(POPPY) sim --top stash_cache_tb --threads $(SIM_THREADS) $(call bench_sources,$(ECO2_BENCH_FAILS)/design.json) \
+	  $$(python3 -c 'import json, sys; print([run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "test=replacement" in run][0])' $(ECO2_BENCH_FAILS)/design.json) \
+	  +period_ns=$(call design_field,$(ECO2_BENCH_FAILS)/design.json,d["clocks"][0]["period_ns"]) > $(ECO2_BENCH_FAILS)/replacement.log 2>&1 || true
+	grep "BENCH FAIL" $(ECO2_BENCH_FAILS)/replacement.log | head -3
+	! grep -q "^BENCH PASS$$" $(ECO2_BENCH_FAILS)/replacement.log
+
+# scan shift through every chain of the ECO's top and the slice that it places
+ECO2_SCAN_DIR = $(SIM_DIR)/eco2_scan_shift
+eco2_write_netlist = DATABASE=$(abspath $(1)) NETLIST=$(2) \
+  $(LAYPNR) -exit -no_splash -threads $(SIM_THREADS) flow/common/write_netlist.tcl > $(2).log 2>&1 \
+  || (tail -20 $(2).log; false)
+
+eco2-scan-shift: $(ECO2_RESULTS)/6_final.gds
+	mkdir -p $(ECO2_SCAN_DIR)
+	$(call eco2_write_netlist,$(ECO2_SLICE)/6_final.odb,$(ECO2_SCAN_DIR)/cache_slice.v)
+	$(call eco2_write_netlist,$(ECO2_RESULTS)/6_final.odb,$(ECO2_SCAN_DIR)/stash_cache.v)
+	$(call scan_shift,$(ECO2_SCAN_DIR)/stash_cache.v,$(ECO2_SCAN_DIR)/cache_slice.v,$(ECO2_SCAN_DIR)) \
+	  > $(ECO2_SCAN_DIR)/result.txt; status=$$?; cat $(ECO2_SCAN_DIR)/result.txt; exit $$status
