@@ -384,8 +384,9 @@ release (see Resets).
      - ``policy``
      - RW
      - 0x0000
-     - ``[0]`` reserved for forcing follower sets to MRU insertion. It has no flop in this revision,
-       so writes are ignored and it reads 0.
+     - ``[0]`` ``force_mru``, in the ECO 2 revision: 1 makes every follower set insert stash lines
+       at rank 0 (see Replacement and set dueling). The base revision has no flop behind it, so
+       there writes are ignored and it reads 0.
    * - 0x04
      - ``duel_selector``
      - RO
@@ -461,10 +462,21 @@ The insertion rank is 0 in sets 0 and 32 of each bank (MRU leaders) and 5 in set
 leaders). All other sets follow the selector. They insert at 5 when ``selector[9]`` is 1 and at 0
 otherwise.
 
+In the ECO 2 revision the follower sets insert at 0 while ``policy[0]`` is 1, whatever
+``selector[9]`` holds. The leader sets keep their ranks, their primary misses still move the
+selector, and ``duel_selector`` reads as before, so the followers take the selector's choice again
+as soon as the bit is cleared. A new value of the bit is used by every stash lookup that a bank
+issues from the second cycle after the edge that writes the register. This is long before the
+write's response leaves ``ring_out``, so every stash line accepted at a stash port after that
+response inserts under the new value. Whether a line in flight at the time of the write inserts
+under the old or the new value is free. ``rst_n`` clears the bit with the other configuration
+registers, and ``ring_rst_n`` alone leaves it as it is.
+
 The selector is 10 bits wide with a reset value of 512. Each core miss that allocates (a primary
 miss) adds 1 in an MRU-leader set and subtracts 1 in a rank-5 leader set. The events of all 12 banks
 in one cycle are summed, and the selector saturates at 0 and 1023. Each slice receives
-``selector[9]`` through a register of its own.
+``selector[9]`` through a register of its own, in the ECO 2 revision ``selector[9]`` and not
+``policy[0]``.
 
 A recency word is checked when a lookup reads it from the macro. A lookup that takes the word from
 one of the two previous updates of its set does not read the macro and sees no error. On bad
@@ -796,7 +808,8 @@ the field of bank b occupies ``[b*W +: W]``, where W is the field's width. In th
    * - ``follower_rank5``
      - in
      - 1
-     - ``selector[9]``, from the duel selector, registered in each bank
+     - ``selector[9]`` (in the ECO 2 revision ``selector[9]`` and not ``policy[0]``), from the duel
+       selector, registered in each bank
    * - ``duel_mru_miss``
      - out
      - B
