@@ -100,6 +100,14 @@ signoff: handoff
 	$(MAKE) clock-report-cache_slice clock-report-stash_cache
 	$(MAKE) flat-timing
 	$(MAKE) drc-macro-markers ir-cells
+	$(MAKE) signoff-eco2
+
+# ECO 2's revision: the edit and its count, equivalence, scan shift and four-state testbench, then
+# the sign-off command on the edited top
+.PHONY: signoff-eco2
+signoff-eco2: eco2
+	$(MAKE) eco2-count eco2-equiv eco2-scan-shift eco2-bench
+	signoff run signoff/stash_cache_eco2.toml --out build/signoff/stash_cache_eco2
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

@@ -1,7 +1,6 @@
-# ECO 2 on the routed top: the changed registers' cones of the new netlist (eco_cones.py) are
-# copied into the base's routed database, the gates that they replace are swept, and only the new
-# cells and the touched nets are placed and routed. Registers keep their names, so every object is
-# found by query and the script runs unchanged on a new base.
+# Registers keep their names from one synthesis to the next and gates and nets do not, so the
+# cones that the new netlist changes are copied in by register, and everything else is found by
+# query on whatever base the script is given.
 source $::env(LAYOUT_HOOKS)
 
 foreach lib $::env(SLOW_LIBS) {
@@ -120,7 +119,7 @@ proc touch {net} {
   }
 }
 
-# the scan twin of each new register, since the base's flops were all swapped after the floorplan
+# new registers as scan flops, as the base's were swapped after the floorplan
 set new_insts {}
 set new_nets {}
 set new_nets_by_name {}
