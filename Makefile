@@ -172,3 +172,9 @@ eco2-count-fails: $(ECO2_RESULTS)/6_final.gds
 	cat $(ECO2)/count_fails/count.txt
 	grep "moved *301 \|limit $(ECO_LIMIT) FAIL" $(ECO2)/count_fails/count.txt
 	rm $(ECO2)/count_fails/6_final.def
+
+# the four-state reset check on the patched RTL
+.PHONY: eco2-reset-x
+eco2-reset-x: $(ECO2_TREE)/patched
+	$(MAKE) reset-x SIM_RTL="$(addprefix $(ECO2_TREE)/,$(PACKAGE) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL))" \
+	  RESET_DIR=$(SIM_DIR)/eco2_reset_x
