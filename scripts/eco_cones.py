@@ -317,6 +317,9 @@ def main():
     for key in sorted(set(base.endpoints) - set(eco.endpoints)):
         print(f"eco_cones: end {' '.join(key)} of the base is not in the ECO's netlist")
         return 1
+    if not changed:
+        print("eco_cones: no end of the ECO's netlist differs from the base's")
+        return 1
 
     # Each changed end gets a copy of its cone of its own, so that its gates can stand beside it and
     # read the base's buffered copies of their inputs there. Its anchor is the register that it feeds.

@@ -345,6 +345,7 @@ dict for {name fields} $cells {
 # Each boundary pin takes the copy of its signal nearest to it. A new inverter whose input is a
 # boundary signal gives way to an inverted copy of that signal where one stands nearer.
 set dropped 0
+set grown_nets {}
 foreach pair $boundary_pins {
   lassign $pair iterm net
   set inst [$iterm getInst]
@@ -378,11 +379,13 @@ foreach pair $boundary_pins {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
     touch [lindex $other 1]
+    lappend grown_nets [lindex $other 1]
     incr dropped
     continue
   }
   $iterm connect [lindex $same 1]
   touch [lindex $same 1]
+  lappend grown_nets [lindex $same 1]
 }
 utl::info FLW 967 "$dropped new inverters replaced by inverted copies of their input"
 
@@ -557,12 +560,16 @@ foreach net [dict values $new_nets] {
 }
 utl::info FLW 968 "$repeaters repeaters on the new nets along the strip"
 
-# Repair of the new nets alone: every other net and every cell of the base is held, and the base's
-# cells are LOCKED, so that the repair and the placement move only what the ECO adds.
+# Repair of the new nets and of the base's nets that feed new cells: every other net and every cell
+# of the base is held, and the base's cells are LOCKED, so that the repair and the placement move
+# only what the ECO adds.
 dict for {key net} $new_nets {
   if {$net ni $trunk_nets} {
     dict set new_nets_by_name [$net getName] 1
   }
+}
+foreach net $grown_nets {
+  dict set new_nets_by_name [$net getName] 1
 }
 set new_names {}
 dict for {name inst} $new_insts {
@@ -614,8 +621,10 @@ foreach net $held_nets {
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
-dict for {name inst} $new_insts {
-  $inst setDoNotTouch 0
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
 }
 utl::info FLW 962 "repair of the new nets added [expr {[llength [$block getInsts]] - $before}] cells"
 
