@@ -7,8 +7,9 @@ ECO 2 adds ``policy[0]`` at ring address 0x03, which holds every follower set at
 term that clears each slice's follower register, and adds to ``stash_cache.sv`` one wire and the two
 port connections that carry the bit. The request and response paths of the top are not touched.
 ``make eco2`` applies the patches to a copy of the tree, synthesizes it with the top's own
-settings and edits Run 17's routed database (``flow/stash_cache/eco2.tcl``); the flow's finish,
-extraction and GDS merge then run on the edited database as they did for the base.
+settings and edits Run 17's routed database (``flow/stash_cache/eco2.tcl``). The flow's finish,
+extraction and GDS merge then run on the edited database as they did for the base. The top places
+the base's slice views, since the slice ECO is not built yet.
 
 Cones
 -----
@@ -30,10 +31,11 @@ Each end gets its cone of its own, beside the register that it feeds, and each c
 nearest copy of its signal in the base's buffer trees. Seven cone inverters gave way to inverted
 copies already there (the selector's line along the strip, the access decode). The 19 gates that
 the old cones leave without a load are swept, and ``force_mru``'s line along the strip gets 12
-repeaters at the base's long-wire step of 130 um. The repair of the new nets added 4 cells, with
-every net and cell of the base held. The 65 new cells took 96 fill cells' room; no cell of the base
-moved or changed size. The router rerouted 124 nets and ended with no violation. The edit takes
-3 minutes and the finish 3 more at 3 threads, and a second run gave the same DEF bit for bit.
+repeaters at the base's long-wire step of 130 um. The repairs that follow may change only the new
+cells and the base's nets that feed them; they added 11 cells. The 72 new cells took 100 fill cells'
+room, and no cell of the base moved or changed size. The router rerouted 131 nets and ended with no
+violation. The edit takes 3 minutes and the finish 3 more at 3 threads, and a second run of the
+same scripts gave the same DEF bit for bit.
 
 The new flop is clocked from ``clknet_leaf_76_clock_spine_h1q0e0_1_north_delay_13_net``, a leaf of
 the free ``clk`` tree, and joins top chain 49 between
@@ -58,33 +60,39 @@ the slices' ends. Slack is from the flow's extraction at the slow corner, on the
      - -1,038.5 ps, ``follower_rank5[0]``, from the slice reset's flop over the strip
    * - 2
      - a cone per end beside its register, on the nearest buffered copy of each input
-     - -3,506.3 ps: the selector's tree starts with an inverter, so no same-polarity copy was found
-       and the cones read the flop's own net across the strip
+     - -3,506.3 ps: the selector's tree starts with an inverter, so no copy of the same polarity
+       was found and the cones read the flop's own net across the strip
    * - 3
      - cone inverters replaced by the nearest inverted copy
      - -296.8 ps, from ``force_mru``
    * - 4
-     - repeaters every 130 um on ``force_mru``'s line, the flop's own loads kept on the flop
+     - repeaters every 130 um on ``force_mru``'s line, the flop's near loads left on the flop
      - -98.0 ps
    * - 5
      - setup repair limited to the new cells
      - +2.1 ps
-   * - 6 (record)
+   * - 6
      - the clock leaf chosen among free leaves only
-     - +14.7 ps
+     - +14.7 ps, but 8 slew misses
+   * - 7 (record)
+     - the base's nets that feed new cells open to the repair
+     - +12.6 ps, no slew miss
 
 Layouts 1 to 5 clocked the new flop from a leaf behind ``u_send_track``'s clock gate, 45 ps later
 than the free leaves near it: the script misread the port of the cone file's clock line and so
-accepted any leaf. Equivalence found it (``u_slice0.
-follower_rank5`` differed in frame 6, with the follower register named as the suspect), and layout 6
-reads the port correctly. The changed ends of layout 6, on the flow's extraction at the slow corner:
+accepted any leaf. Equivalence found it (``u_slice0.follower_rank5`` differed in frame 6, with the
+follower register named as the suspect), and layout 6 reads the port correctly. In layout 6 the two
+new inverters on ``u_config_sync.clk_state[2]``'s output took its slew to 505 ps against the limit of
+320 ps, because the repair held every net of the base. Layout 7 lets it buffer those nets.
+
+The changed ends of Run 25, on the flow's extraction at the slow corner:
 
 .. code-block:: text
 
-   u_config_sync.response_data[0]$_DFFE_PP_/D     setup   35.00 (MET)   hold 264.51 (MET)
-   u_duel_selector.follower_rank5[0]$_DFF_P_/D    setup   14.68 (MET)   hold  76.06 (MET)
-   u_duel_selector.follower_rank5[5]$_DFF_P_/D    setup   83.37 (MET)   hold 262.51 (MET)
-   u_config_registers.force_mru$_DFFE_PP_/D       setup  293.78 (MET)
+   u_config_sync.response_data[0]$_DFFE_PP_/D     setup  104.53 (MET)   hold 266.07 (MET)
+   u_duel_selector.follower_rank5[0]$_DFF_P_/D    setup   12.60 (MET)   hold  76.11 (MET)
+   u_duel_selector.follower_rank5[5]$_DFF_P_/D    setup  122.69 (MET)   hold 262.55 (MET)
+   u_config_registers.force_mru$_DFFE_PP_/D       setup  357.03 (MET)
 
 .. list-table:: The flow's final report, base and ECO
    :header-rows: 1
@@ -94,22 +102,25 @@ reads the port correctly. The changed ends of layout 6, on the flow's extraction
      - Run 25
    * - setup WNS
      - -298.49 ps
-     - -298.49 ps
+     - -298.50 ps
    * - setup TNS
      - -411.54 ns
-     - -411.70 ns
+     - -411.42 ns
    * - setup ends missed
      - 5,139
-     - 5,142
+     - 5,120
    * - hold ends missed
      - 1
      - 1
+   * - slew, load and fanout misses
+     - 0
+     - 0
    * - router violations
      - 0
      - 0
 
-The three ends that the ECO adds to the flow's setup misses are not ECO ends, and were not read
-one by one.
+No ECO end is among the missed ends, since all eight meet setup and hold. The 19 ends fewer were
+not read one by one.
 
 Checks
 ------
@@ -120,21 +131,40 @@ Checks
    * - Check
      - Result
    * - ``make eco2-count`` against Run 17's DEF
-     - 212 added (65 cells, 147 fill), 0 moved, 0 resized, 115 removed (19 cells, 96 fill); PASS
+     - 229 added (72 cells, 157 fill), 0 moved, 0 resized, 119 removed (19 cells, 100 fill); PASS
        at 300
    * - ``make eco2-count-fails``
-     - fails as it should: 301 fill cells moved, 513 counted
+     - fails as it should: 301 fill cells moved, 530 counted
    * - ``make eco2-equiv``
-     - EQUIVALENT in 40 s, the slices as black boxes
+     - EQUIVALENT in 46 s, the slices as black boxes
    * - ``make eco2-equiv-fails``
-     - NOT-EQUIVALENT with one ECO gate changed, as it should
+     - NOT-EQUIVALENT with one ECO gate changed, as it should (run on layout 6)
    * - ``make eco2-scan-shift``
      - 52 of 52 chains shift, chain 49 one flop longer
    * - ``make eco2-bench``, four-state
      - 12 of 12 runs pass; ``make bench-four-state`` on the base, 12 of 12
    * - ``make eco2-bench-fails``
      - the replacement run fails on follower registers that ignore the bit
-   * - sign-off ``lock,design,bench,frozen,placement,goals``
-     - lock, design, bench (Verilator, 12 of 12), frozen (10 of 10) and goals (``eco_instances`` 65,
-       beats 10,000, latency 11, die area) pass; placement gives no verdict, as on the base
-       (``check_placement`` stops at 936 >= 675)
+   * - ``make eco2-reset-x``
+     - PASS, the same control outputs from an unknown start and four random starts
+   * - sign-off ``lock,design,bench,frozen,placement,goals,equiv,rtl,structure,crossings``
+     - 9 checks pass: bench in Verilator 12 of 12, frozen 10 of 10 (the new flop and the 19 swept
+       gates excepted), goals 4 of 4 (``eco_instances`` 72, 10,000 beats per 1,000 cycles, read-hit
+       latency 11 cycles, die area), equiv and rtl with every register, output and slice input
+       proved, structure 7 of 7, crossings 6 of 6 (91 crossings). Placement gives no verdict on
+       legality, as on the base (``check_placement`` stops at 936 >= 675), and its other 3 items pass
+
+Sign-off reads 72 cells added, 19 removed, none moved or resized and 557 nets rerouted. Its count
+leaves fill cells out, which ``make eco2-count`` counts as well.
+
+Not run
+-------
+
+Of sign-off's checks, coverage, mutants, gatesim, size, macros, grid, routing, antenna, power, ir,
+drc, lvs, rebuilt, levels, faults and record were not run on the ECO revision. The routing check
+took about 28 hours on the base, and drc and ir need more memory and disk than this run had. The
+flat timing across both levels (``make flat-timing``) and the clock report were not run on the ECO
+revision either, and the slice views are still the base's. That a new value of ``policy[0]`` reaches the
+banks in the second cycle after the edge that writes it is read from the RTL. The testbench checks
+only that a stash line accepted after the write's response uses it.
+
