@@ -1,3 +1,5 @@
+# The frozen check's exceptions, the new registers and the gates that the new cones replace, are
+# written by make eco2 from its count, since their names come from the base.
 include = ["signoff/stash_cache.limits.toml", "build/eco2/stash_cache/results/frozen_except.toml"]
 design = "designs/stash_cache_eco2.json"
 patience = 4
@@ -15,7 +17,7 @@ gds = "build/eco2/stash_cache/results/6_final.gds"
 start = "build/stash_cache/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
-reason = "ECO 2 is an edit of the routed base: ports, pins, outline, clock tree, macros and every cell of the base stay where they are, and the supply grid above the signal layers is untouched"
+reason = "ECO 2 is an edit of the routed base: ports, pins, outline, clock tree, macros and every other cell of the base stay where they are, and the supply grid above the signal layers is untouched. The new register joins a leaf of the clock tree, and the gates that the new cones replace are removed."
 
 [[goal]]
 figure = "eco_instances"
