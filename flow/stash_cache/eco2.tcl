@@ -494,8 +494,8 @@ dict for {name inst} $new_insts {
 
 # New nets along the strip get repeaters by plan, as the base's long wires did: a repeater beside
 # the driver, then a line each way with a repeater every LONG_WIRE_STEP um, each load on the last
-# repeater before it. Loads within one step stay on the driver. The repair that follows leaves
-# the repeaters and the nets behind them as they are.
+# repeater before it. Loads within one step stay on the driver. The design repair that follows
+# leaves the repeaters and the nets behind them as they are, and the setup repair may size them.
 set span_limit [ord::microns_to_dbu $::env(LONG_WIRE_SPAN)]
 set step [ord::microns_to_dbu $::env(LONG_WIRE_STEP)]
 set repeater_master [$db findMaster $::env(LONG_WIRE_BUFFER)]
