@@ -9,6 +9,15 @@ ECO1_SRC := $(ECO1)/src
 ECO1_LEVEL := $(ECO1)/cache_slice
 ECO1_PATCHES := $(addprefix eco/eco1/,rtl.patch tb.patch constraints.patch)
 
+# ECO 2, the policy register (eco/eco2): the patched RTL and testbench in a copy of the tree, then an
+# edit of the routed top. ECO2_SLICE names the slice views that the ECO top places.
+ECO2 := build/eco2
+ECO2_TREE := $(ECO2)/tree
+ECO2_RESULTS := $(ECO2)/stash_cache/results
+ECO2_SLICE ?= build/cache_slice/results
+ECO2_START := build/stash_cache/results
+ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/tb.patch
+
 include tools/flow.mk
 include tools/sim.mk
 
@@ -105,6 +114,15 @@ signoff: handoff
 	$(MAKE) flat-timing
 	$(MAKE) drc-macro-markers ir-cells ir-slices
 
+	$(MAKE) signoff-eco2
+
+# ECO 2's revision: the edit and its count, equivalence, scan shift and four-state testbench, then
+# the sign-off command on the edited top
+.PHONY: signoff-eco2
+signoff-eco2: eco2
+	$(MAKE) eco2-count eco2-equiv eco2-scan-shift eco2-bench
+	signoff run signoff/stash_cache_eco2.toml --out build/signoff/stash_cache_eco2
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 include scripts/project.mk
@@ -165,3 +183,55 @@ eco1-count-fails: | $(ECO1_LEVEL)/results/6_final.def
 .PHONY: equiv-eco1
 equiv-eco1: | $(ECO1_LEVEL)/results/6_final.gds
 	$(run_equivalence_eco1)
+
+# the patched copy of the tree
+$(ECO2_TREE)/patched: $(ECO2_PATCHES) $(sources_stash_cache) $(wildcard tb/*.sv)
+	rm -rf $(ECO2_TREE)
+	mkdir -p $(ECO2_TREE)
+	cp -r rtl tb $(ECO2_TREE)/
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_TREE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# ends and cones that the ECO's netlist changes
+$(ECO2_RESULTS)/eco_cones.txt: $(ECO2_RESULTS)/1_2_yosys.v scripts/eco2_cones.py
+	python3 scripts/eco2_cones.py --base $(ECO2_START)/1_2_yosys.v --eco $< \
+	  $(addprefix --lib ,$(slow_libs) $(ECO2_SLICE)/cache_slice_slow.lib) --out $@ \
+	  > $(ECO2)/stash_cache/reports/eco_cones.txt || (cat $(ECO2)/stash_cache/reports/eco_cones.txt; false)
+	tail -1 $(ECO2)/stash_cache/reports/eco_cones.txt
+
+.PHONY: eco2
+eco2: $(ECO2_RESULTS)/6_final.gds $(ECO2_RESULTS)/frozen_except.toml
+
+# instances that the ECO adds, moves or resizes against its start, at most ECO_LIMIT at each level
+eco2_count = python3 scripts/eco2_count.py --start $(1) --final $(2) --limit $(ECO_LIMIT)
+ECO2_COUNT := $(ECO2)/stash_cache/reports/eco_count.txt
+
+$(ECO2_COUNT): $(ECO2_RESULTS)/6_final.gds scripts/eco2_count.py
+	$(call eco2_count,$(ECO2_START)/6_final.def,$(ECO2_RESULTS)/6_final.def) \
+	  --list $(ECO2)/stash_cache/reports/eco_count_list.txt > $@; status=$$?; cat $@; exit $$status
+
+# the cells that the sign-off's frozen check excepts: the new registers and the gates swept
+$(ECO2_RESULTS)/frozen_except.toml: $(ECO2_COUNT) $(ECO2_RESULTS)/eco_cones.txt
+	{ echo "[frozen]"; echo "except = ["; \
+	  { awk '$$1 == "register" {print $$2}' $(ECO2_RESULTS)/eco_cones.txt; \
+	    awk '$$1 == "removed" && $$3 !~ /^(FILLER|DECAP)/ {print $$2}' $(ECO2)/stash_cache/reports/eco_count_list.txt; } \
+	    | sed 's/.*/  "&",/'; \
+	  echo "]"; } > $@
+
+.PHONY: eco2-count eco2-count-fails
+eco2-count: $(ECO2_COUNT)
+
+# seen to fail on a copy of the ECO's DEF with 301 cells moved one site
+eco2-count-fails: $(ECO2_RESULTS)/6_final.gds
+	mkdir -p $(ECO2)/count_fails
+	awk -f tests/cases/eco_count_moved.awk $(ECO2_RESULTS)/6_final.def > $(ECO2)/count_fails/6_final.def
+	! $(call eco2_count,$(ECO2_START)/6_final.def,$(ECO2)/count_fails/6_final.def) > $(ECO2)/count_fails/count.txt
+	cat $(ECO2)/count_fails/count.txt
+	grep "moved *301 \|limit $(ECO_LIMIT) FAIL" $(ECO2)/count_fails/count.txt
+	rm $(ECO2)/count_fails/6_final.def
+
+# the four-state reset check on the patched RTL
+.PHONY: eco2-reset-x
+eco2-reset-x: $(ECO2_TREE)/patched
+	$(MAKE) reset-x SIM_RTL="$(addprefix $(ECO2_TREE)/,$(PACKAGE) $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL))" \
+	  RESET_DIR=$(SIM_DIR)/eco2_reset_x

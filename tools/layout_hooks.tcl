@@ -44,3 +44,8 @@ proc repair_edit {hold_margin} {
   repair_timing -setup -skip_last_gasp -skip_placing_again -skip_cell_moves
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
 }
+
+# setup repair that moves no cell, for edits of a placed or routed design
+proc repair_setup_in_place {passes} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -max_passes $passes
+}
