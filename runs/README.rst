@@ -237,6 +237,36 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - as Run 17; new grid not judged
      - as Run 17
 
+   * - `r24 <r24_eco1_slice.rst>`_
+     - ``cache_slice``, first functional change
+     - edit of Run 14's routed slice; whole sign-off, SIGNOFF PASS
+     - +17.2 ps
+     - 0
+     - +9.9 ps
+     - not run
+     - 0
+     - 7,192 um2
+
+   * - `r25 <r25_eco2_top.rst>`_
+     - ``stash_cache``, second functional change
+     - edit of Run 17's routed top; count, equivalence, scan shift, testbench, part of sign-off
+     - -298.5 ps (flow's report)
+     - -411.4 ns
+     - 1 end
+     - as Run 17
+     - 0 (router)
+     - as Run 17 and 72 cells
+
+   * - `r26 <r26_top_clock_rework.rst>`_
+     - ``stash_cache``
+     - clock rework (routed gate trim, early port registers) on the steering before the rebuild
+     - -438.5 ps (sign-off, SS)
+     - not read
+     - -11.6 ps (FF, 11 ends)
+     - 11,447 tracks over
+     - 0 (router)
+     - as Run 17
+
    * - `r27 <r27_signoff_time.rst>`_
      - ``stash_cache``
      - where sign-off's time goes, read from Runs 14, 19 and 20 on Run 17's layout; no new run
