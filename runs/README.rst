@@ -290,7 +290,7 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
    * - `r29 <r29_top_rebuilt_routed.rst>`_
      - ``stash_cache``
      - the rebuilt steering on the slice of Run 22 with the reworked clock, to GDS (flow)
-     - -189.4 ps (flow's report)
+     - -101.1 ps placed; -189.4 ps routed (flow's report)
      - -181.7 ns (3,816 ends)
      - no hold end
      - 29,126 tracks over on 27,399 gcell edges
