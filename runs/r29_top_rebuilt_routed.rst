@@ -34,6 +34,6 @@ delay cells of 190 of the 197 clock gates.
      - 50 minutes
      - 29 minutes
 
-The top of Run 29 is the layout that the next sign-off reads. Its routed netlist is proved equal to the RTL (eqcheck, exit 0), as is the slice's of Run 22. Its
+The top of Run 29 is the layout that the next sign-off reads. Its routed netlist is proved equal to the RTL (``make equiv-stash_cache``), as is the slice's of Run 22. Its
 sign-off and the scan shift were not run when this record was written. Global routing still overflows at the hubs' inner edges, and setup misses on
 the paths between the hubs and on the slices' lookahead (Masan-SC design review, rows V16 and V18).
