@@ -164,8 +164,9 @@ Timing
 
 ``signoff run signoff/stash_cache_eco2.toml --only parasitics,slack,corners,clocks,electrical,sdc,
 constrained,exceptions -j 3`` extracted the ECO's layout and timed both modes at the three corners
-(83 minutes for the first four). Parasitics, corners and electrical pass (the worst slew is a base
-repeater at 300.4 ps of 320). Slack keeps the base's misses and adds none of its own:
+(4 h 40 min in all, the constraint audit of both modes most of it). Parasitics, corners,
+electrical (the worst slew a base repeater's, 300.4 ps of 320), clocks, sdc, constrained and
+exceptions pass. Slack keeps the base's misses and adds none of its own:
 
 .. code-block:: text
 
@@ -219,7 +220,6 @@ Of sign-off's checks, coverage, mutants, gatesim, size, macros, grid, routing, a
 drc, lvs, rebuilt, levels, faults and record were not run on the ECO revision. The routing check
 took about 28 hours on the base, and drc and ir need more memory and disk than this run had. The
 flat timing across both levels (``make flat-timing``) and the clock report were not run on the ECO
-revision either, and the slice views are still the base's. That a new value of ``policy[0]`` reaches the
-banks in the second cycle after the edge that writes it is read from the RTL. The testbench checks
-only that a stash line accepted after the write's response uses it.
-
+revision either, and the slice views are still the base's. That a new value of ``policy[0]`` reaches
+the banks in the second cycle after the edge that writes it is read from the RTL. The testbench
+checks only that a stash line accepted after the write's response uses it.
