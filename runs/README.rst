@@ -250,9 +250,9 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
    * - `r25 <r25_eco2_top.rst>`_
      - ``stash_cache``, second functional change
      - edit of Run 17's routed top; count, equivalence, scan shift, testbench, part of sign-off
-     - -298.5 ps (flow's report)
-     - -411.4 ns
-     - 1 end
+     - -360.0 ps (sign-off, SS)
+     - -529.9 ns (sign-off, SS)
+     - -23.7 ps (sign-off, FF, 159 ends)
      - as Run 17
      - 0 (router)
      - as Run 17 and 72 cells
