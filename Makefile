@@ -9,14 +9,15 @@ ECO1_SRC := $(ECO1)/src
 ECO1_LEVEL := $(ECO1)/cache_slice
 ECO1_PATCHES := $(addprefix eco/eco1/,rtl.patch tb.patch constraints.patch)
 
-# ECO 2, the policy register (eco/eco2): the patched RTL and testbench in a copy of the tree, then an
-# edit of the routed top. ECO2_SLICE names the slice views that the ECO top places.
+# ECO 2, the policy register (eco/eco2): the ECO revision's RTL and testbench, with the slice's
+# change too, in a copy of the tree, then an edit of the routed top, which places the edited slice.
 ECO2 := build/eco2
 ECO2_TREE := $(ECO2)/tree
+ECO2_DESIGN := $(ECO2_TREE)/designs/stash_cache.json
 ECO2_RESULTS := $(ECO2)/stash_cache/results
-ECO2_SLICE ?= build/cache_slice/results
+ECO2_SLICE ?= $(ECO1_LEVEL)/results
 ECO2_START := build/stash_cache/results
-ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/tb.patch
+ECO2_PATCHES := $(filter-out %/constraints.patch,$(ECO1_PATCHES)) eco/eco2/rtl.patch eco/eco2/tb.patch
 
 include tools/flow.mk
 include tools/sim.mk
@@ -82,24 +83,39 @@ reset-x-fails:
 reset-x-netlist: | build/cache_slice/results/1_2_yosys.v build/stash_cache/results/1_2_yosys.v
 	$(run_reset_x_netlist)
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC of each mode
+# Hand-off views of both revisions: each level's GDS, netlist, SPEF of each corner and SDC of each
+# mode, the slice's LEF and Liberty of each corner, and the functional changes' scripts and patches.
+# The SPEF files are sign-off's extraction, which the kit's single set of rules makes the same at
+# every corner.
 HANDOFF := build/handoff
+HANDOFF_RC := build/handoff_parasitics
 .PHONY: handoff signoff
-handoff: final abstract eco1
-	mkdir -p $(HANDOFF)/cache_slice $(HANDOFF)/stash_cache $(HANDOFF)/cache_slice_eco1
-	for level in $(LEVELS); do \
-	  cp build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	cp build/cache_slice/results/cache_slice.lef build/cache_slice/results/cache_slice_*.lib $(HANDOFF)/cache_slice/
-	cp $(ECO1_LEVEL)/results/6_final.gds $(HANDOFF)/cache_slice_eco1/cache_slice.gds
-	cp $(ECO1_LEVEL)/results/6_final.v $(HANDOFF)/cache_slice_eco1/cache_slice.v
-	cp $(ECO1_LEVEL)/results/6_final.spef $(HANDOFF)/cache_slice_eco1/cache_slice.spef
-	cp $(ECO1_SRC)/constraints/cache_slice_func.sdc $(ECO1_SRC)/constraints/cache_slice_shift.sdc $(HANDOFF)/cache_slice_eco1/
-	cp $(ECO1_LEVEL)/results/cache_slice.lef $(ECO1_LEVEL)/results/cache_slice_*.lib $(HANDOFF)/cache_slice_eco1/
-	ls -l $(HANDOFF)/*
+
+handoff_parasitics = mkdir -p $(HANDOFF_RC) && signoff run signoff/$(1).toml --only parasitics --out $(HANDOFF_RC)/$(1) \
+  > $(HANDOFF_RC)/$(1).log 2>&1 || (tail -20 $(HANDOFF_RC)/$(1).log; false)
+
+# revision, level, results, sign-off configuration, constraints folder
+define handoff_level
+mkdir -p $(HANDOFF)/$(1)/$(2)
+$(call handoff_parasitics,$(4))
+cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v
+for corner in SS TT FF; do cp $(HANDOFF_RC)/$(4)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$corner.spef || exit 1; done
+cp $(5)/$(2)_func.sdc $(5)/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/
+endef
+
+handoff: final abstract eco1 eco2
+	rm -rf $(HANDOFF)
+	$(call handoff_level,base,cache_slice,build/cache_slice/results,cache_slice,constraints)
+	cp build/cache_slice/results/cache_slice.lef build/cache_slice/results/cache_slice_*.lib $(HANDOFF)/base/cache_slice/
+	$(call handoff_level,base,stash_cache,build/stash_cache/results,stash_cache,constraints)
+	$(call handoff_level,eco,cache_slice,$(ECO1_LEVEL)/results,cache_slice_eco1,$(ECO1_SRC)/constraints)
+	cp $(ECO1_LEVEL)/results/cache_slice.lef $(ECO1_LEVEL)/results/cache_slice_*.lib $(HANDOFF)/eco/cache_slice/
+	$(call handoff_level,eco,stash_cache,$(ECO2_RESULTS),stash_cache_eco2,constraints)
+	mkdir -p $(HANDOFF)/eco/scripts
+	cp -r eco/eco1 eco/eco2 flow/cache_slice/eco1.tcl flow/stash_cache/eco2.tcl \
+	  scripts/eco_cones.py scripts/eco2_cones.py scripts/eco_count.py scripts/eco2_count.py $(HANDOFF)/eco/scripts/
+	find $(HANDOFF) -type f | sort | xargs ls -l
 
 # every level rebuilt to GDS, the sign-off command on each, then the project's own checks
 signoff: handoff
@@ -184,12 +200,13 @@ eco1-count-fails: | $(ECO1_LEVEL)/results/6_final.def
 equiv-eco1: | $(ECO1_LEVEL)/results/6_final.gds
 	$(run_equivalence_eco1)
 
-# the patched copy of the tree
-$(ECO2_TREE)/patched: $(ECO2_PATCHES) $(sources_stash_cache) $(wildcard tb/*.sv)
+# the patched copy of the tree, and its design file naming the patched sources
+$(ECO2_TREE)/patched: $(ECO2_PATCHES) $(sources_stash_cache) $(wildcard tb/*.sv) designs/stash_cache.json
 	rm -rf $(ECO2_TREE)
 	mkdir -p $(ECO2_TREE)
-	cp -r rtl tb $(ECO2_TREE)/
+	cp -r rtl tb models constraints designs $(ECO2_TREE)/
 	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_TREE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb|models|constraints)/#"$(ECO2_TREE)/\1/#' $(ECO2_DESIGN)
 	touch $@
 
 # ends and cones that the ECO's netlist changes

@@ -1,12 +1,12 @@
 # The frozen check's exceptions, the new registers and the gates that the new cones replace, are
 # written by make eco2 from its count, since their names come from the base.
 include = ["signoff/stash_cache.limits.toml", "build/eco2/stash_cache/results/frozen_except.toml"]
-design = "designs/stash_cache_eco2.json"
+design = "build/eco2/tree/designs/stash_cache.json"
 patience = 4
 
-# The slice views that the ECO top places; the slice ECO's results once they are built.
+# The ECO revision's top places the edited slice.
 [vars]
-slice = "build/cache_slice/results"
+slice = "build/eco1/cache_slice/results"
 
 [files]
 synth = "build/eco2/stash_cache/results/1_2_yosys.v"

@@ -287,11 +287,16 @@ foreach end $ends {
 }
 
 # sweep the gates that now drive nothing
+# A net can reach the frontier twice, through two gates that it fed, so destroyed nets are noted.
 set removed 0
 set frontier $swept_from
+set destroyed {}
 while {[llength $frontier]} {
   set net [lindex $frontier 0]
   set frontier [lrange $frontier 1 end]
+  if {[dict exists $destroyed $net]} {
+    continue
+  }
   if {[llength [loads_of $net]] > 0 || [llength [$net getBTerms]] > 0} {
     continue
   }
@@ -315,6 +320,7 @@ while {[llength $frontier]} {
   }
   dict unset touched [$net getName]
   odb::dbNet_destroy $net
+  dict set destroyed $net 1
 }
 utl::info FLW 959 "$removed cells swept"
 
