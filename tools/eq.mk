@@ -7,7 +7,8 @@ EQ_BUDGET_S ?= 3600
 eq_dir = build/$(1)/eqcheck
 eq_clocks_cache_slice := clk
 eq_clocks_stash_cache := clk ring_clk
-eq_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+eq_rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+eq_rtl = $(call eq_rtl_of,designs/$(1).json)
 eq_libs = $(slow_libs) $(MACRO_LIBS)
 
 empty :=
@@ -156,7 +157,7 @@ define eco2_eq_inputs
 rm -rf $(1)/in $(1)/out
 mkdir -p $(1)/in $(1)/out
 $(GATESYN) ref --top stash_cache $(addprefix --lib ,$(eq_libs)) $(addprefix --blackbox ,$(blackboxes_stash_cache)) \
-  --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(abspath $(call eq_rtl,stash_cache_eco2)) \
+  --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(abspath $(call eq_rtl_of,$(ECO2_DESIGN))) \
   > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; false)
 grep -v "^\(wire\|memory\|module\|file\) " $(1)/in/ref.findings || true
 $(eq_strip_scan_out) $(2) > $(1)/in/netlist.v

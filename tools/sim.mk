@@ -122,7 +122,7 @@ bench-four-state:
 	$(call run_bench_four_state,designs/stash_cache.json,$(SIM_DIR)/bench_four_state)
 
 eco2-bench: $(ECO2_TREE)/patched
-	$(call run_bench_four_state,designs/stash_cache_eco2.json,$(SIM_DIR)/eco2_bench_four_state)
+	$(call run_bench_four_state,$(ECO2_DESIGN),$(SIM_DIR)/eco2_bench_four_state)
 
 # Seen to fail on a copy of the patched tree whose follower registers ignore the policy register.
 # The policy cases stand in the replacement run.
@@ -130,10 +130,10 @@ ECO2_BENCH_FAILS = $(SIM_DIR)/eco2_bench_fails
 eco2-bench-fails: $(ECO2_TREE)/patched
 	rm -rf $(ECO2_BENCH_FAILS)
 	mkdir -p $(ECO2_BENCH_FAILS)
-	cp -r $(ECO2_TREE)/rtl $(ECO2_TREE)/tb $(ECO2_BENCH_FAILS)/
+	cp -r $(ECO2_TREE)/rtl $(ECO2_TREE)/tb $(ECO2_TREE)/models $(ECO2_BENCH_FAILS)/
 	sed -f tests/cases/eco2_policy_ignored.sed $(ECO2_TREE)/rtl/top/duel_selector.sv > $(ECO2_BENCH_FAILS)/rtl/top/duel_selector.sv
 	! cmp -s $(ECO2_TREE)/rtl/top/duel_selector.sv $(ECO2_BENCH_FAILS)/rtl/top/duel_selector.sv
-	sed 's#$(ECO2_TREE)/#$(ECO2_BENCH_FAILS)/#' designs/stash_cache_eco2.json > $(ECO2_BENCH_FAILS)/design.json
+	sed 's#$(ECO2_TREE)/#$(ECO2_BENCH_FAILS)/#' $(ECO2_DESIGN) > $(ECO2_BENCH_FAILS)/design.json
 	$(POPPY) sim --top stash_cache_tb --threads $(SIM_THREADS) $(call bench_sources,$(ECO2_BENCH_FAILS)/design.json) \
 	  $$(python3 -c 'import json, sys; print([run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "test=replacement" in run][0])' $(ECO2_BENCH_FAILS)/design.json) \
 	  +period_ns=$(call design_field,$(ECO2_BENCH_FAILS)/design.json,d["clocks"][0]["period_ns"]) > $(ECO2_BENCH_FAILS)/replacement.log 2>&1 || true
