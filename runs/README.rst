@@ -297,8 +297,18 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - 0 (router)
      - as Run 28
 
+   * - `r30 <r30_top_congestion.rst>`_
+     - ``stash_cache``
+     - what fills the hubs' inner edges (Run 29's global route), and a taller north hub to global route
+     - -357.2 ps at global route (Run 29: -304.9 ps)
+     - 7,113 ends at global route
+     - -131.2 ps before the hold passes
+     - 57,362 tracks over on 52,378 gcell edges (undone)
+     - not routed
+     - as Run 29
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
 `r06 <r06_top_clock.rst>`_ (the top's clock spine). Of the pictures, ``cache_slice_place.png`` is of
-run r04, ``stash_cache_place.png`` of run r28, ``cache_slice_final.png`` of run r05 and
-``stash_cache_final.png`` of run r17.
+run r04, ``stash_cache_place.png`` of run r28, ``cache_slice_final.png`` of run r05,
+``stash_cache_final.png`` of run r17 and ``r30_top_congestion.png`` of runs r29 and r30.
