@@ -166,12 +166,15 @@ $(ECO1_SRC)/patched: $(ECO1_PATCHES) $(shell git ls-files rtl tb models constrai
 	sed -i -E 's#"(rtl|tb|models|constraints)/#"$(ECO1_SRC)/\1/#' $(ECO1_SRC)/designs/cache_slice.json
 	touch $@
 
-# the patch: the new cones of the changed registers against the routed base
+# The patch: the new cones of the changed registers against the routed base. Base nets are matched
+# by their values over random patterns, and on the slice of Run 22 the default 8,192 patterns let a
+# wrong net stand for bit 8 of bank 1's rank word, which the equivalence checks then refused.
+ECO1_PATTERNS := 65536
 $(ECO1_LEVEL)/eco/patch.tcl: $(ECO1_LEVEL)/results/1_2_yosys.v scripts/eco_cones.py | build/cache_slice/results/6_final.v
 	mkdir -p $(ECO1_LEVEL)/eco $(ECO1_LEVEL)/reports
 	python3 scripts/eco_cones.py --base build/cache_slice/results/6_final.v --new $< \
 	  --lib $(slow_libs) --macro-lib $(MACRO_LIBS) --constant scan_en=0 --skip-endpoint '^port/scan_out' \
-	  --prefix eco1 --swap-threshold _SL=_L --patch $@ --report $(ECO1_LEVEL)/reports/eco_cones.txt
+	  --prefix eco1 --swap-threshold _SL=_L --width $(ECO1_PATTERNS) --patch $@ --report $(ECO1_LEVEL)/reports/eco_cones.txt
 
 # instances added, removed, resized and moved against the base, at most 300 added or moved
 ECO_LIMIT := 300

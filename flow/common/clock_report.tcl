@@ -137,39 +137,39 @@ foreach line [split [read $config] \n] {
 close $config
 if {![dict exists $settings CLOCK_PORT_INPUTS]} {
   puts "  no port registers set for this level"
-  return
-}
-set reference [lindex [at_mean_arrival clk] end]
-set reference_arrival [dict get $pin_arrival $reference]
-puts [format "  reference register of the port budgets %s at %.1f ps" [get_full_name $reference] $reference_arrival]
-puts "  port registers: inputs, registers, arrival min, mean, max and latest minus reference (ps), worst hold and setup from the inputs (ps)"
-set groups {}
-foreach port [get_ports [dict get $settings CLOCK_PORT_INPUTS] -filter "direction == input"] {
-  dict lappend groups [regsub {_.*} [get_full_name $port] {}] $port
-}
-foreach group [lsort -dictionary [dict keys $groups]] {
-  set ports [dict get $groups $group]
-  set arrivals {}
-  foreach name [dict keys [port_registers ${group}_* [dict get $settings CLOCK_PORT_GATES]]] {
-    set clock [get_pins -quiet $name/CLK]
-    if {$clock ne "" && [dict exists $pin_arrival $clock]} {
-      dict set arrivals $clock [dict get $pin_arrival $clock]
+} else {
+  set reference [lindex [at_mean_arrival clk] end]
+  set reference_arrival [dict get $pin_arrival $reference]
+  puts [format "  reference register of the port budgets %s at %.1f ps" [get_full_name $reference] $reference_arrival]
+  puts "  port registers: inputs, registers, arrival min, mean, max and latest minus reference (ps), worst hold and setup from the inputs (ps)"
+  set groups {}
+  foreach port [get_ports [dict get $settings CLOCK_PORT_INPUTS] -filter "direction == input"] {
+    dict lappend groups [regsub {_.*} [get_full_name $port] {}] $port
+  }
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    set ports [dict get $groups $group]
+    set arrivals {}
+    foreach name [dict keys [port_registers ${group}_* [dict get $settings CLOCK_PORT_GATES]]] {
+      set clock [get_pins -quiet $name/CLK]
+      if {$clock ne "" && [dict exists $pin_arrival $clock]} {
+        dict set arrivals $clock [dict get $pin_arrival $clock]
+      }
     }
+    set worst {}
+    set ends {}
+    foreach side {min max} {
+      set path [lindex [find_timing_paths -from $ports -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+      lappend worst [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      lappend ends [expr {$path eq "" ? "" : [get_full_name [get_property $path endpoint]]}]
+    }
+    if {![dict size $arrivals]} {
+      puts [format "    %-8s %4d  no register within reach  hold %s setup %s" $group [llength $ports] {*}$worst]
+      continue
+    }
+    set values [lsort -real [dict values $arrivals]]
+    puts [format "    %-8s %4d %5d  %7.1f %7.1f %7.1f  %+6.1f  hold %s setup %s" $group [llength $ports] [llength $values] \
+      [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end] \
+      [expr {[lindex $values end] - $reference_arrival}] {*}$worst]
+    puts "             worst hold at [lindex $ends 0], worst setup at [lindex $ends 1]"
   }
-  set worst {}
-  set ends {}
-  foreach side {min max} {
-    set path [lindex [find_timing_paths -from $ports -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-    lappend worst [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
-    lappend ends [expr {$path eq "" ? "" : [get_full_name [get_property $path endpoint]]}]
-  }
-  if {![dict size $arrivals]} {
-    puts [format "    %-8s %4d  no register within reach  hold %s setup %s" $group [llength $ports] {*}$worst]
-    continue
-  }
-  set values [lsort -real [dict values $arrivals]]
-  puts [format "    %-8s %4d %5d  %7.1f %7.1f %7.1f  %+6.1f  hold %s setup %s" $group [llength $ports] [llength $values] \
-    [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end] \
-    [expr {[lindex $values end] - $reference_arrival}] {*}$worst]
-  puts "             worst hold at [lindex $ends 0], worst setup at [lindex $ends 1]"
 }
