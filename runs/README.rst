@@ -307,6 +307,17 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - not routed
      - as Run 29
 
+   * - `r33 <r33_top_signoff_slack.rst>`_
+     - ``stash_cache``
+     - sign-off's timing, electrical, extraction and placement checks, flat timing, clock report and
+       scan shift on Run 29
+     - -200.2 ps (sign-off, SS); TT and FF met
+     - -295.1 ns (7,188 of 75,262 ends)
+     - met at every corner, +3.5 ps
+     - as Run 29
+     - 0 (router); sign-off's DRC not run
+     - as Run 29
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
 `r06 <r06_top_clock.rst>`_ (the top's clock spine). Of the pictures, ``cache_slice_place.png`` is of
