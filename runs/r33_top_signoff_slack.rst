@@ -80,7 +80,44 @@ Clock
      - 20.8 and 39.5 ps (9 paths)
 
 The spread at the slow corner is 115.9 ps, against 35.7 ps in Run 26 on the steering before the
-rebuild, with the same clock scripts. The cause was not diagnosed in this run.
+rebuild, with the same clock scripts. Read register by register on the flow's extraction
+(``scripts/clock_arrivals.tcl``, which counts from the clock port and so reads about 50 ps above
+the report), the late registers are those of the north hubs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Units, slow corner
+     - Registers
+     - Mean arrival
+     - Later than 1,050 ps
+   * - core lanes
+     - 5,504
+     - 1,127.3 ps
+     - 5,456
+   * - relays
+     - 2,776
+     - 1,117.7 ps
+     - 2,765
+   * - captures of the send tracks
+     - 1,788
+     - 1,112.4 ps
+     - 1,628
+   * - response merges
+     - 4,384
+     - 1,094.2 ps
+     - 3,473
+   * - core ingress, bank request stages, stash ingress, stash arbiters, fabric stages
+     - 16,258
+     - 1,037.4 to 1,056.9 ps
+     - 7,961
+
+The hubs' registers stand on the dense leaves inside the hub regions and are clocked 50 to 80 ps
+after the rest, up to 1,260 ps in the east hub. Paths from a hub to a bank's request stage or to a
+port launch late, while paths into a hub gain the same. The tree of the hubs is the next clock
+change: balancing its leaves to the rest, or the useful part of the lateness kept where paths enter
+the hubs.
 
 Other checks
 ------------
