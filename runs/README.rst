@@ -307,6 +307,27 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - not routed
      - as Run 29
 
+   * - `r31 <r31_eco1_final_slice.rst>`_
+     - ``cache_slice``, first functional change
+     - edit of Run 22's routed slice; whole sign-off (SIGNOFF PASS)
+     - +14.2 ps (sign-off, SS); loop +37.7 ps against the clock
+     - 0
+     - +12.5 ps
+     - none (as Run 22)
+     - 0 (router and the kit's deck)
+     - as Run 22 and 91 cells
+
+   * - `r32 <r32_eco2_final_top.rst>`_
+     - ``stash_cache``, ECO revision
+     - edit of Run 29's routed top placing Run 31's slice; count, equivalence, testbench, scan shift,
+       part of sign-off
+     - -202.4 ps (sign-off, SS); TT and FF met
+     - -290.8 ns (7,185 of 75,264 ends)
+     - met at every corner, +3.5 ps
+     - as Run 29
+     - 0 (router)
+     - as Run 29 and 61 cells
+
    * - `r33 <r33_top_signoff_slack.rst>`_
      - ``stash_cache``
      - sign-off's timing, electrical, extraction and placement checks, flat timing, clock report and
