@@ -264,7 +264,8 @@ been run yet.
      - testbench ``protocol``, ``collisions``, ``random``
      - run, passes
    * - V1
-     - Two lanes contend for one bank and one is refused. The plan said both that a waiting lane wins
+     - Two lanes contend for one bank and one is refused. The plan said both that a waiting lane
+       wins
        whenever it presents a request and that the refused lane's next request is refused, so a
        read of line Z behind a refused write of Z could win first and read the old data.
      - serious
@@ -273,7 +274,7 @@ been run yet.
        states that the forced refusal of the next cycle's request overrides the priority, as the
        arbiter already does.
      - testbench ``collisions``, ``review``, ``protocol``
-     - to be run on the rebuilt RTL
+     - run on the rebuilt RTL, passes (Run 28)
    * - V2
      - The north band was sized at mid-strip only. With each half-lane's 165-bit payload running to
        all six arbiters of its half, about 4,200 to 5,100 wires cross x = 600 to 800 um, against
@@ -284,7 +285,8 @@ been run yet.
        cores stand at its hub. The plan now counts every cut: at most 3,525 wires, just inside each
        hub, against about 3,700 at x = 800 um in Run 17.
      - global route of the first placement of the rebuilt top
-     - to be run
+     - run: 33,133 tracks over (Run 28) and 29,126 (Run 29), where 4,434 nets cross at a hub's inner
+       edge (Run 30); open
    * - V3
      - The plan's freeze section still said that no RTL change was called for, that the read hit
        takes 11 of 12 cycles, and that the size bar is 99,000 cells.
@@ -303,7 +305,8 @@ been run yet.
        decides the stop that forbids the grants of edge e + 1.
      - testbench assertion that a merge never holds more than three, and a case of both halves
        streaming to one port
-     - to be written
+     - written: the merge's check of its count in the RTL and the two-halves cases of the testbench;
+       pass (Run 28)
    * - V5
      - The plan did not say whether ``rsp_send`` is driven from the second grant register directly
        or registered again in the slice, which would make the read hit take 13 cycles.
@@ -312,7 +315,7 @@ been run yet.
        ``rsp_send`` in cycle 9, and the plan forbids any register between the grant and
        ``rsp_send``, since the six-entry response queue has no margin for one.
      - testbench ``hit_latency_cycles``, ``workload``
-     - to be run on the rebuilt RTL
+     - run on the rebuilt RTL, passes: read hit in 12 cycles (Run 28)
    * - V6
      - The lookahead's path to a response arbiter at the half's centre needs 275 ps of wire and
        220 ps of logic after the slice's output, more than the 600 ps that the slice leaves outside
@@ -322,7 +325,8 @@ been run yet.
        timing view (130 to 210 ps after its registers' clock): about 860 ps of the 952. The two-spine
        clock, which would have added about 50 ps of variation on it, is dropped (row V7).
      - placed and routed timing of the rebuilt top
-     - to be run
+     - run: in sign-off's timing of Run 29 the lookahead paths miss by up to 33.2 ps at SS (slice 0
+       to the west arbiters), and the worst paths are those between the hubs (Run 33); open
    * - V7
      - The two clock spines, with a delay shared by the top's registers alone, leave a top register
        and the slice beside it sharing only the clock pin: about 80 to 96 ps of variation at every
@@ -332,7 +336,8 @@ been run yet.
        routed trim of the clock gates' delay cells and the early clock of the input port registers
        (Masan-SC plan, Clocking).
      - the clock report before and after (launch against capture on the 20 worst paths)
-     - to be run
+     - run: the clock report of Run 29 (launch minus capture 33.1 ps mean on the worst paths at SS,
+       Run 33)
    * - V8
      - A delay shared by all top registers can be no longer than the shortest line below a tap, 0 to
        2 stages for the gates of the south band, and a shared line of 390 ps would clock the top's
@@ -348,7 +353,8 @@ been run yet.
      - The merges stand at the hub of their core's half, and the hubs are 736 um apart: 628 ps of
        the rule's 710.
      - placed timing of the rebuilt top
-     - to be run
+     - run: the captured heads' paths to the other hub's merges miss by up to 182.5 ps at SS (Run
+       33); open
    * - V10
      - The response queue's six entries exactly cover the loop from a core lookup's issue to its
        send, so any register added on ``rsp_send`` or on the free cuts a bank to 6 of 7 cycles.
@@ -357,9 +363,10 @@ been run yet.
        ``core_free`` at the hub, and the request stage above the bank is the fifth credit that
        covers it.
      - testbench ``workload`` (``beats_per_kcycle``)
-     - to be run on the rebuilt RTL
+     - run on the rebuilt RTL, passes: 10,000 beats per 1,000 cycles (Run 28)
    * - V11
-     - The first changed plan added about 7,600 registers and about 20,000 cells, which brings the top
+     - The first changed plan added about 7,600 registers and about 20,000 cells, which brings the
+       top
        to 106,000 to 111,000 cells against the bar of 109,500.
      - serious
      - The core lanes lose their replay registers with the arbitration beside them, and the lane
@@ -367,7 +374,7 @@ been run yet.
        about 6,000 registers and a top near 100,000 cells, and the first synthesis of the rebuilt
        top records the count.
      - synthesis of the rebuilt top
-     - to be run
+     - run: 106,067 cells (Run 28) and 105,978 (Run 29) against the bar of 109,500
    * - V12
      - ``rst_n`` reaches the region synchronizers over up to 1,270 um, so in the cycle in which it
        falls one region can be in reset while another still accepts a transfer.
@@ -393,7 +400,7 @@ been run yet.
      - minor
      - Not changed. The shift takes about 95 us at 100 MHz, and the chain count is the plan's.
      - ``make scan-shift``
-     - to be run on the rebuilt top
+     - run: the top's chains 48 to 50 hold 11,649 flops each and shift (Run 33)
    * - V15
      - The merge's stop rule as written took no response out at edge e + 3, so it overstated the
        count by one and stopped a single stream every third cycle: a core fed by one bank got two
@@ -402,16 +409,18 @@ been run yet.
      - The rule takes one out at each of edges e to e + 4. A stream from one half is then never
        stopped, and the merge holds at most three.
      - testbench ``workload`` (``beats_per_kcycle``) and the merge assertion (row V4)
-     - to be run on the rebuilt RTL
+     - run on the rebuilt RTL, passes: 10,000 beats per 1,000 cycles (Run 28)
    * - V16
-     - The heaviest cut of the north band, just inside each hub, carries 3,525 wires against 2,884 at
+     - The heaviest cut of the north band, just inside each hub, carries 3,525 wires against 2,884
+       at
        the plan's rule, 95% of Run 17's count at x = 800 um where global routing overflowed.
      - moderate
      - Judged at global routing of the first placement, with the congestion picture. The plan names
        the fallback: one shared write-data bus each way between the halves (about 2,760 wires at
        that cut).
      - global route of the rebuilt top
-     - to be run
+     - run: 29,126 tracks over at the hubs' inner edges (Run 29), three attempts missed (Run 30);
+       open
    * - V17
      - The south band's count left out the stash half-lanes' buses to the stash arbiters and counted
        the fill bus once where it runs both ways beside a stash port: about 1,100 wires at x = 690 um.
@@ -421,7 +430,7 @@ been run yet.
        by 147.7 ps at placement, so they stand at the stash ports again and the fill bus's 135
        wires run both ways there (about 1,100 at x = 690 um).
      - global route of the rebuilt top
-     - to be run
+     - run: the south band has little overflow in Run 29's global route (Run 30)
    * - V18
      - The lookahead path to a response arbiter closes only on the slice's present output time:
        the slice's 600 ps far-output budget lets it launch ``rsp_ahead`` about 320 ps after its
@@ -433,7 +442,7 @@ been run yet.
        the rebuilt top's timing: after the tree of Run 28 it was the worst path, -105.5 ps from
        slice 5's lookahead to an east response arbiter.
      - flat timing of the rebuilt top
-     - open
+     - run: up to 33.2 ps short at SS in sign-off's timing of Run 29 (Run 33); open
    * - V19
      - Five timing details of the hub were open to two readings: whether the registered
        ``core_free`` counts in the same cycle's grant (if not, a bank takes five requests in six
@@ -445,7 +454,7 @@ been run yet.
        records the half granted last, the stops reset low and no arrival bypasses the merge, and
        the round robin moves past each winner.
      - testbench ``workload``, ``collisions``, ``resets``
-     - to be run on the rebuilt RTL
+     - run on the rebuilt RTL, passes (Run 28)
    * - T1
      - Wire reach of one cycle. Core 7's request to bank 0 crosses about 1,800 um in two register
        segments, with the lane at mid-strip, so each segment is 900 to 1,000 um. The plan priced
