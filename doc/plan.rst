@@ -1146,7 +1146,39 @@ following.
 The project's clock report (``make clock-report-stash_cache``, and ``make
 clock-report-cts-stash_cache`` on the tree stage) gives, at each corner, the mean insertion delay,
 the spread of the register arrivals and the launch-to-capture difference on the top's 20 worst setup
-paths.
+paths. At the slow corner it read as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Slow corner
+     - Run 17 (before)
+     - Run 26 (rework, old steering)
+     - Run 29 (rework, rebuilt steering)
+   * - ``clk`` mean insertion at the top's registers
+     - 959.2 ps
+     - 971.2 ps
+     - 1,009.9 ps
+   * - Register arrivals, 5% to 95%
+     - 928.8 to 989.5 ps
+     - 952.3 to 988.0 ps
+     - 965.9 to 1,081.8 ps
+   * - Launch minus capture, mean and largest, worst setup paths
+     - 20.1 and 29.0 ps
+     - 3.1 and 17.0 ps
+     - 33.1 and 62.3 ps
+   * - Latest input port register against the reference
+     - up to +20.4 ps
+     - -5.7 ps at most
+     - -57.6 to +9.9 ps (core 5 the latest)
+
+At the typical and fast corners Run 29's mean insertion is 786.7 and 660.1 ps. With the port
+registers early, sign-off meets hold at every corner on Run 29, although core 5's latest port
+register comes 9.9 ps after the reference. The rebuilt steering's hubs, whose
+registers stand on dense leaves inside the hub regions, are clocked 50 to 80 ps after the other
+units, which is most of Run 29's spread (runs/r33_top_signoff_slack.rst); balancing the hubs' leaves
+is the next clock change.
 
 Scan chains are stitched by location before the tree exists (see Scan), and ordered again once it
 stands.
