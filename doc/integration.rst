@@ -10,28 +10,42 @@ Masan-SC interface; this note gives what the chip needs to place, connect, time 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels from the finished layouts into ``build/handoff``.
+The block ships in two revisions. The base is the design as frozen. The ECO revision adds the two
+functional changes of Masan-SC interface (First functional change, in the slice, and the
+``force_mru`` bit of the policy register, at the top) as edits of the base's routed layouts, so
+both revisions share the outline, pins, supply grid, clock tree and every base cell's place.
+``make handoff`` writes the views of both into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 40 60
 
    * - File
      - Contents
-   * - ``stash_cache/stash_cache.gds``
+   * - ``base/stash_cache/stash_cache.gds``
      - the top's layout with the six slices' layout merged in
-   * - ``stash_cache/stash_cache.v``
+   * - ``base/stash_cache/stash_cache.v``
      - the top's final netlist, with the slices as instances of ``cache_slice``
-   * - ``stash_cache/stash_cache.spef``
-     - the top's parasitics from the layout flow's extraction
-   * - ``stash_cache/stash_cache_func.sdc``, ``stash_cache_shift.sdc``
+   * - ``base/stash_cache/stash_cache_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the top's parasitics for each corner, from sign-off's extraction
+   * - ``base/stash_cache/stash_cache_func.sdc``, ``_shift.sdc``
      - the constraints of the two modes
-   * - ``cache_slice/cache_slice.gds``, ``.v``, ``.spef``, ``_func.sdc``, ``_shift.sdc``
+   * - ``base/cache_slice/cache_slice.gds``, ``.v``, ``_SS.spef`` to ``_FF.spef``, ``_func.sdc``,
+       ``_shift.sdc``
      - the same for the slice
-   * - ``cache_slice/cache_slice.lef``
+   * - ``base/cache_slice/cache_slice.lef``
      - the slice's abstract, used by the top
-   * - ``cache_slice/cache_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``base/cache_slice/cache_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - the slice's timing views, each written in a session of its own corner
+   * - ``eco/stash_cache/``, ``eco/cache_slice/``
+     - the same views of the ECO revision; its top places the edited slice
+   * - ``eco/scripts/``
+     - the patches of both changes (RTL, testbench, and the slice's constraints) and the scripts
+       that build the edits: ``eco1.tcl`` and ``eco2.tcl`` on the routed databases, and the
+       scripts that find the changed cones and count the added and moved instances
+
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same
+resistances and capacitances; the corners differ in their libraries only.
 
 The SRAMs are the kit's ``fakeram`` macros, which have no layout. The GDS holds them as empty cells
 of the right size, and the chip must replace them with the real memories' layouts. Until then a
@@ -78,13 +92,12 @@ the supply, the top's cells drawing their own current and each slice drawing its
 pins, spread as the slice's cells and memories draw it. It gives the worst drop at the slices' pins
 and at the top's cells, each against 2.0%, and the slice's own worst drop from the slice's sign-off
 run beside them. A cell inside a slice sees the top's drop at the M6 pins nearest it plus the
-slice's own drop, so the sum of the two worst figures bounds the drop at any slice cell. On Run 17's
-grid the slices' pins read 3.20% (``VDD``) and 3.12% (``VSS``), over the share, at the tag and
-recency memories. The grid of commit 2bebed3, with M8 pairs every 10 um and M7 straps every 5.4 um
-over the slices, reads 1.10% and 1.12%, and 1.72% and 1.74% with the slice's 0.62% added (Run 23,
-on the rebuilt floorplan, not yet routed). Sign-off's own IR figure of the top (7.57% on ``VDD``)
-draws each slice's whole current at the middle of the slice's M6 straps, and is not the drop that the
-layout has.
+slice's own drop, so the sum of the two worst figures bounds the drop at any slice cell. On the
+routed top of Run 29, whose grid has M8 pairs every 10 um and M7 straps every 5.4 um over the
+slices, the slices' pins read 1.18% (``VDD``) and 1.14% (``VSS``), the top's cells 0.92% and
+0.91%, and the sums with the slice's own 0.62% are 1.80% and 1.76%, within the block's 3% (Run 34).
+Sign-off's own IR figure of the top (7.57% on ``VDD`` at Run 17) draws each slice's whole current
+at the middle of the slice's M6 straps, and is not the drop that the layout has.
 
 Clocks and port timing
 ======================
@@ -94,33 +107,36 @@ is distributed inside the block; the chip delivers it at the pin with a sharp ed
 
 Every port's budget (core 430 ps, stash 475 ps, fabric 380 ps, ring 4 ns) is counted from the mean
 clock arrival at the block's registers, not from the clock pin. The chip must therefore add the
-block's insertion delay when it times paths to and from the ports. The insertion delays below are
-those of Run 17, read by ``make clock-report-stash_cache``.
+block's insertion delay when it times paths to and from the ports. The delays below are those of
+the base's layouts (the top of Run 29 and the slice of Run 22), read by ``make
+clock-report-stash_cache`` and ``make clock-report-cache_slice``. The ECO revision keeps the tree,
+and its new register hangs on an existing leaf.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 40 20 20 20
 
    * - Mean insertion delay
      - slow
      - typical
      - fast
    * - ``clk``, top registers
-     - 959.2 ps
-     - 743.9 ps
-     - 622.2 ps
+     - 1,009.9 ps
+     - 786.7 ps
+     - 660.1 ps
    * - ``ring_clk``
-     - 255.5 ps
-     - 202.8 ps
-     - 172.5 ps
+     - 235.0 ps
+     - 185.5 ps
+     - 157.0 ps
    * - ``clk`` inside a slice, from its pin
-     - 386.0 ps
-     -
-     -
+     - 386.2 ps
+     - 281.5 ps
+     - 222.2 ps
 
-The figure inside a slice is that of the slice's own run (Run 5). Timing the block in the chip with
-the hand-off views needs the flat netlists and parasitics of both levels, as ``make flat-timing``
-does, or the slice's Liberty views one corner at a time.
+At the slow corner the top's register arrivals spread from 965.9 to 1,081.8 ps between the 5th and
+95th percentiles. Timing the block in the chip with the hand-off views needs the flat netlists and
+parasitics of both levels, as ``make flat-timing`` does, or the slice's Liberty views one corner at
+a time.
 
 Resets
 ======
@@ -138,12 +154,30 @@ All flops but the synchronizers' are scan flops on 52 chains, each on its own ``
 ``ring_clk`` flops and is timed on that clock. In shift mode both clocks run at 100 MHz with
 ``scan_en`` high, and the tester drives and samples every port 2 ns from the clock edge.
 ``scan_en`` also enables every clock gate. The chains are ordered by location and clock leaf, so the
-chip's pattern tool must read their order from the final netlist.
+chip's pattern tool must read their order from the final netlist. In the base the top's chains 48
+to 50 hold 11,649 flops each and chain 51 holds 102 (``make scan-shift``, Run 33).
+
+The ECO revision
+================
+
+The ECO revision differs from the base in two rules, each specified in Masan-SC interface: a stash
+line that hits a line still marked stash-unread keeps its rank (First functional change), and bit 0
+of the policy register, ``force_mru``, written over the ring, holds every follower set at MRU
+insertion while it is set (Replacement and set dueling). Its reset value is 0, which gives the
+base's behaviour.
+
+Both changes are edits of the routed base, so the revision has the base's outline, pins, supply
+grid and clock tree, and every base cell stands where it stood. The slice gains 91 cells and 29 of
+its cells change size (Run 31); the top gains 61 cells, and the new flop hangs on an existing leaf
+of the ``clk`` tree and lengthens top chain 49 to 11,650 flops (Run 32). The chip integrates the
+revision with the ``eco/`` views in place of the ``base/`` ones, all of them together: the ECO top's
+timing and layout assume the edited slice.
 
 State at hand-off
 =================
 
-The block is not signed off. The slice passes a whole sign-off run (Run 14). The top misses setup at
-the slow corner on its long paths along the strip, misses hold at the fast corner on some port
-inputs, and its global routing is over the router's capacity in the middle of the north band. Each
-miss, with its figure and the run that gave it, stands in ``signoff/pending`` and in the README.
+The block is not signed off. The slice passes a whole sign-off run (Run 22), and so does the edited
+slice of the ECO revision (Run 31). The top meets hold at every corner but misses setup at the slow
+corner by 200.2 ps on the paths between its two steering hubs and at the fabric port, and its global
+routing is over the router's capacity at the hubs' inner edges (Runs 30 and 33). Each miss, with
+its figure and the run that gave it, stands in ``signoff/pending`` and in the README.
