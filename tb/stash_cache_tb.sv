@@ -2375,6 +2375,123 @@ module stash_cache_tb;
              sorted.size(), sorted[sorted.size() - 1].answered - sorted[0].answered + 1, longest);
   endtask
 
+  localparam int PAIR_SET = 61;
+
+  // the one of two cores that comes first after the last winner, in core order
+  function automatic int next_after(int last, int first, int second);
+    return (first - last + CORES - 1) % CORES < (second - last + CORES - 1) % CORES ? first : second;
+  endfunction
+
+  // Two cores read from one idle bank in the same cycle, one cycle after a single read of a third core
+  // or of one of the two, so the arbiter holds that core as its last winner. The core that comes first
+  // after the last winner, in core order, is granted first and answered first. Every pair of cores
+  // meets, where it exists, a last winner below both, the lower core itself and core 7, so that each
+  // term of the round robin decides some pair.
+  task automatic arbiter_pairs();
+    line_t lines[UNITS];
+    core_op leaders[$];
+    core_op firsts[$];
+    core_op seconds[$];
+    core_op op;
+    int last;
+    int first;
+    int beat;
+    int checked;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      lines[unit] = make_line(unit, PAIR_SET, 0, 'h3400);
+      op = core_request(unit % CORES, lines[unit], 0, 1'b0);
+    end
+    wait_quiet(3000);
+
+    // One trial every three cycles, queued between clock edges so that the agents take it at the next
+    // edge. A core's second read waits one cycle less when it also leads. The banks take turns with a
+    // gap, so that no port has answers of two banks to merge.
+    beat = 0;
+    @(negedge clk);
+    for (int unit = 0; unit < UNITS; unit++) begin
+      for (int low = 0; low < CORES - 1; low++)
+        for (int high = low + 1; high < CORES; high++)
+          for (int state = 0; state < 3; state++) begin
+            last = state == 0 ? low - 1 : (state == 1 ? low : CORES - 1);
+            if (last < 0)
+              continue;
+            first = next_after(last, low, high);
+            leaders.push_back(core_request(last, lines[unit], beat % BEATS, 1'b0));
+            op = core_request(first, lines[unit], (beat + 1) % BEATS, 1'b0);
+            op.delay = first == last ? 0 : 1;
+            firsts.push_back(op);
+            op = core_request(first == low ? high : low, lines[unit], (beat + 2) % BEATS, 1'b0);
+            op.delay = op.core == last ? 0 : 1;
+            seconds.push_back(op);
+            beat++;
+            repeat (3) @(negedge clk);
+          end
+      repeat (16) @(negedge clk);
+    end
+    wait_quiet(3000);
+
+    checked = 0;
+    foreach (firsts[i]) begin
+      if (firsts[i].answered < 0 || seconds[i].answered < 0) begin
+        fail($sformatf("bank %0d: reads of cores %0d and %0d after a read of core %0d not answered", unit_of(firsts[i].line),
+                       firsts[i].core, seconds[i].core, leaders[i].core));
+        break;
+      end
+      if (firsts[i].accept != seconds[i].accept || leaders[i].accept != firsts[i].accept - 1) begin
+        fail($sformatf("bank %0d: reads of cores %0d and %0d accepted at %0d and %0d, the read of core %0d at %0d",
+                       unit_of(firsts[i].line), firsts[i].core, seconds[i].core, firsts[i].accept, seconds[i].accept,
+                       leaders[i].core, leaders[i].accept));
+        break;
+      end
+      if (firsts[i].answered >= seconds[i].answered) begin
+        fail($sformatf("bank %0d: after core %0d, core %0d is answered at %0d and core %0d at %0d", unit_of(firsts[i].line),
+                       leaders[i].core, firsts[i].core, firsts[i].answered, seconds[i].core, seconds[i].answered));
+        break;
+      end
+      checked++;
+    end
+    $display("review: %0d pairs of reads in one cycle granted in round-robin order", checked);
+  endtask
+
+  // Stash lines over every base-4 digit of the line address. The slice comes from the sum of the
+  // sixteen digits modulo 3, so each port sends, for every digit, a line with that digit at each of
+  // its values and the other bits at random. A line written into a wrong slice would miss, so every
+  // beat is read back and no read may leave fabric_out. Each line has a set of a bank to itself, so
+  // that none evicts another.
+  task automatic residue_lines();
+    stash_item items[$];
+    bit taken[UNITS * SETS];
+    line_t line;
+    core_op op;
+    longint reads_before;
+    int values;
+    for (int port = 0; port < STASH_PORTS; port++)
+      for (int digit = 0; digit < 16; digit++) begin
+        values = digit == 15 ? 2 : 4;
+        for (int value = 0; value < values; value++) begin
+          do begin
+            line = LINE_W'(stimulus.next());
+            if (digit == 15)
+              line[30] = value[0];
+            else
+              line[2 * digit +: 2] = value[1:0];
+          end while (taken[unit_of(line) * SETS + set_of(line)]);
+          taken[unit_of(line) * SETS + set_of(line)] = 1'b1;
+          items.push_back(stash_request(port, line));
+        end
+      end
+    wait_quiet(5000);
+
+    reads_before = fabric_read_count;
+    foreach (items[i])
+      for (int beat = 0; beat < BEATS; beat++)
+        op = core_request((i + beat) % CORES, items[i].line, beat, 1'b0);
+    wait_quiet(5000);
+    if (fabric_read_count != reads_before)
+      fail($sformatf("%0d reads of stash lines over every address digit leave fabric_out", fabric_read_count - reads_before));
+    $display("review: %0d stash lines over every address digit read back with no fabric read", items.size());
+  endtask
+
   // the cases that the design reviews found
   task automatic test_review();
     line_t lines[$];
@@ -2607,6 +2724,10 @@ module stash_cache_tb;
     set_fabric(100, 6, 20, 1);
     merge_burst(1, 2, 9, 'h2900);
     merge_burst(6, 4, 7, 'h2a00);
+
+    // round robin of every bank arbiter, and the slice hash of every address digit
+    arbiter_pairs();
+    residue_lines();
 
     read_back(lines);
     check_registers(1'b1);
