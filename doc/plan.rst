@@ -1457,7 +1457,8 @@ it stands, through the top's testbench.
      - Each reset alone and both together in mid-traffic, at their minimum lengths, in each cycle
        of a ring access crossing into ``clk``, and an access in the first cycle after each reset.
    * - ``review``
-     - The failing cases of Masan-SC design review.
+     - The failing cases of Masan-SC design review, then two reads in one cycle at each bank
+       arbiter after each kind of last winner, and stash lines over every digit of the address.
    * - ``replacement``
      - The rank rules in the leader and follower sets, and the selector driven to both ends.
    * - ``protocol``
