@@ -319,7 +319,8 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - as Run 29
 
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
-`r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run) and
-`r06 <r06_top_clock.rst>`_ (the top's clock spine). Of the pictures, ``cache_slice_place.png`` is of
+`r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run),
+`r06 <r06_top_clock.rst>`_ (the top's clock spine) and `r34 <r34_mutant_survivors.rst>`_ (the
+mutant survivors of both levels). Of the pictures, ``cache_slice_place.png`` is of
 run r04, ``stash_cache_place.png`` of run r28, ``cache_slice_final.png`` of run r05,
 ``stash_cache_final.png`` of run r17 and ``r30_top_congestion.png`` of runs r29 and r30.
