@@ -85,33 +85,29 @@ reset-x-netlist: | build/cache_slice/results/1_2_yosys.v build/stash_cache/resul
 
 # Hand-off views of both revisions: each level's GDS, netlist, SPEF of each corner and SDC of each
 # mode, the slice's LEF and Liberty of each corner, and the functional changes' scripts and patches.
-# The SPEF files are sign-off's extraction, which the kit's single set of rules makes the same at
-# every corner.
+# The kit has one set of extraction rules, so the flow's one extraction serves every corner and the
+# corners' SPEF files are links to it.
 HANDOFF := build/handoff
-HANDOFF_RC := build/handoff_parasitics
 .PHONY: handoff signoff
 
-handoff_parasitics = mkdir -p $(HANDOFF_RC) && signoff run signoff/$(1).toml --only parasitics --out $(HANDOFF_RC)/$(1) \
-  > $(HANDOFF_RC)/$(1).log 2>&1 || (tail -20 $(HANDOFF_RC)/$(1).log; false)
-
-# revision, level, results, sign-off configuration, constraints folder
+# revision, level, results, constraints folder
 define handoff_level
 mkdir -p $(HANDOFF)/$(1)/$(2)
-$(call handoff_parasitics,$(4))
 cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v
-for corner in SS TT FF; do cp $(HANDOFF_RC)/$(4)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$corner.spef || exit 1; done
-cp $(5)/$(2)_func.sdc $(5)/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/
+cp $(3)/6_final.spef $(HANDOFF)/$(1)/$(2)/$(2)_SS.spef
+for corner in TT FF; do ln -f $(HANDOFF)/$(1)/$(2)/$(2)_SS.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$corner.spef || exit 1; done
+cp $(4)/$(2)_func.sdc $(4)/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/
 endef
 
 handoff: final abstract eco1 eco2
 	rm -rf $(HANDOFF)
-	$(call handoff_level,base,cache_slice,build/cache_slice/results,cache_slice,constraints)
+	$(call handoff_level,base,cache_slice,build/cache_slice/results,constraints)
 	cp build/cache_slice/results/cache_slice.lef build/cache_slice/results/cache_slice_*.lib $(HANDOFF)/base/cache_slice/
-	$(call handoff_level,base,stash_cache,build/stash_cache/results,stash_cache,constraints)
-	$(call handoff_level,eco,cache_slice,$(ECO1_LEVEL)/results,cache_slice_eco1,$(ECO1_SRC)/constraints)
+	$(call handoff_level,base,stash_cache,build/stash_cache/results,constraints)
+	$(call handoff_level,eco,cache_slice,$(ECO1_LEVEL)/results,$(ECO1_SRC)/constraints)
 	cp $(ECO1_LEVEL)/results/cache_slice.lef $(ECO1_LEVEL)/results/cache_slice_*.lib $(HANDOFF)/eco/cache_slice/
-	$(call handoff_level,eco,stash_cache,$(ECO2_RESULTS),stash_cache_eco2,constraints)
+	$(call handoff_level,eco,stash_cache,$(ECO2_RESULTS),constraints)
 	mkdir -p $(HANDOFF)/eco/scripts
 	cp -r eco/eco1 eco/eco2 flow/cache_slice/eco1.tcl flow/stash_cache/eco2.tcl \
 	  scripts/eco_cones.py scripts/eco2_cones.py scripts/eco_count.py scripts/eco2_count.py $(HANDOFF)/eco/scripts/

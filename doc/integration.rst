@@ -27,7 +27,7 @@ both revisions share the outline, pins, supply grid, clock tree and every base c
    * - ``base/stash_cache/stash_cache.v``
      - the top's final netlist, with the slices as instances of ``cache_slice``
    * - ``base/stash_cache/stash_cache_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - the top's parasitics for each corner, from sign-off's extraction
+     - the top's parasitics for each corner, from the layout flow's extraction
    * - ``base/stash_cache/stash_cache_func.sdc``, ``_shift.sdc``
      - the constraints of the two modes
    * - ``base/cache_slice/cache_slice.gds``, ``.v``, ``_SS.spef`` to ``_FF.spef``, ``_func.sdc``,
@@ -44,8 +44,11 @@ both revisions share the outline, pins, supply grid, clock tree and every base c
        that build the edits: ``eco1.tcl`` and ``eco2.tcl`` on the routed databases, and the
        scripts that find the changed cones and count the added and moved instances
 
-The kit has one set of extraction rules, so the three SPEF files of a level hold the same
-resistances and capacitances; the corners differ in their libraries only.
+The kit has one set of extraction rules, so one extraction serves every corner, and the three SPEF
+files of a level are links to the same file; the corners differ in their libraries only. Sign-off
+extracts with rules of its own and reads long M6 and M7 stages 8 to 21 ps slower than this
+extraction (Run 18), so a chip run with these files sees the block's long paths slightly faster
+than sign-off did.
 
 The SRAMs are the kit's ``fakeram`` macros, which have no layout. The GDS holds them as empty cells
 of the right size, and the chip must replace them with the real memories' layouts. Until then a
@@ -95,7 +98,7 @@ run beside them. A cell inside a slice sees the top's drop at the M6 pins neares
 slice's own drop, so the sum of the two worst figures bounds the drop at any slice cell. On the
 routed top of Run 29, whose grid has M8 pairs every 10 um and M7 straps every 5.4 um over the
 slices, the slices' pins read 1.18% (``VDD``) and 1.14% (``VSS``), the top's cells 0.92% and
-0.91%, and the sums with the slice's own 0.62% are 1.80% and 1.76%, within the block's 3% (Run 34).
+0.91%, and the sums with the slice's own 0.62% are 1.80% and 1.76%, within the block's 3% (Run 35).
 Sign-off's own IR figure of the top (7.57% on ``VDD`` at Run 17) draws each slice's whole current
 at the middle of the slice's M6 straps, and is not the drop that the layout has.
 
