@@ -339,6 +339,17 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - 0 (router); sign-off's DRC not run
      - as Run 29
 
+   * - `r35 <r35_top_ir_drc.rst>`_
+     - ``stash_cache``
+     - static drop on Run 29 (the project's spread-current check and sign-off's ir); sign-off's DRC
+       started and stopped
+     - as Run 33
+     - as Run 33
+     - as Run 33
+     - as Run 29
+     - not read (DRC stopped)
+     - as Run 29
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run),
 `r06 <r06_top_clock.rst>`_ (the top's clock spine) and `r34 <r34_mutant_survivors.rst>`_ (the
