@@ -90,15 +90,17 @@ One end that the change touches misses. Slice 5's follower register, the farthes
 selector through the new term of ``force_mru`` and reads -0.5 ps at the slow corner, against
 +15.6 ps on the base; the other changed ends keep 63 to 582 ps. The term is one AO21x1 of the
 regular threshold, copied from synthesis, which takes 41.3 ps at the end of the selector's
-1,000 um line (timed on sign-off's extraction of the edited top):
+line along the strip:
 
 .. code-block:: text
 
    long_wire_4194/Y (BUFx12f_ASAP7_75t_L)       35.5   1790.4 v
    eco2_c54/A2 (AO21x1_ASAP7_75t_R)             14.0   1804.4 v
    eco2_c54/Y (AO21x1_ASAP7_75t_R)              41.3   1845.7 v
-   u_duel_selector.follower_rank5[5]$_DFF_P_/D         1845.8 v    slack -0.7 The edit's repair had met it on
-the flow's estimate. A second build with the repair aimed 25 ps above the clock changed no cell,
+   u_duel_selector.follower_rank5[5]$_DFF_P_/D         1845.8 v    slack -0.7
+
+This reading, made with the layout tool's timer on sign-off's SPEF, gives -0.7 ps against the
+-0.5 ps of sign-off's own check. The edit's repair had met the end on the flow's estimate. A second build with the repair aimed 25 ps above the clock changed no cell,
 because the repair stops at the base's failing ends before it reaches this one, so that setting was
 dropped. The end is listed in ``signoff/pending``; sizing the new term's cells by the changed ends'
 own slack (an AO21x2 of the low threshold there) is the next change to the edit.
