@@ -1,6 +1,6 @@
 # Clock arrival at every register of a finished level, with its cell and place, for finding where
 # the spread of the tree comes from.
-#   VIEW_LIBS="..." DB=6_final.odb SPEF=6_final.spef SDC=... OUT=arrivals.tsv  laypnr clock_arrivals.tcl
+#   VIEW_LIBS="..." DB=6_final.odb SPEF=6_final.spef SDC=... OUT=arrivals.tsv, in a layout session
 
 foreach name {VIEW_LIBS DB SPEF SDC OUT} {
   if {![info exists ::env($name)]} {

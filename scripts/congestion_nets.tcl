@@ -4,7 +4,7 @@
 # the pairs of units that it joins, weighted by the gcells' overflow. A unit is the instance path
 # up to its last u_ name, with the half of the strip for cores and halves (gen_half[east].u_send_track);
 # a slice pin counts as slice, a top port as port.
-#   DB=...odb REPORT=congestion.rpt WINDOW="x1 y1 x2 y2" (um) OUT=file  laypnr congestion_nets.tcl
+#   DB=...odb REPORT=congestion.rpt WINDOW="x1 y1 x2 y2" (um) OUT=file, in a layout session
 
 foreach name {DB REPORT WINDOW OUT} {
   if {![info exists ::env($name)]} {

@@ -1,6 +1,6 @@
 # Nets whose pins lie on both sides of a vertical cut through a band, and the band's horizontal
 # tracks on the routing layers, for each cut named.
-#   DB=...odb BAND="y1 y2" CUTS="x ..." (um)  laypnr cut_count.tcl
+#   DB=...odb BAND="y1 y2" CUTS="x ..." (um), in a layout session
 
 foreach name {DB BAND CUTS} {
   if {![info exists ::env($name)]} {
