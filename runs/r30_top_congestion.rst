@@ -9,6 +9,7 @@ of Run 29 to find out why. ``scripts/congestion_nets.tcl`` takes every net that 
 congestion report names in a window, follows it through buffers and inverters to the cells at its
 ends, and weights each pair of units by the overflow of the gcells that it crosses.
 ``scripts/cut_count.tcl`` counts the nets with pins on both sides of a vertical cut through the band.
+``make congestion-nets`` runs both on the windows and cuts below.
 
 What crosses the hot gcells
 ---------------------------

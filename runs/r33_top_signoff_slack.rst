@@ -81,8 +81,8 @@ Clock
 
 The spread at the slow corner is 115.9 ps, against 35.7 ps in Run 26 on the steering before the
 rebuild, with the same clock scripts. Read register by register on the flow's extraction
-(``scripts/clock_arrivals.tcl``, which counts from the clock port and so reads about 50 ps above
-the report), the late registers are those of the north hubs:
+(``make clock-arrivals``, which counts from the clock port and so reads about 50 ps above the
+report) and grouped by unit, the late registers are those of the north hubs:
 
 .. list-table::
    :header-rows: 1

@@ -108,3 +108,32 @@ ir-slices-fails:
 	  > build/ir_slices_fails/check.log
 	grep "VDD slice pins .* worst u_slice4 .* FAIL" build/ir_slices_fails/check.log
 	rm build/ir_slices_fails/grid.def
+
+# The units whose nets run through the overflowing gcells at the hubs' inner edges, the nets at cuts
+# of the north band, and each register's clock arrival at the slow corner (Runs 30 and 33)
+CONGESTION_OUT := build/congestion
+.PHONY: congestion-nets clock-arrivals
+congestion-nets: | build/stash_cache/results/5_1_grt.odb
+	mkdir -p $(CONGESTION_OUT)
+	for window in "west 680 228 770 360" "east 1250 228 1400 360"; do \
+	  set -- $$window; \
+	  DB=$(CURDIR)/build/stash_cache/results/5_1_grt.odb WINDOW="$$2 $$3 $$4 $$5" OUT=$(CURDIR)/$(CONGESTION_OUT)/$$1.txt \
+	    REPORT=$(CURDIR)/build/stash_cache/reports/congestion_post_repair_timing.rpt \
+	    $(LAYPNR) -exit -no_splash -threads 2 scripts/congestion_nets.tcl > $(CONGESTION_OUT)/$$1.log 2>&1 \
+	    || { tail -5 $(CONGESTION_OUT)/$$1.log; exit 1; }; \
+	  head -8 $(CONGESTION_OUT)/$$1.txt; \
+	done
+	DB=$(CURDIR)/build/stash_cache/results/5_1_grt.odb BAND="228.2 358.0" \
+	  CUTS="560 650 700 730 760 900 1018 1150 1280 1310 1386 1480" \
+	  $(LAYPNR) -exit -no_splash -threads 2 scripts/cut_count.tcl > $(CONGESTION_OUT)/cuts.log 2>&1 \
+	  || { tail -5 $(CONGESTION_OUT)/cuts.log; exit 1; }
+	grep "^cut_count" $(CONGESTION_OUT)/cuts.log
+
+clock-arrivals: | build/stash_cache/results/6_final.gds
+	mkdir -p $(CONGESTION_OUT)
+	VIEW_LIBS="$(slow_libs) $(MACRO_LIBS) $(abspath build/cache_slice/results/cache_slice_slow.lib)" \
+	  DB=$(CURDIR)/build/stash_cache/results/6_final.odb SPEF=$(CURDIR)/build/stash_cache/results/6_final.spef \
+	  SDC=$(CURDIR)/constraints/stash_cache_func.sdc OUT=$(CURDIR)/$(CONGESTION_OUT)/arrivals_slow.tsv \
+	  $(LAYPNR) -exit -no_splash -threads 2 scripts/clock_arrivals.tcl > $(CONGESTION_OUT)/arrivals.log 2>&1 \
+	  || { tail -5 $(CONGESTION_OUT)/arrivals.log; exit 1; }
+	tail -1 $(CONGESTION_OUT)/arrivals.log
