@@ -56,6 +56,8 @@ Checks
      - Result
    * - Cells against the base (``make eco1-count``)
      - 91 added, 0 removed, 29 resized, 0 moved: 120 of at most 300; supply grid unchanged
+   * - The count seen to fail (``make eco1-count-fails``)
+     - fails on a copy with bank 0's stash queue moved and on one with a strap of the grid moved
    * - Edited netlist against the patched RTL (``make equiv-eco1``)
      - equivalent, in 13 s
    * - Base netlist against the base RTL (``make equiv-cache_slice``, Run 29)

@@ -45,10 +45,14 @@ Checks
    * - Instances against the base (``make eco2-count``)
      - 241 added (61 cells, 180 fill), 101 removed (15 cells, 86 fill), none moved or resized:
        241 of at most 300
+   * - The count seen to fail (``make eco2-count-fails``)
+     - 542 against the limit of 300 on a copy with 301 cells moved one site
    * - Edited netlist against the patched RTL, slices as black boxes (``make eco2-equiv``)
-     - equivalent, in 44 s
+     - equivalent, in 44 s; NOT-EQUIVALENT on a copy with one gate of a cone changed (``make
+       eco2-equiv-fails``, at ``u_slice0.follower_rank5``)
    * - The ECO revision's testbench in the four-state simulator (``make eco2-bench``)
-     - 12 of 12 runs pass, on the RTL with both changes
+     - 12 of 12 runs pass, on the RTL with both changes; the replacement run fails on a copy whose
+       followers ignore the policy register (``make eco2-bench-fails``)
    * - Scan shift of the edited top and the edited slice (``make eco2-scan-shift``)
      - 52 of 52 chains shift; chain 49 holds 11,650 flops
    * - Flow's final report, slow corner
