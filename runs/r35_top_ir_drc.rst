@@ -68,3 +68,20 @@ session. After 50 minutes it had checked 284 of about 1,469 windows, which put i
 session, so it was stopped and its 15 GB of windows removed. The two DRC ``tool:`` rows therefore
 still rest on the deck's run of Run 19, on the steering before the rebuild, and ``make
 drc-macro-markers`` was not run on the new layout.
+
+The slice's whole run
+---------------------
+
+So that a later reading of the top's drop finds the slices' power, the slice of Run 22 was signed
+off whole again with the testbench as it now stands (``signoff run signoff/cache_slice.toml -j 10
+--record``, 47 minutes):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1875 s
+   figures: ... bench_hit_latency_cycles=12 ... power_mw=200.79 ... setup_slack_ns=0.015501 hold_slack_ns=0.012487
+   SIGNOFF PASS cache_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures replace the slice's in ``runs/signoff.csv``, whose bench figures still came from the
+steering before the rebuild (a read hit in 11 cycles). The top's IR check was not run again after
+it.

@@ -1,10 +1,10 @@
 name,figure,value
 cache_slice,bench_beats_per_kcycle,10000
-cache_slice,bench_cycles,5668
-cache_slice,bench_hit_latency_cycles,11
+cache_slice,bench_cycles,5685
+cache_slice,bench_hit_latency_cycles,12
 cache_slice,bench_init_cycles,260
-cache_slice,bench_window_end_ns,5072
-cache_slice,bench_window_start_ns,2216
+cache_slice,bench_window_end_ns,5082
+cache_slice,bench_window_start_ns,2226
 cache_slice,cell_area_um2,7284.96
 cache_slice,core_area_um2,49070.8
 cache_slice,die_area_um2,56556.2
@@ -13,7 +13,7 @@ cache_slice,exceptions,7
 cache_slice,hold_slack_ns,0.012487
 cache_slice,max_delays_ns,2.756
 cache_slice,period_ns,0.952
-cache_slice,power_mw,201.179
+cache_slice,power_mw,200.794
 cache_slice,setup_slack_ns,0.015501
 cache_slice,synth_cells,26574
 cache_slice,timed_endpoints,54156
