@@ -147,7 +147,9 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through synchronizers inside
 the block. Their minimum lengths, what each does alone, and the initialization that follows
 ``rst_n`` are given in Masan-SC interface, Resets. No port accepts a transfer until initialization
-has ended.
+has ended. At power-up, ``ring_rst_n`` must be asserted before ``rst_n`` is released, with
+``ring_clk`` running while it is low, because until then the ring side of the configuration
+handshake can present an access from its power-up state, which the ``clk`` side then performs.
 
 Test
 ====

@@ -346,15 +346,15 @@ The node registers each frame for one ``ring_clk`` cycle and forwards it, so ``r
   the output slot idle, and the node performs the access in the ``clk`` domain. When the access is
   complete, the node sends the frame back with response 1, busy 0 and as data the register's value
   after the access. For a read this is the read data, and for a write the value now held, which is
-  the old value if the write was ignored. The response goes out in the first ring cycle in which no
-  frame is being forwarded.
+  the old value if the write was ignored.
 * While an access is in progress, from taking its frame off the ring until sending its response and
-  until the handshake into ``clk`` has returned to idle, another frame for this node is forwarded at
-  once with response 1 and busy 1 and is not performed. The ring master retries it.
+  until the handshake into ``clk`` has returned to idle, at most one ``ring_clk`` cycle after the
+  response leaves, another frame for this node is forwarded at once with response 1 and busy 1 and
+  is not performed. The ring master retries it.
 
-An access takes about 6 to 10 ``ring_clk`` cycles, most of them in the synchronizers of the
-handshake. An access that meets a reset of ``rst_n`` completes at least 64 ``clk`` cycles after the
-release (see Resets).
+The response is ready at most 10 ``ring_clk`` cycles after the edge that takes the frame, and leaves
+in the first ring cycle after that in which no frame is forwarded. An access that meets a reset of
+``rst_n`` completes at least 64 ``clk`` cycles after the release (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -578,13 +578,15 @@ were accepted.
      - Round robin between the core queue and the stash queue.
    * - Several banks hold responses for one core port
      - One response a cycle goes to the port and the others wait in their banks or in the port's
-       merge. None is lost, and the order between banks is free. Responses from banks in both
-       halves share the port, and neither half waits more than a few cycles while the other
-       streams.
+       merge. None is lost, and the order between banks is free. When both halves hold responses
+       for the port, the port takes one a cycle and the halves take turns.
    * - ``fabric_out_ready`` stays low
      - Reads and write-backs wait in each bank's order, and fills are still accepted in each cycle.
        A bank whose queue head needs an eviction entry or a miss-status entry stops at that head,
-       and the requests behind it wait. Hits in other banks go on.
+       and the requests behind it wait. Hits in other banks go on, except those of a core whose
+       request to the stopped bank waits at the head of its lane once that bank's miss-status
+       entries, core queue and request stage are full. That core's later requests wait behind it
+       in its lane and relay.
    * - Fill beats of several reads interleave
      - Accepted in any interleaving.
    * - A stash port has no credit left
@@ -603,8 +605,9 @@ Each reset is asserted asynchronously and released on a clock edge of its domain
 transfer while the logic behind it is in reset. While ``rst_n`` is low, ``coreN_req_ready``,
 ``coreN_rsp_valid``, ``stashS_credit``, ``fabric_out_valid`` and ``fabric_in_ready`` are low, and
 they fall as soon as ``rst_n`` falls, each gated by the reset synchronizer of its own region. While
-``ring_rst_n`` is low, frames on ``ring_in`` are ignored and ``ring_out_valid`` is low from the
-first ``ring_clk`` edge after ``ring_rst_n`` falls.
+``ring_rst_n`` is low, and at the first two ``ring_clk`` edges that sample it high, frames on
+``ring_in`` are ignored. ``ring_out_valid`` is low from the first ``ring_clk`` edge after
+``ring_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -630,8 +633,8 @@ first ``ring_clk`` edge after ``ring_rst_n`` falls.
        lost. After the release the ring side starts a new access only once the ``clk`` side's
        acknowledge is low again.
    * - both
-     - Each domain behaves as for its reset alone. The two may be asserted and released in any
-       order.
+     - Each domain behaves as for its reset alone. Once both have been applied at power-up as
+       described below, the two may be asserted and released in any order.
 
 .. list-table::
    :header-rows: 1
@@ -646,6 +649,10 @@ first ``ring_clk`` edge after ``ring_rst_n`` falls.
 
 Four cycles give one edge that clears the synchronously reset state, two edges that flush the
 synchronizer stages, which have no reset, and one edge of margin.
+
+At power-up, ``ring_rst_n`` must be asserted before ``rst_n`` is released, with ``ring_clk``
+running while it is low, because until then the ring side of the configuration handshake can
+present an access from its power-up state, which the ``clk`` side then performs.
 
 After ``rst_n`` is released, each bank walks its 64 sets, and the fabric side accepts and drops all
 fill beats for a drain window of 256 cycles after the top's synchronized reset ends. The window
