@@ -86,7 +86,7 @@ step lock signoff lock
 for level in cache_slice stash_cache; do
   (
     start=$SECONDS
-    signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/signoff_$level" \
+    signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage --out "build/ci/signoff_$level" \
       > "build/ci/function_$level.log" 2>&1
     echo "$? $((SECONDS - start))" > "build/ci/function_$level.status"
   ) &
@@ -121,7 +121,7 @@ done
 
 wait
 for level in cache_slice stash_cache; do
-  echo "=== function_$level: signoff run signoff/$level.toml --only lock,design,bench,mutants"
+  echo "=== function_$level: signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage"
   if [ -f "build/ci/function_$level.status" ]; then
     read -r status seconds < "build/ci/function_$level.status"
   else
