@@ -1,6 +1,6 @@
 # Holds a placed layout to the floorplan and scan targets of its level.
 # usage: openroad -exit -no_init scripts/check_floorplan.tcl with env LEVEL, DEF, LEFS (space separated),
-# and optionally CONFIG (the level's flow settings) and SCAN_EXPECTED (1 once chains are stitched)
+# and optionally CONFIG (the level's flow settings)
 
 set level $::env(LEVEL)
 set failures 0
@@ -264,48 +264,144 @@ if {[info exists ::env(CONFIG)]} {
   result routing_layers [expr {$top_layer eq $wanted}] "top routing layer '$top_layer' (wanted $wanted)"
 }
 
-# scan chains: every scan_in pin leads to its scan_out pin through scan flops
-if {[info exists ::env(SCAN_EXPECTED)] && $::env(SCAN_EXPECTED)} {
-  set chains [expr {$level eq "cache_slice" ? 8 : 52}]
-  set broken {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      lappend broken $chain
+# The stops of a chain that a net reaches through buffers and inverters: a flop's scan input, a
+# slice's scan_in pin or a scan_out port. Other loads of a flop's output are its function.
+proc scan_stops {net} {
+  set stops {}
+  set frontier [list $net]
+  set seen [dict create]
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set net [$bterm getNet]
-    set hops 0
-    set reached 0
-    while {$hops < 100000} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-          break
-        }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out\[[0-9]+\]$} [$bterm getName]]} {
+        lappend stops [list port [$bterm getName]]
       }
-      if {$next eq ""} {
-        foreach out [$net getBTerms] {
-          if {[$out getName] eq "scan_out\[$chain\]"} {
-            set reached 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend stops [list flop $inst]
+      } elseif {[string match "BLOCK*" [$master getType]] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+        lappend stops [list slice $inst $index]
+      } elseif {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
           }
         }
-        break
       }
-      set qn [$next findITerm QN]
-      if {$qn eq "NULL" || [$qn getNet] eq "NULL"} {
-        break
-      }
-      set net [$qn getNet]
-      incr hops
-    }
-    if {!$reached} {
-      lappend broken $chain
     }
   }
-  result scan_chains [expr {[llength $broken] == 0}] "$chains chains, broken: [lrange $broken 0 7]"
+  return $stops
 }
+
+# The net that a chain goes on from after a stop: a flop's QN, or the slice's scan_out pin of the
+# same index, whose own chain the slice's check walks.
+proc scan_next {kind object index} {
+  if {$kind eq "flop"} {
+    set iterm [$object findITerm QN]
+  } else {
+    set iterm [$object findITerm "scan_out\[$index\]"]
+  }
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  $iterm getNet
+}
+
+# scan chains: each scan_in pin reaches its own scan_out pin through scan flops and, at the top,
+# through the slices
+set chains [expr {$level eq "cache_slice" ? 8 : 52}]
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[[0-9]+\]$} [$bterm getName]]} {
+    incr scan_ports
+  }
+}
+set chained [dict create]
+set passed [dict create]
+set broken {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    puts "scan chain $chain has no scan_in port"
+    lappend broken $chain
+    continue
+  }
+  set net [$bterm getNet]
+  set where "scan_in\[$chain\]"
+  set stopped ""
+  while {$stopped eq ""} {
+    if {$net eq "NULL"} {
+      set stopped "at $where, which has no net"
+      break
+    }
+    set stops [scan_stops $net]
+    if {[llength $stops] == 0} {
+      set stopped "after $where, whose net reaches no scan input"
+      break
+    }
+    if {[llength $stops] > 1} {
+      set stopped "after $where, which forks to [llength $stops] scan inputs or ports"
+      break
+    }
+    lassign [lindex $stops 0] kind object index
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        set stopped "at $object after $where"
+      }
+      break
+    }
+    set name [$object getName]
+    if {$kind eq "flop"} {
+      if {[dict exists $chained $name]} {
+        set stopped "at $name, already on chain [dict get $chained $name]"
+        break
+      }
+      dict set chained $name $chain
+      set where "$name/QN"
+    } else {
+      set where "$name/scan_out\[$index\]"
+      if {[dict exists $passed $where]} {
+        set stopped "at $where, already on chain [dict get $passed $where]"
+        break
+      }
+      dict set passed $where $chain
+    }
+    set net [scan_next $kind $object $index]
+  }
+  if {$stopped ne ""} {
+    puts "scan chain $chain stops $stopped"
+    lappend broken $chain
+  }
+}
+if {[llength $broken]} {
+  set broken_text "[llength $broken] broken: [lrange $broken 0 7]"
+} else {
+  set broken_text "none broken"
+}
+result scan_chains [expr {[llength $broken] == 0 && $scan_ports == $chains}] \
+  "$chains chains ($scan_ports scan_in ports), [dict size $chained] flops, [dict size $passed] slice passes, $broken_text"
+
+# full scan: every scan flop lies on a chain
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    incr scan_flops
+  }
+}
+result scan_flops [expr {$scan_flops > 0 && [dict size $chained] == $scan_flops}] \
+  "[dict size $chained] of $scan_flops scan flops on a chain"
 
 puts "$checks checks, $failures failed"
 if {$failures} {

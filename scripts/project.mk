@@ -39,6 +39,20 @@ check-floorplan-fails: | build/cache_slice/results/3_place.def
 	  > build/check_floorplan_fails/check.log 2>&1
 	grep "macro_orientation *FAIL" build/check_floorplan_fails/check.log
 
+# The chain walk is seen to fail at each level on a layout with one chain cut, in the slice at a
+# flop's scan input and at the top between a slice's scan_out pin and its net.
+SCAN_FAILS := $(foreach level,$(LEVELS),check-floorplan-scan-fails-$(level))
+.PHONY: check-floorplan-scan-fails $(SCAN_FAILS)
+check-floorplan-scan-fails: $(SCAN_FAILS)
+$(SCAN_FAILS): check-floorplan-scan-fails-%: | build/%/results/3_place.def
+	mkdir -p build/check_scan
+	sed -f tests/cases/scan_chain_cut_$*.sed build/$*/results/3_place.def > build/check_scan/$*_cut.def
+	! cmp -s build/$*/results/3_place.def build/check_scan/$*_cut.def
+	! LEVEL=$* DEF=build/check_scan/$*_cut.def LEFS="$(lefs_$*)" CONFIG=flow/$*/config.mk \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > build/check_scan/$*_cut.log 2>&1
+	grep "^scan chain " build/check_scan/$*_cut.log
+	grep "scan_chains *FAIL .* 1 broken: [0-9]*$$" build/check_scan/$*_cut.log
+
 # The top's DRC markers of the rules below must all lie on pins of the kit's memories inside the
 # slices. Sign-off's top-level deck reads the memories in the slice's GDS, where they have no
 # layout, while the slice's own run draws them as their pins (signoff/pending, drc row).

@@ -1,0 +1,1 @@
+s/ ( u_slice3 scan_out\[5\] )//
