@@ -27,6 +27,21 @@ eq_strip_scan_out = perl -0777 -pe 's/(module\s+\w+\s*\()([^;]*?)(\);)/$$1 . joi
 # define the box and the checker then reads none of them.
 eq_hints = $(if $(blackboxes_$(1)),,hints: ['in/stages'])
 
+# Keys that let something off, and why:
+# - mode: replace frees the registers. Synthesis drops registers whose reads the RTL ties to 0 (six
+#   bits of the fabric egress stages), and every power-up of the netlist must act as one of the RTL.
+# - coarse_cells: true reads the reference as its writer gives it, in word-level cells, so the form of
+#   the reference's controls is not looked at; the netlist's controls are.
+# - constants: {scan_en: 0}. The function is proved in the functional mode; the scan shift has its
+#   own simulation through every chain and the floorplan check walks the chains.
+# - control_rule: off at a level with two clocks. The guard against pulses could not be met (Run 36):
+#   it wants each register beside two clocks paired with one that holds the same value, but the
+#   kit's flip-flops (DFFHQN, SDFH, DFFASRHQN) hold the complement of D. Pairing them one to one
+#   with polarity: either leaves the six dropped bits without partners, and with those folded by
+#   hand the scan inputs that layout stitches still read as possible pulses while scan_en is held
+#   at 0. Pulses on clocks, clears and at the crossing are therefore not judged by this proof;
+#   sign-off's crossings check judges the crossing.
+
 # job file of a level in folder $(2)
 define eq_job
 printf '%s\n' \
