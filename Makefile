@@ -85,36 +85,43 @@ reset-x-netlist: | build/cache_slice/results/1_2_yosys.v build/stash_cache/resul
 
 # Hand-off views of both revisions: each level's GDS, netlist, SPEF of each corner and SDC of each
 # mode, the slice's LEF and Liberty of each corner, and the functional changes' scripts and patches.
-# The kit has one set of extraction rules, so the flow's one extraction serves every corner and the
-# corners' SPEF files are links to it.
+# The parasitics handed over are those that sign-off extracted for each corner that it times, from
+# the runs under HANDOFF_SIGNOFF, so that a chip reads the block as it was signed off. The flow's
+# own extraction reads hold at the ports about 20 ps better (Masan-SC integration notes, Views).
 HANDOFF := build/handoff
+HANDOFF_SIGNOFF ?= build/signoff
+SPEF_CORNERS := SS TT FF
 .PHONY: handoff signoff
 
-# revision, level, results, constraints folder
+# revision, level, results, constraints folder, sign-off run
 define handoff_level
 mkdir -p $(HANDOFF)/$(1)/$(2)
 cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v
-cp $(3)/6_final.spef $(HANDOFF)/$(1)/$(2)/$(2)_SS.spef
-for corner in TT FF; do ln -f $(HANDOFF)/$(1)/$(2)/$(2)_SS.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$corner.spef || exit 1; done
+for corner in $(SPEF_CORNERS); do \
+  test $(HANDOFF_SIGNOFF)/$(5)/parasitics/$$corner.spef -nt $(3)/6_final.odb \
+    || { echo "no $$corner extraction of sign-off newer than $(3)/6_final.odb in $(HANDOFF_SIGNOFF)/$(5)"; exit 1; }; \
+  cp $(HANDOFF_SIGNOFF)/$(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$corner.spef || exit 1; \
+done
 cp $(4)/$(2)_func.sdc $(4)/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/
 endef
 
 handoff: final abstract eco1 eco2
 	rm -rf $(HANDOFF)
-	$(call handoff_level,base,cache_slice,build/cache_slice/results,constraints)
+	$(call handoff_level,base,cache_slice,build/cache_slice/results,constraints,cache_slice)
 	cp build/cache_slice/results/cache_slice.lef build/cache_slice/results/cache_slice_*.lib $(HANDOFF)/base/cache_slice/
-	$(call handoff_level,base,stash_cache,build/stash_cache/results,constraints)
-	$(call handoff_level,eco,cache_slice,$(ECO1_LEVEL)/results,$(ECO1_SRC)/constraints)
+	$(call handoff_level,base,stash_cache,build/stash_cache/results,constraints,stash_cache)
+	$(call handoff_level,eco,cache_slice,$(ECO1_LEVEL)/results,$(ECO1_SRC)/constraints,cache_slice_eco1)
 	cp $(ECO1_LEVEL)/results/cache_slice.lef $(ECO1_LEVEL)/results/cache_slice_*.lib $(HANDOFF)/eco/cache_slice/
-	$(call handoff_level,eco,stash_cache,$(ECO2_RESULTS),constraints)
+	$(call handoff_level,eco,stash_cache,$(ECO2_RESULTS),constraints,stash_cache_eco2)
 	mkdir -p $(HANDOFF)/eco/scripts
 	cp -r eco/eco1 eco/eco2 flow/cache_slice/eco1.tcl flow/stash_cache/eco2.tcl \
 	  scripts/eco_cones.py scripts/eco2_cones.py scripts/eco_count.py scripts/eco2_count.py $(HANDOFF)/eco/scripts/
 	find $(HANDOFF) -type f | sort | xargs ls -l
 
-# every level rebuilt to GDS, the sign-off command on each, then the project's own checks
-signoff: handoff
+# every level rebuilt to GDS, the sign-off command on each, the project's own checks, then the
+# hand-off views with sign-off's parasitics
+signoff: final abstract eco1 eco2
 	signoff run signoff/cache_slice.toml --out build/signoff/cache_slice
 	signoff run signoff/stash_cache.toml --out build/signoff/stash_cache
 	signoff run signoff/cache_slice_eco1.toml --out build/signoff/cache_slice_eco1
@@ -127,6 +134,7 @@ signoff: handoff
 	$(MAKE) drc-macro-markers ir-cells ir-slices
 
 	$(MAKE) signoff-eco2
+	$(MAKE) handoff
 
 # ECO 2's revision: the edit and its count, equivalence, scan shift and four-state testbench, then
 # the sign-off command on the edited top

@@ -27,7 +27,7 @@ both revisions share the outline, pins, supply grid, clock tree and every base c
    * - ``base/stash_cache/stash_cache.v``
      - the top's final netlist, with the slices as instances of ``cache_slice``
    * - ``base/stash_cache/stash_cache_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - the top's parasitics for each corner, from the layout flow's extraction
+     - the top's parasitics for each corner, as sign-off extracted them
    * - ``base/stash_cache/stash_cache_func.sdc``, ``_shift.sdc``
      - the constraints of the two modes
    * - ``base/cache_slice/cache_slice.gds``, ``.v``, ``_SS.spef`` to ``_FF.spef``, ``_func.sdc``,
@@ -44,11 +44,12 @@ both revisions share the outline, pins, supply grid, clock tree and every base c
        that build the edits: ``eco1.tcl`` and ``eco2.tcl`` on the routed databases, and the
        scripts that find the changed cones and count the added and moved instances
 
-The kit has one set of extraction rules, so one extraction serves every corner, and the three SPEF
-files of a level are links to the same file; the corners differ in their libraries only. Sign-off
-extracts with rules of its own and reads long M6 and M7 stages 8 to 21 ps slower than this
-extraction (Run 18), so a chip run with these files sees the block's long paths slightly faster
-than sign-off did.
+The SPEF files are those of sign-off's own extraction of each corner that it times, so a chip
+times the block on the parasitics that it was accepted on. ``make handoff`` copies them from the
+sign-off runs in ``build/signoff`` and stops if one is missing or older than its layout. The layout
+flow's extraction, which the flow's repair and reports use, is not handed over. It reads long M6
+and M7 stages 8 to 21 ps faster than sign-off (Run 18), and hold at stash port 1's inputs at the
+fast corner 21 to 22 ps better (Runs 18 and 21).
 
 The SRAMs are the kit's ``fakeram`` macros, which have no layout. The GDS holds them as empty cells
 of the right size, and the chip must replace them with the real memories' layouts. Until then a
