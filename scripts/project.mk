@@ -126,6 +126,12 @@ ir-slices-fails:
 # The units whose nets run through the overflowing gcells at the hubs' inner edges, the nets at cuts
 # of the north band, and each register's clock arrival at the slow corner (Runs 30 and 33)
 CONGESTION_OUT := build/congestion
+# worst slack of each port group in the top's sign-off timing tables, at each corner
+PORT_SIGNOFF ?= build/signoff/stash_cache
+.PHONY: port-budgets
+port-budgets:
+	python3 scripts/port_budgets.py $(PORT_SIGNOFF) --corner SS --corner TT --corner FF
+
 .PHONY: congestion-nets clock-arrivals
 congestion-nets: | build/stash_cache/results/5_1_grt.odb
 	mkdir -p $(CONGESTION_OUT)
