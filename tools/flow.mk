@@ -158,21 +158,6 @@ $(foreach level,$(LEVELS),clock-report-$(level)): clock-report-%: build/%/result
 	$(call clock_report,$*,fast,$(fast_libs))
 	grep -h -A3 "^clock tree" build/$*/reports/clock_slow.txt build/$*/reports/clock_typ.txt build/$*/reports/clock_fast.txt
 
-# worst slack of each port group on sign-off's extraction, at the slow and the fast corner
-PORT_SIGNOFF ?= build/signoff
-port_budgets = PROJECT_DIR=$(CURDIR) LEVEL=$(1) VIEW_CORNER=$(2) RESULTS_DIR=$(CURDIR)/$(4) PORT_SPEF=$(abspath $(5)) \
-  VIEW_LIBS="$(3) $(MACRO_LIBS) $(abspath $(subst _slow.lib,_$(2).lib,$(view_libs_$(1))))" \
-  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/port_budgets.tcl \
-  > $(4)/../reports/port_budgets_$(2).txt 2>&1 || (tail -30 $(4)/../reports/port_budgets_$(2).txt; false)
-.PHONY: port-budgets-stash_cache
-port-budgets-stash_cache:
-	test -f build/stash_cache/results/6_final.odb
-	test $(PORT_SIGNOFF)/stash_cache/parasitics/SS.spef -nt build/stash_cache/results/6_final.odb
-	test $(PORT_SIGNOFF)/stash_cache/parasitics/FF.spef -nt build/stash_cache/results/6_final.odb
-	$(call port_budgets,stash_cache,slow,$(slow_libs),build/stash_cache/results,$(PORT_SIGNOFF)/stash_cache/parasitics/SS.spef)
-	$(call port_budgets,stash_cache,fast,$(fast_libs),build/stash_cache/results,$(PORT_SIGNOFF)/stash_cache/parasitics/FF.spef)
-	grep -A20 "^port budgets" build/stash_cache/reports/port_budgets_slow.txt build/stash_cache/reports/port_budgets_fast.txt
-
 # the same figures on the tree stage, with wires estimated from placement, to judge a tree before routing
 .PHONY: $(foreach level,$(LEVELS),clock-report-cts-$(level))
 $(foreach level,$(LEVELS),clock-report-cts-$(level)): clock-report-cts-%: build/%/results/4_cts.odb flow/common/clock_report.tcl \
