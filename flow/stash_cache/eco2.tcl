@@ -500,8 +500,8 @@ dict for {name inst} $new_insts {
 
 # New nets along the strip get repeaters by plan, as the base's long wires did: a repeater beside
 # the driver, then a line each way with a repeater every LONG_WIRE_STEP um, each load on the last
-# repeater before it. Loads within one step stay on the driver. The design repair that follows
-# leaves the repeaters and the nets behind them as they are, and the setup repair may size them.
+# repeater before it. Loads within one step stay on the driver. The repairs that follow leave the
+# repeaters as they are.
 set span_limit [ord::microns_to_dbu $::env(LONG_WIRE_SPAN)]
 set step [ord::microns_to_dbu $::env(LONG_WIRE_STEP)]
 set repeater_master [$db findMaster $::env(LONG_WIRE_BUFFER)]
@@ -615,10 +615,14 @@ set before [llength [$block getInsts]]
 estimate_parasitics -placement
 repair_design
 
-# The changed ends along the strip are timed with the new cells alone open to the repair, as the
-# base's long wires were when placed. The repair may size and buffer only those cells.
+# The changed ends along the strip are timed with the new logic cells alone open to the repair.
+# The repeaters keep their planned size: on placement estimates the repair had sized four of them
+# down to BUFx4f and BUFx5, and the routed line from force_mru to slice 5's follower register then
+# missed by 44.2 ps at sign-off (Run 38).
 dict for {name inst} $new_insts {
-  $inst setDoNotTouch 0
+  if {![string match ${prefix}_repeater_* $name]} {
+    $inst setDoNotTouch 0
+  }
 }
 repair_setup_in_place 10
 foreach net $held_nets {
