@@ -489,10 +489,12 @@ been run yet.
        hold at FF on sign-off's extraction, and the core ingress's ``held_any`` of core 2, clocked
        at 693.4 ps, reads -75 ps and +1.3 ps.
      - moderate
-     - Open. A hold edit on sign-off's extraction took hold at the fast corner from -24.1 ps on
-       160 ends to -7.2 ps on 103 (Run 21) and stops at the ends that already miss setup. The
-       input port registers are to be clocked at or before the mean, from earlier stages of
-       their delay lines in the clock script, which gives their paths the hold that the late
-       clock takes now.
-     - sign-off slack of Run 17 and of the hold edit, Runs 19 and 21
-     - open, hold -24.1 ps at FF (Run 17)
+     - A hold edit on sign-off's extraction took hold at the fast corner from -24.1 ps on 160
+       ends to -7.2 ps on 103 (Run 21) and stopped at the ends that already missed setup. The
+       input port registers were then clocked early from a branch of their line (Run 26), which
+       met hold (Run 33) but left them up to 73 ps ahead of the mean, outside sign-off's clock
+       bound of 47.6 ps (Run 36). The routed trim now centres each branch on the mean and the
+       hold passes give the inputs their hold (Run 37). The hold buffers lie on the core inputs,
+       whose setup at SS reads 90.8 to 214.6 ps short.
+     - sign-off slack and clock check of Runs 19, 21, 33 and 37
+     - hold met at every corner (+2.9 ps, Run 37); core input setup open

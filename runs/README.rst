@@ -350,6 +350,39 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - not read (DRC stopped)
      - as Run 29
 
+   * - `r36 <r36_rebuild_checks.rst>`_
+     - ``stash_cache``
+     - every level rebuilt on a new machine; the top routed with the port registers held 10 ps
+       ahead of the mean; coverage, chain walk, equivalence keys and hand-off parasitics restored
+     - -191.8 ps (flow's final report)
+     - -181.8 ns (3,869 ends, flow)
+     - -0.6 ps (4 ends, flow)
+     - 29,126 tracks
+     - 0 (router)
+     - not recorded
+
+   * - `r37 <r37_top_port_clocks.rst>`_
+     - ``stash_cache``
+     - route stage again with the input port registers centred on the mean arrival; sign-off's
+       timing, electrical, extraction, corners, crossings and placement checks
+     - -214.6 ps (sign-off, SS); TT and FF met
+     - -311.8 ns (7,189 of 75,262 ends)
+     - met at every corner, +2.9 ps
+     - 29,126 tracks
+     - 0 (router); sign-off's DRC not run
+     - 47,116 um2
+
+   * - `r38 <r38_eco2_top_r37.rst>`_
+     - ``stash_cache``, ECO revision
+     - edit of Run 37's routed top placing Run 31's slice, with the planned repeaters kept at size;
+       count, equivalence, testbench, scan shift, part of sign-off
+     - -216.1 ps (sign-off, SS); -0.4 ps at TT, FF met
+     - -319.4 ns (7,252 ends)
+     - met at every corner read, +3.0 ps
+     - as Run 37
+     - 0 (router)
+     - as Run 37 and 59 cells
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run),
 `r06 <r06_top_clock.rst>`_ (the top's clock spine) and `r34 <r34_mutant_survivors.rst>`_ (the
