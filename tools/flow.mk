@@ -3,6 +3,9 @@ LAYPNR ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
+# a layout session for an analysis script of the project's, on two threads
+LAYOUT_SCRIPT = $(LAYPNR) -exit -no_splash -threads 2
+
 # an OpenROAD session for scripts that only read a DEF
 LAYOUT_SHELL ?= openroad -exit -no_init -no_splash
 
