@@ -139,13 +139,13 @@ congestion-nets: | build/stash_cache/results/5_1_grt.odb
 	  set -- $$window; \
 	  DB=$(CURDIR)/build/stash_cache/results/5_1_grt.odb WINDOW="$$2 $$3 $$4 $$5" OUT=$(CURDIR)/$(CONGESTION_OUT)/$$1.txt \
 	    REPORT=$(CURDIR)/build/stash_cache/reports/congestion_post_repair_timing.rpt \
-	    $(LAYPNR) -exit -no_splash -threads 2 scripts/congestion_nets.tcl > $(CONGESTION_OUT)/$$1.log 2>&1 \
+	    $(LAYOUT_SCRIPT) scripts/congestion_nets.tcl > $(CONGESTION_OUT)/$$1.log 2>&1 \
 	    || { tail -5 $(CONGESTION_OUT)/$$1.log; exit 1; }; \
 	  head -8 $(CONGESTION_OUT)/$$1.txt; \
 	done
 	DB=$(CURDIR)/build/stash_cache/results/5_1_grt.odb BAND="228.2 358.0" \
 	  CUTS="560 650 700 730 760 900 1018 1150 1280 1310 1386 1480" \
-	  $(LAYPNR) -exit -no_splash -threads 2 scripts/cut_count.tcl > $(CONGESTION_OUT)/cuts.log 2>&1 \
+	  $(LAYOUT_SCRIPT) scripts/cut_count.tcl > $(CONGESTION_OUT)/cuts.log 2>&1 \
 	  || { tail -5 $(CONGESTION_OUT)/cuts.log; exit 1; }
 	grep "^cut_count" $(CONGESTION_OUT)/cuts.log
 
@@ -154,6 +154,6 @@ clock-arrivals: | build/stash_cache/results/6_final.gds
 	VIEW_LIBS="$(slow_libs) $(MACRO_LIBS) $(abspath build/cache_slice/results/cache_slice_slow.lib)" \
 	  DB=$(CURDIR)/build/stash_cache/results/6_final.odb SPEF=$(CURDIR)/build/stash_cache/results/6_final.spef \
 	  SDC=$(CURDIR)/constraints/stash_cache_func.sdc OUT=$(CURDIR)/$(CONGESTION_OUT)/arrivals_slow.tsv \
-	  $(LAYPNR) -exit -no_splash -threads 2 scripts/clock_arrivals.tcl > $(CONGESTION_OUT)/arrivals.log 2>&1 \
+	  $(LAYOUT_SCRIPT) scripts/clock_arrivals.tcl > $(CONGESTION_OUT)/arrivals.log 2>&1 \
 	  || { tail -5 $(CONGESTION_OUT)/arrivals.log; exit 1; }
 	tail -1 $(CONGESTION_OUT)/arrivals.log
