@@ -1,5 +1,6 @@
-# The frozen check's exceptions, the new registers and the gates that the new cones replace, are
-# written by make eco2 from its count, since their names come from the base.
+# The frozen check's exceptions (the new registers, the gates that the new cones replace and the
+# cells that take their LVT twin) are written by make eco2 from its count, since their names come
+# from the base.
 include = ["signoff/stash_cache.limits.toml", "build/eco2/stash_cache/results/frozen_except.toml"]
 design = "build/eco2/tree/designs/stash_cache.json"
 patience = 4
@@ -17,7 +18,7 @@ gds = "build/eco2/stash_cache/results/6_final.gds"
 start = "build/stash_cache/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
-reason = "ECO 2 is an edit of the routed base: ports, pins, outline, clock tree, macros and every other cell of the base stay where they are, and the supply grid above the signal layers is untouched. The new register joins a leaf of the clock tree, and the gates that the new cones replace are removed."
+reason = "ECO 2 is an edit of the routed base: ports, pins, outline, clock tree, macros and every other cell of the base stay where they are, and the supply grid above the signal layers is untouched. The new register joins a leaf of the clock tree, the gates that the new cones replace are removed, and logic cells on the worst path of a changed end may take their LVT twin in place."
 
 [[goal]]
 figure = "eco_instances"

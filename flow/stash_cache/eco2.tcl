@@ -625,6 +625,47 @@ dict for {name inst} $new_insts {
   }
 }
 repair_setup_in_place 10
+
+# A changed end that reads under the margin takes the LVT twin of each RVT logic cell on its worst
+# path, new or base, registers apart. The repair above judges by the whole design's slack, which the
+# base's paths set, so it leaves such an end alone. The margin covers the gap between this session's
+# estimates and sign-off on the selector's lines: slice 5's follower register read +69.3 ps here
+# and -9.7 ps at sign-off, slice 0's +200.1 and +60.6 ps (Run 38). A twin has the cell's footprint
+# and pins, so no cell moves and no wire changes, and a base cell that takes one counts as resized.
+set setup_margin 100
+set swapped 0
+foreach end $ends {
+  set end_pin [get_pins [lindex $end 1]/[lindex $end 2]]
+  set slack [get_property $end_pin slack_max]
+  utl::info FLW 972 "[lindex $end 1] reads [format %.1f $slack] ps on placement estimates"
+  if {$slack >= $setup_margin} {
+    continue
+  }
+  foreach path [find_timing_paths -to $end_pin -path_delay max] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [string match ${prefix}_repeater_* [$inst getName]]
+          || ![regsub {_R$} [$master getName] {_L} twin]} {
+        continue
+      }
+      set held [$inst isDoNotTouch]
+      if {$held && [lsearch -exact $held_insts $inst] < 0} {
+        continue
+      }
+      $inst setDoNotTouch 0
+      $inst swapMaster [$db findMaster $twin]
+      $inst setDoNotTouch $held
+      incr swapped
+      utl::info FLW 970 "[$inst getName] from [$master getName] to $twin for [lindex $end 1]"
+    }
+  }
+}
+utl::info FLW 971 "$swapped cells on changed ends under the margin take their LVT twin"
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
