@@ -234,13 +234,11 @@ $(ECO2_COUNT): $(ECO2_RESULTS)/6_final.gds scripts/eco2_count.py
 	$(call eco2_count,$(ECO2_START)/6_final.def,$(ECO2_RESULTS)/6_final.def) \
 	  --list $(ECO2)/stash_cache/reports/eco_count_list.txt > $@; status=$$?; cat $@; exit $$status
 
-# the cells that the sign-off's frozen check excepts: the new registers, the gates swept and the cells
-# that take their LVT twin
+# the cells that the sign-off's frozen check excepts: the new registers and the gates swept
 $(ECO2_RESULTS)/frozen_except.toml: $(ECO2_COUNT) $(ECO2_RESULTS)/eco_cones.txt
 	{ echo "[frozen]"; echo "except = ["; \
 	  { awk '$$1 == "register" {print $$2}' $(ECO2_RESULTS)/eco_cones.txt; \
-	    awk '($$1 == "removed" && $$3 !~ /^(FILLER|DECAP)/) || $$1 == "resized" {print $$2}' \
-	      $(ECO2)/stash_cache/reports/eco_count_list.txt; } \
+	    awk '$$1 == "removed" && $$3 !~ /^(FILLER|DECAP)/ {print $$2}' $(ECO2)/stash_cache/reports/eco_count_list.txt; } \
 	    | sed 's/.*/  "&",/'; \
 	  echo "]"; } > $@
 

@@ -1,6 +1,5 @@
-# The frozen check's exceptions (the new registers, the gates that the new cones replace and the
-# cells that take their LVT twin) are written by make eco2 from its count, since their names come
-# from the base.
+# The frozen check's exceptions, the new registers and the gates that the new cones replace, are
+# written by make eco2 from its count, since their names come from the base.
 include = ["signoff/stash_cache.limits.toml", "build/eco2/stash_cache/results/frozen_except.toml"]
 design = "build/eco2/tree/designs/stash_cache.json"
 patience = 4
