@@ -383,9 +383,31 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - 0 (router)
      - as Run 37 and 59 cells
 
+   * - `r39 <r39_signoff_clocks_ir.rst>`_
+     - ``cache_slice``, ``stash_cache``
+     - sign-off only: the slice's whole run (SIGNOFF PASS), the top's power and drop with the
+       slices' current, the clock check of Runs 37 and 38 (no verdict at landing)
+     - as Runs 22 and 37
+     - as Runs 22 and 37
+     - as Runs 22 and 37
+     - as Runs 22 and 37
+     - slice 0 (sign-off); top not run
+     - as Runs 22 and 37
+
+   * - `r40 <r40_eco2_lvt_twin.rst>`_
+     - ``stash_cache``, ECO revision
+     - edit of Run 37's routed top with the changed ends' cells on LVT; count, equivalence, scan
+       shift, part of sign-off
+     - -212.9 ps (sign-off's SS table); changed ends met, the least +12.6 ps
+     - -310.3 ns (7,187 ends)
+     - not read at landing
+     - as Run 37
+     - 0 (router)
+     - as Run 37 and 59 cells
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run),
 `r06 <r06_top_clock.rst>`_ (the top's clock spine) and `r34 <r34_mutant_survivors.rst>`_ (the
 mutant survivors of both levels). Of the pictures, ``cache_slice_place.png`` is of
 run r04, ``stash_cache_place.png`` of run r28, ``cache_slice_final.png`` of run r05,
-``stash_cache_final.png`` of run r29 and ``r30_top_congestion.png`` of runs r29 and r30.
+``stash_cache_final.png`` of run r37 and ``r30_top_congestion.png`` of runs r29 and r30.
