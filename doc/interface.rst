@@ -585,8 +585,9 @@ were accepted.
        A bank whose queue head needs an eviction entry or a miss-status entry stops at that head,
        and the requests behind it wait. Hits in other banks go on, except those of a core whose
        request to the stopped bank waits at the head of its lane once that bank's miss-status
-       entries, core queue and request stage are full. That core's later requests wait behind it
-       in its lane and relay.
+       entries, core queue and request stage are full. That core's later requests to the same half
+       wait behind it in its lane, and once that lane is full, every later request of the core waits
+       in its relay.
    * - Fill beats of several reads interleave
      - Accepted in any interleaving.
    * - A stash port has no credit left
