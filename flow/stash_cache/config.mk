@@ -97,14 +97,13 @@ export CLOCK_GATE_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 # clock paths that the two do not share, so stash port 1's address registers, clocked 46 ps after
 # the mean, needed about 130 ps of delay on each input (Run 17). The registers that the core and
 # stash inputs reach through at most two logic cells (buffers and inverters not counted) hang on a
-# branch that leaves their register line four stages before its end, and the balance after the
-# tree keeps their latest clock 10 ps ahead of the mean on placement parasitics. Routed, the middle
-# of a branch's registers came up to 116 ps ahead of the mean of all registers (Run 37), beyond
-# sign-off's bound of 5% of the period (47.6 ps) for registers at the ports, so the routed trim
-# centres each branch's registers on that mean and the hold passes after it give the inputs their
-# hold. That takes the data, address, valid and last bits and the core ingress write index; the
-# handshake counters lie three or more cells deep, where the path gives hold and setup is the
-# concern. The four stages let the line's end lose three stages before it meets the branch.
+# branch that leaves their register line four stages before its end, and the balance and the
+# routed trim keep their latest clock 10 ps ahead of the mean at the slow corner, and as far ahead
+# in proportion at the fast one. That takes the data, address, valid and last bits and the core
+# ingress write index; the handshake counters lie three or more cells deep, where the path gives
+# hold and setup is the concern. Sign-off holds port registers to within 5% of the period (47.6 ps)
+# of the mean, and the rounding down to whole stages can add up to 19 ps to the lead. The four
+# stages let the line's end lose three stages before it meets the branch.
 export CLOCK_PORT_INPUTS = core* stash*
 export CLOCK_PORT_GATES = 2
 export CLOCK_PORT_BRANCH_STAGES = 4
