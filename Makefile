@@ -143,6 +143,24 @@ signoff-eco2: eco2
 	$(MAKE) eco2-count eco2-equiv eco2-scan-shift eco2-bench
 	signoff run signoff/stash_cache_eco2.toml --out build/signoff/stash_cache_eco2
 
+# Within one sign-off run the top's timing sessions and constraint audits go one at a time, so a
+# whole run of the top's clock check takes about eight hours. These runs read each mode of each
+# revision on a copy of its configuration that keeps that mode alone, so that the four can go side
+# by side (make -j4 signoff-modes).
+MODE_CHECKS := parasitics,slack,clocks,electrical,corners
+MODE_RUNS := $(foreach config,stash_cache stash_cache_eco2,$(foreach mode,func shift,signoff-mode-$(config)-$(mode)))
+.PHONY: signoff-modes $(MODE_RUNS)
+signoff-modes: $(MODE_RUNS)
+
+# configuration, mode
+define mode_run
+signoff-mode-$(1)-$(2):
+	mkdir -p build/modes
+	python3 scripts/signoff_mode.py signoff/$(1).toml $(2) build/modes/$(1)_$(2).toml
+	signoff run build/modes/$(1)_$(2).toml --only $(MODE_CHECKS) -v --out build/signoff/$(1)_$(2)
+endef
+$(foreach config,stash_cache stash_cache_eco2,$(foreach mode,func shift,$(eval $(call mode_run,$(config),$(mode)))))
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 include scripts/project.mk
