@@ -507,6 +507,16 @@ set step [ord::microns_to_dbu $::env(LONG_WIRE_STEP)]
 set repeater_master [$db findMaster $::env(LONG_WIRE_BUFFER)]
 set repeaters 0
 set trunk_nets {}
+
+# A trunk on the clock spine's line runs beside the spine's wires for hundreds of microns and adds
+# to their load, which delays the launch of the paths between the hubs (2.6 ps at SS in Run 42).
+# Trunks therefore keep 6 um clear of the spine's row.
+set spine_root [$block findInst clock_spine_root]
+if {$spine_root eq "NULL"} {
+  utl::error FLW 974 "no clock_spine_root to keep the trunks clear of"
+}
+set spine_y [lindex [$spine_root getLocation] 1]
+set spine_clearance [ord::microns_to_dbu 6]
 proc repeater {input x y} {
   global block prefix repeaters repeater_master new_insts new_nets site_width row_height trunk_nets
   set name ${prefix}_repeater_[incr repeaters]
@@ -534,6 +544,9 @@ foreach net [dict values $new_nets] {
     continue
   }
   lassign [pin_point $driver] driver_x driver_y
+  if {abs($driver_y - $spine_y) < $spine_clearance} {
+    set driver_y [expr {$spine_y + $spine_clearance}]
+  }
   set head ""
   foreach direction {-1 1} {
     set side {}
