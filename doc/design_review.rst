@@ -493,8 +493,9 @@ been run yet.
        ends to -7.2 ps on 103 (Run 21) and stopped at the ends that already missed setup. The
        input port registers were then clocked early from a branch of their line (Run 26), which
        met hold (Run 33) but left them up to 73 ps ahead of the mean, outside sign-off's clock
-       bound of 47.6 ps (Run 36). The routed trim now centres each branch on the mean and the
-       hold passes give the inputs their hold (Run 37). The hold buffers lie on the core inputs,
-       whose setup at SS reads 90.8 to 214.6 ps short.
-     - sign-off slack and clock check of Runs 19, 21, 33 and 37
-     - hold met at every corner (+2.9 ps, Run 37); core input setup open
+       bound of 47.6 ps (Run 36). A trim that centred each branch on the mean (Run 37) needed
+       hold buffers on the core inputs, which also feed the core ingress's clock gate enables, and
+       took setup at SS from -200.2 to -214.6 ps, so the branches stay early (Run 41) and the
+       clock check's miss is listed.
+     - sign-off slack and clock check of Runs 19, 21, 33, 37 and 41
+     - hold met at every corner (Run 41); port registers outside the clock bound (listed)

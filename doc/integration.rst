@@ -97,7 +97,7 @@ M6 pins, spread as the slice's cells and memories draw it. It gives the worst dr
 pins and at the top's cells, each against 2.0%, and the slice's own worst drop from the slice's
 sign-off run beside them. A cell inside a slice sees the top's drop at the M6 pins nearest it plus
 the slice's own drop, so the sum of the two worst figures bounds the drop at any slice cell. On the
-routed top of Run 29, whose grid Run 37 keeps and which has M8 pairs every 10 um and M7 straps every
+routed top of Run 29, which Run 41 rebuilds exactly and which has M8 pairs every 10 um and M7 straps every
 5.4 um over the slices, the slices' pins read 1.18% (``VDD``) and 1.14% (``VSS``), the top's cells
 0.92% and 0.91%, and the sums with the slice's own 0.62% are 1.80% and 1.76%, within the block's 3%
 (Run 35). Sign-off's own IR figure of the top (7.57% on ``VDD`` at Run 17) draws each slice's whole
@@ -112,7 +112,7 @@ is distributed inside the block; the chip delivers it at the pin with a sharp ed
 Every port's budget (core 430 ps, stash 475 ps, fabric 380 ps, ring 4 ns) is counted from the mean
 clock arrival at the block's registers, not from the clock pin. The chip must therefore add the
 block's insertion delay when it times paths to and from the ports. The delays below are those of
-the base's layouts (the top of Run 37 and the slice of Run 22), read by ``make
+the base's layouts (the top of Run 41 and the slice of Run 22), read by ``make
 clock-report-stash_cache`` and ``make clock-report-cache_slice``. The ECO revision keeps the tree,
 and its new register hangs on an existing leaf.
 
@@ -125,21 +125,21 @@ and its new register hangs on an existing leaf.
      - typical
      - fast
    * - ``clk``, top registers
-     - 1,013.3 ps
-     - 789.1 ps
-     - 661.9 ps
+     - 1,009.9 ps
+     - 786.7 ps
+     - 660.1 ps
    * - ``ring_clk``
-     - 234.4 ps
-     - 185.0 ps
-     - 156.5 ps
+     - 235.0 ps
+     - 185.5 ps
+     - 157.0 ps
    * - ``clk`` inside a slice, from its pin
      - 386.2 ps
      - 281.5 ps
      - 222.2 ps
 
-At the slow corner the top's register arrivals spread from 977.8 to 1,081.7 ps between the 5th and
-95th percentiles, and the input port registers lie from -44.0 to +21.4 ps about the register at
-the mean. Timing the block in the chip with the hand-off views needs the flat netlists and
+At the slow corner the top's register arrivals spread from 965.9 to 1,081.8 ps between the 5th and
+95th percentiles, and the latest input port register of each port lies from -57.6 to +9.9 ps about
+the register at the mean. Timing the block in the chip with the hand-off views needs the flat netlists and
 parasitics of both levels, as ``make flat-timing`` does, or the slice's Liberty views one corner at
 a time.
 
@@ -162,7 +162,7 @@ All flops but the synchronizers' are scan flops on 52 chains, each on its own ``
 ``scan_en`` high, and the tester drives and samples every port 2 ns from the clock edge.
 ``scan_en`` also enables every clock gate. The chains are ordered by location and clock leaf, so the
 chip's pattern tool must read their order from the final netlist. In the base the top's chains 48
-to 50 hold 11,649 flops each and chain 51 holds 102 (``make scan-shift``, Run 37).
+to 50 hold 11,649 flops each and chain 51 holds 102 (``make scan-shift``, Run 41).
 
 The ECO revision
 ================
@@ -175,8 +175,9 @@ base's behaviour.
 
 Both changes are edits of the routed base, so the revision has the base's outline, pins, supply
 grid and clock tree, and every base cell stands where it stood. The slice gains 91 cells and 29 of
-its cells change size (Run 31); the top gains 59 cells, and the new flop hangs on an existing leaf
-of the ``clk`` tree and lengthens top chain 49 to 11,650 flops (Run 38). The chip integrates the
+its cells change size (Run 31); the top gains 60 cells and one base buffer takes its LVT twin in
+place, and the new flop hangs on an existing leaf of the ``clk`` tree and lengthens top chain 49 to
+11,650 flops (Run 43). The chip integrates the
 revision with the ``eco/`` views in place of the ``base/`` ones, all of them together: the ECO top's
 timing and layout assume the edited slice.
 

@@ -1140,11 +1140,16 @@ following.
   room for, and those between a hub and its far banks split at the half's branch, about 65 ps.
 * The routed line trim moves each clock gate's delay cells as well as the register lines, on
   extracted wires, so that gated registers meet the mean like the free ones.
-* The input port registers of each core and stash port hang on a branch of their tap's line, which
-  the routed trim moves, after the lines and gates, until the middle of the branch's registers lies
-  on the mean arrival of all the top's registers, averaged over the corners. Sign-off holds the
-  registers at the ports within 5% of the period (47.6 ps) of that mean at every corner, and the
-  hold passes give the inputs their hold.
+* The input port registers of each core and stash port hang on a branch that leaves their tap's
+  line four stages before its end, and the balance and the routed trim keep the branch's latest
+  register ahead of the mean, so that they are clocked no later than the reference register of
+  the port budgets. The inputs then meet hold without delay cells on the input paths, which also
+  feed the core ingress's clock gate enables. This leaves the stash ports' registers up to 76 ps
+  ahead of the mean at the slow corner, outside sign-off's bound for registers at the ports (5% of
+  the period, 47.6 ps), which stays a listed miss (``signoff/pending``). A trim that centred each
+  branch on the mean (Run 37) brought the input port registers within 44.0 ps of the reference,
+  but clocked them about 100 ps later, and the hold buffers that the inputs then needed cost 14.4
+  ps of setup at the slow corner.
 
 The project's clock report (``make clock-report-stash_cache``, and ``make
 clock-report-cts-stash_cache`` on the tree stage) gives, at each corner, the mean insertion delay,
@@ -1153,38 +1158,33 @@ paths. At the slow corner it read as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 34 22 22 22
 
    * - Slow corner
      - Run 17 (before)
      - Run 26 (rework, old steering)
-     - Run 29 (rework, rebuilt steering)
-     - Run 37 (port branches centred)
+     - Runs 29 and 41 (rework, rebuilt steering)
    * - ``clk`` mean insertion at the top's registers
      - 959.2 ps
      - 971.2 ps
      - 1,009.9 ps
-     - 1,013.3 ps
    * - Register arrivals, 5% to 95%
      - 928.8 to 989.5 ps
      - 952.3 to 988.0 ps
      - 965.9 to 1,081.8 ps
-     - 977.8 to 1,081.7 ps
    * - Launch minus capture, mean and largest, worst setup paths
      - 20.1 and 29.0 ps
      - 3.1 and 17.0 ps
      - 33.1 and 62.3 ps
-     - 63.1 ps (one path with both ends clocked)
-   * - Input port registers against the reference, earliest to latest
-     - up to +20.4 ps (latest)
-     - -5.7 ps at most (latest)
-     - -57.6 to +9.9 ps (latest of each port)
-     - -44.0 to +21.4 ps
+   * - Latest input port register against the reference
+     - up to +20.4 ps
+     - -5.7 ps at most
+     - -57.6 to +9.9 ps (core 5 the latest)
 
-At the typical and fast corners Run 37's mean insertion is 789.1 and 661.9 ps, and the input port
-registers lie from -24.1 to +13.3 ps and from -27.0 to +16.1 ps about the reference. The rebuilt
-steering's hubs, whose registers stand on dense leaves inside the hub regions, are clocked 50 to 80
-ps after the other units, which is most of the spread at the slow corner
+At the typical and fast corners the mean insertion is 786.7 and 660.1 ps. With the port registers
+early, sign-off meets hold at every corner, although core 5's latest port register comes 9.9 ps
+after the reference. The rebuilt steering's hubs, whose registers stand on dense leaves inside the
+hub regions, are clocked 50 to 80 ps after the other units, which is most of the spread
 (runs/r33_top_signoff_slack.rst); balancing the hubs' leaves is the next clock change.
 
 Scan chains are stitched by location before the tree exists (see Scan), and ordered again once it

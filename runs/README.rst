@@ -405,9 +405,41 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - 0 (router)
      - as Run 37 and 59 cells
 
+   * - `r41 <r41_top_port_branches_early.rst>`_
+     - ``stash_cache``
+     - route stage again with the port branches ahead of the mean (Run 29's layout); sign-off's
+       timing, electrical, extraction, corners, clock and placement checks, one mode a run
+     - -200.15 ps (sign-off, SS); TT and FF met
+     - -295.1 ns (7,188 of 75,262 ends)
+     - met at every corner, +3.5 ps
+     - 29,126 tracks
+     - 0 (router); sign-off's DRC not run
+     - as Run 29
+
+   * - `r42 <r43_eco2_spine_clearance.rst>`_
+     - ``stash_cache``, ECO revision
+     - edit of Run 41's routed top; the trunk of the new nets beside the clock spine
+     - -202.7 ps (sign-off's SS table); -0.07 ps at TT
+     - -295.8 ns (7,200 ends)
+     - met at SS and TT (+6.7 ps); FF not read
+     - as Run 41
+     - 0 (router)
+     - as Run 41 and 59 cells
+
+   * - `r43 <r43_eco2_spine_clearance.rst>`_
+     - ``stash_cache``, ECO revision
+     - edit of Run 41's routed top with the trunk 6 um clear of the spine; count, equivalence, scan
+       shift; sign-off's timing, electrical, extraction, corners and clock checks, one mode a run
+     - -200.16 ps (sign-off, SS); TT and FF met
+     - -293.7 ns (7,181 of 75,264 ends)
+     - met at every corner, +3.5 ps
+     - as Run 41
+     - 0 (router)
+     - as Run 41 and 60 cells
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run),
 `r06 <r06_top_clock.rst>`_ (the top's clock spine) and `r34 <r34_mutant_survivors.rst>`_ (the
 mutant survivors of both levels). Of the pictures, ``cache_slice_place.png`` is of
 run r04, ``stash_cache_place.png`` of run r28, ``cache_slice_final.png`` of run r05,
-``stash_cache_final.png`` of run r37 and ``r30_top_congestion.png`` of runs r29 and r30.
+``stash_cache_final.png`` of run r41 and ``r30_top_congestion.png`` of runs r29 and r30.
