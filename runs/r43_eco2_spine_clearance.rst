@@ -83,11 +83,23 @@ function run and the shift run of ``build/modes/stash_cache_eco2_*.toml``.
    PASS  corners      8 of 8 items passed, 4145 s
    PASS  parasitics   3 of 3 items passed, 4140 s
 
+The frozen and placement checks ran in a run of the whole configuration (``signoff run
+signoff/stash_cache_eco2.toml --only frozen,placement``):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 782 s
+   PASS  frozen       10 of 10 items passed, 1194 s
+           note: clock_tree: frozen.except allows 1 changes
+           note: placement: frozen.except allows 15 changes
+   figures: cells_added=60 cells_removed=15 cells_resized=1 cells_moved=0 nets_rerouted=315
+
 The shift run's items all meet but for the split's own ``pending/setup/*`` item and the same two
 slew pins. In sign-off's slow table every changed end meets, the least slice 5's follower register
-at +24.1 ps (Run 40 on Run 37: +12.6 ps). The clock check's audits had not finished when this record
-was written.
+at +24.1 ps (Run 40 on Run 37: +12.6 ps). The clock check's two audits were stopped after about 30 minutes, at 710 of the
+3,209 ports of their first pass, since at that rate they would have ended about three hours later,
+after this landing.
 
-Run 42's sign-off runs were stopped once the cause was found, after their slow and typical
-sessions. Not run on Run 43: sign-off's frozen, placement, DRC, routing, antenna, grid, IR, power,
+Run 42's sign-off runs were stopped once the cause was found, after their slow and typical sessions.
+Not run on Run 43: sign-off's clock check to its verdict, DRC, routing, antenna, grid, IR, power,
 crossings, the constraint audits, gate-level simulation, coverage and mutants.
