@@ -124,7 +124,17 @@ every group (at least +11.1 ps):
    fabric_in          -14.4       164.0       153.4       204.5
    ring              3106.0       103.3      3754.0       129.6
 
-The clock check's two audits had not finished when this record was written.
+The clock check reported after 15,373 s:
+
+.. code-block:: text
+
+   OPEN  clocks       5 of 8 items passed, 15373 s
+           fail port_skew/func/SS/clk: 0.065269 ns (at most 0.0476), gen_stash[0].u_stash_ingress.port_addr[2]$_DFF_P_/CLK
+           at 0.9633, mean 1.029; 607 of 4544 port registers over
+           fail port_skew/func/TT/clk: 0.054227 ns (at most 0.0476) ... 387 of 4544 port registers over
+           fail port_skew/func/FF/clk: 0.054936 ns (at most 0.0476) ... 387 of 4544 port registers over
+
+In shift mode every clock item passes; its one failed item is the split's own pending row.
 
 Not run on this layout: sign-off's DRC, routing, antenna, grid, IR, power, crossings, the
 constraint audits, gate-level simulation, coverage and mutants. Run 29 is the same layout, so the
