@@ -90,6 +90,9 @@ reset-x-netlist: | build/cache_slice/results/1_2_yosys.v build/stash_cache/resul
 # own extraction reads hold at the ports about 20 ps better (Masan-SC integration notes, Views).
 HANDOFF := build/handoff
 HANDOFF_SIGNOFF ?= build/signoff
+# The tops' extraction comes from their whole sign-off runs, or with HANDOFF_TOP_RUN=_func from the
+# function-mode runs of make signoff-modes, whose parasitics check is the same.
+HANDOFF_TOP_RUN ?=
 SPEF_CORNERS := SS TT FF
 .PHONY: handoff signoff
 
@@ -110,10 +113,10 @@ handoff: final abstract eco1 eco2
 	rm -rf $(HANDOFF)
 	$(call handoff_level,base,cache_slice,build/cache_slice/results,constraints,cache_slice)
 	cp build/cache_slice/results/cache_slice.lef build/cache_slice/results/cache_slice_*.lib $(HANDOFF)/base/cache_slice/
-	$(call handoff_level,base,stash_cache,build/stash_cache/results,constraints,stash_cache)
+	$(call handoff_level,base,stash_cache,build/stash_cache/results,constraints,stash_cache$(HANDOFF_TOP_RUN))
 	$(call handoff_level,eco,cache_slice,$(ECO1_LEVEL)/results,$(ECO1_SRC)/constraints,cache_slice_eco1)
 	cp $(ECO1_LEVEL)/results/cache_slice.lef $(ECO1_LEVEL)/results/cache_slice_*.lib $(HANDOFF)/eco/cache_slice/
-	$(call handoff_level,eco,stash_cache,$(ECO2_RESULTS),constraints,stash_cache_eco2)
+	$(call handoff_level,eco,stash_cache,$(ECO2_RESULTS),constraints,stash_cache_eco2$(HANDOFF_TOP_RUN))
 	mkdir -p $(HANDOFF)/eco/scripts
 	cp -r eco/eco1 eco/eco2 flow/cache_slice/eco1.tcl flow/stash_cache/eco2.tcl \
 	  scripts/eco_cones.py scripts/eco2_cones.py scripts/eco_count.py scripts/eco2_count.py $(HANDOFF)/eco/scripts/
