@@ -45,11 +45,13 @@ both revisions share the outline, pins, supply grid, clock tree and every base c
        scripts that find the changed cones and count the added and moved instances
 
 The SPEF files are those of sign-off's own extraction of each corner that it times, so a chip
-times the block on the parasitics that it was accepted on. ``make handoff`` copies them from the
-sign-off runs in ``build/signoff`` and stops if one is missing or older than its layout. The layout
-flow's extraction, which the flow's repair and reports use, is not handed over. It reads long M6
-and M7 stages 8 to 21 ps faster than sign-off (Run 18), and hold at stash port 1's inputs at the
-fast corner 21 to 22 ps better (Runs 18 and 21).
+times the block on the parasitics that it was accepted on. The kit has one set of extraction
+rules, so the three files are the same. ``make handoff`` copies them from the sign-off runs in
+``build/signoff``, the tops' from their whole runs or, with ``HANDOFF_TOP_RUN=_func``, from the
+function-mode runs of ``make signoff-modes``, and stops if one is missing or older than its layout.
+The layout flow's extraction, which the flow's repair and reports use, is not handed over. It
+reads long M6 and M7 stages 8 to 21 ps faster than sign-off (Run 18), and hold at stash port 1's
+inputs at the fast corner 21 to 22 ps better (Runs 18 and 21).
 
 The SRAMs are the kit's ``fakeram`` macros, which have no layout. The GDS holds them as empty cells
 of the right size, and the chip must replace them with the real memories' layouts. Until then a
