@@ -437,6 +437,17 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - 0 (router)
      - as Run 41 and 60 cells
 
+   * - `r44 <r44_signoff_readings.rst>`_
+     - ``stash_cache``, both revisions
+     - sign-off's clock check of Run 43 (one mode a run), IR and power of Run 41, DRC of Run 41
+       (stopped), hand-off
+     - as Runs 41 and 43
+     - as Runs 41 and 43
+     - as Runs 41 and 43
+     - as Run 41
+     - not read (stopped at 302 of 1,469 windows)
+     - as Runs 41 and 43
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run),
 `r06 <r06_top_clock.rst>`_ (the top's clock spine) and `r34 <r34_mutant_survivors.rst>`_ (the

@@ -98,8 +98,8 @@ The shift run's items all meet but for the split's own ``pending/setup/*`` item 
 slew pins. In sign-off's slow table every changed end meets, the least slice 5's follower register
 at +24.1 ps (Run 40 on Run 37: +12.6 ps). The clock check's two audits were stopped after about 30 minutes, at 710 of the
 3,209 ports of their first pass, since at that rate they would have ended about three hours later,
-after this landing.
+after this landing. Run 44 read it to its verdict.
 
 Run 42's sign-off runs were stopped once the cause was found, after their slow and typical sessions.
-Not run on Run 43: sign-off's clock check to its verdict, DRC, routing, antenna, grid, IR, power,
+Not run on Run 43: sign-off's DRC, routing, antenna, grid, IR, power,
 crossings, the constraint audits, gate-level simulation, coverage and mutants.
