@@ -497,5 +497,5 @@ been run yet.
        hold buffers on the core inputs, which also feed the core ingress's clock gate enables, and
        took setup at SS from -200.2 to -214.6 ps, so the branches stay early (Run 41) and the
        clock check's miss is listed.
-     - sign-off slack and clock check of Runs 19, 21, 33, 37 and 41
+     - sign-off slack and clock check of Runs 19, 21, 33, 37, 41 and 44
      - hold met at every corner (Run 41); port registers outside the clock bound (listed)
