@@ -448,6 +448,16 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - not read (stopped at 302 of 1,469 windows)
      - as Runs 41 and 43
 
+   * - `r45 <r45_top_drc_grid_crossings.rst>`_
+     - ``stash_cache``
+     - sign-off's DRC, grid, crossings and antenna checks of Run 41
+     - as Run 41
+     - as Run 41
+     - as Run 41
+     - as Run 41
+     - deck: 17,478 M4.W.3 and 100 M4.S.2, all on memory pins (``tool:`` rows)
+     - as Run 41
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run),
 `r06 <r06_top_clock.rst>`_ (the top's clock spine) and `r34 <r34_mutant_survivors.rst>`_ (the
