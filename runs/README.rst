@@ -450,7 +450,8 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
 
    * - `r45 <r45_top_drc_grid_crossings.rst>`_
      - ``stash_cache``
-     - sign-off's DRC, grid, crossings and antenna checks of Run 41
+     - sign-off's DRC, grid, crossings and antenna checks of Run 41; grid, crossings and antenna of
+       Run 43
      - as Run 41
      - as Run 41
      - as Run 41

@@ -56,11 +56,15 @@ Grid, crossings and antenna
 Both supply nets of the top are in one piece and reach every supply pin, and every crossing between
 ``clk`` and ``ring_clk`` has its listed scheme in the final netlist.
 
+The same checks of the ECO revision's top (Run 43), ``signoff run signoff/stash_cache_eco2.toml
+--only antenna,grid,crossings -j 2``, give the same verdicts: grid 7 of 7 (2,268 s), crossings 6 of
+6 (459 s), antenna N/A. The new ``force_mru`` register sits in the ``clk`` domain behind the
+configuration block's existing crossing.
+
 Not run
 -------
 
 Sign-off's routing check, gate-level simulation, LVS and the constraint audits have not given their
 verdict on the rebuilt top (Runs 29 and 41). They were last read on Run 17, before the steering was
 rebuilt (Runs 19 and 20). The testbench, coverage and mutant checks run on the present RTL at every
-landing. Run 43, the ECO revision's top, has not been read by sign-off's DRC, grid or crossings
-checks.
+landing. Sign-off's DRC has not been run on Run 43, the ECO revision's top.
