@@ -64,6 +64,10 @@ configuration block's existing crossing.
 Not run
 -------
 
+The constraint audits (``--only sdc,constrained,exceptions -j 1``) were started on Run 41 beside
+the DRC. Their timing tables of both modes at all three corners were written, but the audit of the
+function mode at SS had run an hour without a verdict when the run was stopped for the landing.
+
 Sign-off's routing check, gate-level simulation, LVS and the constraint audits have not given their
 verdict on the rebuilt top (Runs 29 and 41). They were last read on Run 17, before the steering was
 rebuilt (Runs 19 and 20). The testbench, coverage and mutant checks run on the present RTL at every
