@@ -583,11 +583,12 @@ were accepted.
    * - ``fabric_out_ready`` stays low
      - Reads and write-backs wait in each bank's order, and fills are still accepted in each cycle.
        A bank whose queue head needs an eviction entry or a miss-status entry stops at that head,
-       and the requests behind it wait. Hits in other banks go on, except those of a core whose
-       request to the stopped bank waits at the head of its lane once that bank's miss-status
-       entries, core queue and request stage are full. That core's later requests to the same half
-       wait behind it in its lane, and once that lane is full, every later request of the core waits
-       in its relay.
+       and the requests behind it wait. Hits in other banks go on, except those queued behind a
+       core's own request to the stopped bank. A request that finds that bank's miss-status entries,
+       core queue and request stage full waits at the head of its core's lane to that half, and the
+       core's later requests to that half wait behind it. The lane holds two requests, and a third
+       request of the core to that half waits at the head of the core's relay, where it holds back
+       every later request of the core.
    * - Fill beats of several reads interleave
      - Accepted in any interleaving.
    * - A stash port has no credit left
