@@ -459,6 +459,16 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - deck: 17,478 M4.W.3 and 100 M4.S.2, all on memory pins (``tool:`` rows)
      - as Run 41
 
+   * - `r46 <r46_top_gatesim_lvs_routing.rst>`_
+     - ``stash_cache``
+     - sign-off's gate-level simulation (24 of 24), LVS (7 of 7) and routing check (5 of 5) of Run 41
+     - as Run 41
+     - as Run 41
+     - as Run 41
+     - as Run 41
+     - routing check: 0 violations, opens or shorts
+     - as Run 41
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run),
 `r06 <r06_top_clock.rst>`_ (the top's clock spine) and `r34 <r34_mutant_survivors.rst>`_ (the
