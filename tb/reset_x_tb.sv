@@ -234,6 +234,14 @@ module reset_x_tb;
     end
   end
 
+  // The design's own assertions hold only once its registers are reset. From a random start they
+  // would read that state in the first edges, before the reset synchronizers assert.
+  initial begin
+    $assertoff(0, dut);
+    @(posedge rst_n);
+    $asserton(0, dut);
+  end
+
   // each reset is held for its minimum length and released between edges; every register starts
   // unknown
   initial begin
