@@ -82,6 +82,9 @@ routed() {
 
 step lock signoff lock
 
+# four-state reset check of the RTL, from an unknown and four random starts, and seen to fail
+step reset_check make reset-x reset-x-fails
+
 # function checks of both levels, beside the flow
 for level in cache_slice stash_cache; do
   (
