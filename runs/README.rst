@@ -469,6 +469,17 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
      - routing check: 0 violations, opens or shorts
      - as Run 41
 
+   * - `r47 <r47_clean_rebuild.rst>`_
+     - both levels, both revisions
+     - every level rebuilt from a clean checkout on a new machine; the slice's whole sign-off run
+       (SIGNOFF PASS); gate-level simulation of Run 43 (24 of 24)
+     - as Runs 22 and 41 (slice +15.5 ps at sign-off; top's flow -189.35 ps)
+     - as Runs 22 and 41
+     - as Runs 22 and 41
+     - as Runs 22 and 41 (top 29,126 tracks)
+     - slice's deck: pass; top not run
+     - as Runs 22, 31, 41 and 43
+
 Other records: `r02 <r02_protocol_models.rst>`_ (protocol models),
 `r03 <r03_owner_rule.rst>`_ (the owner rule found by the first mutant run),
 `r06 <r06_top_clock.rst>`_ (the top's clock spine) and `r34 <r34_mutant_survivors.rst>`_ (the
