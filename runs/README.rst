@@ -471,8 +471,8 @@ detailed routing. The specification asks for none, which the slice reaches in Ru
 
    * - `r47 <r47_clean_rebuild.rst>`_
      - both levels, both revisions
-     - every level rebuilt from a clean checkout on a new machine; the slice's whole sign-off run
-       (SIGNOFF PASS); gate-level simulation of Run 43 (24 of 24)
+     - every level rebuilt from a clean checkout on a new machine; whole sign-off runs of the
+       slice and the edited slice (SIGNOFF PASS); gate-level simulation of Run 43 (24 of 24)
      - as Runs 22 and 41 (slice +15.5 ps at sign-off; top's flow -189.35 ps)
      - as Runs 22 and 41
      - as Runs 22 and 41

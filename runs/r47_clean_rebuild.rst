@@ -104,6 +104,19 @@ Sign-off
 The slice's setup (+15.5 ps) and hold (+12.5 ps) are Run 22's. The mutant survivor is the one that
 Run 20 traced to a field that no port reads.
 
+``signoff run signoff/cache_slice_eco1.toml -j 4``, the edited slice of this build:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 163 s
+   PASS  mutants      2 of 2 items passed, 5239 s
+   figures: ... setup_slack_ns=0.014165 hold_slack_ns=0.012487 ... power_mw=200.8
+   SIGNOFF PASS cache_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its setup (+14.2 ps) and hold (+12.5 ps) are Run 31's, and ``make eco1-loop`` reads the recency
+loop on sign-off's extraction as Run 31 did: +37.7 and +64.5 ps against the clock in banks 0 and 1
+(base +115.6 and +115.5 ps).
+
 The ECO revision's top (the rebuilt Run 43) passes sign-off's gate-level simulation for the first
 time, ``signoff run signoff/stash_cache_eco2.toml --only gatesim -j 4``:
 
