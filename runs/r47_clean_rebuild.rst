@@ -126,3 +126,25 @@ time, ``signoff run signoff/stash_cache_eco2.toml --only gatesim -j 4``:
 
 Each of the testbench's twelve runs, with both changes' test patches, passes on the synthesized and
 the final netlist of the revision, from three random start states and from all ones.
+
+The worst path
+--------------
+
+The flow's final report of the rebuilt top gives Run 41's worst path, with these lines at SS on the
+flow's extraction:
+
+.. code-block:: text
+
+   1117.71 ^ gen_core[5].u_relay.head_entry[171]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     39.20   long_wire_12285/Y (BUFx12f_ASAP7_75t_L)  ... five stages of 31.7 to 39.2 ps
+   1814.46 ^ gen_half[0].gen_core_lane[5].u_lane.u_next_gate.u_icg/ENA (ICGx2_ASAP7_75t_R)
+   1717.93 ^ gen_half[0].gen_core_lane[5].u_lane.u_next_gate.u_icg/CLK (ICGx2_ASAP7_75t_R)
+    -73.07   library setup time
+   -189.35   slack (VIOLATED)
+
+The relay's register is clocked 107.8 ps after the mean register arrival (1,009.9 ps), through its
+own clock gate and a tree of three levels below it, and the lane's clock gate, which sits above its
+own tree, 244.0 ps before the mean. The data path takes 696.8 ps and the gate's setup
+73.1 ps, so the path would meet with 190 ps less of the 351.8 ps between its two clocks. The same
+crossing into the lane's registers, which are not gated at their capture, misses by less, since
+those registers are clocked near the mean (design review, rows V16 and V18).
